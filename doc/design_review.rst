@@ -1,0 +1,141 @@
+..
+   ===========================================================================
+   design_review.rst   Findings of the plan review and their coverage
+   ===========================================================================
+
+=====================
+vcat_rx design review
+=====================
+
+
+1  Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it. Each finding came with a failing case,
+and the plan was changed to fix it. Bench runs are
+named by their plusargs (``+test=NAME``), and the runs in runs/ are the
+placement, global route and clock tree records. The findings are listed in
+the following table, with "open" where the covering run has not yet been
+made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - R1
+     - With toggle signalling on the ring crossing, a ring reset alone
+       makes the core see a false request and write address 0, and a core
+       reset alone makes it repeat the last access. The ring side cannot
+       tell that the core is in reset.
+     - high
+     - Four-phase request and acknowledge, low when idle, with holding
+       registers outside reset. Each reset is synchronized into the other
+       domain, the ring side answers not-ready while the core is in reset,
+       and the core takes no request after its reset until it has seen
+       the request low.
+     - ``core_reset`` and ``ring_reset``, with accesses in flight and an
+       access in the first cycle after each reset ends
+     - open
+   * - R2
+     - The context SRAM survives rst_n. The first byte of a member after
+       reset reads a stale state and group, updates an unconfigured
+       group's reference and writes a short word. Gate-level runs from
+       random and all-ones memories show it, and the four-state run reads
+       X.
+     - high
+     - A context valid flag for each member in flip-flops, cleared by
+       rst_n, so the member starts from a fresh context. The group number
+       comes from the configuration registers, never from the context.
+     - ``core_reset``, gate-level runs from random and all-ones starts,
+       four-state Icarus check of the control outputs
+     - open
+   * - R3
+     - 16 groups and 3 GFP streams share eight untagged channels, so only
+       eight sources can be delivered and the rest overrun. The load of 64 VC-12
+       and 3 VC-3 cannot exist on two STM-1 ports.
+     - high
+     - One source for each channel through a channel map. Unmapped groups
+       are aligned and run LCAS, and their words are discarded and
+       counted. The sustained load is 63 VC-12 in five groups and three
+       VC-3, 0.423 payload bytes a cycle.
+     - ``workload`` (at least 400 payload bytes each 1,000 cycles),
+       ``unmapped``
+     - open
+   * - R4
+     - A byte read in cycle 0 reaches the output register only in cycle 6
+       when it is captured and packed in separate stages. A group whose
+       members share one bank also waits behind line writes, up to about
+       14 cycles.
+     - high
+     - Each byte goes from the bank's data pins straight into the pack
+       register within the half cycle, so the word is on the channel in
+       cycle 5. The aligner owns the bank port during a burst, line writes
+       wait in an 8-entry buffer for each bank, and a burst starts only
+       when every buffer is empty.
+     - latency assertion in the top level, active in every run, and
+       ``bank_burst``
+     - open
+   * - R5
+     - With scan_en held at 0 in func and at 1 in shift, the change from
+       shift to capture is timed in neither mode, and an inserted enable
+       that keeps one value in every mode fails the constraint check.
+     - medium
+     - The shift mode holds only scan_mode at 1 and leaves scan_en free
+       with a 20 ns budget. The func mode holds both at 0 and lists the
+       scan ports as inserted.
+     - sign-off timing in both modes, scan shift simulation of every
+       chain
+     - open
+   * - R6
+     - One K4 word takes 16 ms, 1.33 million cycles at line rate, so a
+       sustained run with LCAS groups takes millions of cycles and is
+       repeated by the gate-level and mutant checks.
+     - high
+     - The sustained run uses fixed groups, aligned by the first K4 word,
+       and offers both ports at three times line rate. Protocol runs use
+       few members at up to one byte a cycle.
+     - cycle count and RTL and gate-level run times of ``workload`` in
+       runs/, bench, gate-level and mutant checks within their time-outs
+     - open
+   * - R7
+     - A switch that selects among every group's word register needs 608
+       source bits at 16 groups (864 at 24) along an east strip of about
+       85 um with about 260 tracks.
+     - high
+     - The aligner emits at most one word a cycle with its group number,
+       and each GFP stream its own word. Each channel FIFO is written
+       through a small multiplexer set by the channel map, so about 150
+       wires run east.
+     - first placement and global route records (overflow of the east
+       strip)
+     - open
+   * - R8
+     - From a clock pin at the middle of the west edge the farthest sinks
+       lie about 2.9 mm away, about 3.9 ns of insertion with a stock tree
+       at the slow corner, over the 3.5 ns limit (an estimate).
+     - medium
+     - clk enters at the middle of the north edge, a planned trunk runs
+       down the middle gaps and along both channels, and clock gates drive
+       whole branches. The farthest sink is then about 1.9 mm away.
+     - trial clock tree at the first placement, insertion and skew script
+       on every clock tree run
+     - open
+   * - R9
+     - At 48% the placeable area is about 0.94 mm2. A 10 um halo cuts it
+       to about 0.77 mm2 and a 40 um halo to 0.43 mm2, where the grown
+       cells no longer fit. Ten port-0 pins of each bank sit on its short
+       side, facing a 20 um gap.
+     - medium
+     - Halos of the few microns that spacing and taps need, gaps kept for
+       wires, side pins reached through the gaps, and placed density
+       tracked from the first placement.
+     - CI floorplan check (utilization, keep-outs, pin sides, macro
+       orientation), first placement and global route records
+     - open

@@ -1,0 +1,161 @@
+..
+   ===========================================================================
+   integration.rst   Notes for placing vcat_rx in the chip
+   ===========================================================================
+
+===========================
+vcat_rx integration notes
+===========================
+
+
+1  Block and views
+==================
+
+vcat_rx is delivered as one hardened block, with no hardened partition
+inside, in sky130hd with its nine SRAM macros. It is delivered in two
+revisions. The base revision is signed off to the budgets of the present
+top-level floorplan. The ECO revision is a timing ECO of the routed base
+for the floorplan revision that moves the GFP inputs to the south edge and
+the deframers farther out. Its RTL is the same, and the two are proven
+equivalent. The chip uses the revision that matches the floorplan it
+adopts.
+
+The views of each revision are listed in the following table.
+
+============  ==================================================================
+View          Contents
+============  ==================================================================
+GDS           full layout, macros included
+LEF           outline, pins, met1 to met4 obstruction, met5 power straps
+Liberty       timing model at the slow and the fast corner, one corner a file
+Netlist       final Verilog netlist with scan inserted
+SPEF          parasitics at the slow (max RC) and the fast (min RC) corner
+SDC           constraints of the func mode and of the shift mode
+============  ==================================================================
+
+The slow corner is ss at 1.60 V and 100 C, with 5% OCV. The SRAMs have
+typical-corner Liberty only, so every figure at the SRAM pins, and the
+macro part of the block's Liberty, is an estimate.
+
+
+2  Port budgets
+===============
+
+A budget is the external delay that the chip may use, counted from the
+mean clock arrival at the block's port registers. The block takes the rest
+of the period. The budgets of the func mode are listed in the following
+table.
+
+===============================  =====  =========  ========  ========  ========
+Ports                            Dir    Clock      Base      ECO       Period
+===============================  =====  =========  ========  ========  ========
+mbr\_ (all)                      in     clk        5.4 ns    5.4 ns    12.0 ns
+gfp_valid, gfp_data              in     clk        4.8 ns    6.0 ns    12.0 ns
+ch_valid, ch_data                out    clk        5.4 ns    6.6 ns    12.0 ns
+ch_ready                         in     clk        5.4 ns    6.6 ns    12.0 ns
+lcas_mst, lcas_rs_ack            out    clk        4.8 ns    4.8 ns    12.0 ns
+ring_in_valid, ring_in_data      in     ring_clk   20 ns     20 ns     50.0 ns
+ring_out_valid, ring_out_data    out    ring_clk   20 ns     20 ns     50.0 ns
+every other port                 both   any        4.8 ns    4.8 ns    any
+===============================  =====  =========  ========  ========  ========
+
+In the shift mode both clocks run at 50.0 ns, and every port has a 20 ns
+budget. The uncertainty is 360 ps for setup and 50 ps for hold in both
+modes. The block's port registers sit within the sign-off skew window of
+the mean clock arrival, so the chip may time each port against the mean
+arrival that the Liberty gives.
+
+
+3  Pins
+=======
+
+The pin sides and the order along each edge are listed in the following
+table. A bus is placed from its highest bit to its lowest in the direction
+given. The ECO revision moves only the gfp\_ pins, in the same order.
+
+========================  ======================  ==================================================
+Edge and part             Direction of order      Pins, in order
+========================  ======================  ==================================================
+west, upper part          north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
+                                                  mbr_data
+west, lower end (base)    north to south          for s = 0, 1, 2: gfp_valid[s], gfp_data[8s+7:8s]
+south, west end (ECO)     west to east            the same as the base, in the same order
+east, full length         north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
+                                                  ch_data[32c+31:32c]
+north, west end           west to east            ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
+                                                  ring_out_valid, ring_out_data, scan_en, scan_mode,
+                                                  scan_in, scan_out
+north, middle             west to east            clk, rst_n
+north, east end           west to east            lcas_mst, lcas_rs_ack
+========================  ======================  ==================================================
+
+The 272 channel pins are spread over the full east edge. Pin layers and
+exact positions are those of the LEF.
+
+
+4  Power
+========
+
+The block's power pins are the VPWR and VGND straps on met5 that cross its
+three macro rows. They lie at the pitch and offset of the chip's met5 grid,
+taken as the grid of the kit's sky130hd platform (straps 1.6 um wide at a
+27.2 um pitch and a 13.6 um offset). A top with another met5 grid must be
+agreed before the block's grid is built. The block must be placed with its
+origin on that pitch, so that the top's straps land on the block's. The
+block has no met5 over its channels and strips, and the top's straps may
+pass there. No signal of the block uses met5.
+
+The block's static IR budget is 3% of the supply on each rail, 48 mV at
+1.60 V, measured from its met5 straps. Because the drops of the two levels
+add, the top's own drop to those straps must fit in the rest of the chip's
+budget. A chip budget of N% therefore leaves N - 3% for the top's grid at
+the block. The block draws about 68 mW, of which 43 mW is taken for the
+macros (5 mW for each 512x32 and 3 mW for the 256x32 macro) and about
+25 mW is logic, an estimate until the sustained workload gives its power.
+
+
+5  Clocks and resets
+====================
+
+clk is 83.33 MHz (12.0 ns) and enters at the middle of the north edge.
+ring_clk is 20 MHz (50.0 ns), asynchronous to clk, and enters at the west
+end of the north edge. The block's clock tree has an insertion delay under
+3.5 ns and a skew under 0.6 ns over all its sinks, and the top balances its
+own tree against that insertion.
+
+rst_n and ring_rst_n are asynchronous, active low, and may be asserted at
+any time. Each must be held low for at least three ring_clk cycles
+(150 ns). Each is released through a two-stage synchronizer inside the
+block, and each domain may be reset alone while the other runs. While
+scan_mode is 1 the synchronizers are bypassed, so the chip's test
+controller must hold both resets high during shift and drive them only as
+the test intends.
+
+
+6  Scan
+=======
+
+The block has nine scan chains. Chains 0 to 7 hold the clk domain and
+chain 8 the ring_clk domain, reached through scan_in[k] and scan_out[k].
+No chain changes clock, so the block has no lockup latch. The top must add
+one wherever it joins a block chain to a chain of another clock. Chain
+lengths are those of the scan insertion, recorded with the runs.
+
+scan_en drives the scan enables and the test enables of every clock gate,
+and has a 20 ns budget in the shift mode. scan_mode is held at 1 in shift
+and at 0 in the func mode, together with scan_en.
+
+
+7  Register ring
+================
+
+The block is one node of the chip's daisy-chained register ring on
+ring_clk. ring_in_valid and ring_in_data come from the previous node and
+ring_out_valid and ring_out_data go to the next. The ring master reaches
+vcat_rx with a hop count equal to the number of nodes that lie before it on
+the ring, because each node decrements the hop count of a frame that is not
+its own. The node stores a whole frame and sends it on, or its answer,
+starting one to 16 ring_clk cycles after the frame's eighth byte, so each
+ring access pays that latency at this node. The master sends one frame at
+a time. The frame format and the register map are given in the interface
+document, sections 9 and 10.

@@ -1,0 +1,613 @@
+..
+   ===========================================================================
+   specification.rst   Block specification, floorplan and clocking of vcat_rx
+   ===========================================================================
+
+=====================
+vcat_rx specification
+=====================
+
+
+1  Design
+=========
+
+vcat_rx is the receive half of the chip's VC-12 virtual-concatenation path
+for its two STM-1 line ports. The low-order pointer processors deliver up
+to 64 VC-12 members as one tagged byte stream. The block extracts the K4
+overhead of each member, writes each member's payload into delay banks,
+realigns the members of each group by their multiframe indicator (MFI) and
+reads them in sequence order. A word switch places the groups and up to
+three VC-3 GFP streams of the second port onto eight 32-bit channels toward
+the deframers. An LCAS sink controller adds and removes members hitlessly,
+refuses a member outside the delay window, and returns member status (MST)
+and RS-Ack to the transmit side. Configuration and status are reached over
+a daisy-chained register ring on its own clock.
+
+The block is built in sky130hd at 83.33 MHz with nine SRAM macros of the
+kit. It is hardened flat as one level named vcat_rx, with no hardened
+partition inside, so flat timing across a hierarchy does not apply to it.
+The base revision and the ECO revision (section 11) are two sign-off
+configurations of that one level.
+
+What is seen at the ports and registers is specified in the interface
+document. The VC-12 multiframe, the K4 byte and the MFI and SQ of virtual
+concatenation follow ITU-T G.707, "Network node interface for the
+synchronous digital hierarchy (SDH)", sections on the VC-12 path overhead
+and on virtual concatenation of VC-12. The LCAS sink follows ITU-T G.7042,
+"Link capacity adjustment scheme (LCAS) for virtual concatenated signals",
+sections on the control packet and the sink operation. The lock of a
+member and its delay alarm play the parts of the loss-of-multiframe and
+loss-of-alignment defects of ITU-T G.783, "Characteristics of synchronous
+digital hierarchy (SDH) equipment functional blocks", but their detection
+rules are this block's own. The inverse-multiplexing background, with the
+receive-side alignment of members by frame count, MFI and SQ and the adding
+and removing of links, follows the thesis "Design and Implementation of a
+Multi-E1 Inverse Multiplexing Chip Based on FPGA", chapters 2 to 4.
+
+
+2  Clocks, resets and modes
+===========================
+
+2.1  Clocks
+-----------
+
+The clocks and resets are listed in the following table.
+
+==========  =========  =======  ==============================================
+Port        Frequency  Period   Domain
+==========  =========  =======  ==============================================
+clk         83.33 MHz  12.0 ns  everything except the ring interface
+ring_clk    20 MHz     50.0 ns  ring shift stages, request and answer holding
+rst_n       async      none     resets the clk domain
+ring_rst_n  async      none     resets the ring_clk domain
+==========  =========  =======  ==============================================
+
+ring_clk is asynchronous to clk. The configuration, status and counter
+registers are in the clk domain. A ring access crosses by a four-phase
+request and acknowledge, both low when idle, each through a two-stage
+synchronizer. The address, data and write flag on the ring side, and the
+read data on the clk side, stay stable in holding registers that are not
+reset, so a reset can only ever lower a request. The crossing is qualified
+by the handshake, and its paths are constrained by a maximum delay rather
+than cut.
+
+2.2  Modes
+----------
+
+Two modes are timed, as listed in the following table. The constraints are
+one SDC file for each mode, arranged by clock and interface.
+
+=======  ===========  ===========  =========  ======================  ===================
+Mode     clk          ring_clk     scan_mode  scan_en                 Port budgets
+=======  ===========  ===========  =========  ======================  ===================
+func     12.0 ns      50.0 ns      0          0                       section 2 of the
+                                                                      integration notes
+shift    50.0 ns      50.0 ns      1          free, 20 ns budget      20 ns on every port
+=======  ===========  ===========  =========  ======================  ===================
+
+scan_en is left free in the shift mode so that the change from shift to
+capture is timed. In the func mode the scan ports are listed as inserted.
+
+2.3  Resets
+-----------
+
+Each reset is asserted asynchronously and released through a two-stage
+reset synchronizer of its own domain. Each is also synchronized into the
+other domain. A reset of one domain alone leaves the other domain running.
+
+While rst_n is asserted, no member byte or GFP byte is accepted, every
+ch_valid is 0, lcas_mst is all ones (FAIL), lcas_rs_ack is 0, every
+configuration register and counter is 0, and the ring side answers a core
+access with the not-ready status instead of waiting. After rst_n ends, the
+core takes no ring request until it has seen the request low, so no access
+is made twice. The context SRAM and the banks are not cleared. Each member
+has a context valid flag in flip-flops, cleared by rst_n, and a member
+whose flag is clear starts from a fresh context at its next byte. The group
+number of a member always comes from the configuration registers and never
+from its context word.
+
+While ring_rst_n is asserted, ring_out_valid and ring_out_data are 0,
+ring_in is ignored, and the clk domain keeps its configuration and keeps
+running. The cycle timing of both releases and of the ring answers around
+them is given in the interface document, section 11.
+
+
+3  Units and pipeline
+=====================
+
+3.1  Units
+----------
+
+The units follow the data flow from west to east, as listed in the
+following table. Each unit is one module in one file. SRAMs, clock gates
+and synchronizers are reached only through the wrappers sram_bank,
+sram_context, clock_gate, sync_2ff and reset_sync.
+
+==================  ==========================================================  ================================
+Unit                Function                                                    State
+==================  ==========================================================  ================================
+overhead_extractor  registers the member stream, tracks each member's frame     context SRAM, 4 words a member
+                    phase, finds the K4 multiframe and decodes the K4 bit-2
+                    word
+write_gather        packs payload bytes into 32-bit words and writes them to    partial words in the context
+                    the member's bank at an address from its frame count        SRAM, a write buffer per bank
+group_aligner       keeps one reference per group, checks each byte against     group table and pack registers
+                    the window, reads members in sequence order and emits at    in flip-flops
+                    most one word a cycle with its group number
+lcas_sink           per-member LCAS state, MST, RS-Ack, the sequence order of   flip-flops
+                    each group and the frame at which a change takes effect
+gfp_ingress         registers the three GFP byte streams and packs each into    flip-flops
+                    32-bit words
+word_switch         writes each word into the FIFO of the channel mapped to     channel map and FIFOs in
+                    its source, one source a channel                            flip-flops
+register_ring       the ring node, its crossing into clk, and the               flip-flops
+                    configuration, status and counter registers
+==================  ==========================================================  ================================
+
+3.2  Member byte path
+---------------------
+
+Every member byte reads its member's context on port 1 of the context SRAM,
+and the updated context is written on port 0 two cycles later. Up to two
+updates of one member can therefore be in flight, and both are bypassed
+into the next read of that member, so a member may send bytes in
+consecutive cycles. When a member's lane-3 byte arrives, write_gather
+hands the complete word to the member's bank. This read-modify-write
+pipeline, together with the group table of section 3.3, is model-checked
+cycle by cycle, as the model-checking document describes.
+
+3.3  Designed timing hazards
+----------------------------
+
+Three timing hazards are designed in from the start.
+
+The first is the half-cycle SRAM read. Bank and context read data appear
+after the falling edge of the cycle after the address, so about 5 ns remain
+to the next rising edge (an estimate, from the typical-only Liberty of the
+SRAMs). The aligner uses this time directly, and each byte goes from the bank's
+data pins through bank and lane selection straight into the group's pack
+register, with no register of its own.
+
+The second is the group table. The reference of a group is read, compared
+with the arriving byte's position and written back in one cycle, because
+the next byte of that group can follow at once. The member's group number
+comes from the member-to-group configuration registers one stage earlier.
+The table is a flip-flop array of GROUPS entries with a bypass of its own
+write, so a byte sees the update of the byte in the previous cycle.
+
+The third is the read-to-channel latency. Without backpressure the first
+byte of an aligner read must reach its output channel within five cycles.
+The cycles of one burst are listed in the following table.
+
+======  ==================================================================
+Cycle   Action
+======  ==================================================================
+0       bank read of byte 0
+1       byte 0 into the pack register, bank read of byte 1
+2       byte 1 into the pack register, bank read of byte 2
+3       byte 2 into the pack register, bank read of byte 3
+4       word offered to word_switch (three bytes from the pack register,
+        byte 3 from the bank) and written into the channel FIFO at the end
+        of the cycle
+5       word on ch_data with ch_valid, when the FIFO was empty
+======  ==================================================================
+
+During a burst the aligner owns the bank port and line writes wait in the
+bank's write buffer. A burst starts only when every write buffer is empty,
+so a waiting write is always granted before the next burst. The latency is
+asserted inside the top level, so any run that breaks it fails.
+
+
+4  Memories
+===========
+
+4.1  Macros
+-----------
+
+The memories are macros of sky130_sram_macros, listed in the following
+table. Each bank uses port 0 alone, so that its data pins face one
+channel. Port 1 of each bank is deselected with its inputs tied.
+
+=====================  =================================  =================  =====================  ==========================
+Instance               Macro                              Size (um)          Ports used             Contents
+=====================  =================================  =================  =====================  ==========================
+u_bank0 to u_bank7     sky130_sram_2kbyte_1rw1r_32x512_8  683.10 x 416.54    port 0                 payload of 8 members each
+u_context              sky130_sram_1kbyte_1rw1r_32x256_8  479.78 x 397.50    port 1 read, port 0    member contexts
+                                                                             write
+=====================  =================================  =================  =====================  ==========================
+
+4.2  Bank map
+-------------
+
+Member m owns bank m[2:0] and the rows {m[5:3], w[5:0]} of that bank, 64
+words or 256 bytes. A payload byte at position P has the byte address
+A = P mod 256, word w = A[7:2] and lane A[1:0], with lane 0 in bits [31:24].
+Because 128 frames of 34 bytes are 17 x 256 bytes, the address can be formed
+from the low seven bits of the frame count, as (F[6:0] x 34 + b) mod 256.
+
+4.3  Context map
+----------------
+
+The context SRAM row of member m and word k is {m[5:0], k[1:0]}. The words
+are listed in the following table.
+
+=====  ====================================================
+Word   Contents
+=====  ====================================================
+0      byte index and the partial word (lanes 0 to 2)
+1      K4 bit-1 and bit-2 histories
+2      reserved
+3      reserved
+=====  ====================================================
+
+4.4  Timing and power of the macros
+-----------------------------------
+
+The SRAMs have typical-corner Liberty only. They are timed with a 10%
+derate, and their 0.04 ns input slew limit is listed as a macro pin limit
+that no cell meets. Their power is taken as 5 mW for each 512x32 macro and
+3 mW for the 256x32 macro, 43 mW in all. Every figure in this document
+that rests on the SRAM timing is marked as an estimate.
+
+
+5  Sizes and margins
+====================
+
+5.1  Line rate
+--------------
+
+Two full STM-1 ports carry at most 63 VC-12 members on one port and three
+VC-3 on the other. A VC-12 carries 34 payload bytes and a VC-3 756 payload
+bytes every 125 us, so the two ports offer
+63 x 34 + 3 x 756 = 2,142 + 2,268 = 4,410 payload bytes in 125 us. At
+12.0 ns, 125 us is 10,417 cycles, so the line rate is 4,410 / 10,417 =
+0.423 payload bytes a cycle. The sustained run fills the eight channels
+with five groups and three GFP streams at that load, and the throughput
+goal is 400 payload bytes each 1,000 cycles.
+
+5.2  Aligner capacity and load
+------------------------------
+
+The aligner reads at most one byte a cycle from all banks together. The
+groups' share of the line rate is 2,142 / 10,417 = 0.206 bytes a cycle, so
+aligner reads use about 0.21 of its capacity, and line writes, one for each
+four bytes, use about 0.05 of the bank port cycles. The member stream itself
+carries 63 x 35 = 2,205 bytes in 125 us, 0.212 bytes a cycle, against its
+limit of one. A bank is therefore idle most of the time, and only the
+bursts of section 3.3 need the write buffers. The sustained run at three
+times line rate loads the aligner to about 0.62.
+
+5.3  Bank depth
+---------------
+
+The block must absorb 750 us of differential delay. 750 us is six frames
+of 125 us, and a member carries 34 payload bytes a frame, so the window is
+6 x 34 = 204 bytes (WINDOW_BYTES). A member owns 256 bytes of its bank,
+which is 941 us of payload, and 256 - 204 = 52 bytes (about 190 us) remain
+for the read position and the window edges.
+
+5.4  Read lag, ready point and limit
+------------------------------------
+
+The read position Q trails the reference R, which is the position of the
+least-delayed member. The figures are derived in the following table.
+
+================  =====  =============================================================
+Figure            Bytes  Derivation
+================  =====  =============================================================
+WINDOW_BYTES      204    750 us of delay, 6 frames x 34 bytes
+READ_LAG_BYTES    224    204 + 4 + 16. The most-delayed accepted member lies up to
+                         204 bytes behind R. Its bytes reach the bank only as whole
+                         words, which costs 4 bytes. A completed word can wait up to
+                         12 cycles for the bank port (a 4-cycle burst, then up to
+                         seven older writes and its own), while R moves at most one
+                         byte a cycle, and 16 bytes cover that wait in whole words.
+READ_READY_BYTES  228    224 + 4. One burst moves Q by at most 4 positions (a group
+                         with one carrying member), so after a burst Q is still at
+                         least 224 behind R.
+READ_LIMIT_BYTES  252    256 - 4. The least-delayed member's word that holds R is
+                         written when its fourth byte arrives, and covers up to 3
+                         positions past R. Those positions share their bank addresses
+                         with R - 256 to R - 253, so data at R - 252 and later is never
+                         overwritten before it is read.
+================  =====  =============================================================
+
+Of the 52 spare bytes, 20 therefore go to the read lag, 4 to the overwrite
+margin, and 28 lie between the lag and the limit. From the ready point a
+group can wait 252 - 228 = 24 bytes, about 88 us, for its channel before it
+is realigned and its overrun is counted.
+
+5.5  Write buffer depth
+-----------------------
+
+A bank holds eight members, and their words can be completed in eight
+successive cycles. Each bank's write buffer has eight entries
+(WRITE_BUFFER_DEPTH), first in first out, so the longest run of writes to
+one bank fits even when the whole run meets a burst.
+
+5.6  Channel FIFO depth and threshold
+-------------------------------------
+
+A burst writes its word at the end of cycle 4, and the same group can be
+judged ready for its next burst in that cycle, before the first word is in
+the FIFO. Two words of one group can therefore be in flight against one
+check, so a group is ready only when its FIFO has at least two free
+entries. Each FIFO has eight entries (CHANNEL_FIFO_DEPTH), which leaves six
+words, 24 bytes, to ride over short stalls of the deframer. A channel can
+drain a word every cycle, while one group fills it with at most one word
+every four cycles.
+
+5.7  Group count
+----------------
+
+The group count GROUPS sets most of the size, through the group table, the
+pack and word registers and the group registers. It is 16 as planned and
+may be set from 12 to 24 after the first synthesis, to whichever comes
+nearest 36,000 cells. Throughput does not depend on it, because the
+aligner and the switch serve one word at a time. The cell ceiling is
+72,000.
+
+
+6  Outline
+==========
+
+The starting utilization is the standard-cell area of the synthesized
+netlist, taps included, over the core area less the macro footprints. It is
+48%, and the core has a width to height ratio of 3:2. The macro area is
+listed in the following table.
+
+=====================  =====  ===================  ==================
+Macro                  Count  Footprint (um2)      Total (mm2)
+=====================  =====  ===================  ==================
+32x512 bank            8      284,538              2.276
+32x256 context         1      190,713              0.191
+All macros                                         2.467
+=====================  =====  ===================  ==================
+
+The core area is therefore 2.467 mm2 plus the standard-cell area over 0.48.
+The standard-cell area is taken from the first synthesis. Until then the
+estimate is 36,000 cells x 12.5 um2 = 0.45 mm2, which gives a core of
+2.467 + 0.45 / 0.48 = 3.405 mm2, about 2,260 x 1,510 um. The measured
+figure replaces this estimate, and the outline is fixed at RTL freeze.
+
+The outline fits the macros with room for the channels and strips. Three
+macros and two 20 um gaps take 2,089 um of the width, which leaves two
+strips of about 85 um. Three macro rows take 1,250 um of the height, which
+leaves two channels of about 130 um. The placeable area is about
+0.94 mm2.
+
+
+7  Floorplan
+============
+
+7.1  Macro rows
+---------------
+
+The macros stand in three rows of three slots, with the north and south
+rows flush with the core edges and the macros of a row 20 um apart. The
+placement is listed in the following table. In R0 port 0 of every macro is
+on its south edge.
+
+=====  ===========  =========  ===========  ===============================
+Row    West slot    Middle     East slot    Orientation and port 0
+=====  ===========  =========  ===========  ===============================
+N      u_bank4      u_bank5    u_bank6      R0, port 0 faces channel B
+Mid    u_context    u_bank7    u_bank3      context R0 (write port to A,
+                                            read port to B), bank 7 MX to B,
+                                            bank 3 R0 to A
+S      u_bank0      u_bank1    u_bank2      MX, port 0 faces channel A
+=====  ===========  =========  ===========  ===============================
+
+The drawing below shows the arrangement.
+
+::
+
+           north: ring_, scan_ (west end), clk (middle), lcas_ (east end)
+      +--------+----------+--+----------+--+----------+--------+
+      |        |  bank 4  |  |  bank 5  |  |  bank 6  |        |
+      |        +----------+--+----------+--+----------+        |
+      | west   |  channel B: port 0 of banks 4 to 7   | east   |
+      | intake +-------+     +----------+--+----------+ output |
+      | strip  |context|     |  bank 7  |  |  bank 3  | strip  |
+      |        +-------+     +----------+--+----------+        |
+      | mbr_   |  channel A: port 0 of banks 0 to 3   | ch_    |
+      |        +----------+--+----------+--+----------+        |
+      | gfp_   |  bank 0  |  |  bank 1  |  |  bank 2  |        |
+      +--------+----------+--+----------+--+----------+--------+
+                south: gfp_ after the ECO, at the west end
+
+7.2  Channels, strips and gaps
+------------------------------
+
+Every SRAM blocks met1 to met4, so signals cannot cross a macro and all
+routing runs in the channels, the strips and the gaps. The gaps between
+macros carry wires only. The control pins of port 0 lie on a bank's short
+side, 40 to 185 um from the port-0 edge, and are reached through the gap
+or strip beside it.
+
+The context SRAM takes the west part of the middle row's west slot,
+because it uses both ports and both of its long edges face a channel. The
+203 um left beside it joins channels A and B and holds the group table and
+the aligner's pack registers, close to the overhead extractor and within
+about 1.5 mm of every bank.
+
+The member stream and the overhead extractor sit in the west intake strip.
+The GFP input registers sit at the south-west corner, so that the ECO's
+move of the GFP pins keeps them close. The channel FIFOs and output
+registers sit in the east output strip. Only the aligner's word bus and the
+three GFP word buses run east, so the strip carries about 150 wires along
+its length.
+
+7.3  Pins
+---------
+
+The pin sides are listed in the following table. The order of the pins
+along each edge is given in the integration notes.
+
+=========  ==============  ==========================================  ======
+Edge       Part            Ports                                       Pins
+=========  ==============  ==========================================  ======
+west       upper part      mbr\_                                       17
+west       lower end       gfp\_ (base revision)                       27
+south      west end        gfp\_ (ECO revision)                        27
+east       full length     ch\_                                        272
+north      west end        ring_clk, ring_rst_n, ring\_, scan\_        40
+north      middle          clk, rst_n                                  2
+north      east end        lcas\_                                      64 + GROUPS
+=========  ==============  ==========================================  ======
+
+7.4  Halos, density and layers
+------------------------------
+
+Macro halos are kept to the few microns that spacing and tap rows need,
+because at 48% the placeable area is small. A 10 um halo would cut the
+placeable area from 0.94 mm2 to about 0.77 mm2. Scan, the clock tree and
+repair are expected to add 10 to 20 points to the cell area, and a final
+density near 68% has routed on met1 to met4 in this kit, so the placed
+density of the placeable area is tracked from the first placement.
+
+Signals use met1 to met4. met5 carries only the power straps over the
+macro rows and no signal.
+
+
+8  Clock tree
+=============
+
+clk enters at the middle of the north edge. A planned trunk of large clock
+buffers runs down the middle gaps to both channels and then east and west
+along them, and the clock gates drive whole branches rather than adding a
+level. The farthest sink is then about 1.9 mm of wire from the pin, against
+about 2.9 mm from a pin at the middle of the west edge, which would give
+about 3.9 ns of insertion with a stock tree (an estimate).
+
+The limits are listed in the following table. They apply over all sinks,
+the SRAM clock pins included, at the slow corner.
+
+========================  ========
+Figure                    Limit
+========================  ========
+Insertion delay           3.5 ns
+Skew                      0.6 ns
+Setup uncertainty         360 ps
+Hold uncertainty          50 ps
+========================  ========
+
+A trial tree at the first placement checks both delay limits. The
+half-cycle bank read path and the write path to the banks are judged with
+propagated clocks from the first placement. Port registers are kept within
+the sign-off's skew window of the mean clock arrival. The project's own
+scripts measure insertion delay, skew and utilization, because the sign-off
+figures cover only the registers of one level and the whole core. The
+insertion delay and skew at SRAM clock pins rest on the typical-only
+Liberty and are estimates.
+
+ring_clk enters beside the ring pins at the west end of the north edge and
+drives only the ring node, a small tree of its own.
+
+
+9  Power grid and IR drop
+=========================
+
+The grid carries VPWR and VGND on met1 rails and met4 straps in the
+channels, strips and gaps. The SRAM supply rings are on met4 and can be
+reached only by via4 from above, so met5 straps cross the three macro rows
+at the chip grid's pitch and offset, where the top's own straps will lie.
+There are no met5 straps over the channels. The met5 straps are the block's
+power pins and the feed points of the static IR analysis.
+
+The budget is a static drop of 3% of the supply on each rail, 48 mV at
+1.60 V. The load is about 43 mW of macros (8 x 5 mW + 3 mW) and an estimated
+25 mW of logic, about 68 mW or 43 mA at 1.60 V. The logic figure is
+replaced by the power of the sustained run, and the macro figures are the
+assumed ones above, because the SRAM Liberty gives no slow-corner power.
+
+
+10  Scan and clock gating
+=========================
+
+Every flip-flop is scanned. Eight chains hold the clk domain (scan_in[7:0],
+scan_out[7:0]) and a ninth the ring_clk domain (scan_in[8],
+scan_out[8]), so no chain changes clock and no lockup latch is needed.
+Chains are stitched by placement and never end on the first stage of a
+synchronizer. Chain lengths come from the scan insertion.
+
+Clock gates use the kit's sdlclkp cell behind the clock_gate wrapper, with
+scan_en on the test enable. There is a gate for each group's table entry
+and word registers, for each channel FIFO and for the register bank. Their
+enables come from flip-flops or clean logic of the same domain.
+
+scan_mode bypasses both reset synchronizers, so in test each domain's reset
+follows its port. The shift mode holds scan_mode at 1 and leaves scan_en
+free with its 20 ns budget. A scan shift simulation runs through every
+chain.
+
+
+11  ECO revision
+================
+
+The top-level floorplan revision moves the GFP input pins from the lower
+west edge to the west end of the south edge, in the same order, and moves
+the deframers farther out. The budgets that change are listed in the
+following table. Every other budget is that of the base revision.
+
+=================  ===========  ===========
+Ports              Base         ECO
+=================  ===========  ===========
+gfp\_ inputs       4.8 ns       6.0 ns
+ch\_ outputs       5.4 ns       6.6 ns
+ch_ready inputs    5.4 ns       6.6 ns
+=================  ===========  ===========
+
+The change is a timing ECO on the routed base database, with the RTL
+unchanged and proven equivalent. Macros and clock cells keep their places
+and sizes, no cell is added to the clock tree, and no flip-flop is added.
+At most 4% of the standard cells of the base database may be added, moved
+or resized, about 1,440 at 36,000 cells. A script reports that count and
+compares the clock cell lists of the two databases, which must be equal.
+The base is signed off to its own budgets, and the work is complete when the
+ECO revision passes at the ECO budgets.
+
+
+12  Verification
+================
+
+The specification, the interface document and a Python reference model
+come before the RTL. The self-checking SystemVerilog testbench is written
+from them by an engineer other than the RTL's author, sees only the ports,
+and has the runs listed in the following table, under 40 s together.
+
+===================  ==============================================================
+Run                  Purpose
+===================  ==============================================================
+``workload``         sustained load, throughput figure and activity for power
+``lcas``             adding and removing members, change timing, MST and RS-Ack
+``window``           reference, delay window, alarm and realignment
+``k4``               hunting, lock, loss of lock and CRC-3
+``bank_burst``       a whole group in one bank during a run of line writes
+``unmapped``         more groups configured than mapped, discard counts
+``backpressure``     channel stalls, FIFO threshold, GFP drops
+``core_reset``       rst_n alone in mid-traffic, access right after its end
+``ring_reset``       ring_rst_n alone in mid-traffic, access right after its end
+``registers``        register map, access types, reset values, unmapped addresses
+``model_cases``      the counterexamples of the Murphi models
+===================  ==============================================================
+
+The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,
+13, 12 and 12 members on channels 0 to 4, and the three GFP streams on
+channels 5 to 7. It offers both ports at three times line rate, so the
+member stream carries about 0.635 bytes a cycle and each GFP stream about
+0.218. Every member starts at multiframe position 0, so the first complete
+K4 word arrives after 32 multiframes of 140 bytes and aligns the groups.
+The run prints ``FIGURE payload_bytes_per_kcycle`` with the payload
+delivered on all channels each 1,000 cycles over its steady window, and
+the goal is at least 400. Its cycle count and its RTL and gate-level run
+times are recorded in runs/.
+
+Protocol runs present few members at up to one byte a cycle, because one
+K4 word takes 16 ms, 1.33 million cycles at line rate, while a group of
+four members at one byte a cycle sees a 16 ms multiframe in about 18,000
+cycles. The project's own scripts cover a scan shift simulation through
+every chain, a short four-state Icarus simulation in which no control
+output is unknown after reset, and the targets that the sign-off command
+does not measure: utilization, insertion delay, skew, the ECO's changed
+cell count and its unchanged clock cell list.
