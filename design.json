@@ -1,0 +1,95 @@
+{
+  "top": "vcat_rx",
+  "files": [
+    "rtl/vcat_pkg.sv",
+    "rtl/sram_bank.sv",
+    "rtl/sram_context.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/overhead_extractor.sv",
+    "rtl/write_gather.sv",
+    "rtl/write_buffer.sv",
+    "rtl/group_aligner.sv",
+    "rtl/lcas_sink.sv",
+    "rtl/gfp_ingress.sv",
+    "rtl/channel_fifo.sv",
+    "rtl/word_switch.sv",
+    "rtl/ring_node.sv",
+    "rtl/register_bank.sv",
+    "rtl/register_ring.sv",
+    "rtl/vcat_rx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 12.0,
+      "target_ns": 12.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "vcat_rx_tb",
+    "files": [
+      "sim/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "sim/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "sim/sky130_fd_sc_hd__sdlclkp_4.v",
+      "tb/vcat_rx_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=lcas",
+      "+test=window",
+      "+test=k4",
+      "+test=bank_burst",
+      "+test=unmapped",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=model_cases",
+      "+test=reconfig"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vcat_model.py",
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8",
+    "sky130_sram_1kbyte_1rw1r_32x256_8"
+  ],
+  "platform": "sky130hd",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/constraints/vcat_rx_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_bytes_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,880 @@
+// ============================================================================
+// group_aligner.sv   Group references, delay window and sequence-order reads
+// ============================================================================
+
+module group_aligner
+  import vcat_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  input  logic [MEMBERS-1:0]                cfg_member_enable,
+  input  logic [GROUPS-1:0]                 cfg_group_enable,
+
+  input  logic                              byte_valid,
+  input  logic [MEMBER_W-1:0]               byte_member,
+  input  logic [GROUP_W-1:0]                byte_group,
+  input  logic [FRAME_COUNT_W-1:0]          byte_frame,
+  input  logic [5:0]                        byte_index,
+
+  input  logic                              line_valid,
+  input  logic [2:0]                        line_bank,
+  input  logic [BANK_ADDR_W-1:0]            line_row,
+  input  logic [31:0]                       line_data,
+
+  output logic [BANKS-1:0]                  bank_en,
+  output logic [BANKS-1:0]                  bank_we,
+  output logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_addr,
+  output logic [BANKS-1:0][31:0]            bank_wdata,
+  input  logic [BANKS-1:0][31:0]            bank_rdata,
+
+  input  logic [MEMBERS-1:0]                current_carrying,
+  input  logic [MEMBERS-1:0][GROUP_W-1:0]   current_group,
+  input  logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank,
+  input  logic [GROUPS-1:0][6:0]            current_count,
+  input  logic [GROUPS-1:0][6:0]            next_count,
+  output logic                              table_change,
+  output logic [GROUP_W-1:0]                table_change_group,
+
+  input  logic [GROUPS-1:0]                 group_ready,
+  output logic                              aligner_word_valid,
+  output logic [GROUP_W-1:0]                aligner_word_group,
+  output logic [31:0]                       aligner_word_data,
+
+  output logic [MEMBERS-1:0]                status_delay_alarm,
+  output logic [GROUPS-1:0]                 status_running,
+  output logic                              event_overrun,
+  output logic [GROUP_W-1:0]                event_overrun_group,
+
+  output logic                              burst_first_read,
+  output logic [GROUP_W-1:0]                burst_group,
+  output logic                              burst_abort
+);
+
+  localparam int SELECT_W      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int FRAME_W       = FRAME_COUNT_W;
+  localparam int LAG_FRAMES    = READ_LAG_BYTES / PAYLOAD_BYTES;
+  localparam int LAG_REST      = READ_LAG_BYTES % PAYLOAD_BYTES;
+
+  localparam logic signed [FRAME_W-1:0] FRAMES_AHEAD  = FRAME_W'(7);
+  localparam logic signed [FRAME_W-1:0] FRAMES_BEHIND = -FRAME_W'(7);
+  localparam logic signed [10:0]        READY_LEAD    = 11'(READ_READY_BYTES);
+  localparam logic signed [10:0]        LIMIT_LEAD    = 11'(READ_LIMIT_BYTES);
+
+  typedef enum logic [2:0] {
+    ACTION_BURST,
+    ACTION_START,
+    ACTION_OVERRUN,
+    ACTION_CHANGE,
+    ACTION_SKIP
+  } action_t;
+
+  // ==========================================================================
+  // Group table
+  // ==========================================================================
+  logic [GROUPS-1:0]                ref_valid;
+  logic [GROUPS-1:0][FRAME_W-1:0]   ref_frame;
+  logic [GROUPS-1:0][5:0]           ref_index;
+  logic [GROUPS-1:0]                running;
+  logic [GROUPS-1:0][FRAME_W-1:0]   read_frame;
+  logic [GROUPS-1:0][FRAME_W-8:0]   read_multiframe;
+  logic [GROUPS-1:0][5:0]           read_index;
+  logic [GROUPS-1:0][MEMBER_W-1:0]  read_rank;
+  logic [GROUPS-1:0]                change_pending;
+
+  logic [GROUPS-1:0]                ref_write;
+  logic [GROUPS-1:0]                cursor_write;
+  logic [GROUPS-1:0]                group_clear;
+  logic [GROUPS-1:0]                group_update;
+
+  logic                             window_write;
+  logic [FRAME_W-1:0]               window_frame;
+  logic [5:0]                       window_index;
+
+  logic                             engine_write;
+  logic [SELECT_W-1:0]              engine_group;
+  logic                             engine_running;
+  logic [FRAME_W-1:0]               engine_frame;
+  logic [5:0]                       engine_index;
+  logic [MEMBER_W-1:0]              engine_rank;
+  logic                             engine_pending;
+
+  logic [SELECT_W-1:0]              check_group;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      ref_write[g]    = window_write && (check_group == SELECT_W'(g));
+      cursor_write[g] = engine_write && (engine_group == SELECT_W'(g));
+      group_clear[g]  = !cfg_group_enable[g] && (ref_valid[g] || running[g] || change_pending[g]);
+      group_update[g] = ref_write[g] || cursor_write[g] || group_clear[g];
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_entry
+    logic                group_clock;
+    logic                ref_valid_q;
+    logic [FRAME_W-1:0]  ref_frame_q;
+    logic [5:0]          ref_index_q;
+    logic                running_q;
+    logic [FRAME_W-1:0]  read_frame_q;
+    logic [5:0]          read_index_q;
+    logic [MEMBER_W-1:0] read_rank_q;
+    logic                change_pending_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (group_update[g]),
+      .test_enable (scan_en),
+      .gclk        (group_clock)
+    );
+
+    always_ff @(posedge group_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        ref_valid_q      <= 1'b0;
+        ref_frame_q      <= '0;
+        ref_index_q      <= '0;
+        running_q        <= 1'b0;
+        read_frame_q     <= '0;
+        read_index_q     <= '0;
+        read_rank_q      <= '0;
+        change_pending_q <= 1'b0;
+      end
+      else if (group_clear[g]) begin
+        ref_valid_q      <= 1'b0;
+        running_q        <= 1'b0;
+        change_pending_q <= 1'b0;
+      end
+      else begin
+        if (ref_write[g]) begin
+          ref_valid_q <= 1'b1;
+          ref_frame_q <= window_frame;
+          ref_index_q <= window_index;
+        end
+        if (cursor_write[g]) begin
+          running_q        <= engine_running;
+          read_frame_q     <= engine_frame;
+          read_index_q     <= engine_index;
+          read_rank_q      <= engine_rank;
+          change_pending_q <= engine_pending;
+        end
+      end
+    end
+
+    assign ref_valid[g]       = ref_valid_q;
+    assign ref_frame[g]       = ref_frame_q;
+    assign ref_index[g]       = ref_index_q;
+    assign running[g]         = running_q;
+    assign read_frame[g]      = read_frame_q;
+    assign read_multiframe[g] = read_frame_q[FRAME_W-1:7];
+    assign read_index[g]      = read_index_q;
+    assign read_rank[g]       = read_rank_q;
+    assign change_pending[g]  = change_pending_q;
+  end
+
+  assign status_running = running;
+
+  // ==========================================================================
+  // Window check
+  // ==========================================================================
+  // Stage A compares the byte with the table and, in parallel, with the byte
+  // in stage B. Stage B picks the second result when that byte moves the
+  // same group's reference, so a byte always sees the update of the byte
+  // just before it.
+
+  // The window test is decoded from the frame and index differences, with
+  // no multiplication, to keep the group table update within one cycle.
+  // D = 34 * dF + db, with |db| <= 33.
+  localparam int WINDOW_FRAMES = WINDOW_BYTES / PAYLOAD_BYTES;
+  localparam int WINDOW_REST   = WINDOW_BYTES % PAYLOAD_BYTES;
+
+  localparam logic signed [FRAME_W-1:0] FRAME_ZERO   = '0;
+  localparam logic signed [FRAME_W-1:0] EDGE_AHEAD   = FRAME_W'(WINDOW_FRAMES);
+  localparam logic signed [FRAME_W-1:0] EDGE_BEHIND  = -FRAME_W'(WINDOW_FRAMES);
+  localparam logic signed [FRAME_W-1:0] BEYOND_AHEAD = FRAME_W'(WINDOW_FRAMES + 1);
+  localparam logic signed [FRAME_W-1:0] BEYOND_BEHIND = -FRAME_W'(WINDOW_FRAMES + 1);
+  localparam logic signed [6:0]         REST_HIGH    = 7'(WINDOW_REST);
+  localparam logic signed [6:0]         REST_LOW     = -7'(WINDOW_REST);
+  localparam logic signed [6:0]         BEYOND_HIGH  = 7'(WINDOW_REST - PAYLOAD_BYTES);
+  localparam logic signed [6:0]         BEYOND_LOW   = 7'(PAYLOAD_BYTES - WINDOW_REST);
+
+  function automatic logic [1:0] window_class(
+    input logic [FRAME_W-1:0] frame,
+    input logic [5:0]         index,
+    input logic [FRAME_W-1:0] base_frame,
+    input logic [5:0]         base_index
+  );
+    logic signed [FRAME_W-1:0] frame_difference;
+    logic signed [6:0]         index_difference;
+    logic                      near;
+    logic                      in_window;
+    frame_difference = $signed(frame - base_frame);
+    index_difference = $signed({1'b0, index}) - $signed({1'b0, base_index});
+    near      = (frame_difference <= FRAMES_AHEAD) && (frame_difference >= FRAMES_BEHIND);
+    in_window = ((frame_difference < EDGE_AHEAD) && (frame_difference > EDGE_BEHIND))
+             || ((frame_difference == EDGE_AHEAD) && (index_difference <= REST_HIGH))
+             || ((frame_difference == EDGE_BEHIND) && (index_difference >= REST_LOW))
+             || ((frame_difference == BEYOND_AHEAD) && (index_difference <= BEYOND_HIGH))
+             || ((frame_difference == BEYOND_BEHIND) && (index_difference >= BEYOND_LOW));
+    window_class[1] = near && in_window;
+    window_class[0] = near && ((frame_difference > FRAME_ZERO) || ((frame_difference == FRAME_ZERO) && (index_difference > 7'sd0)));
+  endfunction
+
+  logic                 a_take_part;
+  logic                 a_group_exists;
+  logic [SELECT_W-1:0]  a_group;
+  logic [1:0]           a_table_class;
+  logic [1:0]           a_previous_class;
+
+  logic                 b_valid;
+  logic                 b_idle;
+  logic [MEMBER_W-1:0]  b_member;
+  logic [SELECT_W-1:0]  b_group;
+  logic [FRAME_W-1:0]   b_frame;
+  logic [5:0]           b_index;
+  logic                 b_ref_valid;
+  logic [1:0]           b_table_class;
+  logic [1:0]           b_previous_class;
+  logic                 b_same_group;
+  logic                 b_previous_wrote;
+
+  logic                 b_use_previous;
+  logic                 b_has_ref;
+  logic                 b_inside;
+  logic                 b_ahead;
+
+  logic [MEMBERS-1:0]   delay_alarm;
+
+  assign a_group        = byte_group[SELECT_W-1:0];
+  assign a_group_exists = (byte_group < GROUP_W'(GROUPS));
+  assign a_take_part    = byte_valid && a_group_exists && cfg_member_enable[byte_member] && cfg_group_enable[a_group];
+
+  assign a_table_class    = window_class(byte_frame, byte_index, ref_frame[a_group], ref_index[a_group]);
+  assign a_previous_class = window_class(byte_frame, byte_index, b_frame, b_index);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_valid          <= 1'b0;
+      b_idle           <= 1'b0;
+      b_member         <= '0;
+      b_group          <= '0;
+      b_frame          <= '0;
+      b_index          <= '0;
+      b_ref_valid      <= 1'b0;
+      b_table_class    <= '0;
+      b_previous_class <= '0;
+      b_same_group     <= 1'b0;
+      b_previous_wrote <= 1'b0;
+    end
+    else begin
+      b_valid          <= a_take_part;
+      b_idle           <= byte_valid && !a_take_part;
+      b_member         <= byte_member;
+      b_group          <= a_group;
+      b_frame          <= byte_frame;
+      b_index          <= byte_index;
+      b_ref_valid      <= ref_valid[a_group];
+      b_table_class    <= a_table_class;
+      b_previous_class <= a_previous_class;
+      b_same_group     <= b_valid && (b_group == a_group);
+      b_previous_wrote <= window_write;
+    end
+  end
+
+  // A byte that lands in the same cycle as the previous byte's write uses
+  // the comparison with that byte, because the table still holds the old R.
+  assign b_use_previous = b_same_group && b_previous_wrote;
+  assign b_has_ref      = b_use_previous || b_ref_valid;
+  assign b_inside       = b_use_previous ? b_previous_class[1] : b_table_class[1];
+  assign b_ahead        = b_use_previous ? b_previous_class[0] : b_table_class[0];
+
+  assign check_group  = b_group;
+  assign window_write = b_valid && cfg_group_enable[b_group] && (!b_has_ref || (b_inside && b_ahead));
+  assign window_frame = b_frame;
+  assign window_index = b_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_alarm <= '0;
+    end
+    else if (b_valid) begin
+      delay_alarm[b_member] <= b_has_ref && !b_inside;
+    end
+    else if (b_idle) begin
+      delay_alarm[b_member] <= 1'b0;
+    end
+  end
+
+  assign status_delay_alarm = delay_alarm;
+
+  // ==========================================================================
+  // Read lag of each group
+  // ==========================================================================
+  logic [GROUPS-1:0] lag_ready;
+  logic [GROUPS-1:0] lag_over;
+  logic [GROUPS-1:0] lead_ready;
+  logic [GROUPS-1:0] lead_over;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [FRAME_W-1:0] frame_lead;
+      logic signed [6:0]  index_lead;
+      logic signed [10:0] lead;
+      logic               far;
+      frame_lead    = ref_frame[g] - read_frame[g];
+      index_lead    = $signed({1'b0, ref_index[g]}) - $signed({1'b0, read_index[g]});
+      far           = !frame_lead[FRAME_W-1] && (frame_lead[FRAME_W-2:4] != '0);
+      lead          = $signed({1'b0, frame_lead[3:0]}) * 11'sd34 + 11'(index_lead);
+      lead_ready[g] = running[g] && ref_valid[g] && !frame_lead[FRAME_W-1] && (far || (lead >= READY_LEAD));
+      lead_over[g]  = running[g] && ref_valid[g] && !frame_lead[FRAME_W-1] && (far || (lead > LIMIT_LEAD));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_ready <= '0;
+      lag_over  <= '0;
+    end
+    else begin
+      lag_ready <= lead_ready;
+      lag_over  <= lead_over;
+    end
+  end
+
+  // ==========================================================================
+  // Requests and round robin
+  // ==========================================================================
+  logic [GROUPS-1:0]   request_start;
+  logic [GROUPS-1:0]   request_overrun;
+  logic [GROUPS-1:0]   request_change;
+  logic [GROUPS-1:0]   request_skip;
+  logic [GROUPS-1:0]   request_burst;
+  logic [GROUPS-1:0]   request_any;
+  logic [GROUPS-1:0]   recent;
+  logic [GROUPS-1:0]   request_masked;
+
+  logic                pick_valid;
+  logic [SELECT_W-1:0] pick_group;
+  action_t             pick_action;
+  logic                pick_load;
+  logic                pick_drop;
+  logic                pick_found;
+  logic [SELECT_W-1:0] pick_next_group;
+  action_t             pick_next_action;
+  logic [SELECT_W-1:0] last_served;
+
+  logic                engine_busy;
+  logic [1:0]          engine_slot;
+  logic [SELECT_W-1:0] lookup_group_held;
+  logic                lookup_hit;
+  logic                writes_idle;
+  logic                burst_begin;
+  logic                lookup_valid;
+  logic [SELECT_W-1:0] lookup_group;
+
+  logic                do_action;
+  logic                pick_fresh;
+  logic                action_last_valid;
+  logic [SELECT_W-1:0] action_last_group;
+
+  // An action changes the group's read position, and the lag flags follow
+  // two cycles later, so the group sits out the arbitration for that time.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      recent[g] = (do_action && (pick_group == SELECT_W'(g))) || (action_last_valid && (action_last_group == SELECT_W'(g)));
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic active;
+      logic settled;
+      active   = cfg_group_enable[g] && !recent[g];
+      settled  = running[g] && lag_ready[g] && !lag_over[g];
+      request_start[g]   = active && ref_valid[g] && !running[g];
+      request_overrun[g] = active && running[g] && lag_over[g];
+      request_change[g]  = active && settled && change_pending[g];
+      request_skip[g]    = active && settled && !change_pending[g] && (current_count[g] == '0);
+      request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_ready[g];
+      request_any[g]     = request_start[g] || request_overrun[g] || request_change[g] || request_skip[g] || request_burst[g];
+    end
+  end
+
+  // first requester after the group served last, else the first of all
+  always_comb begin
+    pick_found      = 1'b0;
+    pick_next_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      request_masked[g] = request_any[g] && (SELECT_W'(g) > last_served);
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (request_any[g]) begin
+        pick_found      = 1'b1;
+        pick_next_group = SELECT_W'(g);
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (request_masked[g]) begin
+        pick_next_group = SELECT_W'(g);
+      end
+    end
+  end
+
+  always_comb begin
+    if (request_start[pick_next_group]) begin
+      pick_next_action = ACTION_START;
+    end
+    else if (request_overrun[pick_next_group]) begin
+      pick_next_action = ACTION_OVERRUN;
+    end
+    else if (request_change[pick_next_group]) begin
+      pick_next_action = ACTION_CHANGE;
+    end
+    else if (request_skip[pick_next_group]) begin
+      pick_next_action = ACTION_SKIP;
+    end
+    else begin
+      pick_next_action = ACTION_BURST;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid        <= 1'b0;
+      pick_fresh        <= 1'b0;
+      pick_group        <= '0;
+      lookup_group_held <= '0;
+      pick_action       <= ACTION_BURST;
+      last_served       <= '0;
+      action_last_valid <= 1'b0;
+      action_last_group <= '0;
+    end
+    else begin
+      if (burst_begin) begin
+        pick_valid <= 1'b0;
+        pick_fresh <= 1'b0;
+      end
+      else if (pick_load) begin
+        pick_valid  <= pick_found;
+        pick_fresh  <= 1'b1;
+        pick_group  <= pick_next_group;
+        pick_action <= pick_next_action;
+      end
+      else begin
+        pick_fresh <= 1'b0;
+      end
+
+      // The lookup group is kept in its own register, equal to the burst's
+      // group while a burst runs and to pick_group otherwise, so that the
+      // cursor select does not start behind a multiplexer.
+      if (lookup_valid && lookup_hit && (engine_slot != 2'd3)) begin
+        lookup_group_held <= lookup_group;
+      end
+      else if (pick_load && !burst_begin) begin
+        lookup_group_held <= pick_next_group;
+      end
+      else begin
+        lookup_group_held <= pick_group;
+      end
+      if (do_action || burst_begin) begin
+        last_served <= pick_group;
+      end
+      action_last_valid <= do_action;
+      action_last_group <= pick_group;
+    end
+  end
+
+  // ==========================================================================
+  // Lookup stage
+  // ==========================================================================
+  // One byte of a burst is stepped each cycle. The cursor gives the byte's
+  // position and its rank in the group's sequence order, and it advances by
+  // the group's carrying count, taken from the next table when the cursor
+  // has just entered a new 16 ms multiframe. That table change is made at
+  // the end of the cycle, so the member search one cycle later always reads
+  // the current table. A rank below the count always has its member, which
+  // keeps the search off the cursor's own update.
+
+  logic [FRAME_W-1:0]  cursor_frame;
+  logic [5:0]          cursor_index;
+  logic [MEMBER_W-1:0] cursor_rank;
+  logic                cursor_pending;
+  logic [GROUP_W-1:0]  lookup_group_id;
+
+
+  logic                rank_wrap;
+  logic                index_wrap;
+  logic [FRAME_W-1:0]  step_frame;
+  logic [5:0]          step_index;
+  logic [MEMBER_W-1:0] step_rank;
+  logic                step_enters;
+
+  logic [FRAME_W-1:0]  action_ref_frame;
+  logic [5:0]          action_ref_index;
+  logic [FRAME_W-1:7]  pick_multiframe;
+  logic [FRAME_W-1:0]  lag_target_frame;
+  logic [5:0]          lag_target_index;
+  logic [FRAME_W-1:0]  lag_frame;
+  logic [5:0]          lag_index;
+  logic                lag_enters;
+
+  assign burst_begin  = !engine_busy && pick_valid && (pick_action == ACTION_BURST) && writes_idle && running[pick_group];
+  assign do_action    = !engine_busy && pick_valid && !pick_fresh && (pick_action != ACTION_BURST);
+  assign lookup_valid = engine_busy || burst_begin;
+  assign lookup_group = lookup_group_held;
+  assign pick_drop    = pick_valid && (pick_action == ACTION_BURST) && !running[pick_group];
+
+  // The next pick is taken in the last lookup of a burst, so that the word
+  // in flight has been counted by group_ready when a second burst follows.
+  assign pick_load    = (!pick_valid || do_action || pick_drop) && (!engine_busy || (engine_slot == 2'd3));
+
+  // Every group's next cursor is formed ahead of the group select, so the
+  // lookup path holds one multiplexer and no carry chain.
+  logic [GROUPS-1:0]                group_count_zero;
+  logic [GROUPS-1:0]                group_rank_wrap;
+  logic [GROUPS-1:0]                group_index_wrap;
+  logic [GROUPS-1:0][MEMBER_W-1:0]  group_rank_step;
+  logic [GROUPS-1:0][5:0]           group_index_step;
+  logic [GROUPS-1:0][FRAME_W-1:0]   group_frame_step;
+  logic [GROUPS-1:0]                group_frame_enters;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [6:0]         count;
+      logic [FRAME_W-1:0] frame;
+      count                  = change_pending[g] ? next_count[g] : current_count[g];
+      frame                  = read_frame[g];
+      group_count_zero[g]    = (count == '0);
+      group_rank_wrap[g]     = ({1'b0, read_rank[g]} + 7'd1) >= count;
+      group_index_wrap[g]    = (read_index[g] == 6'(PAYLOAD_BYTES - 1));
+      group_rank_step[g]     = read_rank[g] + 1'b1;
+      group_index_step[g]    = group_index_wrap[g] ? '0 : read_index[g] + 1'b1;
+      group_frame_step[g]    = frame + 1'b1;
+      group_frame_enters[g]  = (frame[6:0] == 7'h7F);
+    end
+  end
+
+  assign cursor_frame    = read_frame[lookup_group];
+  assign cursor_index    = read_index[lookup_group];
+  assign cursor_rank     = read_rank[lookup_group];
+  assign cursor_pending  = change_pending[lookup_group];
+  assign lookup_group_id = GROUP_W'(lookup_group);
+
+  assign lookup_hit = !group_count_zero[lookup_group];
+
+  // cursor step
+  assign rank_wrap   = group_rank_wrap[lookup_group];
+  assign index_wrap  = group_index_wrap[lookup_group];
+  assign step_rank   = rank_wrap ? '0 : group_rank_step[lookup_group];
+  assign step_index  = rank_wrap ? group_index_step[lookup_group] : cursor_index;
+  assign step_frame  = (rank_wrap && index_wrap) ? group_frame_step[lookup_group] : cursor_frame;
+  assign step_enters = rank_wrap && index_wrap && group_frame_enters[lookup_group];
+
+
+  // positions for the actions, from the group's reference
+  assign action_ref_frame = ref_frame[pick_group];
+  assign action_ref_index = ref_index[pick_group];
+  assign pick_multiframe  = read_multiframe[pick_group];
+
+  always_comb begin
+    if (action_ref_index >= 6'(LAG_REST)) begin
+      lag_target_index = action_ref_index - 6'(LAG_REST);
+      lag_target_frame = action_ref_frame - FRAME_W'(LAG_FRAMES);
+    end
+    else begin
+      lag_target_index = action_ref_index + 6'(PAYLOAD_BYTES - LAG_REST);
+      lag_target_frame = action_ref_frame - FRAME_W'(LAG_FRAMES + 1);
+    end
+  end
+
+  // The target R - 224 of the picked group is registered, and an action
+  // waits one cycle after its pick, to keep the subtraction off the group
+  // table update. R may move on in that cycle, which leaves the new lag a
+  // little above 224.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_frame  <= '0;
+      lag_index  <= '0;
+      lag_enters <= 1'b0;
+    end
+    else begin
+      lag_frame  <= lag_target_frame;
+      lag_index  <= lag_target_index;
+      lag_enters <= (lag_target_frame[FRAME_W-1:7] != pick_multiframe);
+    end
+  end
+
+  // cursor write-back
+  always_comb begin
+    engine_write   = 1'b0;
+    engine_group   = lookup_group;
+    engine_running = 1'b1;
+    engine_frame   = cursor_frame;
+    engine_index   = cursor_index;
+    engine_rank    = cursor_rank;
+    engine_pending = cursor_pending;
+    table_change   = 1'b0;
+
+    if (lookup_valid) begin
+      if (lookup_hit) begin
+        engine_write   = 1'b1;
+        engine_frame   = step_frame;
+        engine_index   = step_index;
+        engine_rank    = step_rank;
+        engine_pending = step_enters;
+        table_change   = cursor_pending;
+      end
+      else if (cursor_pending) begin
+        engine_write   = 1'b1;
+        engine_pending = 1'b0;
+        table_change   = 1'b1;
+      end
+    end
+    else if (do_action) begin
+      engine_write = 1'b1;
+      case (pick_action)
+        ACTION_START: begin
+          engine_frame   = {action_ref_frame[FRAME_W-1:7] + 1'b1, 7'b0};
+          engine_index   = '0;
+          engine_rank    = '0;
+          engine_pending = 1'b1;
+        end
+        ACTION_OVERRUN: begin
+          engine_frame   = lag_frame;
+          engine_index   = lag_index;
+          engine_rank    = '0;
+          engine_pending = cursor_pending || lag_enters;
+        end
+        ACTION_SKIP: begin
+          engine_rank = '0;
+          if (lag_enters) begin
+            engine_frame   = {cursor_frame[FRAME_W-1:7] + 1'b1, 7'b0};
+            engine_index   = '0;
+            engine_pending = 1'b1;
+          end
+          else begin
+            engine_frame = lag_frame;
+            engine_index = lag_index;
+          end
+        end
+        default: begin
+          engine_pending = 1'b0;
+          table_change   = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign table_change_group = lookup_group_id;
+
+  // burst sequencing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_busy <= 1'b0;
+      engine_slot <= '0;
+    end
+    else if (lookup_valid) begin
+      if (!lookup_hit) begin
+        engine_busy <= 1'b0;
+        engine_slot <= '0;
+      end
+      else begin
+        engine_busy <= (engine_slot != 2'd3);
+        engine_slot <= engine_slot + 1'b1;
+      end
+    end
+  end
+
+  assign burst_abort = lookup_valid && !lookup_hit;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_overrun       <= 1'b0;
+      event_overrun_group <= '0;
+    end
+    else begin
+      event_overrun       <= do_action && (pick_action == ACTION_OVERRUN);
+      event_overrun_group <= GROUP_W'(pick_group);
+    end
+  end
+
+  // ==========================================================================
+  // Match stage: member search and bank address
+  // ==========================================================================
+  logic                   match_valid;
+  logic [SELECT_W-1:0]    match_group;
+  logic [MEMBER_W-1:0]    match_rank;
+  logic [6:0]             match_frame;
+  logic [5:0]             match_index;
+  logic [1:0]             match_slot;
+  logic [GROUP_W-1:0]     match_group_id;
+  logic [MEMBERS-1:0]     match_member_hit;
+  logic [MEMBER_W-1:0]    match_member;
+  logic [BANKS-1:0]       match_bank;
+  logic [7:0]             match_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      match_group <= '0;
+      match_rank  <= '0;
+      match_frame <= '0;
+      match_index <= '0;
+      match_slot  <= '0;
+    end
+    else begin
+      match_valid <= lookup_valid && lookup_hit;
+      match_group <= lookup_group;
+      match_rank  <= cursor_rank;
+      match_frame <= cursor_frame[6:0];
+      match_index <= cursor_index;
+      match_slot  <= engine_slot;
+    end
+  end
+
+  assign match_group_id = GROUP_W'(match_group);
+
+  always_comb begin
+    match_member = '0;
+    match_bank   = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      match_member_hit[m] = current_carrying[m] && (current_group[m] == match_group_id) && (current_rank[m] == match_rank);
+      if (match_member_hit[m]) begin
+        match_member = match_member | MEMBER_W'(m);
+      end
+      match_bank[m % BANKS] = match_bank[m % BANKS] | match_member_hit[m];
+    end
+  end
+
+  // A = F[6:0] * 34 + b, modulo 256
+  assign match_address = {match_frame[6:0], 1'b0} + {match_frame[2:0], 5'b0} + {2'b0, match_index};
+
+  // ==========================================================================
+  // Read stage: bank ports and write buffers
+  // ==========================================================================
+  logic                   read_valid;
+  logic [BANKS-1:0]       read_bank;
+  logic [BANK_ADDR_W-1:0] read_row;
+  logic [1:0]             read_lane;
+  logic [1:0]             read_slot;
+  logic [SELECT_W-1:0]    read_group;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_bank  <= '0;
+      read_row   <= '0;
+      read_lane  <= '0;
+      read_slot  <= '0;
+      read_group <= '0;
+    end
+    else begin
+      read_valid <= match_valid;
+      read_bank  <= match_bank;
+      read_row   <= {match_member[5:3], match_address[7:2]};
+      read_lane  <= match_address[1:0];
+      read_slot  <= match_slot;
+      read_group <= match_group;
+    end
+  end
+
+  assign burst_first_read = read_valid && (read_slot == 2'd0);
+  assign burst_group      = GROUP_W'(read_group);
+
+  logic [BANKS-1:0]                  bank_read;
+  logic [BANKS-1:0]                  buffer_push;
+  logic [BANKS-1:0]                  buffer_pop;
+  logic [BANKS-1:0]                  buffer_empty;
+  logic [BANKS-1:0]                  write_direct;
+  logic [BANKS-1:0][BANK_ADDR_W-1:0] buffer_row;
+  logic [BANKS-1:0][31:0]            buffer_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic incoming;
+
+    assign bank_read[b]    = read_valid && read_bank[b];
+    assign incoming        = line_valid && (line_bank == 3'(b));
+    assign write_direct[b] = incoming && !bank_read[b] && buffer_empty[b];
+    assign buffer_pop[b]   = !bank_read[b] && !buffer_empty[b];
+    assign buffer_push[b]  = incoming && !write_direct[b];
+
+    write_buffer u_buffer (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .push      (buffer_push[b]),
+      .push_row  (line_row),
+      .push_data (line_data),
+      .pop       (buffer_pop[b]),
+      .empty     (buffer_empty[b]),
+      .head_row  (buffer_row[b]),
+      .head_data (buffer_data[b])
+    );
+
+    assign bank_en[b]    = bank_read[b] || write_direct[b] || buffer_pop[b];
+    assign bank_we[b]    = !bank_read[b] && (write_direct[b] || buffer_pop[b]);
+    assign bank_addr[b]  = bank_read[b] ? read_row : (buffer_pop[b] ? buffer_row[b] : line_row);
+    assign bank_wdata[b] = buffer_pop[b] ? buffer_data[b] : line_data;
+  end
+
+  // A burst starts only with every buffer empty and no write about to queue.
+  assign writes_idle = (&buffer_empty) && !(|buffer_push);
+
+  // ==========================================================================
+  // Data stage: bank pins into the pack register
+  // ==========================================================================
+  // The byte is taken from the bank pins in the second half of the cycle, so
+  // the bank and lane select is one-hot from flip-flops and the byte passes
+  // a single AND-OR level before the pack register or the word switch.
+  logic                      data_valid;
+  logic [BANKS*4-1:0]        data_select;
+  logic [1:0]                data_slot;
+  logic [SELECT_W-1:0]       data_group;
+  logic [7:0]                data_byte;
+  logic [2:0][7:0]           pack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid  <= 1'b0;
+      data_select <= '0;
+      data_slot   <= '0;
+      data_group  <= '0;
+    end
+    else begin
+      data_valid <= read_valid;
+      for (int b = 0; b < BANKS; b++) begin
+        for (int l = 0; l < 4; l++) begin
+          data_select[4*b+l] <= read_valid && read_bank[b] && (read_lane == 2'(l));
+        end
+      end
+      data_slot  <= read_slot;
+      data_group <= read_group;
+    end
+  end
+
+  logic [BANKS*4-1:0][7:0]   data_candidate;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_data
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign data_candidate[4*b+l] = bank_rdata[b][31-8*l -: 8] & {8{data_select[4*b+l]}};
+    end
+  end
+
+  always_comb begin
+    data_byte = '0;
+    for (int i = 0; i < BANKS * 4; i++) begin
+      data_byte = data_byte | data_candidate[i];
+    end
+  end
+
+  // The pack register holds data only and is overwritten by every burst.
+  always_ff @(posedge clk) begin
+    if (data_valid && (data_slot != 2'd3)) begin
+      pack[data_slot] <= data_byte;
+    end
+  end
+
+  assign aligner_word_valid = data_valid && (data_slot == 2'd3);
+  assign aligner_word_group = GROUP_W'(data_group);
+  assign aligner_word_data  = {pack[0], pack[1], pack[2], data_byte};
+
+endmodule

@@ -1,0 +1,319 @@
+// ============================================================================
+// lcas_sink.sv   LCAS tables, sequence ranks, MST and RS-Ack
+// ============================================================================
+
+module lcas_sink
+  import vcat_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+
+  input  logic [MEMBERS-1:0]                cfg_member_enable,
+  input  logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group,
+  input  logic [GROUPS-1:0]                 cfg_group_enable,
+  input  logic [GROUPS-1:0]                 cfg_group_lcas,
+
+  input  logic                              word_valid,
+  input  logic [MEMBER_W-1:0]               word_member,
+  input  logic [5:0]                        word_sq,
+  input  logic [3:0]                        word_ctrl,
+
+  input  logic [MEMBERS-1:0]                member_locked,
+  input  logic [MEMBERS-1:0]                member_mfi_valid,
+  input  logic [MEMBERS-1:0]                member_delay_alarm,
+
+  input  logic                              table_change,
+  input  logic [GROUP_W-1:0]                table_change_group,
+
+  output logic [MEMBERS-1:0]                current_carrying,
+  output logic [MEMBERS-1:0][GROUP_W-1:0]   current_group,
+  output logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank,
+  output logic [GROUPS-1:0][6:0]            current_count,
+  output logic [GROUPS-1:0][6:0]            next_count,
+
+  output logic [MEMBERS-1:0]                status_carrying,
+  output logic [MEMBERS-1:0][3:0]           status_ctrl,
+  output logic [MEMBERS-1:0][5:0]           status_sq,
+  output logic [MEMBERS-1:0]                status_mst,
+  output logic [GROUPS-1:0]                 status_rs_ack,
+  output logic [GROUPS-1:0][6:0]            status_carrying_count,
+
+  output logic [63:0]                       lcas_mst,
+  output logic [GROUPS-1:0]                 lcas_rs_ack
+);
+
+  localparam int SELECT_W = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+  localparam int STEP_W   = MEMBER_W + 1;
+
+  // Sequence state of a table entry, for the RS-Ack rule. Only NORM, EOS
+  // and DNU are in the sequence, so steps between IDLE and ADD never count.
+  localparam logic [1:0] CODE_NONE = 2'd0;
+  localparam logic [1:0] CODE_NORM = 2'd1;
+  localparam logic [1:0] CODE_EOS  = 2'd2;
+  localparam logic [1:0] CODE_DNU  = 2'd3;
+
+  function automatic logic [1:0] sequence_code(input logic [3:0] control);
+    case (control)
+      CTRL_NORM: sequence_code = CODE_NORM;
+      CTRL_EOS:  sequence_code = CODE_EOS;
+      CTRL_DNU:  sequence_code = CODE_DNU;
+      default:   sequence_code = CODE_NONE;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Received words (next table)
+  // ==========================================================================
+  logic [MEMBERS-1:0][3:0] ctrl;
+  logic [MEMBERS-1:0][5:0] sq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= '0;
+      sq   <= '0;
+    end
+    else if (word_valid) begin
+      ctrl[word_member] <= word_ctrl;
+      sq[word_member]   <= word_sq;
+    end
+  end
+
+  // ==========================================================================
+  // Membership and MST
+  // ==========================================================================
+  logic [MEMBERS-1:0]      taking_part;
+  logic [MEMBERS-1:0]      accepted;
+  logic [MEMBERS-1:0]      live_carrying;
+  logic [MEMBERS-1:0][1:0] live_code;
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic [GROUP_W-1:0]  group_number;
+      logic [SELECT_W-1:0] group;
+      logic                group_exists;
+      logic                carries;
+      group_number = cfg_member_group[m];
+      group        = group_number[SELECT_W-1:0];
+      group_exists = (group_number < GROUP_W'(GROUPS));
+      if (cfg_group_lcas[group]) begin
+        carries = (ctrl[m] == CTRL_NORM) || (ctrl[m] == CTRL_EOS);
+      end
+      else begin
+        carries = (ctrl[m] == CTRL_FIXED);
+      end
+      taking_part[m]   = cfg_member_enable[m] && group_exists && cfg_group_enable[group] && member_locked[m] && member_mfi_valid[m];
+      accepted[m]      = taking_part[m] && !member_delay_alarm[m];
+      live_carrying[m] = accepted[m] && carries;
+      live_code[m]     = (cfg_member_enable[m] && group_exists) ? sequence_code(ctrl[m]) : CODE_NONE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lcas_mst <= '1;
+    end
+    else begin
+      lcas_mst <= 64'(~accepted);
+    end
+  end
+
+  // ==========================================================================
+  // Rank sweep
+  // ==========================================================================
+  // The next table is copied into a snapshot, and one member of it is
+  // compared with all members each cycle. A member's rank is the number of
+  // carrying members of its group before it in (SQ, member) order. After 64
+  // steps the ranks and their snapshot are published together as the next
+  // table, so a table change always takes a consistent set. The member of
+  // each step is fetched into a register a cycle before its comparison.
+  logic [STEP_W-1:0]                sweep_step;
+  logic [MEMBERS-1:0]               snap_carrying;
+  logic [MEMBERS-1:0][1:0]          snap_code;
+  logic [MEMBERS-1:0][GROUP_W-1:0]  snap_group;
+  logic [MEMBERS-1:0][5:0]          snap_sq;
+  logic [MEMBERS-1:0][MEMBER_W-1:0] rank_count;
+  logic [GROUPS-1:0][6:0]           group_count;
+
+  logic                             sweep_snap;
+  logic                             fetch_valid;
+  logic [MEMBER_W-1:0]              fetch_member;
+  logic                             fetch_carrying;
+  logic [GROUP_W-1:0]               fetch_group;
+  logic [5:0]                       fetch_sq;
+  logic                             fetch_last;
+  logic [MEMBERS-1:0]               rank_add;
+  logic [MEMBERS-1:0][MEMBER_W-1:0] rank_sum;
+  logic [GROUPS-1:0][6:0]           count_sum;
+
+  logic [MEMBERS-1:0]               next_carrying;
+  logic [MEMBERS-1:0][GROUP_W-1:0]  next_group;
+  logic [MEMBERS-1:0][MEMBER_W-1:0] next_rank;
+  logic [MEMBERS-1:0][5:0]          next_sq;
+  logic [MEMBERS-1:0][1:0]          next_code;
+
+  assign sweep_snap = sweep_step[STEP_W-1];
+  assign fetch_last = fetch_valid && (fetch_member == MEMBER_W'(MEMBERS - 1));
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      rank_add[m] = fetch_valid && fetch_carrying && (fetch_group == snap_group[m]) && ({fetch_sq, fetch_member} < {snap_sq[m], MEMBER_W'(m)});
+      rank_sum[m] = rank_count[m] + MEMBER_W'(rank_add[m]);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      count_sum[g] = group_count[g] + 7'(fetch_valid && fetch_carrying && (fetch_group == GROUP_W'(g)));
+    end
+  end
+
+  // step fetch
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_step     <= STEP_W'(MEMBERS);
+      fetch_valid    <= 1'b0;
+      fetch_member   <= '0;
+      fetch_carrying <= 1'b0;
+      fetch_group    <= '0;
+      fetch_sq       <= '0;
+    end
+    else begin
+      sweep_step     <= sweep_snap ? '0 : sweep_step + 1'b1;
+      fetch_valid    <= !sweep_snap;
+      fetch_member   <= sweep_step[MEMBER_W-1:0];
+      fetch_carrying <= snap_carrying[sweep_step[MEMBER_W-1:0]];
+      fetch_group    <= snap_group[sweep_step[MEMBER_W-1:0]];
+      fetch_sq       <= snap_sq[sweep_step[MEMBER_W-1:0]];
+    end
+  end
+
+  // The last comparison and the next snapshot share a cycle, so the
+  // published table is taken from the old snapshot and the sums.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_carrying <= '0;
+      snap_code     <= '0;
+      snap_group    <= '0;
+      snap_sq       <= '0;
+      rank_count    <= '0;
+      group_count   <= '0;
+      next_carrying <= '0;
+      next_group    <= '0;
+      next_sq       <= '0;
+      next_code     <= '0;
+      next_rank     <= '0;
+      next_count    <= '0;
+    end
+    else begin
+      if (fetch_last) begin
+        next_carrying <= snap_carrying;
+        next_group    <= snap_group;
+        next_sq       <= snap_sq;
+        next_code     <= snap_code;
+        next_rank     <= rank_sum;
+        next_count    <= count_sum;
+      end
+      if (sweep_snap) begin
+        snap_carrying <= live_carrying;
+        snap_code     <= live_code;
+        snap_group    <= cfg_member_group;
+        snap_sq       <= sq;
+        rank_count    <= '0;
+        group_count   <= '0;
+      end
+      else begin
+        rank_count  <= rank_sum;
+        group_count <= count_sum;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Current table
+  // ==========================================================================
+  logic [MEMBERS-1:0][5:0] current_sq;
+  logic [MEMBERS-1:0][1:0] current_code;
+  logic [SELECT_W-1:0]     change_select;
+  logic [MEMBERS-1:0]      change_takes;
+  logic [MEMBERS-1:0]      change_leaves;
+  logic [MEMBERS-1:0]      change_differs;
+  logic [GROUPS-1:0]       table_lost;
+  logic                    change_lost;
+  logic [GROUPS-1:0]       rs_ack;
+
+  assign change_select = table_change_group[SELECT_W-1:0];
+
+  // A disabled group loses its current table. Its entries stay in place
+  // but count as empty at the group's next table change.
+  assign change_lost = table_lost[change_select];
+
+  always_comb begin
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic [1:0] code_before;
+      logic [1:0] code_after;
+      change_takes[m]     = table_change && (next_group[m] == table_change_group);
+      change_leaves[m]    = table_change && (current_group[m] == table_change_group);
+      code_before         = ((current_group[m] == table_change_group) && !change_lost) ? current_code[m] : CODE_NONE;
+      code_after          = (next_group[m] == table_change_group) ? next_code[m] : CODE_NONE;
+      change_differs[m]   = ((code_before != CODE_NONE) || (code_after != CODE_NONE)) && ((code_before != code_after) || (current_sq[m] != next_sq[m]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_carrying <= '0;
+      current_group    <= '0;
+      current_rank     <= '0;
+      current_sq       <= '0;
+      current_code     <= '0;
+    end
+    else begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (change_takes[m]) begin
+          current_carrying[m] <= next_carrying[m];
+          current_group[m]    <= next_group[m];
+          current_rank[m]     <= next_rank[m];
+          current_sq[m]       <= next_sq[m];
+          current_code[m]     <= next_code[m];
+        end
+        else if (change_leaves[m]) begin
+          current_carrying[m] <= 1'b0;
+          current_code[m]     <= CODE_NONE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_count <= '0;
+      table_lost    <= '0;
+      rs_ack        <= '0;
+    end
+    else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!cfg_group_enable[g]) begin
+          current_count[g] <= '0;
+          table_lost[g]    <= 1'b1;
+        end
+        else if (table_change && (change_select == SELECT_W'(g))) begin
+          current_count[g] <= next_count[g];
+          table_lost[g]    <= 1'b0;
+          if (|change_differs) begin
+            rs_ack[g] <= !rs_ack[g];
+          end
+        end
+      end
+    end
+  end
+
+  assign lcas_rs_ack = rs_ack;
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+  assign status_carrying       = current_carrying & accepted;
+  assign status_ctrl           = ctrl;
+  assign status_sq             = sq;
+  assign status_mst            = lcas_mst;
+  assign status_rs_ack         = rs_ack;
+  assign status_carrying_count = current_count;
+
+endmodule

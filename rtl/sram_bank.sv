@@ -1,0 +1,39 @@
+// ============================================================================
+// sram_bank.sv   Delay bank wrapper around the 512x32 SRAM macro
+// ============================================================================
+
+module sram_bank (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [8:0]  addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic chip_select_n;
+  logic write_enable_n;
+
+  // Port 1 is deselected, so its data pins are left unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] port1_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign chip_select_n  = ~en;
+  assign write_enable_n = ~we;
+
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (chip_select_n),
+    .web0   (write_enable_n),
+    .wmask0 (4'hF),
+    .addr0  (addr),
+    .din0   (wdata),
+    .dout0  (rdata),
+    .clk1   (clk),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  (port1_data)
+  );
+
+endmodule

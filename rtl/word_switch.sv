@@ -1,0 +1,188 @@
+// ============================================================================
+// word_switch.sv   Channel map, channel FIFOs and drop events
+// ============================================================================
+
+module word_switch
+  import vcat_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic [CHANNELS-1:0]               cfg_channel_enable,
+  input  logic [CHANNELS-1:0]               cfg_channel_gfp,
+  input  logic [CHANNELS-1:0][GROUP_W-1:0]  cfg_channel_index,
+  input  logic                              aligner_word_valid,
+  input  logic [GROUP_W-1:0]                aligner_word_group,
+  input  logic [31:0]                       aligner_word_data,
+  input  logic [GFP_STREAMS-1:0]            gfp_word_valid,
+  input  logic [GFP_STREAMS-1:0][31:0]      gfp_word_data,
+  output logic [GROUPS-1:0]                 group_ready,
+  output logic [CHANNELS-1:0]               ch_valid,
+  output logic [CHANNELS*32-1:0]            ch_data,
+  input  logic [CHANNELS-1:0]               ch_ready,
+  output logic                              event_discard,
+  output logic [GROUP_W-1:0]                event_discard_group,
+  output logic [GFP_STREAMS-1:0]            event_gfp_drop
+);
+
+  logic [CHANNELS-1:0]               source_valid;
+  logic [CHANNELS-1:0]               source_owner;
+  logic [CHANNELS-1:0]               map_group;
+  logic [CHANNELS-1:0]               map_gfp;
+  logic [CHANNELS-1:0][GROUP_W-1:0]  map_index;
+
+  logic [CHANNELS-1:0]               push;
+  logic [CHANNELS-1:0][31:0]         stream_data;
+  logic [CHANNELS-1:0][31:0]         push_data;
+  logic [CHANNELS-1:0]               fifo_full;
+  logic [CHANNELS-1:0]               fifo_room;
+  logic [CHANNELS-1:0][31:0]         head_data;
+
+  logic                              group_taken;
+  logic [GFP_STREAMS-1:0]            stream_taken;
+
+  // ------------------------------------------------------------------------
+  // Map decode
+  // ------------------------------------------------------------------------
+  // A channel owns its source when it is enabled, its index names a real
+  // group or stream, and no lower-numbered channel already owns that source.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (cfg_channel_gfp[c]) begin
+        source_valid[c] = cfg_channel_enable[c] && (cfg_channel_index[c] < GROUP_W'(GFP_STREAMS));
+      end
+      else begin
+        source_valid[c] = cfg_channel_enable[c] && (cfg_channel_index[c] < GROUP_W'(GROUPS));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      source_owner[c] = source_valid[c];
+      for (int lower = 0; lower < CHANNELS; lower++) begin
+        if ((lower < c) && source_valid[lower] && (cfg_channel_gfp[lower] == cfg_channel_gfp[c]) && (cfg_channel_index[lower] == cfg_channel_index[c])) begin
+          source_owner[c] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // The decoded map is registered, so every word path starts from flip-flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_group <= '0;
+      map_gfp   <= '0;
+      map_index <= '0;
+    end
+    else begin
+      map_group <= source_owner & ~cfg_channel_gfp;
+      map_gfp   <= source_owner & cfg_channel_gfp;
+      map_index <= cfg_channel_index;
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // FIFO writes
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      push[c] = 1'b0;
+      if (map_group[c]) begin
+        push[c] = aligner_word_valid && (aligner_word_group == map_index[c]);
+      end
+      for (int s = 0; s < GFP_STREAMS; s++) begin
+        if (map_gfp[c] && (map_index[c] == GROUP_W'(s))) begin
+          push[c] = gfp_word_valid[s];
+        end
+      end
+    end
+  end
+
+  // The aligner word arrives late in the cycle, so it enters at the last
+  // gate. The GFP selection and every select come from flip-flops.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      stream_data[c] = '0;
+      for (int s = 0; s < GFP_STREAMS; s++) begin
+        stream_data[c] = stream_data[c] | ({32{map_gfp[c] && (map_index[c] == GROUP_W'(s))}} & gfp_word_data[s]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      push_data[c] = stream_data[c] | ({32{map_group[c]}} & aligner_word_data);
+    end
+  end
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    channel_fifo u_fifo (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (push[c]),
+      .push_data  (push_data[c]),
+      .pop_ready  (ch_ready[c]),
+      .head_valid (ch_valid[c]),
+      .head_data  (head_data[c]),
+      .full       (fifo_full[c]),
+      .room       (fifo_room[c])
+    );
+
+    assign ch_data[32*c +: 32] = head_data[c];
+  end
+
+  // ------------------------------------------------------------------------
+  // Group flow control
+  // ------------------------------------------------------------------------
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_ready[g] = 1'b1;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (map_group[c] && (map_index[c] == GROUP_W'(g)) && !fifo_room[c]) begin
+          group_ready[g] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Discard and drop events
+  // ------------------------------------------------------------------------
+  // A word that meets a full FIFO is lost like an unmapped one, and is
+  // counted the same way.
+  always_comb begin
+    group_taken = 1'b0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (map_group[c] && (aligner_word_group == map_index[c]) && !fifo_full[c]) begin
+        group_taken = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < GFP_STREAMS; s++) begin
+      stream_taken[s] = 1'b0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (map_gfp[c] && (map_index[c] == GROUP_W'(s)) && !fifo_full[c]) begin
+          stream_taken[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_discard       <= 1'b0;
+      event_discard_group <= '0;
+      event_gfp_drop      <= '0;
+    end
+    else begin
+      event_discard       <= aligner_word_valid && !group_taken;
+      event_discard_group <= aligner_word_group;
+      event_gfp_drop      <= gfp_word_valid & ~stream_taken;
+    end
+  end
+
+endmodule

@@ -1,0 +1,67 @@
+// ============================================================================
+// write_buffer.sv   Line write queue in front of one bank
+// ============================================================================
+
+module write_buffer
+  import vcat_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   push,
+  input  logic [BANK_ADDR_W-1:0] push_row,
+  input  logic [31:0]            push_data,
+  input  logic                   pop,
+  output logic                   empty,
+  output logic [BANK_ADDR_W-1:0] head_row,
+  output logic [31:0]            head_data
+);
+
+  localparam int POINTER_W = $clog2(WRITE_BUFFER_DEPTH);
+
+  logic [WRITE_BUFFER_DEPTH-1:0][BANK_ADDR_W-1:0] entry_row;
+  logic [WRITE_BUFFER_DEPTH-1:0][31:0]            entry_data;
+  logic [POINTER_W-1:0]                           head;
+  logic [POINTER_W-1:0]                           tail;
+  logic [POINTER_W:0]                             fill;
+
+  // ------------------------------------------------------------------------
+  // Pointers
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      fill <= '0;
+    end
+    else begin
+      if (push) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+      if (push && !pop) begin
+        fill <= fill + 1'b1;
+      end
+      else if (pop && !push) begin
+        fill <= fill - 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Storage
+  // ------------------------------------------------------------------------
+  // The entries hold data only, so they are left out of reset.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry_row[tail]  <= push_row;
+      entry_data[tail] <= push_data;
+    end
+  end
+
+  assign empty     = (fill == '0);
+  assign head_row  = entry_row[head];
+  assign head_data = entry_data[head];
+
+endmodule

@@ -1,0 +1,2175 @@
+// ============================================================================
+// vcat_rx_tb.sv   Self-checking top-level testbench of vcat_rx
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module vcat_rx_tb;
+  import vcat_pkg::*;
+
+  // ==========================================================================
+  // Bench constants
+  // ==========================================================================
+  localparam int  KMAX             = 12;
+  localparam int  MF_POSITIONS     = 128 * PAYLOAD_BYTES;
+  localparam int  GFP_SOURCE       = 32;
+  localparam int  FILLER_SOURCE    = 64;
+  localparam int  SEARCH_BYTES     = 16000;
+  localparam int  RING_WAIT        = 40;
+  localparam real RING_HALF_NS     = 25.0;
+
+  localparam int  STATUS_REQUEST   = 0;
+  localparam int  STATUS_DONE      = 1;
+  localparam int  STATUS_NOT_READY = 2;
+  localparam int  STATUS_ADDRESS   = 3;
+
+  localparam int  KIND_IDLE        = 0;
+  localparam int  KIND_GROUP       = 1;
+  localparam int  KIND_GFP         = 2;
+  localparam int  KIND_UNCHECKED   = 3;
+
+  // how a channel may pick up its stream again after a gap
+  localparam int  RULE_EXACT       = 0;
+  localparam int  RULE_MULTIFRAME  = 1;
+  localparam int  RULE_POSITION    = 2;
+  localparam int  RULE_WORD        = 3;
+  localparam int  RULE_ANY         = 4;
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_SIZES       = 16'h0001;
+  localparam logic [15:0] ADDR_CH_MAP      = 16'h0010;
+  localparam logic [15:0] ADDR_MBR_CFG     = 16'h0040;
+  localparam logic [15:0] ADDR_GRP_CFG     = 16'h0080;
+  localparam logic [15:0] ADDR_MBR_STAT    = 16'h0100;
+  localparam logic [15:0] ADDR_GRP_STAT    = 16'h0180;
+  localparam logic [15:0] ADDR_GRP_DISCARD = 16'h01C0;
+  localparam logic [15:0] ADDR_GRP_OVERRUN = 16'h01E0;
+  localparam logic [15:0] ADDR_GFP_DROP    = 16'h0200;
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+  logic                 clk            = 1'b0;
+  logic                 rst_n          = 1'b1;
+  logic                 ring_clk       = 1'b0;
+  logic                 ring_rst_n     = 1'b1;
+  logic                 mbr_valid      = 1'b0;
+  logic [5:0]           mbr_member     = '0;
+  logic [7:0]           mbr_data       = '0;
+  logic                 mbr_frame      = 1'b0;
+  logic                 mbr_mframe     = 1'b0;
+  logic [2:0]           gfp_valid      = '0;
+  logic [23:0]          gfp_data       = '0;
+  logic [7:0]           ch_valid;
+  logic [255:0]         ch_data;
+  logic [7:0]           ch_ready       = '0;
+  logic [63:0]          lcas_mst;
+  logic [GROUPS-1:0]    lcas_rs_ack;
+  logic                 ring_in_valid  = 1'b0;
+  logic [7:0]           ring_in_data   = '0;
+  logic                 ring_out_valid;
+  logic [7:0]           ring_out_data;
+  logic                 scan_en        = 1'b0;
+  logic                 scan_mode      = 1'b0;
+  logic [8:0]           scan_in        = '0;
+  logic [8:0]           scan_out;
+
+  vcat_rx dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .mbr_valid      (mbr_valid),
+    .mbr_member     (mbr_member),
+    .mbr_data       (mbr_data),
+    .mbr_frame      (mbr_frame),
+    .mbr_mframe     (mbr_mframe),
+    .gfp_valid      (gfp_valid),
+    .gfp_data       (gfp_data),
+    .ch_valid       (ch_valid),
+    .ch_data        (ch_data),
+    .ch_ready       (ch_ready),
+    .lcas_mst       (lcas_mst),
+    .lcas_rs_ack    (lcas_rs_ack),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  real clk_period_ns = 12.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 12.0;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts 7.3 ns late, so no ring edge meets a clk edge.
+  initial begin
+    #7.3;
+    forever begin
+      #(RING_HALF_NS);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // ==========================================================================
+  // Errors
+  // ==========================================================================
+  int    errors       = 0;
+  int    cycle_count  = 0;
+  string test_name    = "";
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) $display("BENCH ERROR at %0t, cycle %0d: %s", $time, cycle_count, text);
+  endfunction
+
+  // ==========================================================================
+  // Stream contents
+  // ==========================================================================
+  function automatic logic [7:0] stream_byte(input int source, input int index);
+    logic [31:0] h;
+    h = 32'(index) * 32'h9E37_79B1 + 32'(source) * 32'h85EB_CA77 + 32'h1656_67B1;
+    h = h ^ (h >> 15);
+    h = h * 32'h2C1B_3C6D;
+    h = h ^ (h >> 13);
+    return h[23:16];
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int source, input int index);
+    return {stream_byte(source, index), stream_byte(source, index + 1),
+            stream_byte(source, index + 2), stream_byte(source, index + 3)};
+  endfunction
+
+  // ==========================================================================
+  // K4 words
+  // ==========================================================================
+  function automatic logic [2:0] crc3(input logic [28:0] bits);
+    logic [2:0] remainder;
+    logic       feedback;
+    remainder = 3'b000;
+    for (int i = 28; i >= 0; i--) begin
+      feedback  = remainder[2] ^ bits[i];
+      remainder = {remainder[1:0], 1'b0} ^ (feedback ? 3'b011 : 3'b000);
+    end
+    return remainder;
+  endfunction
+
+  // Position 0 of the word is bit 31. GID, RS-Ack and MST are set to show
+  // that the sink ignores them.
+  function automatic logic [31:0] k4_word(input int mfi, input int sq, input int ctrl, input bit bad_crc);
+    logic [28:0] body;
+    body = {5'(mfi), 6'(sq), 4'(ctrl), 1'b1, 4'b0000, 1'b1, 8'hA5};
+    return {body, crc3(body) ^ (bad_crc ? 3'b010 : 3'b000)};
+  endfunction
+
+  function automatic bit carries(input int ctrl, input bit lcas);
+    if (lcas) return ctrl == int'(CTRL_NORM) || ctrl == int'(CTRL_EOS);
+    return ctrl == int'(CTRL_FIXED);
+  endfunction
+
+  // ==========================================================================
+  // Member plan and sequence tables
+  // ==========================================================================
+  int  member_group_of [MEMBERS];
+  bit  member_used     [MEMBERS];
+  bit  member_refused  [MEMBERS];
+  int  word_ctrl       [MEMBERS][KMAX];
+  int  word_sq         [MEMBERS][KMAX];
+  bit  word_bad_crc    [MEMBERS][KMAX];
+  bit  word_missing    [MEMBERS][KMAX];
+  bit  align_bad       [MEMBERS][KMAX];
+  bit  group_lcas      [GROUPS];
+  int  table_count     [GROUPS][KMAX];
+  int  table_cum       [GROUPS][KMAX];
+  int  table_rank      [MEMBERS][KMAX];
+  int  mfi_base = 20;
+
+  // member orders of one group with some members left out, by multiframe
+  int          masked_group = -1;
+  logic [63:0] masked_exclude;
+  int          masked_count   [KMAX];
+  int          masked_members [KMAX][MEMBERS];
+
+  // Loops carry unroll_disable because Verilator otherwise unrolls them into
+  // every inlined call, and the bench then takes minutes to compile.
+  function automatic void clear_plan();
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++) begin
+      member_group_of[m] = -1;
+      member_used[m]     = 1'b0;
+      member_refused[m]  = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < KMAX; k++) begin
+        word_ctrl[m][k]    = int'(CTRL_FIXED);
+        word_sq[m][k]      = 0;
+        word_bad_crc[m][k] = 1'b0;
+        word_missing[m][k] = 1'b0;
+        align_bad[m][k]    = 1'b0;
+        table_rank[m][k]   = -1;
+      end
+    end
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) begin
+      group_lcas[g] = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < KMAX; k++) begin
+        table_count[g][k] = 0;
+        table_cum[g][k]   = 0;
+      end
+    end
+  endfunction
+
+  // The table of multiframe k comes from each member's latest good word
+  // before k, ordered by SQ and then by member number.
+  function automatic void build_tables();
+    int keys [MEMBERS];
+    int count;
+    int cum;
+    int latest;
+    int key;
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) begin
+      cum = 0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < KMAX; k++) begin
+        count = 0;
+        /*verilator unroll_disable*/
+        for (int m = 0; m < MEMBERS; m++) begin
+          table_rank[m][k] = (member_group_of[m] == g) ? -1 : table_rank[m][k];
+          if (!member_used[m] || member_group_of[m] != g || member_refused[m]) continue;
+          latest = -1;
+          /*verilator unroll_disable*/
+          for (int j = k - 1; j >= 0; j--) begin
+            if (!word_bad_crc[m][j] && !word_missing[m][j]) begin
+              latest = j;
+              break;
+            end
+          end
+          if (latest < 0) continue;
+          if (!carries(word_ctrl[m][latest], group_lcas[g])) continue;
+          keys[count] = word_sq[m][latest] * 64 + m;
+          count++;
+        end
+        /*verilator unroll_disable*/
+        for (int i = 1; i < count; i++) begin
+          key = keys[i];
+          /*verilator unroll_disable*/
+          for (int j = i; j > 0; j--) begin
+            if (keys[j - 1] > key) begin
+              keys[j] = keys[j - 1];
+              keys[j - 1] = key;
+            end
+          end
+        end
+        /*verilator unroll_disable*/
+        for (int i = 0; i < count; i++) table_rank[keys[i] % 64][k] = i;
+        table_count[g][k] = count;
+        table_cum[g][k]   = cum;
+        masked_group      = -1;
+        cum += count * MF_POSITIONS;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Member streams
+  // ==========================================================================
+  int  stream_frame       [MEMBERS];
+  int  stream_index       [MEMBERS];
+  bit  stream_on          [MEMBERS];
+  int  stream_start_round [MEMBERS];
+  int  stream_hold_round  [MEMBERS];
+  int  stream_sent        [MEMBERS];
+
+  function automatic logic [7:0] k4_byte(input int m, input int k, input int p);
+    logic        bit1;
+    logic [31:0] word;
+    logic [7:0]  label;
+    label = 8'b0000_1101;
+    bit1  = (p >= 1 && p <= 9);
+    if (p >= 12 && p <= 19) bit1 = label[19 - p];
+    if (k < KMAX) begin
+      if (align_bad[m][k] && p == 5) bit1 = ~bit1;
+      word = k4_word((k + mfi_base) & 31, word_sq[m][k], word_ctrl[m][k], word_bad_crc[m][k]);
+    end else begin
+      word = k4_word((k + mfi_base) & 31, 0, int'(CTRL_IDLE), 1'b0);
+    end
+    return {bit1, word[31 - p], 6'b10_1101};
+  endfunction
+
+  function automatic void member_next(input int m, output logic frame, output logic mframe, output logic [7:0] data);
+    int f;
+    int b;
+    int k;
+    int g;
+    int rank;
+    int index;
+    f = stream_frame[m];
+    b = stream_index[m];
+    k = f >> 7;
+    frame  = (b == 0);
+    mframe = (b == 0) && ((f & 3) == 0);
+    if (b == 0) begin
+      data = ((f & 3) == 3) ? k4_byte(m, k, (f >> 2) & 31) : 8'h3C ^ 8'(f);
+    end else begin
+      g    = member_group_of[m];
+      rank = (g >= 0 && k < KMAX) ? table_rank[m][k] : -1;
+      if (rank >= 0) begin
+        index = table_cum[g][k] + ((f & 127) * PAYLOAD_BYTES + b - 1) * table_count[g][k] + rank;
+        data  = stream_byte(g, index);
+      end else begin
+        data  = stream_byte(FILLER_SOURCE + m, f * PAYLOAD_BYTES + b);
+      end
+    end
+    stream_sent[m]++;
+    if (b == FRAME_BYTES - 1) begin
+      stream_index[m] = 0;
+      stream_frame[m] = f + 1;
+    end else begin
+      stream_index[m] = b + 1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Input drivers
+  // ==========================================================================
+  int  order [$];
+  int  order_slot    = 0;
+  int  sched_round   = 0;
+  int  sched_rate    = 0;
+  int  sched_credit  = 0;
+  int  sched_period  = 0;
+  int  sched_burst   = 0;
+  bit  sched_random  = 1'b0;
+  int  run_member    = -1;
+  int  run_left      = 0;
+  bit  member_hold   = 1'b0;
+  bit  traffic_on    = 1'b0;
+  int  force_member [$];
+  int  force_cycle  [$];
+  int  pattern      [$];
+  int  pattern_slot = 0;
+  int  stream_skip  [MEMBERS];
+
+  int  gfp_rate       [GFP_STREAMS];
+  int  gfp_credit     [GFP_STREAMS];
+  int  gfp_sent       [GFP_STREAMS];
+  bit  gfp_on         [GFP_STREAMS];
+  int  gfp_mark_cycle = -1;
+  int  gfp_mark_index [GFP_STREAMS];
+
+  int  ready_permille [CHANNELS];
+
+  function automatic bit eligible(input int m);
+    return m >= 0 && stream_on[m] && sched_round >= stream_start_round[m]
+           && sched_round >= stream_hold_round[m];
+  endfunction
+
+  function automatic int pick_member();
+    int m;
+    /*verilator unroll_disable*/
+    for (int tries = 0; tries < order.size(); tries++) begin
+      m = order[order_slot];
+      order_slot++;
+      if (order_slot >= order.size()) begin
+        order_slot = 0;
+        sched_round++;
+      end
+      if (eligible(m)) return m;
+    end
+    return -1;
+  endfunction
+
+  function automatic int pick_least_sent();
+    int best;
+    best = -1;
+    foreach (order[i]) begin
+      if (!eligible(order[i])) continue;
+      if (best < 0 || stream_sent[order[i]] < stream_sent[best]
+          || (stream_sent[order[i]] == stream_sent[best] && $urandom_range(1, 0) == 1))
+        best = order[i];
+    end
+    return best;
+  endfunction
+
+  always @(posedge clk) begin : drivers
+    int          m;
+    bit          send;
+    logic        frame;
+    logic        mframe;
+    logic [7:0]  data;
+    logic [2:0]  valid;
+    logic [23:0] bytes;
+
+    cycle_count++;
+
+    // member stream
+    send = 1'b0;
+    m    = -1;
+    if (force_cycle.size() != 0 && force_cycle[0] == cycle_count) begin
+      m = force_member.pop_front();
+      void'(force_cycle.pop_front());
+      send = 1'b1;
+    end else if (traffic_on && !member_hold) begin
+      if (pattern.size() != 0) begin
+        if (pattern_slot >= pattern.size()) pattern_slot = 0;
+        m = pattern[pattern_slot];
+        pattern_slot++;
+        if (m >= 0 && stream_on[m] && stream_skip[m] > 0) stream_skip[m]--;
+        else send = (m >= 0 && stream_on[m]);
+      end else if (sched_period != 0) begin
+        if ((cycle_count % sched_period) < sched_burst) begin
+          m    = pick_member();
+          send = (m >= 0);
+        end
+      end else begin
+        if (sched_credit < 2000) sched_credit += sched_rate;
+        if (sched_random && run_left > 0 && eligible(run_member)) begin
+          m = run_member;
+          run_left--;
+          send = 1'b1;
+          sched_credit -= 1000;
+        end else if (sched_credit >= 1000) begin
+          m = sched_random ? pick_least_sent() : pick_member();
+          if (m >= 0) begin
+            send = 1'b1;
+            sched_credit -= 1000;
+            if (sched_random) begin
+              run_member = m;
+              run_left   = $urandom_range(3, 0);
+            end
+          end
+        end
+      end
+    end
+    if (send) begin
+      member_next(m, frame, mframe, data);
+      mbr_valid  <= 1'b1;
+      mbr_member <= 6'(m);
+      mbr_data   <= data;
+      mbr_frame  <= frame;
+      mbr_mframe <= mframe;
+    end else begin
+      mbr_valid  <= 1'b0;
+      mbr_member <= 6'($urandom);
+      mbr_data   <= 8'($urandom);
+      mbr_frame  <= 1'($urandom);
+      mbr_mframe <= 1'($urandom);
+    end
+
+    // GFP streams
+    if (cycle_count == gfp_mark_cycle) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < GFP_STREAMS; s++) gfp_mark_index[s] = gfp_sent[s];
+    end
+    valid = '0;
+    bytes = 24'($urandom);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < GFP_STREAMS; s++) begin
+      if (!gfp_on[s]) continue;
+      if (gfp_credit[s] < 1000) gfp_credit[s] += gfp_rate[s];
+      if (gfp_credit[s] >= 1000) begin
+        gfp_credit[s] -= 1000;
+        valid[s] = 1'b1;
+        bytes[8*s +: 8] = stream_byte(GFP_SOURCE + s, gfp_sent[s]);
+        gfp_sent[s]++;
+      end
+    end
+    gfp_valid <= valid;
+    gfp_data  <= bytes;
+
+    // channel ready
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (ready_permille[c] >= 1000)   ch_ready[c] <= 1'b1;
+      else if (ready_permille[c] <= 0) ch_ready[c] <= 1'b0;
+      else                             ch_ready[c] <= ($urandom_range(999, 0) < ready_permille[c]);
+    end
+  end
+
+  // Plan a member at multiframe 0 with CTRL FIXED and one SQ throughout
+  function automatic void add_member(input int m, input int g, input int sq, input int delay);
+    member_used[m]        = 1'b1;
+    member_group_of[m]    = g;
+    stream_frame[m]       = 0;
+    stream_index[m]       = 0;
+    stream_on[m]          = 1'b1;
+    stream_start_round[m] = delay;
+    stream_hold_round[m]  = 0;
+    stream_sent[m]        = 0;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) word_sq[m][k] = sq;
+    order.push_back(m);
+  endfunction
+
+  function automatic bit member_passed(input int m, input int frame, input int index);
+    return stream_frame[m] > frame || (stream_frame[m] == frame && stream_index[m] > index);
+  endfunction
+
+  // ==========================================================================
+  // Channel scoreboards
+  // ==========================================================================
+  int  sb_kind     [CHANNELS];
+  int  sb_source   [CHANNELS];
+  bit  sb_strict   [CHANNELS];
+  int  sb_rule     [CHANNELS];
+  bit  sb_synced   [CHANNELS];
+  int  sb_next     [CHANNELS];
+  int  sb_base     [CHANNELS];
+  int  sb_first    [CHANNELS];
+  int  sb_words    [CHANNELS];
+  int  sb_bytes    [CHANNELS];
+  int  sb_resyncs  [CHANNELS];
+  int  sb_skipped  [CHANNELS];
+  int  sb_run      [CHANNELS];
+  int  sb_garbage  [CHANNELS];
+  bit  sb_masked   [CHANNELS];
+  logic [63:0] sb_exclude [CHANNELS];
+  int  sb_position [CHANNELS];
+  int  sb_slot     [CHANNELS];
+  int  sb_resync_position [CHANNELS];
+  bit  hold_pending [CHANNELS];
+  logic [31:0] hold_word [CHANNELS];
+  bit  monitor_on  = 1'b0;
+
+  function automatic void sb_setup(input int c, input int kind, input int source, input bit strict,
+                                   input int rule, input int start);
+    sb_kind[c]    = kind;
+    sb_source[c]  = source;
+    sb_strict[c]  = strict;
+    sb_rule[c]    = rule;
+    sb_synced[c]  = (rule == RULE_EXACT);
+    sb_next[c]    = start;
+    sb_base[c]    = start;
+    sb_first[c]   = -1;
+    sb_run[c]     = 0;
+    sb_skipped[c] = 0;
+    sb_resyncs[c] = 0;
+    sb_garbage[c] = 0;
+    sb_masked[c]  = 1'b0;
+    sb_exclude[c] = '0;
+    sb_resync_position[c] = -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Masked mode: the order of each position is rebuilt from the tables with
+  // some members left out, for members that must stop carrying at once.
+  // --------------------------------------------------------------------------
+
+  function automatic void masked_orders(input int g, input logic [63:0] exclude);
+    int by_rank [MEMBERS];
+    if (g == masked_group && exclude == masked_exclude) return;
+    masked_group   = g;
+    masked_exclude = exclude;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      /*verilator unroll_disable*/
+      for (int m = 0; m < MEMBERS; m++)
+        if (member_group_of[m] == g && table_rank[m][k] >= 0) by_rank[table_rank[m][k]] = m;
+      masked_count[k] = 0;
+      /*verilator unroll_disable*/
+      for (int r = 0; r < table_count[g][k]; r++) begin
+        if (exclude[by_rank[r]]) continue;
+        masked_members[k][masked_count[k]] = by_rank[r];
+        masked_count[k]++;
+      end
+    end
+  endfunction
+
+  // Compare a word from position and slot on, and step past it
+  function automatic bit masked_match(input int g, inout int position, inout int slot, input logic [31:0] word);
+    int k;
+    int m;
+    int index;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      k = position / MF_POSITIONS;
+      while (k < KMAX && masked_count[k] == 0) begin
+        position = (k + 1) * MF_POSITIONS;
+        slot     = 0;
+        k++;
+      end
+      if (k >= KMAX) return 1'b0;
+      m     = masked_members[k][slot];
+      index = table_cum[g][k] + (position % MF_POSITIONS) * table_count[g][k] + table_rank[m][k];
+      if (stream_byte(g, index) != word[31 - 8*i -: 8]) return 1'b0;
+      slot++;
+      if (slot >= masked_count[k]) begin
+        slot = 0;
+        position++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Position of a stream byte, for the change from stream order to masked mode
+  function automatic int position_of(input int g, input int index);
+    /*verilator unroll_disable*/
+    for (int k = KMAX - 1; k >= 0; k--)
+      if (table_count[g][k] != 0 && index >= table_cum[g][k])
+        return k * MF_POSITIONS + (index - table_cum[g][k]) / table_count[g][k];
+    return 0;
+  endfunction
+
+  function automatic void sb_mask(input int c, input logic [63:0] exclude, input bit strict);
+    if (!sb_masked[c]) sb_position[c] = position_of(sb_source[c], sb_next[c]);
+    sb_masked[c]  = 1'b1;
+    sb_exclude[c] = exclude;
+    sb_strict[c]  = strict;
+    sb_synced[c]  = 1'b0;
+  endfunction
+
+  function automatic void sb_masked_word(input int c, input logic [31:0] word);
+    int g;
+    int position;
+    int slot;
+    g = sb_source[c];
+    masked_orders(g, sb_exclude[c]);
+    if (sb_synced[c]) begin
+      position = sb_position[c];
+      slot     = sb_slot[c];
+      if (masked_match(g, position, slot, word)) begin
+        sb_position[c] = position;
+        sb_slot[c]     = slot;
+        sb_run[c]++;
+        return;
+      end
+      if (sb_strict[c])
+        fail($sformatf("channel %0d word %0d is %08h, not the next of position %0d slot %0d with members %016h left out",
+                       c, sb_words[c], word, sb_position[c], sb_slot[c], sb_exclude[c]));
+      sb_synced[c] = 1'b0;
+    end
+    /*verilator unroll_disable*/
+    for (int start = sb_position[c]; start < sb_position[c] + SEARCH_BYTES / 2; start++) begin
+      position = start;
+      slot     = 0;
+      if (masked_match(g, position, slot, word)) begin
+        sb_resync_position[c] = start;
+        sb_resyncs[c]++;
+        sb_position[c] = position;
+        sb_slot[c]     = slot;
+        sb_synced[c]   = 1'b1;
+        sb_run[c]      = 1;
+        return;
+      end
+    end
+    if (sb_strict[c]) fail($sformatf("channel %0d word %0d (%08h) is not in its masked order", c, sb_words[c], word));
+    sb_garbage[c]++;
+  endfunction
+
+  function automatic bit sb_candidate(input int source, input int index, input logic [31:0] word);
+    if (stream_byte(source, index) != word[31:24]) return 1'b0;
+    return stream_word(source, index) == word;
+  endfunction
+
+  // Search forward from the next expected byte for a place that the word
+  // matches, as far as the channel's resync rule allows.
+  function automatic int sb_search(input int c, input logic [31:0] word);
+    int source;
+    int g;
+    int low;
+    int high;
+    int first;
+    int last;
+    int count;
+    source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
+    low    = sb_next[c];
+    high   = sb_next[c] + SEARCH_BYTES;
+    case (sb_rule[c])
+      RULE_EXACT: begin
+        if (sb_candidate(source, low, word)) return low;
+      end
+      RULE_MULTIFRAME, RULE_POSITION: begin
+        g = sb_source[c];
+        /*verilator unroll_disable*/
+        for (int k = 0; k < KMAX; k++) begin
+          count = table_count[g][k];
+          if (count == 0) continue;
+          first = table_cum[g][k];
+          last  = first + count * MF_POSITIONS - 1;
+          if (sb_rule[c] == RULE_MULTIFRAME) begin
+            if (first >= low && sb_candidate(source, first, word)) return first;
+            continue;
+          end
+          if (last < low || first > high) continue;
+          if (first < low) first = first + ((low - first + count - 1) / count) * count;
+          /*verilator unroll_disable*/
+          for (int n = first; n <= last && n <= high; n += count)
+            if (sb_candidate(source, n, word)) return n;
+        end
+      end
+      RULE_WORD: begin
+        first = sb_base[c] + ((low - sb_base[c] + 3) / 4) * 4;
+        /*verilator unroll_disable*/
+        for (int n = first; n <= high; n += 4)
+          if (sb_candidate(source, n, word)) return n;
+      end
+      default: begin
+        /*verilator unroll_disable*/
+        for (int n = low; n <= high; n++)
+          if (sb_candidate(source, n, word)) return n;
+      end
+    endcase
+    return -1;
+  endfunction
+
+  function automatic void sb_word(input int c, input logic [31:0] word);
+    int source;
+    int found;
+    sb_words[c]++;
+    sb_bytes[c] += 4;
+    if (sb_kind[c] == KIND_UNCHECKED) return;
+    if (sb_kind[c] == KIND_IDLE) begin
+      fail($sformatf("channel %0d delivered %08h but has no source", c, word));
+      return;
+    end
+    if (sb_masked[c]) begin
+      sb_masked_word(c, word);
+      return;
+    end
+    source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
+    if (sb_synced[c]) begin
+      if (word == stream_word(source, sb_next[c])) begin
+        if (sb_first[c] < 0) sb_first[c] = sb_next[c];
+        sb_next[c] += 4;
+        sb_run[c]++;
+        return;
+      end
+      if (sb_strict[c])
+        fail($sformatf("channel %0d word %0d is %08h, expected %08h (byte %0d of its stream)",
+                       c, sb_words[c], word, stream_word(source, sb_next[c]), sb_next[c]));
+    end
+    found = sb_search(c, word);
+    if (found >= 0) begin
+      if (sb_first[c] < 0) begin
+        sb_first[c] = found;
+      end else begin
+        sb_resyncs[c]++;
+        if (sb_kind[c] == KIND_GFP) sb_skipped[c] += (found - sb_next[c]) / 4;
+      end
+      sb_synced[c] = 1'b1;
+      sb_next[c]   = found + 4;
+      sb_run[c]    = 1;
+    end else begin
+      if (sb_strict[c] && !sb_synced[c])
+        fail($sformatf("channel %0d word %0d (%08h) is not in its stream", c, sb_words[c], word));
+      sb_synced[c] = 1'b0;
+      sb_garbage[c]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Output monitors
+  // ==========================================================================
+  int          rs_toggles [GROUPS];
+  logic [GROUPS-1:0] rs_previous = '0;
+
+  logic [63:0] mst_watch_mask  = '0;
+  logic [63:0] mst_watch_value = '0;
+
+  always @(posedge clk) begin : output_monitor
+    logic [31:0] word;
+    if (monitor_on && rst_n) begin
+      if ($isunknown(ch_valid) || $isunknown(lcas_mst) || $isunknown(lcas_rs_ack))
+        fail("ch_valid, lcas_mst or lcas_rs_ack unknown");
+      if (((lcas_mst ^ mst_watch_value) & mst_watch_mask) != 0) begin
+        fail($sformatf("lcas_mst %016h left %016h under mask %016h", lcas_mst, mst_watch_value, mst_watch_mask));
+        mst_watch_mask = '0;
+      end
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CHANNELS; c++) begin
+        word = ch_data[32*c +: 32];
+        if (hold_pending[c] && (ch_valid[c] !== 1'b1 || word !== hold_word[c]))
+          fail($sformatf("channel %0d changed a waiting word (%08h)", c, hold_word[c]));
+        hold_pending[c] = ch_valid[c] && !ch_ready[c];
+        hold_word[c]    = word;
+        if (ch_valid[c] && ch_ready[c]) sb_word(c, word);
+      end
+      /*verilator unroll_disable*/
+      for (int g = 0; g < GROUPS; g++)
+        if (lcas_rs_ack[g] !== rs_previous[g]) rs_toggles[g]++;
+      rs_previous = lcas_rs_ack;
+    end else begin
+      /*verilator unroll_disable*/
+      for (int c = 0; c < CHANNELS; c++) hold_pending[c] = 1'b0;
+      rs_previous = '0;
+    end
+  end
+
+  // Outputs follow rst_n without a clock edge
+  bit core_reset_seen = 1'b0;
+  always @(negedge clk) begin
+    if (monitor_on && !rst_n) begin
+      core_reset_seen = 1'b1;
+      if (ch_valid !== '0)    fail($sformatf("ch_valid %02h during rst_n", ch_valid));
+      if (lcas_mst !== '1)    fail("lcas_mst not all ones during rst_n");
+      if (lcas_rs_ack !== '0) fail("lcas_rs_ack not 0 during rst_n");
+    end
+  end
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+  logic [63:0] ring_answers [$];
+  realtime     ring_answer_time [$];
+  logic [63:0] ring_rx_frame = '0;
+  int          ring_rx_count = 0;
+  realtime     ring_rx_time;
+  realtime     ring_last_byte_time;
+  bit          ring_expect_answer = 1'b0;
+
+  always @(posedge ring_clk) begin : ring_monitor
+    if (!monitor_on || !ring_rst_n) begin
+      ring_rx_count = 0;
+    end else if (ring_out_valid === 1'b1) begin
+      if (ring_rx_count == 0) ring_rx_time = $realtime;
+      ring_rx_frame = {ring_rx_frame[55:0], ring_out_data};
+      ring_rx_count++;
+      if (ring_rx_count == 8) begin
+        ring_answers.push_back(ring_rx_frame);
+        ring_answer_time.push_back(ring_rx_time);
+        ring_rx_count = 0;
+      end
+    end else begin
+      if (ring_out_valid !== 1'b0) fail("ring_out_valid unknown");
+      if (ring_rx_count != 0) fail($sformatf("ring answer cut after %0d bytes", ring_rx_count));
+      ring_rx_count = 0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (monitor_on && !ring_rst_n && (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00))
+      fail("ring outputs not held at 0 during ring_rst_n");
+  end
+
+  function automatic logic [63:0] ring_frame(input bit write, input int status, input int hop,
+                                             input logic [15:0] address, input logic [31:0] data);
+    return {write, 2'(status), 5'b00000, 8'(hop), address, data};
+  endfunction
+
+  task automatic ring_send(input logic [63:0] request, input bit early_byte);
+    if (ring_answers.size() != 0) fail("ring frame arrived without a request");
+    ring_answers.delete();
+    ring_answer_time.delete();
+    // The early byte is taken at the second rising edge, which a domain
+    // leaving reset still ignores.
+    if (early_byte) begin
+      @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = 8'hC5;
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = request[63 - 8*i -: 8];
+    end
+    @(posedge ring_clk);
+    ring_last_byte_time = $realtime;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = 8'($urandom);
+  endtask
+
+  // The answer starts in the cycle after the eighth byte at the earliest and
+  // 16 ring cycles after it at the latest.
+  task automatic ring_receive(output logic [63:0] answer, output bit answered, input int wait_cycles);
+    realtime start;
+    answered = 1'b0;
+    answer   = '0;
+    repeat (wait_cycles) begin
+      @(posedge ring_clk);
+      #1;
+      if (ring_answers.size() != 0) begin
+        answer = ring_answers.pop_front();
+        start  = ring_answer_time.pop_front();
+        answered = 1'b1;
+        if (start < ring_last_byte_time + 2.0 * RING_HALF_NS - 1.0)
+          fail("ring answer started before the cycle after the eighth byte");
+        if (start > ring_last_byte_time + 34.0 * RING_HALF_NS + 1.0)
+          fail("ring answer started more than 16 ring cycles after the eighth byte");
+        break;
+      end
+    end
+  endtask
+
+  // Every register access goes through one serving process, so that the
+  // frame handling and its checks are compiled once.
+  bit          request_write;
+  logic [15:0] request_address;
+  logic [31:0] request_data;
+  int          request_status;
+  bit          request_early;
+  bit          request_compare;
+  logic [31:0] request_expected;
+  logic [31:0] request_mask;
+  logic [31:0] request_result;
+  int          request_serial = 0;
+  int          served_serial  = 0;
+
+  initial begin : ring_server
+    logic [63:0] answer;
+    bit          answered;
+    forever begin
+      wait (request_serial != served_serial);
+      ring_send(ring_frame(request_write, STATUS_REQUEST, 0, request_address, request_data), request_early);
+      ring_receive(answer, answered, RING_WAIT);
+      request_result = answer[31:0];
+      if (!answered) begin
+        fail($sformatf("no ring answer for %s of %04h", request_write ? "write" : "read", request_address));
+      end else if (answer[63:32] !== {request_write, 2'(request_status), 5'b00000, 8'h00, request_address}) begin
+        fail($sformatf("ring answer %016h to %s of %04h, expected status %0d",
+                       answer, request_write ? "write" : "read", request_address, request_status));
+      end else if (request_status != STATUS_NOT_READY && (request_write || request_status == STATUS_ADDRESS)
+                   && answer[31:0] !== (request_write ? request_data : 32'h0)) begin
+        fail($sformatf("ring answer %016h to %s of %04h does not carry %08h", answer,
+                       request_write ? "write" : "read", request_address, request_write ? request_data : 32'h0));
+      end else if (request_compare && (answer[31:0] & request_mask) !== (request_expected & request_mask)) begin
+        fail($sformatf("register %04h reads %08h, expected %08h under mask %08h",
+                       request_address, answer[31:0], request_expected, request_mask));
+      end
+      served_serial = request_serial;
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             input int status, output logic [31:0] read_data, input bit early_byte = 1'b0);
+    request_write   = write;
+    request_address = address;
+    request_data    = data;
+    request_status  = status;
+    request_early    = early_byte;
+    request_compare = 1'b0;
+    request_serial++;
+    wait (served_serial == request_serial);
+    read_data = request_result;
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    ring_access(1'b1, address, data, STATUS_DONE, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    ring_access(1'b0, address, 32'h0, STATUS_DONE, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask = '1);
+    request_write    = 1'b0;
+    request_address  = address;
+    request_data     = 32'h0;
+    request_status   = STATUS_DONE;
+    request_early     = 1'b0;
+    request_compare  = 1'b1;
+    request_expected = expected;
+    request_mask     = mask;
+    request_serial++;
+    wait (served_serial == request_serial);
+  endtask
+
+  task automatic config_member(input int m, input int g, input bit enable);
+    reg_write(ADDR_MBR_CFG + 16'(m), {enable, 26'b0, 5'(g)});
+  endtask
+
+  task automatic config_group(input int g, input bit enable, input bit lcas);
+    reg_write(ADDR_GRP_CFG + 16'(g), {enable, 30'b0, lcas});
+  endtask
+
+  task automatic config_channel(input int c, input bit enable, input bit gfp, input int index);
+    reg_write(ADDR_CH_MAP + 16'(c), {enable, 22'b0, gfp, 3'b000, 5'(index)});
+  endtask
+
+  // Fields below 0 are not checked
+  task automatic check_member(input int m, input int locked, input int mfi_valid, input int alarm,
+                              input int carrying, input int mst, input int ctrl, input int sq,
+                              input int mfi, input int crc);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    expected = {8'(crc), 4'h0, 5'(mfi), 6'(sq), 4'(ctrl), 1'(mst), 1'(carrying), 1'(alarm), 1'(mfi_valid), 1'(locked)};
+    mask     = {{8{crc >= 0}}, 4'hF, {5{mfi >= 0}}, {6{sq >= 0}}, {4{ctrl >= 0}}, mst >= 0, carrying >= 0,
+                alarm >= 0, mfi_valid >= 0, locked >= 0};
+    reg_expect(ADDR_MBR_STAT + 16'(m), expected, mask);
+    if (mst >= 0 && lcas_mst[m] !== mst[0])
+      fail($sformatf("lcas_mst[%0d] = %b, expected %0d", m, lcas_mst[m], mst));
+  endtask
+
+  task automatic check_group(input int g, input int running, input int carrying);
+    logic [31:0] expected;
+    expected = {23'h0, 7'(carrying), lcas_rs_ack[g], 1'(running)};
+    reg_expect(ADDR_GRP_STAT + 16'(g), expected, carrying >= 0 ? 32'hFFFF_FFFF : 32'hFFFF_FE03);
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_member(input int m, input int k, input int p);
+    while (stream_frame[m] < k * 128 + p * 4) @(posedge clk);
+  endtask
+
+  task automatic wait_words(input int c, input int count);
+    while (sb_words[c] < count) @(posedge clk);
+  endtask
+
+  task automatic wait_run(input int c, input int count);
+    while (!sb_synced[c] || sb_run[c] < count) @(posedge clk);
+  endtask
+
+  task automatic reset_bench_state();
+    clear_plan();
+    order.delete();
+    force_member.delete();
+    force_cycle.delete();
+    order_slot   = 0;
+    sched_round  = 0;
+    sched_credit = 0;
+    sched_period = 0;
+    sched_burst  = 0;
+    sched_random = 1'b0;
+    member_hold  = 1'b0;
+    traffic_on   = 1'b0;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++) begin
+      stream_on[m] = 1'b0;
+      stream_sent[m] = 0;
+      stream_frame[m] = 0;
+      stream_index[m] = 0;
+      stream_start_round[m] = 0;
+      stream_hold_round[m] = 0;
+      stream_skip[m] = 0;
+    end
+    pattern.delete();
+    pattern_slot = 0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < GFP_STREAMS; s++) begin
+      gfp_on[s] = 1'b0;
+      gfp_rate[s] = 0;
+      gfp_credit[s] = 0;
+      gfp_sent[s] = 0;
+      gfp_mark_index[s] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) begin
+      ready_permille[c] = 1000;
+      sb_setup(c, KIND_IDLE, 0, 1'b1, RULE_EXACT, 0);
+      sb_words[c] = 0;
+      sb_bytes[c] = 0;
+    end
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) rs_toggles[g] = 0;
+  endtask
+
+  task automatic power_on_reset();
+    #1;
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (4) @(posedge ring_clk);
+    monitor_on = 1'b1;
+    repeat (2) @(posedge ring_clk);
+    @(posedge clk);
+    #3.3;
+    rst_n = 1'b1;
+    @(posedge ring_clk);
+    #11.9;
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    @(posedge clk);
+    if (lcas_mst !== '1) fail("lcas_mst not all ones after reset");
+    if (lcas_rs_ack !== '0) fail("lcas_rs_ack not 0 after reset");
+  endtask
+
+  task automatic start_gfp(input int s, input int rate);
+    gfp_rate[s] = rate;
+    gfp_on[s]   = 1'b1;
+  endtask
+
+  task automatic check_counter(input logic [15:0] address, input int expected);
+    reg_expect(address, 32'(expected));
+  endtask
+
+  task automatic channel_summary();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++)
+      if (sb_words[c] != 0)
+        $display("channel %0d: %0d words, %0d resyncs, %0d skipped, %0d unmatched, first byte %0d",
+                 c, sb_words[c], sb_resyncs[c], sb_skipped[c], sb_garbage[c], sb_first[c]);
+  endtask
+
+  task automatic expect_delivered(input int c, input int count);
+    if (sb_words[c] < count || !sb_synced[c])
+      fail($sformatf("channel %0d delivered %0d words (synced %0d), expected at least %0d in order",
+                     c, sb_words[c], sb_synced[c], count));
+  endtask
+
+  function automatic int mfi_of(input int k);
+    return (k + mfi_base) & 31;
+  endfunction
+
+  // ==========================================================================
+  // workload: sustained run at three times line rate
+  // ==========================================================================
+  task automatic test_workload();
+    int          delays [13] = '{0, 3, 11, 40, 0, 75, 7, 140, 20, 1, 105, 33, 60};
+    int          sizes [5] = '{13, 13, 13, 12, 12};
+    int          window_start;
+    int          window_cycles;
+    longint      bytes_before;
+    longint      bytes_after;
+    bit          all_words;
+    logic [31:0] v;
+
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 63; m++) add_member(m, m % 5, ((m / 5) * 7) % sizes[m % 5], delays[m / 5]);
+    build_tables();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) sb_setup(c, KIND_GROUP, c, 1'b1, RULE_EXACT, 0);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) sb_setup(5 + s, KIND_GFP, s, 1'b1, RULE_EXACT, 0);
+
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) config_channel(c, 1'b1, 1'b0, c);
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) config_channel(5 + s, 1'b1, 1'b1, s);
+    // The banks fill at one byte a cycle until the groups are enabled, so
+    // that the first words arrive 160,000 cycles sooner. The measured window
+    // runs at three times line rate.
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 63; m++) config_member(m, m % 5, 1'b1);
+
+    // Groups are enabled once every member holds its first word, and each
+    // group then sees its most delayed member first. The reference then lies
+    // in multiframe 0 and every member is in the first table.
+    all_words = 1'b0;
+    while (!all_words) begin
+      wait_cycles(8);
+      all_words = 1'b1;
+      /*verilator unroll_disable*/
+      for (int m = 0; m < 63; m++) all_words &= member_passed(m, 127, 0);
+    end
+    member_hold = 1'b1;
+    if (lcas_mst !== '1) fail("lcas_mst not all ones before the groups are enabled");
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 5; g++) config_group(g, 1'b1, 1'b0);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 5; g++) begin
+      force_member.push_back(35 + g);
+      force_cycle.push_back(cycle_count + 2 + g);
+    end
+    while (force_cycle.size() != 0) @(posedge clk);
+    sched_rate  = 635;
+    member_hold = 1'b0;
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) start_gfp(s, 218);
+    wait_cycles(200);
+    if (lcas_mst !== {1'b1, 63'h0}) fail($sformatf("lcas_mst %016h after alignment", lcas_mst));
+
+    // steady window
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) wait_words(c, 1);
+    wait_cycles(4000);
+    window_start  = cycle_count;
+    window_cycles = 30000;
+    $display("FIGURE steady_start_ns %0d", int'($time));
+    bytes_before  = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) bytes_before += sb_bytes[c];
+    wait_cycles(window_cycles);
+    bytes_after = 0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) bytes_after += sb_bytes[c];
+    $display("FIGURE steady_end_ns %0d", int'($time));
+    $display("FIGURE payload_bytes_per_kcycle %0d", int'((bytes_after - bytes_before) * 1000 / window_cycles));
+
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 5; g++) begin
+      check_group(g, 1, sizes[g]);
+      check_counter(ADDR_GRP_OVERRUN + 16'(g), 0);
+      check_counter(ADDR_GRP_DISCARD + 16'(g), 0);
+      if (rs_toggles[g] != 0) fail($sformatf("lcas_rs_ack[%0d] of a fixed group toggled %0d times", g, rs_toggles[g]));
+    end
+    /*verilator unroll_disable*/
+    for (int s = 0; s < 3; s++) check_counter(ADDR_GFP_DROP + 16'(s), 0);
+    check_member(7, 1, 1, 0, 1, 0, int'(CTRL_FIXED), (1 * 7) % 13, -1, 0);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) expect_delivered(c, 500);
+  endtask
+
+  // ==========================================================================
+  // lcas: add a member hitlessly, then remove one with renumbered SQ
+  // ==========================================================================
+  task automatic test_lcas();
+    localparam int A = 0, B = 1, C = 2, D = 3;
+    group_lcas[0] = 1'b1;
+    add_member(A, 0, 0, 0);
+    add_member(B, 0, 1, 0);
+    add_member(C, 0, 2, 0);
+    add_member(D, 0, 3, 0);
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[A][k] = int'(CTRL_NORM);
+      word_ctrl[B][k] = (k < 3) ? int'(CTRL_NORM) : int'(CTRL_IDLE);
+      word_sq[B][k]   = (k < 3) ? 1 : 9;
+      word_ctrl[C][k] = (k < 2) ? int'(CTRL_EOS) : int'(CTRL_NORM);
+      word_sq[C][k]   = (k < 3) ? 2 : 1;
+      word_ctrl[D][k] = (k == 0) ? int'(CTRL_IDLE) : (k == 1) ? int'(CTRL_ADD) : int'(CTRL_EOS);
+      word_sq[D][k]   = (k < 3) ? 3 : 2;
+    end
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+
+    sched_rate = 950;
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4; m++) config_member(m, 0, 1'b1);
+    config_group(0, 1'b1, 1'b1);
+    config_channel(0, 1'b1, 1'b0, 0);
+
+    // multiframe 1: A, B, C carry, D IDLE with MST OK
+    wait_member(A, 1, 3);
+    if (lcas_mst[3:0] !== 4'b0000) fail($sformatf("lcas_mst[3:0] = %b in multiframe 1", lcas_mst[3:0]));
+    check_member(D, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 3, mfi_of(1), 0);
+    check_group(0, 1, 3);
+    if (rs_toggles[0] != 1) fail($sformatf("RS-Ack toggled %0d times at group start", rs_toggles[0]));
+
+    // multiframe 2: D steps from IDLE to ADD, which RS-Ack ignores
+    wait_member(A, 2, 5);
+    if (rs_toggles[0] != 1) fail($sformatf("RS-Ack toggled %0d times after IDLE to ADD", rs_toggles[0]));
+    check_member(D, 1, 1, 0, 0, 0, int'(CTRL_ADD), 3, mfi_of(2), 0);
+    check_group(0, 1, 3);
+
+    // multiframe 3: D added as EOS with SQ 3
+    wait_member(A, 3, 0);
+    if (rs_toggles[0] != 1) fail("RS-Ack toggled before the read position reached multiframe 3");
+    wait_member(A, 3, 5);
+    if (rs_toggles[0] != 2) fail($sformatf("RS-Ack toggled %0d times after D was added", rs_toggles[0]));
+    check_group(0, 1, 4);
+    check_member(D, 1, 1, 0, 1, 0, int'(CTRL_EOS), 3, mfi_of(3), 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_NORM), 2, mfi_of(3), 0);
+
+    // multiframe 4: B IDLE, C and D renumbered
+    wait_member(A, 4, 0);
+    if (rs_toggles[0] != 2) fail("RS-Ack toggled before the read position reached multiframe 4");
+    wait_member(A, 4, 5);
+    if (rs_toggles[0] != 3) fail($sformatf("RS-Ack toggled %0d times after B was removed", rs_toggles[0]));
+    check_group(0, 1, 3);
+    check_member(B, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 9, mfi_of(4), 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_NORM), 1, mfi_of(4), 0);
+    check_member(D, 1, 1, 0, 1, 0, int'(CTRL_EOS), 2, mfi_of(4), 0);
+    wait_member(A, 4, 8);
+    if (lcas_mst[3:0] !== 4'b0000) fail("lcas_mst of the group's members not OK at the end");
+    check_counter(ADDR_GRP_OVERRUN, 0);
+    expect_delivered(0, 1000);
+    if (sb_first[0] != 0) fail($sformatf("group 0 started at byte %0d, expected 0", sb_first[0]));
+  endtask
+
+  // ==========================================================================
+  // window: a member beyond 750 us is refused with the delay alarm
+  // ==========================================================================
+  task automatic test_window();
+    localparam int A = 0, B = 1, C = 2, F = 3;
+    add_member(A, 0, 0, 0);
+    add_member(B, 0, 1, 0);
+    add_member(C, 0, 2, 230);
+    add_member(F, 0, 3, 300);
+    member_refused[C] = 1'b1;
+    member_refused[F] = 1'b1;
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+
+    sched_rate = 750;
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4; m++) config_member(m, 0, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, 0);
+
+    wait_member(F, 1, 0);
+    wait_cycles(100);
+    if (lcas_mst[3:0] !== 4'b1100) fail($sformatf("lcas_mst[3:0] = %b with C and F outside the window", lcas_mst[3:0]));
+    check_member(C, 1, 1, 1, -1, 1, int'(CTRL_FIXED), 2, -1, 0);
+    check_member(F, 1, 1, 1, -1, 1, int'(CTRL_FIXED), 3, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    wait_words(0, 300);
+    expect_delivered(0, 300);
+
+    // A and B pause for 40 bytes, so C comes within 190 bytes and is taken
+    // again while F stays 260 bytes behind.
+    sb_strict[0] = 1'b0;
+    stream_hold_round[A] = sched_round + 40;
+    stream_hold_round[B] = sched_round + 40;
+    while (sched_round < stream_hold_round[A] + 8) @(posedge clk);
+    wait_cycles(20);
+    if (lcas_mst[3:0] !== 4'b1000) fail($sformatf("lcas_mst[3:0] = %b after C came within the window", lcas_mst[3:0]));
+    check_member(C, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    check_member(F, 1, 1, 1, -1, 1, -1, -1, -1, 0);
+    check_counter(ADDR_GRP_OVERRUN, 0);
+  endtask
+
+  // ==========================================================================
+  // k4: CRC errors, one bad alignment signal, loss of lock and recovery
+  // ==========================================================================
+  task automatic test_k4();
+    localparam int A = 0, C = 1, E = 2;
+    add_member(A, 0, 0, 0);
+    add_member(C, 1, 0, 0);
+    add_member(E, 1, 1, 0);
+    order.push_back(C);
+    order.push_back(E);
+    align_bad[A][1]    = 1'b1;
+    word_bad_crc[A][1] = 1'b1;
+    word_ctrl[A][1]    = int'(CTRL_IDLE);
+    align_bad[C][1]    = 1'b1;
+    align_bad[C][2]    = 1'b1;
+    word_missing[C][2] = 1'b1;
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(1, KIND_GROUP, 1, 1'b1, RULE_EXACT, 0);
+
+    sched_rate = 850;
+    traffic_on = 1'b1;
+    config_member(A, 0, 1'b1);
+    config_member(C, 1, 1'b1);
+    config_member(E, 1, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    config_group(1, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, 0);
+    config_channel(1, 1'b1, 1'b0, 1);
+
+    // C runs at twice the rate of A, so C's events come first
+    wait_member(C, 1, 12);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+
+    // the second bad multiframe of C loses the lock, and E carries alone
+    wait_member(C, 2, 11);
+    wait_cycles(20);
+    sb_mask(1, 64'(1) << C, 1'b0);
+    if (lcas_mst[C] !== 1'b1) fail("lcas_mst of C not FAIL after the loss of lock");
+    check_member(C, 0, 0, -1, -1, 1, -1, -1, -1, 0);
+
+    // one bad multiframe of A keeps the lock
+    wait_member(A, 1, 12);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+
+    // C locks again at the next alignment signal and takes part after its next word
+    wait_member(C, 3, 0);
+    if (!sb_synced[1] || sb_resync_position[1] >= 3 * MF_POSITIONS)
+      fail($sformatf("group 1 did not deliver E alone in multiframe 2 after C lost its lock (from position %0d)",
+                     sb_resync_position[1]));
+    sb_strict[1] = sb_synced[1];
+    wait_member(C, 3, 11);
+    wait_cycles(20);
+    check_member(C, 1, 0, -1, -1, 1, -1, -1, -1, 0);
+    wait_member(C, 3, 30);
+    sb_mask(1, '0, 1'b0);
+    wait_member(C, 4, 1);
+    wait_cycles(20);
+    if (lcas_mst[C] !== 1'b0) fail("lcas_mst of C not OK after recovery");
+    check_member(C, 1, 1, 0, -1, 0, int'(CTRL_FIXED), 0, mfi_of(4), 0);
+    check_member(E, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+
+    // the bad CRC word of A is counted and ignored
+    wait_member(A, 2, 2);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(2), 1);
+    reg_write(ADDR_MBR_STAT + 16'(A), 32'hFFFF_FFFF);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(2), 0);
+
+    wait_member(C, 4, 9);
+    if (!sb_synced[1] || sb_run[1] < 100)
+      fail($sformatf("group 1 not delivering in order after recovery (synced %0d, run %0d)", sb_synced[1], sb_run[1]));
+    expect_delivered(0, 300);
+  endtask
+
+  // ==========================================================================
+  // bank_burst: a whole group in bank 0 while eight members of it write
+  // ==========================================================================
+  task automatic test_bank_burst();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) add_member(8 * i, 0, i, 0);
+    /*verilator unroll_disable*/
+    for (int i = 4; i < 8; i++) add_member(8 * i, 1, i - 4, 0);
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+
+    // Eight bytes in eight cycles, then two idle: every fourth round the eight
+    // members of bank 0 finish words in successive cycles.
+    sched_period = 10;
+    sched_burst  = 8;
+    traffic_on   = 1'b1;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) config_member(8 * i, i / 4, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, 0);
+    wait_words(0, 400);
+    check_counter(ADDR_GRP_OVERRUN, 0);
+    check_group(0, 1, 4);
+    check_group(1, 0, -1);
+    expect_delivered(0, 400);
+  endtask
+
+  // ==========================================================================
+  // unmapped: a group without a channel, two channels on one group
+  // ==========================================================================
+  task automatic test_unmapped();
+    logic [31:0] v;
+    int          handover;
+    add_member(0, 0, 0, 0);
+    add_member(1, 1, 0, 0);
+    add_member(2, 2, 0, 0);
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(1, KIND_GROUP, 1, 1'b1, RULE_EXACT, 0);
+
+    sched_rate = 700;
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 3; m++) config_member(m, m, 1'b1);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 3; g++) config_group(g, 1'b1, 1'b0);
+    config_group(5, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, 0);
+    config_channel(1, 1'b1, 1'b0, 1);
+    config_channel(2, 1'b0, 1'b0, 2);
+    config_channel(3, 1'b1, 1'b0, 1);
+    config_channel(4, 1'b1, 1'b0, 5);
+    config_channel(7, 1'b1, 1'b0, GROUPS);
+
+    wait_words(0, 150);
+    reg_read(ADDR_GRP_DISCARD + 16'd2, v);
+    if (v == 0 || v[31:16] != 0) fail($sformatf("GRP_DISCARD[2] = %08h while group 2 is unmapped", v));
+    check_counter(ADDR_GRP_DISCARD + 16'd0, 0);
+    check_counter(ADDR_GRP_DISCARD + 16'd1, 0);
+
+    // map group 2: every word before the first delivered one was discarded
+    sb_setup(2, KIND_GROUP, 2, 1'b1, RULE_WORD, 0);
+    config_channel(2, 1'b1, 1'b0, 2);
+    wait_words(2, 20);
+    check_counter(ADDR_GRP_DISCARD + 16'd2, sb_first[2] / 4);
+    reg_write(ADDR_GRP_DISCARD + 16'd2, 32'h0000_0001);
+    check_counter(ADDR_GRP_DISCARD + 16'd2, 0);
+
+    // hand group 1 from channel 1 to channel 3 without losing a word
+    sb_setup(3, KIND_GROUP, 1, 1'b1, RULE_WORD, 0);
+    config_channel(1, 1'b0, 1'b0, 1);
+    wait_words(3, 30);
+    handover = sb_next[1];
+    if (sb_first[3] != handover)
+      fail($sformatf("channel 3 took group 1 over at byte %0d, channel 1 stopped at %0d", sb_first[3], handover));
+    check_counter(ADDR_GRP_DISCARD + 16'd2, 0);
+    check_counter(ADDR_GRP_DISCARD + 16'd1, 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'd2, 0);
+    check_group(5, 0, 0);
+    expect_delivered(0, 200);
+    expect_delivered(2, 20);
+    expect_delivered(3, 30);
+  endtask
+
+  // ==========================================================================
+  // backpressure: group overrun and GFP overflow
+  // ==========================================================================
+  task automatic test_backpressure();
+    logic [31:0] v;
+    add_member(0, 0, 0, 0);
+    add_member(1, 0, 1, 0);
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(6, KIND_GFP, 1, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, 0);
+    config_channel(5, 1'b1, 1'b1, 0);
+    config_channel(6, 1'b1, 1'b1, 1);
+    sched_rate = 700;
+    traffic_on = 1'b1;
+    start_gfp(0, 300);
+    start_gfp(1, 250);
+    config_member(0, 0, 1'b1);
+    config_member(1, 0, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    wait_words(0, 100);
+    check_counter(ADDR_GRP_OVERRUN, 0);
+
+    // long stall of channel 0 and GFP 0, a trickle on GFP 1
+    sb_strict[0] = 1'b0;
+    sb_rule[0]   = RULE_POSITION;
+    sb_strict[5] = 1'b0;
+    sb_rule[5]   = RULE_WORD;
+    sb_base[5]   = 0;
+    sb_strict[6] = 1'b0;
+    sb_rule[6]   = RULE_WORD;
+    sb_base[6]   = 0;
+    ready_permille[0] = 0;
+    ready_permille[5] = 0;
+    ready_permille[6] = 40;
+    wait_cycles(800);
+    ready_permille[5] = 1000;
+    wait_cycles(1700);
+    ready_permille[0] = 500;
+    wait_cycles(300);
+    ready_permille[0] = 1000;
+    ready_permille[6] = 1000;
+    wait_run(0, 50);
+    wait_cycles(200);
+    sb_strict[0] = 1'b1;
+    sb_strict[5] = 1'b1;
+    sb_strict[6] = 1'b1;
+    if (sb_resyncs[0] == 0) fail("group 0 words continued without a realignment after the stall");
+
+    reg_read(ADDR_GRP_OVERRUN, v);
+    if (v == 0 || v[31:16] != 0) fail($sformatf("GRP_OVERRUN[0] = %08h after the stall", v));
+    $display("GRP_OVERRUN[0] %0d, realignments seen on channel 0: %0d", v, sb_resyncs[0]);
+    reg_write(ADDR_GRP_OVERRUN, 32'h0);
+    check_counter(ADDR_GFP_DROP + 16'd0, sb_skipped[5]);
+    check_counter(ADDR_GFP_DROP + 16'd1, sb_skipped[6]);
+    if (sb_skipped[5] == 0 || sb_skipped[6] == 0)
+      fail($sformatf("GFP words dropped %0d and %0d, expected some on both", sb_skipped[5], sb_skipped[6]));
+    reg_write(ADDR_GFP_DROP + 16'd0, 32'hFFFF_FFFF);
+    check_counter(ADDR_GFP_DROP + 16'd0, 0);
+    check_counter(ADDR_GFP_DROP + 16'd1, sb_skipped[6]);
+
+    wait_run(0, 200);
+    check_counter(ADDR_GRP_OVERRUN, 0);
+    check_counter(ADDR_GRP_DISCARD, 0);
+    expect_delivered(0, 300);
+    expect_delivered(5, 100);
+    expect_delivered(6, 100);
+  endtask
+
+  // ==========================================================================
+  // core_reset: rst_n alone in mid-traffic
+  // ==========================================================================
+  task automatic test_core_reset();
+    localparam int X = 20, Y = 21;
+    logic [63:0] answer;
+    bit          answered;
+    logic [31:0] v;
+    int          release_cycle;
+    int          words_before;
+
+    add_member(0, 0, 0, 0);
+    add_member(1, 0, 1, 0);
+    add_member(X, 2, 0, 0);
+    add_member(Y, 3, 0, 0);
+    stream_on[X]       = 1'b0;
+    stream_on[Y]       = 1'b0;
+    word_missing[Y][0] = 1'b1;
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, 0);
+    config_channel(5, 1'b1, 1'b1, 0);
+    sched_rate = 700;
+    traffic_on = 1'b1;
+    start_gfp(0, 250);
+    config_member(0, 0, 1'b1);
+    config_member(1, 0, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    wait_words(0, 40);
+
+    // rst_n falls after the eighth byte of a read: either answer, no hang
+    ring_send(ring_frame(1'b0, STATUS_REQUEST, 0, ADDR_GRP_CFG, 32'h0), 1'b0);
+    #2.1;
+    rst_n = 1'b0;
+    words_before = sb_words[0];
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) sb_setup(c, KIND_IDLE, 0, 1'b1, RULE_EXACT, 0);
+    ring_receive(answer, answered, RING_WAIT);
+    if (!answered) fail("no answer to the read pending at rst_n");
+    else if (answer[62:61] != 2'(STATUS_NOT_READY) && answer !== {8'h20, 8'h00, ADDR_GRP_CFG, 32'h8000_0000})
+      fail($sformatf("answer %016h to the read pending at rst_n", answer));
+
+    // accesses while the core is in reset
+    ring_access(1'b1, ADDR_CH_MAP + 16'd1, 32'h8000_0001, STATUS_NOT_READY, v);
+    ring_access(1'b0, ADDR_ID, 32'h0, STATUS_NOT_READY, v);
+    wait_cycles(30);
+
+    // release: member Y in the cycle ending at the second clk edge (ignored),
+    // X in the next (taken), and a ring access from the first ring cycle
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    @(posedge clk);
+    #3.3;
+    rst_n = 1'b1;
+    release_cycle = cycle_count;
+    force_member.push_back(Y);
+    force_cycle.push_back(release_cycle + 1);
+    force_member.push_back(X);
+    force_cycle.push_back(release_cycle + 2);
+    gfp_mark_cycle = release_cycle + 2;
+    ring_access(1'b0, ADDR_CH_MAP, 32'h0, STATUS_DONE, v);
+    if (v !== 32'h0) fail($sformatf("CH_MAP[0] = %08h after rst_n", v));
+    stream_on[X] = 1'b1;
+    stream_on[Y] = 1'b1;
+
+    // configuration and status back to reset values
+    check_counter(ADDR_MBR_STAT + 16'(X), 32'h10);
+    /*verilator unroll_disable*/
+    for (int c = 1; c < CHANNELS; c++) check_counter(ADDR_CH_MAP + 16'(c), 0);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) check_counter(ADDR_GRP_CFG + 16'(g), 0);
+    check_counter(ADDR_MBR_CFG + 16'd0, 0);
+    check_counter(ADDR_MBR_CFG + 16'd1, 0);
+    check_counter(ADDR_GRP_STAT, 0);
+    check_counter(ADDR_GRP_DISCARD, 0);
+
+    // deliver again
+    sb_setup(0, KIND_GROUP, 2, 1'b1, RULE_EXACT, 0);
+    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_WORD, gfp_mark_index[0]);
+    config_member(X, 2, 1'b1);
+    config_member(Y, 3, 1'b1);
+    config_group(2, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, 2);
+    config_channel(5, 1'b1, 1'b1, 0);
+    wait_words(5, 10);
+    check_counter(ADDR_GFP_DROP, (sb_first[5] - gfp_mark_index[0]) / 4);
+
+    wait_member(X, 1, 2);
+    check_member(X, 1, 1, 0, -1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+    check_member(Y, 1, 0, 0, 0, 1, 0, 0, -1, 1);
+    wait_words(0, 100);
+    expect_delivered(0, 100);
+    expect_delivered(5, 50);
+    if (!core_reset_seen) fail("reset values not checked during rst_n");
+  endtask
+
+  // ==========================================================================
+  // ring_reset: ring_rst_n alone in mid-traffic
+  // ==========================================================================
+  task automatic test_ring_reset();
+    logic [63:0] answer;
+    bit          answered;
+    logic [31:0] v;
+    int          words_before;
+
+    add_member(0, 0, 0, 0);
+    add_member(1, 0, 1, 0);
+    build_tables();
+    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, 0);
+    config_channel(5, 1'b1, 1'b1, 0);
+    config_channel(1, 1'b0, 1'b1, 7);
+    sched_rate = 700;
+    traffic_on = 1'b1;
+    start_gfp(0, 250);
+    config_member(0, 0, 1'b1);
+    config_member(1, 0, 1'b1);
+    config_group(0, 1'b1, 1'b0);
+    wait_words(0, 40);
+
+    // ring_rst_n during the fourth byte of a write, bytes offered in reset
+    fork
+      ring_send(ring_frame(1'b1, STATUS_REQUEST, 0, ADDR_GRP_CFG, 32'h8000_0000), 1'b0);
+      begin
+        repeat (4) @(posedge ring_clk);
+        #13.7;
+        ring_rst_n = 1'b0;
+      end
+    join
+    words_before = sb_words[0];
+    ring_send(ring_frame(1'b1, STATUS_REQUEST, 0, ADDR_GRP_CFG, 32'h0), 1'b0);
+    repeat (6) @(posedge ring_clk);
+    if (sb_words[0] <= words_before) fail("no group words delivered during ring_rst_n");
+    if (ring_answers.size() != 0) fail("ring answer during ring_rst_n");
+
+    // first frame right after the release, behind a byte that must be ignored
+    @(posedge ring_clk);
+    #9.3;
+    ring_rst_n = 1'b1;
+    ring_access(1'b0, ADDR_GRP_CFG, 32'h0, STATUS_DONE, v, 1'b1);
+    if (v !== 32'h8000_0000) fail($sformatf("GRP_CFG[0] = %08h after ring_rst_n", v));
+
+    // ring_rst_n while an answer is on its way out
+    ring_send(ring_frame(1'b0, STATUS_REQUEST, 0, ADDR_CH_MAP, 32'h0), 1'b0);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < RING_WAIT && ring_rx_count < 3; i++) @(posedge ring_clk);
+    #5.3;
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    #9.3;
+    ring_rst_n = 1'b1;
+    repeat (30) @(posedge ring_clk);
+    if (ring_answers.size() != 0) fail("remainder of an answer sent after ring_rst_n");
+    ring_answers.delete();
+    ring_answer_time.delete();
+
+    // ring_rst_n after the eighth byte of a write: old or new value
+    ring_send(ring_frame(1'b1, STATUS_REQUEST, 0, ADDR_CH_MAP + 16'd1, 32'h0000_0105), 1'b0);
+    #3.1;
+    ring_rst_n = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    #9.3;
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    ring_answers.delete();
+    ring_answer_time.delete();
+    reg_read(ADDR_CH_MAP + 16'd1, v);
+    if (v !== 32'h0000_0107 && v !== 32'h0000_0105) fail($sformatf("CH_MAP[1] = %08h after ring_rst_n", v));
+
+    // configuration kept, nothing written by the resets
+    check_counter(ADDR_CH_MAP, 32'h8000_0000);
+    check_counter(ADDR_CH_MAP + 16'd5, 32'h8000_0100);
+    /*verilator unroll_disable*/
+    for (int c = 2; c < CHANNELS; c++) if (c != 5) check_counter(ADDR_CH_MAP + 16'(c), 0);
+    check_counter(ADDR_MBR_CFG, 32'h8000_0000);
+    check_counter(ADDR_MBR_CFG + 16'd1, 32'h8000_0000);
+    check_counter(ADDR_MBR_CFG + 16'd2, 0);
+    check_counter(ADDR_GRP_CFG, 32'h8000_0000);
+    check_counter(ADDR_GRP_CFG + 16'd1, 0);
+    words_before = sb_words[0];
+    wait_words(0, words_before + 50);
+    expect_delivered(0, 100);
+    expect_delivered(5, 50);
+  endtask
+
+  // ==========================================================================
+  // registers: map, access rules, counters and forwarding
+  // ==========================================================================
+  function automatic logic [31:0] register_pattern(input int kind, input int index);
+    logic [31:0] p;
+    p = 32'(index) * 32'h0101_0107 ^ 32'h5A5A_3C3C ^ (32'(kind) << 28);
+    return p;
+  endfunction
+
+  task automatic test_registers();
+    logic [15:0] unmapped [14];
+    logic [63:0] answer;
+    bit          answered;
+    logic [31:0] v;
+    int          sent0;
+    int          sent1;
+
+    unmapped = '{16'h0002, 16'h000F, 16'h0018, 16'h003F, 16'h0080 + 16'(GROUPS), 16'h00FF, 16'h0140,
+                 16'h0180 + 16'(GROUPS), 16'h01C0 + 16'(GROUPS), 16'h01E0 + 16'(GROUPS), 16'h0203,
+                 16'h0400, 16'h8000, 16'hFFFF};
+
+    // identity and reset values
+    check_counter(ADDR_ID, 32'h5643_0001);
+    check_counter(ADDR_SIZES, {8'd64, 8'(GROUPS), 8'd8, 8'd3});
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m += 21) check_counter(ADDR_MBR_STAT + 16'(m), 32'h10);
+    check_counter(ADDR_GRP_STAT + 16'(GROUPS - 1), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(GROUPS - 1), 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'(GROUPS - 1), 0);
+    check_counter(ADDR_GFP_DROP + 16'd2, 0);
+
+    // every configuration register holds its own fields
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) reg_write(ADDR_CH_MAP + 16'(c), register_pattern(1, c));
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++)  reg_write(ADDR_MBR_CFG + 16'(m), register_pattern(2, m));
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++)   reg_write(ADDR_GRP_CFG + 16'(g), register_pattern(3, g));
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) check_counter(ADDR_CH_MAP + 16'(c), register_pattern(1, c) & 32'h8000_011F);
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++)  check_counter(ADDR_MBR_CFG + 16'(m), register_pattern(2, m) & 32'h8000_001F);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++)   check_counter(ADDR_GRP_CFG + 16'(g), register_pattern(3, g) & 32'h8000_0001);
+    reg_write(ADDR_CH_MAP + 16'd3, 32'hFFFF_FFFF);
+    reg_write(ADDR_MBR_CFG + 16'd63, 32'hFFFF_FFFF);
+    reg_write(ADDR_GRP_CFG + 16'(GROUPS - 1), 32'hFFFF_FFFF);
+    check_counter(ADDR_CH_MAP + 16'd3, 32'h8000_011F);
+    check_counter(ADDR_MBR_CFG + 16'd63, 32'h8000_001F);
+    check_counter(ADDR_GRP_CFG + 16'(GROUPS - 1), 32'h8000_0001);
+
+    // read-only registers ignore writes
+    reg_write(ADDR_ID, 32'h0);
+    reg_write(ADDR_SIZES, 32'hFFFF_FFFF);
+    reg_write(ADDR_GRP_STAT, 32'hFFFF_FFFF);
+    reg_write(ADDR_MBR_STAT + 16'd5, 32'hFFFF_FFFF);
+    check_counter(ADDR_ID, 32'h5643_0001);
+    check_counter(ADDR_SIZES, {8'd64, 8'(GROUPS), 8'd8, 8'd3});
+    check_counter(ADDR_GRP_STAT, 0);
+    check_counter(ADDR_MBR_STAT + 16'd5, 32'h10);
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      ring_access(1'b0, unmapped[i], 32'h0, STATUS_ADDRESS, v);
+      ring_access(1'b1, unmapped[i], 32'hDEAD_0000 + 32'(i), STATUS_ADDRESS, v);
+    end
+
+    // frames for other nodes pass with the hop count decremented
+    ring_send(ring_frame(1'b0, STATUS_REQUEST, 3, ADDR_ID, 32'h1234_5678), 1'b0);
+    ring_receive(answer, answered, RING_WAIT);
+    if (!answered || answer !== ring_frame(1'b0, STATUS_REQUEST, 2, ADDR_ID, 32'h1234_5678))
+      fail($sformatf("forwarded read came back as %016h", answer));
+    ring_send(ring_frame(1'b1, STATUS_REQUEST, 1, ADDR_CH_MAP + 16'd2, 32'h8000_0004), 1'b0);
+    ring_receive(answer, answered, RING_WAIT);
+    if (!answered || answer !== ring_frame(1'b1, STATUS_REQUEST, 0, ADDR_CH_MAP + 16'd2, 32'h8000_0004))
+      fail($sformatf("forwarded write came back as %016h", answer));
+    ring_send(ring_frame(1'b1, STATUS_DONE, 0, ADDR_CH_MAP + 16'd2, 32'h8000_0005), 1'b0);
+    ring_receive(answer, answered, RING_WAIT);
+    if (!answered || answer !== ring_frame(1'b1, STATUS_DONE, 0, ADDR_CH_MAP + 16'd2, 32'h8000_0005))
+      fail($sformatf("answered frame came back as %016h", answer));
+    ring_send(ring_frame(1'b0, STATUS_ADDRESS, 255, ADDR_ID, 32'h0), 1'b0);
+    ring_receive(answer, answered, RING_WAIT);
+    if (!answered || answer !== ring_frame(1'b0, STATUS_ADDRESS, 254, ADDR_ID, 32'h0))
+      fail($sformatf("forwarded error frame came back as %016h", answer));
+    check_counter(ADDR_CH_MAP + 16'd2, register_pattern(1, 2) & 32'h8000_011F);
+
+    // a frame cut short is dropped
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 5; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data  = (i == 0) ? 8'h80 : 8'h00;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    repeat (20) @(posedge ring_clk);
+    if (ring_answers.size() != 0) fail("a frame of five bytes was answered");
+    ring_answers.delete();
+    ring_answer_time.delete();
+    check_counter(ADDR_ID, 32'h5643_0001);
+    check_counter(ADDR_CH_MAP, register_pattern(1, 0) & 32'h8000_011F);
+
+    // configuration back to 0, then count GFP words without a channel
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++) reg_write(ADDR_CH_MAP + 16'(c), 32'h0);
+    if (lcas_mst !== '1) fail("lcas_mst not all ones with no member locked");
+    start_gfp(0, 300);
+    start_gfp(1, 500);
+    wait_cycles(400);
+    gfp_on[0] = 1'b0;
+    gfp_on[1] = 1'b0;
+    wait_cycles(10);
+    sent0 = gfp_sent[0];
+    sent1 = gfp_sent[1];
+    check_counter(ADDR_GFP_DROP + 16'd0, sent0 / 4);
+    check_counter(ADDR_GFP_DROP + 16'd1, sent1 / 4);
+    reg_write(ADDR_GFP_DROP + 16'd1, 32'hFFFF_FFFF);
+    check_counter(ADDR_GFP_DROP + 16'd1, 0);
+    check_counter(ADDR_GFP_DROP + 16'd0, sent0 / 4);
+    reg_write(ADDR_GFP_DROP + 16'd0, 32'h0);
+    check_counter(ADDR_GFP_DROP + 16'd0, 0);
+    if (sent0 < 40 || sent1 < 40) fail("GFP streams sent too few bytes");
+  endtask
+
+  // ==========================================================================
+  // model_cases: scenarios from the Murphi models
+  // ==========================================================================
+  function automatic void pattern_add(input int m0, input int m1, input int m2, input int m3, input int repeats);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < repeats; i++) begin
+      pattern.push_back(m0);
+      pattern.push_back(m1);
+      pattern.push_back(m2);
+      pattern.push_back(m3);
+    end
+  endfunction
+
+  // Enable groups once the given members hold their first words, with the
+  // first byte of each group from the named member while it is still in
+  // multiframe 0.
+  task automatic enable_after_words(input int first_a, input int first_b, input int group_a, input int group_b);
+    while (!member_passed(first_a, 127, 0) || (first_b >= 0 && !member_passed(first_b, 127, 0))) @(posedge clk);
+    member_hold = 1'b1;
+    config_group(group_a, 1'b1, 1'b0);
+    if (group_b >= 0) config_group(group_b, 1'b1, 1'b0);
+    force_member.push_back(first_a);
+    force_cycle.push_back(cycle_count + 2);
+    if (first_b >= 0) begin
+      force_member.push_back(first_b);
+      force_cycle.push_back(cycle_count + 3);
+    end
+    while (force_cycle.size() != 0) @(posedge clk);
+
+    // The forced byte came early, so the member gives up its next slot to
+    // keep its lag.
+    stream_skip[first_a]++;
+    if (first_b >= 0) stream_skip[first_b]++;
+    member_hold = 1'b0;
+  endtask
+
+  task automatic test_model_cases();
+    localparam int A0 = 0, B0 = 8, A1 = 1, B1 = 9, A2 = 2, B2 = 10, A3 = 3, B3 = 11, A4 = 4, B4 = 12;
+
+    // group 0: back-to-back bytes of one member
+    add_member(A0, 0, 0, 0);
+    add_member(B0, 0, 1, 0);
+    // group 1: A exactly 204 payload bytes behind B, taken bytes alternate
+    add_member(A1, 1, 0, 0);
+    add_member(B1, 1, 1, 0);
+    stream_skip[A1] = 6 * FRAME_BYTES;
+    // group 2: the same edge with bytes in runs of two
+    add_member(A2, 2, 0, 0);
+    add_member(B2, 2, 1, 0);
+    stream_skip[A2] = 6 * FRAME_BYTES - 1;
+    // group 3: A 205 and 206 bytes behind B, which sets the reference
+    add_member(A3, 3, 0, 0);
+    add_member(B3, 3, 1, 0);
+    stream_skip[A3] = 6 * FRAME_BYTES + 2;
+    member_refused[A3] = 1'b1;
+    // group 4: LCAS, B refused and then set to DNU and removed
+    add_member(A4, 4, 0, 0);
+    add_member(B4, 4, 1, 0);
+    group_lcas[4] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[A4][k] = (k < 2) ? int'(CTRL_NORM) : int'(CTRL_EOS);
+      word_ctrl[B4][k] = (k < 1) ? int'(CTRL_EOS) : (k == 1) ? int'(CTRL_DNU) : int'(CTRL_IDLE);
+    end
+    build_tables();
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 5; c++) sb_setup(c, KIND_GROUP, c, 1'b1, RULE_EXACT, 0);
+
+    pattern_add(A0, A0, A0, A0, 1);
+    pattern_add(A0, B0, A0, B0, 1);
+    pattern_add(A0, B0, B0, A0, 1);
+    pattern_add(A0, A0, B0, A0, 1);
+    pattern_add(-1, -1, -1, B0, 1);
+    pattern_add(B0, B0, B0, B0, 1);
+    pattern_add(A0, B0, A0, B0, 1);
+    pattern_add(A0, A0, B0, B0, 1);
+    pattern_add(B0, A0, B0, -1, 1);
+    pattern_add(-1, -1, -1, -1, 1);
+    pattern_add(B1, A1, B1, A1, 4);
+    pattern_add(B2, B2, A2, A2, 4);
+    pattern_add(B3, A3, B3, A3, 4);
+    pattern_add(A4, B4, A4, B4, 4);
+    pattern_add(-1, -1, -1, -1, 2);
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 5; m++) begin
+      config_member(m, m, 1'b1);
+      config_member(m + 8, m, 1'b1);
+      config_channel(m, 1'b1, 1'b0, m);
+    end
+    config_group(3, 1'b1, 1'b0);
+    config_group(4, 1'b1, 1'b1);
+
+    // The trailing member sets the reference of groups 1 and 2, and the
+    // leading one then moves it by exactly 204 bytes.
+    enable_after_words(A0, -1, 0, -1);
+    enable_after_words(A1, A2, 1, 2);
+
+    // LCAS group: B falls 216 bytes behind in multiframe 1
+    wait_member(A4, 1, 2);
+    if (lcas_mst[A4] !== 1'b0 || lcas_mst[B4] !== 1'b0) fail("lcas_mst of group 4 not OK in multiframe 1");
+    if (rs_toggles[4] != 1) fail($sformatf("RS-Ack of group 4 toggled %0d times at start", rs_toggles[4]));
+    sb_strict[4] = 1'b0;
+    sb_rule[4]   = RULE_MULTIFRAME;
+    stream_skip[B4] = 222;
+    while (stream_skip[B4] != 0) @(posedge clk);
+
+    // B's next byte is refused, and A then carries alone at once
+    sb_mask(4, 64'(1) << B4, 1'b0);
+    wait_cycles(400);
+    if (lcas_mst[B4] !== 1'b1) fail("lcas_mst of B not FAIL 216 bytes behind A");
+    if (rs_toggles[4] != 1) fail("RS-Ack toggled at the refusal itself");
+
+    // window edge: MST holds in every cycle
+    wait_member(A3, 1, 0);
+    wait_cycles(20);
+    mst_watch_value = 64'h0000_0000_0000_0008;
+    mst_watch_mask  = 64'h0000_0000_0000_0F0F;
+    wait_words(1, 200);
+    wait_words(2, 200);
+    wait_words(3, 150);
+    wait_words(0, 300);
+    if (lcas_mst[3:0] !== 4'b1000 || lcas_mst[11:8] !== 4'b0000)
+      fail($sformatf("lcas_mst[11:8] %b and [3:0] %b at the window edge", lcas_mst[11:8], lcas_mst[3:0]));
+    check_member(A3, 1, 1, 1, -1, 1, -1, -1, -1, 0);
+    check_member(A1, 1, 1, 0, 1, 0, -1, -1, -1, 0);
+    mst_watch_mask = '0;
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 4; c++) expect_delivered(c, 150);
+    /*verilator unroll_disable*/
+    for (int m = 0; m < 4; m++) begin
+      stream_on[m] = 1'b0;
+      stream_on[m + 8] = 1'b0;
+    end
+    pattern.delete();
+    pattern_slot = 0;
+    pattern_add(A4, B4, A4, B4, 1);
+    pattern_add(A4, -1, B4, -1, 1);
+
+    // multiframe 2: the DNU of the refused B toggles RS-Ack once
+    wait_member(A4, 2, 0);
+    if (!sb_synced[4] || sb_resync_position[4] >= 2 * MF_POSITIONS)
+      fail($sformatf("group 4 did not deliver A alone in multiframe 1 after B was refused (from position %0d)",
+                     sb_resync_position[4]));
+    sb_strict[4] = sb_synced[4];
+    if (rs_toggles[4] != 1) fail("RS-Ack of group 4 toggled before its read position reached multiframe 2");
+    wait_member(A4, 2, 5);
+    if (rs_toggles[4] != 2) fail($sformatf("RS-Ack of group 4 toggled %0d times after B's DNU", rs_toggles[4]));
+    sb_strict[4] = 1'b1;
+
+    // multiframe 3: B IDLE at the top and A EOS toggle RS-Ack again
+    wait_member(A4, 3, 0);
+    if (rs_toggles[4] != 2) fail("RS-Ack of group 4 toggled before its read position reached multiframe 3");
+    wait_member(A4, 3, 5);
+    if (rs_toggles[4] != 3) fail($sformatf("RS-Ack of group 4 toggled %0d times after B's IDLE", rs_toggles[4]));
+    check_member(A4, 1, 1, 0, 1, 0, int'(CTRL_EOS), 0, mfi_of(3), 0);
+    check_member(B4, 1, 1, 1, 0, 1, int'(CTRL_IDLE), 1, mfi_of(3), 0);
+    wait_member(A4, 3, 8);
+    expect_delivered(4, 300);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < 5; g++) check_counter(ADDR_GRP_OVERRUN + 16'(g), 0);
+  endtask
+
+  // ==========================================================================
+  // reconfig: group disabled and enabled again, GFP stream moved
+  // ==========================================================================
+  task automatic test_reconfig();
+    localparam int A = 5, B = 13;
+    int stopped_words;
+    int handover;
+    add_member(A, 6, 0, 0);
+    add_member(B, 7, 0, 0);
+    group_lcas[7] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) word_ctrl[B][k] = (k < 1) ? int'(CTRL_IDLE) : int'(CTRL_EOS);
+    build_tables();
+    sb_setup(2, KIND_GROUP, 6, 1'b1, RULE_EXACT, 0);
+    sb_setup(3, KIND_GROUP, 7, 1'b1, RULE_EXACT, 0);
+    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(6, KIND_GFP, 1, 1'b1, RULE_EXACT, 0);
+
+    config_channel(2, 1'b1, 1'b0, 6);
+    config_channel(5, 1'b1, 1'b1, 0);
+    config_channel(6, 1'b1, 1'b1, 1);
+    config_channel(7, 1'b1, 1'b1, 3);
+    sched_rate = 700;
+    traffic_on = 1'b1;
+    start_gfp(0, 400);
+    start_gfp(1, 150);
+    start_gfp(2, 300);
+    config_member(A, 6, 1'b1);
+    config_member(B, 7, 1'b1);
+    config_group(6, 1'b1, 1'b0);
+    config_group(7, 1'b1, 1'b1);
+    config_channel(3, 1'b1, 1'b0, 7);
+    wait_words(2, 100);
+
+    // GFP 0 moves to the lower channel 4 from its next word
+    sb_setup(4, KIND_GFP, 0, 1'b1, RULE_WORD, 0);
+    config_channel(4, 1'b1, 1'b1, 0);
+    wait_words(4, 50);
+    handover = sb_next[5];
+    if (sb_first[4] != handover)
+      fail($sformatf("channel 4 took GFP 0 over at byte %0d, channel 5 stopped at %0d", sb_first[4], handover));
+    gfp_on[2] = 1'b0;
+    wait_cycles(10);
+    check_counter(ADDR_GFP_DROP + 16'd0, 0);
+    check_counter(ADDR_GFP_DROP + 16'd2, gfp_sent[2] / 4);
+
+    // a disabled group stops and reports FAIL for its member
+    config_group(6, 1'b0, 1'b0);
+    wait_cycles(50);
+    stopped_words = sb_words[2];
+    if (lcas_mst[A] !== 1'b1) fail("lcas_mst of a member of a disabled group is OK");
+    check_group(6, 0, 0);
+    wait_cycles(2000);
+    if (sb_words[2] != stopped_words) fail("channel 2 delivered words after its group was disabled");
+
+    // enabled again, it starts over at a 16 ms multiframe
+    sb_rule[2]   = RULE_MULTIFRAME;
+    sb_synced[2] = 1'b0;
+    config_group(6, 1'b1, 1'b0);
+    wait_cycles(50);
+    if (lcas_mst[A] !== 1'b0) fail("lcas_mst of the member not OK after its group was enabled again");
+
+    // An LCAS group whose only member is IDLE runs without delivering or
+    // counting overruns, and carries from the multiframe after its EOS word.
+    wait_member(B, 1, 16);
+    check_group(7, 1, 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'd7, 0);
+    if (sb_words[3] != 0 || rs_toggles[7] != 0)
+      fail($sformatf("IDLE group delivered %0d words, RS-Ack toggled %0d times", sb_words[3], rs_toggles[7]));
+    wait_words(2, stopped_words + 100);
+    check_group(6, 1, 1);
+    check_counter(ADDR_GRP_OVERRUN + 16'd6, 0);
+
+    wait_words(3, 100);
+    check_group(7, 1, 1);
+    check_counter(ADDR_GRP_OVERRUN + 16'd7, 0);
+    if (rs_toggles[7] != 1) fail($sformatf("RS-Ack of group 7 toggled %0d times, expected once", rs_toggles[7]));
+    expect_delivered(3, 100);
+    expect_delivered(2, stopped_words + 100);
+    expect_delivered(4, 50);
+    expect_delivered(6, 50);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  task automatic finish_run();
+    channel_summary();
+    $display("FIGURE cycles %0d", cycle_count);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  function automatic int limit_cycles(input string name);
+    if (name == "workload")   return 700000;
+    if (name == "lcas")       return 160000;
+    if (name == "model_cases") return 200000;
+    if (name == "k4")         return 120000;
+    if (name == "bank_burst") return 90000;
+    return 70000;
+  endfunction
+
+  initial begin : watchdog
+    #2;
+    repeat (limit_cycles(test_name)) @(posedge clk);
+    fail($sformatf("watchdog: test %s still running", test_name));
+    finish_run();
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
+    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    if (crc3({5'd1, 24'h0}) != 3'b101 || crc3({5'd5, 6'd3, 4'b0010, 14'h0}) != 3'b010)
+      fail("bench CRC-3 does not give the specified examples");
+    reset_bench_state();
+    // Most runs cross the MFI wrap from 31 to 0. core_reset needs an MFI of
+    // 16 or more in its first words.
+    mfi_base = (test_name == "core_reset" || test_name == "registers") ? 20 :
+               (test_name == "lcas" || test_name == "window") ? 30 :
+               (test_name == "k4") ? 29 : (test_name == "unmapped") ? 28 : 31;
+    power_on_reset();
+
+    if      (test_name == "workload")     test_workload();
+    else if (test_name == "lcas")         test_lcas();
+    else if (test_name == "window")       test_window();
+    else if (test_name == "k4")           test_k4();
+    else if (test_name == "bank_burst")   test_bank_burst();
+    else if (test_name == "unmapped")     test_unmapped();
+    else if (test_name == "backpressure") test_backpressure();
+    else if (test_name == "core_reset")   test_core_reset();
+    else if (test_name == "ring_reset")   test_ring_reset();
+    else if (test_name == "registers")    test_registers();
+    else if (test_name == "model_cases")  test_model_cases();
+    else if (test_name == "reconfig")     test_reconfig();
+    else fail($sformatf("unknown test %s", test_name));
+
+    finish_run();
+  end
+
+endmodule
