@@ -10,9 +10,10 @@ vcat_rx interface
 vcat_rx receives up to 64 VC-12 members of two STM-1 line ports as one
 tagged byte stream, realigns the members of each virtual-concatenation group
 and delivers each group's payload, and up to three VC-3 GFP streams, as
-32-bit words on eight valid/ready channels. Sizes are those of the package vcat_pkg (MEMBERS 64,
-GROUPS 16, CHANNELS 8, GFP_STREAMS 3). GROUPS may be set between 12 and 24,
-and every figure below that depends on it is written with its name.
+32-bit words on eight valid/ready channels. Sizes are those of the package
+vcat_pkg (MEMBERS 64, GROUPS 12, CHANNELS 8, GFP_STREAMS 3). GROUPS may be
+set between 12 and 24, and every figure below that depends on it is written
+with its name.
 
 The VC-12 and K4 structure follows ITU-T G.707, "Network node interface
 for the synchronous digital hierarchy (SDH)", sections on the VC-12 path
@@ -317,7 +318,8 @@ lcas_rs_ack[g] toggles once for each table change of group g in which a
 member that is NORM, EOS or DNU before or after the change changes its
 CTRL or SQ. The decision uses the tables alone, so acceptance, lock and MFI
 valid do not count, and neither do steps between IDLE and ADD or SQ changes
-of ADD members. It starts at 0 after reset. Section 3 of the model-checking
+of ADD members. A fixed group has no such member, so its RS-Ack stays at
+0. It starts at 0 after reset. Section 3 of the model-checking
 notes gives the two cases that rule out a rule based on carrying members.
 
 Neither the RS-Ack nor the MST received in the K4 word is used, because
@@ -460,7 +462,7 @@ Address          Name             Access                       Reset        Fiel
 0x0200 + s       GFP_DROP[s]      RO, write clears             0            [15:0] GFP words dropped, saturating
 ===============  ===============  ===========================  ===========  ========================================
 
-SIZES reads 0x4010_0803 while GROUPS is 16. The fields of MBR_STAT are
+SIZES reads 0x400C_0803 while GROUPS is 12. The fields of MBR_STAT are
 listed in the following table. Its reset value shows MST at 1 (FAIL).
 
 =======  ===========  ================================================

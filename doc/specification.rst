@@ -340,12 +340,19 @@ every four cycles.
 5.7  Group count
 ----------------
 
-The group count GROUPS sets most of the size, through the group table, the
-pack and word registers and the group registers. It is 16 as planned and
-may be set from 12 to 24 after the first synthesis, to whichever comes
-nearest 36,000 cells. Throughput does not depend on it, because the
-aligner and the switch serve one word at a time. The cell ceiling is
-72,000.
+The group count GROUPS was planned to set most of the size, through the
+group table, the pack and word registers and the group registers. It may
+be set from 12 to 24 after the first synthesis, to whichever comes nearest
+36,000 cells. Throughput does not depend on it, because the aligner and the
+switch serve one word at a time. The cell ceiling is 72,000.
+
+The first synthesis at GROUPS 16 gave 86,127 cells (84,276 on an earlier
+snapshot) with the area-oriented ABC script and 61,903 with the
+delay-oriented one, for the same cell area of about 0.67 mm2. A trial at
+GROUPS 12 showed about 975 cells a group, so the per-member tables, the
+write buffers, the channel FIFOs and the register bank dominate, and no
+group count reaches 36,000. GROUPS is therefore 12, the value nearest the
+estimate. The size above the estimate is an open item of the design.
 
 
 6  Outline

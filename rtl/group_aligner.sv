@@ -34,6 +34,10 @@ module group_aligner
   input  logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank,
   input  logic [GROUPS-1:0][6:0]            current_count,
   input  logic [GROUPS-1:0][6:0]            next_count,
+  input  logic [MEMBERS-1:0]                next_carrying,
+  input  logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
+  input  logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
+  input  logic [MEMBERS-1:0]                member_live,
   output logic                              table_change,
   output logic [GROUP_W-1:0]                table_change_group,
 
@@ -93,7 +97,7 @@ module group_aligner
   logic [5:0]                       window_index;
 
   logic                             engine_write;
-  logic [SELECT_W-1:0]              engine_group;
+  logic [GROUPS-1:0]                lookup_select;
   logic                             engine_running;
   logic [FRAME_W-1:0]               engine_frame;
   logic [5:0]                       engine_index;
@@ -105,7 +109,7 @@ module group_aligner
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       ref_write[g]    = window_write && (check_group == SELECT_W'(g));
-      cursor_write[g] = engine_write && (engine_group == SELECT_W'(g));
+      cursor_write[g] = engine_write && lookup_select[g];
       group_clear[g]  = !cfg_group_enable[g] && (ref_valid[g] || running[g] || change_pending[g]);
       group_update[g] = ref_write[g] || cursor_write[g] || group_clear[g];
     end
@@ -342,6 +346,39 @@ module group_aligner
   end
 
   // ==========================================================================
+  // Live carrying members of each group
+  // ==========================================================================
+  // A member that stops qualifying leaves the read order at once, and a group
+  // whose current table holds no live carrying member is skipped, not read.
+  logic [MEMBERS-1:0] current_live;
+  logic [MEMBERS-1:0] next_live;
+  logic [GROUPS-1:0]  group_live;
+  logic [GROUPS-1:0]  group_live_any;
+
+  assign current_live = current_carrying & member_live;
+  assign next_live    = next_carrying & member_live;
+
+  always_comb begin
+    group_live_any = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (current_live[m] && (current_group[m] == GROUP_W'(g))) begin
+          group_live_any[g] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_live <= '0;
+    end
+    else begin
+      group_live <= group_live_any;
+    end
+  end
+
+  // ==========================================================================
   // Requests and round robin
   // ==========================================================================
   logic [GROUPS-1:0]   request_start;
@@ -369,6 +406,9 @@ module group_aligner
   logic                lookup_hit;
   logic                writes_idle;
   logic                burst_begin;
+  logic                burst_continues;
+  logic                lookup_live;
+  logic                burst_stuck;
   logic                lookup_valid;
   logic [SELECT_W-1:0] lookup_group;
 
@@ -394,8 +434,8 @@ module group_aligner
       request_start[g]   = active && ref_valid[g] && !running[g];
       request_overrun[g] = active && running[g] && lag_over[g];
       request_change[g]  = active && settled && change_pending[g];
-      request_skip[g]    = active && settled && !change_pending[g] && (current_count[g] == '0);
-      request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_ready[g];
+      request_skip[g]    = active && settled && !change_pending[g] && ((current_count[g] == '0) || !group_live[g]);
+      request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_live[g] && group_ready[g];
       request_any[g]     = request_start[g] || request_overrun[g] || request_change[g] || request_skip[g] || request_burst[g];
     end
   end
@@ -444,6 +484,7 @@ module group_aligner
       pick_fresh        <= 1'b0;
       pick_group        <= '0;
       lookup_group_held <= '0;
+      lookup_select     <= GROUPS'(1);
       pick_action       <= ACTION_BURST;
       last_served       <= '0;
       action_last_valid <= 1'b0;
@@ -467,14 +508,17 @@ module group_aligner
       // The lookup group is kept in its own register, equal to the burst's
       // group while a burst runs and to pick_group otherwise, so that the
       // cursor select does not start behind a multiplexer.
-      if (lookup_valid && lookup_hit && (engine_slot != 2'd3)) begin
+      if (burst_continues) begin
         lookup_group_held <= lookup_group;
+        lookup_select     <= lookup_select;
       end
       else if (pick_load && !burst_begin) begin
         lookup_group_held <= pick_next_group;
+        lookup_select     <= GROUPS'(1) << pick_next_group;
       end
       else begin
         lookup_group_held <= pick_group;
+        lookup_select     <= GROUPS'(1) << pick_group;
       end
       if (do_action || burst_begin) begin
         last_served <= pick_group;
@@ -554,21 +598,52 @@ module group_aligner
     end
   end
 
-  assign cursor_frame    = read_frame[lookup_group];
-  assign cursor_index    = read_index[lookup_group];
-  assign cursor_rank     = read_rank[lookup_group];
-  assign cursor_pending  = change_pending[lookup_group];
-  assign lookup_group_id = GROUP_W'(lookup_group);
+  // The cursor values are picked with the one-hot copy of the lookup group,
+  // an AND-OR per bit, because the binary select fanned out to every group
+  // multiplexer was the slowest path into the group registers.
+  logic                lookup_count_zero;
+  logic [MEMBER_W-1:0] lookup_rank_step;
+  logic [5:0]          lookup_index_step;
+  logic [FRAME_W-1:0]  lookup_frame_step;
+  logic                lookup_frame_enters;
 
-  assign lookup_hit = !group_count_zero[lookup_group];
+  always_comb begin
+    cursor_frame        = '0;
+    cursor_index        = '0;
+    cursor_rank         = '0;
+    cursor_pending      = 1'b0;
+    lookup_count_zero   = 1'b0;
+    rank_wrap           = 1'b0;
+    index_wrap          = 1'b0;
+    lookup_rank_step    = '0;
+    lookup_index_step   = '0;
+    lookup_frame_step   = '0;
+    lookup_frame_enters = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (lookup_select[g]) begin
+        cursor_frame        = cursor_frame | read_frame[g];
+        cursor_index        = cursor_index | read_index[g];
+        cursor_rank         = cursor_rank | read_rank[g];
+        cursor_pending      = cursor_pending | change_pending[g];
+        lookup_count_zero   = lookup_count_zero | group_count_zero[g];
+        rank_wrap           = rank_wrap | group_rank_wrap[g];
+        index_wrap          = index_wrap | group_index_wrap[g];
+        lookup_rank_step    = lookup_rank_step | group_rank_step[g];
+        lookup_index_step   = lookup_index_step | group_index_step[g];
+        lookup_frame_step   = lookup_frame_step | group_frame_step[g];
+        lookup_frame_enters = lookup_frame_enters | group_frame_enters[g];
+      end
+    end
+  end
+
+  assign lookup_group_id = GROUP_W'(lookup_group);
+  assign lookup_hit      = !lookup_count_zero;
 
   // cursor step
-  assign rank_wrap   = group_rank_wrap[lookup_group];
-  assign index_wrap  = group_index_wrap[lookup_group];
-  assign step_rank   = rank_wrap ? '0 : group_rank_step[lookup_group];
-  assign step_index  = rank_wrap ? group_index_step[lookup_group] : cursor_index;
-  assign step_frame  = (rank_wrap && index_wrap) ? group_frame_step[lookup_group] : cursor_frame;
-  assign step_enters = rank_wrap && index_wrap && group_frame_enters[lookup_group];
+  assign step_rank   = rank_wrap ? '0 : lookup_rank_step;
+  assign step_index  = rank_wrap ? lookup_index_step : cursor_index;
+  assign step_frame  = (rank_wrap && index_wrap) ? lookup_frame_step : cursor_frame;
+  assign step_enters = rank_wrap && index_wrap && lookup_frame_enters;
 
 
   // positions for the actions, from the group's reference
@@ -607,7 +682,6 @@ module group_aligner
   // cursor write-back
   always_comb begin
     engine_write   = 1'b0;
-    engine_group   = lookup_group;
     engine_running = 1'b1;
     engine_frame   = cursor_frame;
     engine_index   = cursor_index;
@@ -668,24 +742,48 @@ module group_aligner
   assign table_change_group = lookup_group_id;
 
   // burst sequencing
+  // The slot counts the bytes found, so a rank whose member no longer
+  // qualifies costs one lookup cycle and no byte. A burst that passes six
+  // position wraps without its four bytes has lost its last live member and
+  // is dropped, to keep the cursor from running ahead of the reference.
+  logic [2:0] burst_wraps;
+
+  assign burst_stuck     = lookup_hit && rank_wrap && !lookup_live && (burst_wraps == 3'd5);
+  assign burst_continues = lookup_valid && lookup_hit && !burst_stuck && !(lookup_live && (engine_slot == 2'd3));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_busy <= 1'b0;
       engine_slot <= '0;
+      burst_wraps <= '0;
     end
     else if (lookup_valid) begin
-      if (!lookup_hit) begin
-        engine_busy <= 1'b0;
+      engine_busy <= burst_continues;
+      if (!burst_continues) begin
         engine_slot <= '0;
+        burst_wraps <= '0;
       end
       else begin
-        engine_busy <= (engine_slot != 2'd3);
-        engine_slot <= engine_slot + 1'b1;
+        engine_slot <= engine_slot + 2'(lookup_live);
+        burst_wraps <= burst_wraps + 3'(rank_wrap);
       end
     end
   end
 
-  assign burst_abort = lookup_valid && !lookup_hit;
+  // The latency check follows hole-free bursts only, because a skipped rank
+  // delays the word by a cycle.
+  logic burst_gap;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_gap <= 1'b0;
+    end
+    else begin
+      burst_gap <= lookup_valid && (!lookup_hit || burst_stuck || !lookup_live);
+    end
+  end
+
+  assign burst_abort = burst_gap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -699,50 +797,61 @@ module group_aligner
   end
 
   // ==========================================================================
-  // Match stage: member search and bank address
+  // Member search and match stage
   // ==========================================================================
+  // The member of the cursor's rank is searched in the lookup cycle, in the
+  // next table when the cursor has just entered a new multiframe (its table
+  // change is made at the end of this cycle). The result steers only the
+  // slot count and the match registers, never the cursor step.
+  logic [MEMBERS-1:0]     lookup_member_hit;
+  logic [MEMBER_W-1:0]    lookup_member;
+  logic [BANKS-1:0]       lookup_bank;
+
+  always_comb begin
+    lookup_member = '0;
+    lookup_bank   = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic current_hit;
+      logic next_hit;
+      current_hit = current_live[m] && (current_group[m] == lookup_group_id) && (current_rank[m] == cursor_rank);
+      next_hit    = next_live[m] && (next_group[m] == lookup_group_id) && (next_rank[m] == cursor_rank);
+      lookup_member_hit[m] = cursor_pending ? next_hit : current_hit;
+      if (lookup_member_hit[m]) begin
+        lookup_member = lookup_member | MEMBER_W'(m);
+      end
+      lookup_bank[m % BANKS] = lookup_bank[m % BANKS] | lookup_member_hit[m];
+    end
+  end
+
+  assign lookup_live = |lookup_member_hit;
+
   logic                   match_valid;
   logic [SELECT_W-1:0]    match_group;
-  logic [MEMBER_W-1:0]    match_rank;
   logic [6:0]             match_frame;
   logic [5:0]             match_index;
   logic [1:0]             match_slot;
-  logic [GROUP_W-1:0]     match_group_id;
-  logic [MEMBERS-1:0]     match_member_hit;
-  logic [MEMBER_W-1:0]    match_member;
+  logic [MEMBER_W-1:3]    match_member;
   logic [BANKS-1:0]       match_bank;
   logic [7:0]             match_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_valid <= 1'b0;
-      match_group <= '0;
-      match_rank  <= '0;
-      match_frame <= '0;
-      match_index <= '0;
-      match_slot  <= '0;
+      match_valid  <= 1'b0;
+      match_group  <= '0;
+      match_frame  <= '0;
+      match_index  <= '0;
+      match_slot   <= '0;
+      match_member <= '0;
+      match_bank   <= '0;
     end
     else begin
-      match_valid <= lookup_valid && lookup_hit;
-      match_group <= lookup_group;
-      match_rank  <= cursor_rank;
-      match_frame <= cursor_frame[6:0];
-      match_index <= cursor_index;
-      match_slot  <= engine_slot;
-    end
-  end
-
-  assign match_group_id = GROUP_W'(match_group);
-
-  always_comb begin
-    match_member = '0;
-    match_bank   = '0;
-    for (int m = 0; m < MEMBERS; m++) begin
-      match_member_hit[m] = current_carrying[m] && (current_group[m] == match_group_id) && (current_rank[m] == match_rank);
-      if (match_member_hit[m]) begin
-        match_member = match_member | MEMBER_W'(m);
-      end
-      match_bank[m % BANKS] = match_bank[m % BANKS] | match_member_hit[m];
+      match_valid  <= lookup_valid && lookup_hit && lookup_live && !burst_stuck;
+      match_group  <= lookup_group;
+      match_frame  <= cursor_frame[6:0];
+      match_index  <= cursor_index;
+      match_slot   <= engine_slot;
+      match_member <= lookup_member[MEMBER_W-1:3];
+      match_bank   <= lookup_bank;
     end
   end
 

@@ -30,6 +30,10 @@ module lcas_sink
   output logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank,
   output logic [GROUPS-1:0][6:0]            current_count,
   output logic [GROUPS-1:0][6:0]            next_count,
+  output logic [MEMBERS-1:0]                next_carrying,
+  output logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
+  output logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
+  output logic [MEMBERS-1:0]                member_live,
 
   output logic [MEMBERS-1:0]                status_carrying,
   output logic [MEMBERS-1:0][3:0]           status_ctrl,
@@ -117,6 +121,8 @@ module lcas_sink
     end
   end
 
+  assign member_live = ~lcas_mst[MEMBERS-1:0];
+
   // ==========================================================================
   // Rank sweep
   // ==========================================================================
@@ -145,9 +151,6 @@ module lcas_sink
   logic [MEMBERS-1:0][MEMBER_W-1:0] rank_sum;
   logic [GROUPS-1:0][6:0]           count_sum;
 
-  logic [MEMBERS-1:0]               next_carrying;
-  logic [MEMBERS-1:0][GROUP_W-1:0]  next_group;
-  logic [MEMBERS-1:0][MEMBER_W-1:0] next_rank;
   logic [MEMBERS-1:0][5:0]          next_sq;
   logic [MEMBERS-1:0][1:0]          next_code;
 
@@ -233,26 +236,51 @@ module lcas_sink
   logic [SELECT_W-1:0]     change_select;
   logic [MEMBERS-1:0]      change_takes;
   logic [MEMBERS-1:0]      change_leaves;
-  logic [MEMBERS-1:0]      change_differs;
+  logic [GROUPS-1:0]       group_differs;
   logic [GROUPS-1:0]       table_lost;
-  logic                    change_lost;
   logic [GROUPS-1:0]       rs_ack;
 
   assign change_select = table_change_group[SELECT_W-1:0];
 
-  // A disabled group loses its current table. Its entries stay in place
-  // but count as empty at the group's next table change.
-  assign change_lost = table_lost[change_select];
-
   always_comb begin
     for (int m = 0; m < MEMBERS; m++) begin
-      logic [1:0] code_before;
-      logic [1:0] code_after;
-      change_takes[m]     = table_change && (next_group[m] == table_change_group);
-      change_leaves[m]    = table_change && (current_group[m] == table_change_group);
-      code_before         = ((current_group[m] == table_change_group) && !change_lost) ? current_code[m] : CODE_NONE;
-      code_after          = (next_group[m] == table_change_group) ? next_code[m] : CODE_NONE;
-      change_differs[m]   = ((code_before != CODE_NONE) || (code_after != CODE_NONE)) && ((code_before != code_after) || (current_sq[m] != next_sq[m]));
+      change_takes[m]  = table_change && (next_group[m] == table_change_group);
+      change_leaves[m] = table_change && (current_group[m] == table_change_group);
+    end
+  end
+
+  // RS-Ack decision of every group, from the tables alone, so that the
+  // changing group's select only picks one bit. A member counts for its
+  // current group and for its next group. A disabled group loses its
+  // current table, whose entries then count as empty.
+  always_comb begin
+    logic [GROUPS-1:0] kept_differs;
+    logic [GROUPS-1:0] lost_differs;
+    logic [GROUPS-1:0] joins;
+    kept_differs = '0;
+    lost_differs = '0;
+    joins        = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      logic same_group;
+      logic before_in;
+      logic after_in;
+      logic both_differ;
+      same_group  = (current_group[m] == next_group[m]);
+      before_in   = (current_code[m] != CODE_NONE);
+      after_in    = (next_code[m] != CODE_NONE);
+      both_differ = (before_in || after_in) && ((current_code[m] != next_code[m]) || (current_sq[m] != next_sq[m]));
+      for (int g = 0; g < GROUPS; g++) begin
+        if (current_group[m] == GROUP_W'(g)) begin
+          kept_differs[g] = kept_differs[g] | (same_group ? both_differ : before_in);
+          lost_differs[g] = lost_differs[g] | (same_group && after_in);
+        end
+        if (next_group[m] == GROUP_W'(g)) begin
+          joins[g] = joins[g] | (!same_group && after_in);
+        end
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_differs[g] = (table_lost[g] ? lost_differs[g] : kept_differs[g]) || joins[g];
     end
   end
 
@@ -296,7 +324,7 @@ module lcas_sink
         else if (table_change && (change_select == SELECT_W'(g))) begin
           current_count[g] <= next_count[g];
           table_lost[g]    <= 1'b0;
-          if (|change_differs) begin
+          if (group_differs[g]) begin
             rs_ack[g] <= !rs_ack[g];
           end
         end

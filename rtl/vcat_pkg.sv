@@ -8,7 +8,7 @@ package vcat_pkg;
   // Sizes
   // ------------------------------------------------------------------------
   localparam int MEMBERS      = 64;
-  localparam int GROUPS       = 16;
+  localparam int GROUPS       = 12;
   localparam int CHANNELS     = 8;
   localparam int GFP_STREAMS  = 3;
   localparam int BANKS        = 8;

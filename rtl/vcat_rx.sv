@@ -135,6 +135,10 @@ module vcat_rx
   logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank;
   logic [GROUPS-1:0][6:0]            current_count;
   logic [GROUPS-1:0][6:0]            next_count;
+  logic [MEMBERS-1:0]                next_carrying;
+  logic [MEMBERS-1:0][GROUP_W-1:0]   next_group;
+  logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank;
+  logic [MEMBERS-1:0]                member_live;
   logic                              table_change;
   logic [GROUP_W-1:0]                table_change_group;
 
@@ -363,6 +367,10 @@ module vcat_rx
     .current_rank        (current_rank),
     .current_count       (current_count),
     .next_count          (next_count),
+    .next_carrying       (next_carrying),
+    .next_group          (next_group),
+    .next_rank           (next_rank),
+    .member_live         (member_live),
     .table_change        (table_change),
     .table_change_group  (table_change_group),
     .group_ready         (group_ready),
@@ -399,6 +407,10 @@ module vcat_rx
     .current_rank          (current_rank),
     .current_count         (current_count),
     .next_count            (next_count),
+    .next_carrying         (next_carrying),
+    .next_group            (next_group),
+    .next_rank             (next_rank),
+    .member_live           (member_live),
     .status_carrying       (status_carrying),
     .status_ctrl           (status_ctrl),
     .status_sq             (status_sq),

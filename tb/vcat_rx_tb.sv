@@ -1358,10 +1358,12 @@ module vcat_rx_tb;
     wait_member(C, 1, 12);
     check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
 
-    // the second bad multiframe of C loses the lock, and E carries alone
+    // the second bad multiframe of C loses the lock at its K4 of p = 10, and
+    // E carries alone from that byte on, so the mask goes on before it
+    wait_member(C, 2, 10);
+    sb_mask(1, 64'(1) << C, 1'b0);
     wait_member(C, 2, 11);
     wait_cycles(20);
-    sb_mask(1, 64'(1) << C, 1'b0);
     if (lcas_mst[C] !== 1'b1) fail("lcas_mst of C not FAIL after the loss of lock");
     check_member(C, 0, 0, -1, -1, 1, -1, -1, -1, 0);
 
