@@ -1,0 +1,86 @@
+# ============================================================================
+# global_place.tcl   Quick global placement and scan for integration checks
+# ============================================================================
+# The stages after it repair and legalize in place.tcl. This one stops after
+# global placement and stitching, and fails on an illegal macro or a supply
+# pin that does not reach the grid, so every landing is held to both.
+source flow/setup.tcl
+read_db $build/floorplan/$top.odb
+design_setup
+read_sdc $::env(FLOW_SDC)
+file mkdir $build/global
+
+set failures 0
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set core  [$block getCoreArea]
+set grid  [expr {int(round(0.005 * $dbu))}]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set x2 [$box xMax]
+  set y2 [$box yMax]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+    puts "FAIL macro $name is [$inst getPlacementStatus], not fixed"
+    incr failures
+  }
+  if {$x1 < [$core xMin] || $y1 < [$core yMin] || $x2 > [$core xMax] || $y2 > [$core yMax]} {
+    puts "FAIL macro $name lies outside the core"
+    incr failures
+  }
+  if {$x1 % $grid != 0 || $y1 % $grid != 0} {
+    puts "FAIL macro $name is off the manufacturing grid"
+    incr failures
+  }
+  foreach other $boxes {
+    lassign $other other_name ox1 oy1 ox2 oy2
+    if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
+      puts "FAIL macro $name overlaps $other_name"
+      incr failures
+    }
+  }
+  lappend boxes [list $name $x1 $y1 $x2 $y2]
+}
+puts "macros: [llength $boxes] checked"
+if {[llength $boxes] != 9} {
+  puts "FAIL expected 9 macros, found [llength $boxes]"
+  incr failures
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+# Checked before global placement, while taps and macros are the only
+# placed cells, because cells between rows have no rail under their pins.
+foreach net {VPWR VGND} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "FAIL power grid $net: $message"
+    incr failures
+  } else {
+    puts "power grid $net: every supply pin reaches the grid"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+global_placement -density $::env(PLACE_DENSITY)
+source flow/scan_stitch.tcl
+
+write_db $build/global/$top.odb
+
+if {$failures > 0} {
+  puts "global_place: $failures failures"
+  exit 1
+}
+puts "global_place: no failures"

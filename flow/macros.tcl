@@ -1,0 +1,155 @@
+# ============================================================================
+# macros.tcl   Macro rows, halos and gap blockages
+# ============================================================================
+# Sourced by floorplan.tcl once the core exists.
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+set core_w [expr {[$core dx] / double($dbu)}]
+set core_h [expr {[$core dy] / double($dbu)}]
+
+set bank_master    sky130_sram_2kbyte_1rw1r_32x512_8
+set context_master sky130_sram_1kbyte_1rw1r_32x256_8
+set slot_gap       20.0
+set halo           2.0
+
+# ----------------------------------------------------------------------------
+# Macros by master
+# ----------------------------------------------------------------------------
+set banks [dict create]
+set contexts {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $bank_master} {
+    if {![regexp {bank[^0-9]*([0-7])} [$inst getName] -> index]} {
+      utl::error FLW 1 "No bank number in [$inst getName]"
+    }
+    dict set banks $index $inst
+  } elseif {$master eq $context_master} {
+    lappend contexts $inst
+  }
+}
+if {[dict size $banks] != 8 || [llength $contexts] != 1} {
+  utl::error FLW 2 "Expected 8 banks and 1 context SRAM, found [dict size $banks] and [llength $contexts]"
+}
+set context [lindex $contexts 0]
+
+set bank_lib  [[ord::get_db] findMaster $bank_master]
+set bank_w    [expr {[$bank_lib getWidth] / double($dbu)}]
+set bank_h    [expr {[$bank_lib getHeight] / double($dbu)}]
+set context_h [expr {[[$context getMaster] getHeight] / double($dbu)}]
+
+# ----------------------------------------------------------------------------
+# Rows and slots
+# ----------------------------------------------------------------------------
+# Three slots a row, 20 um apart, centred between the intake and output strips
+set strip [expr {($core_w - 3 * $bank_w - 2 * $slot_gap) / 2}]
+set slot_x {}
+for {set slot 0} {$slot < 3} {incr slot} {
+  set x [expr {$core_x + $strip + $slot * ($bank_w + $slot_gap)}]
+  lappend slot_x [expr {round($x / 0.46) * 0.46}]
+}
+
+# North and south rows are flush with the core edge, so no short rows
+# without taps remain beside them.
+set row_s [expr {$core_y}]
+set row_n [expr {$core_y + $core_h - $bank_h}]
+
+# The middle row splits the rest into two equal channels, with its top edge
+# 0.8 um above a 6.9 um line of the routing grid like the north row's.
+set channel [expr {($core_h - 3 * $bank_h) / 2}]
+set top_mid [expr {$row_s + $bank_h + $channel + $bank_h}]
+set top_mid [expr {round(($top_mid - 0.8) / 6.9) * 6.9 + 0.8}]
+set row_m   [expr {$top_mid - $bank_h}]
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# The bank LEF has every port 0 data, mask and low address pin on its south
+# edge and the rest of port 0 (clk0, csb0, web0, addr0[8:2]) on its west edge
+# 40 to 185 um from that corner. R0 therefore faces port 0 south and MX north.
+# Row S is mirrored so that port 0 of banks 0 to 2 faces channel A above it,
+# and row N stays R0 so that port 0 of banks 4 to 6 faces channel B below it.
+# In the middle row bank 3 is R0 (port 0 down into channel A) and bank 7 MX
+# (port 0 up into channel B). Every west-edge control pin then faces the gap
+# or strip beside its bank.
+set plan [list \
+  0 [lindex $slot_x 0] $row_s MX \
+  1 [lindex $slot_x 1] $row_s MX \
+  2 [lindex $slot_x 2] $row_s MX \
+  7 [lindex $slot_x 1] $row_m MX \
+  3 [lindex $slot_x 2] $row_m R0 \
+  4 [lindex $slot_x 0] $row_n R0 \
+  5 [lindex $slot_x 1] $row_n R0 \
+  6 [lindex $slot_x 2] $row_n R0]
+foreach {index x y orient} $plan {
+  place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# The context SRAM writes on port 0 (south edge in R0, into channel A) and
+# reads on port 1 (north edge, into channel B). Its west edge, with the port 0
+# address and controls, faces the intake strip and the overhead extractor.
+# Its top edge sits one grid line below the banks' top edge.
+set context_y [expr {$top_mid - 6.9 - $context_h}]
+place_macro -macro_name [$context getName] -location [list [lindex $slot_x 0] $context_y] -orientation R0 -exact
+
+# ----------------------------------------------------------------------------
+# Halos and gap blockages
+# ----------------------------------------------------------------------------
+set halo_dbu [expr {round($halo * $dbu)}]
+foreach inst [concat [dict values $banks] $context] {
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+}
+
+# The 20 um gaps inside a row carry wires only. The one exception is a
+# pocket of three rows at the top of the west middle gap of row N, which
+# holds the clk root buffer right under the pin, because no other site lies
+# within 350 um of the middle of the north edge.
+set pocket_rows 3
+set gaps {}
+foreach row_y [list $row_s $row_m $row_n] {
+  for {set slot 0} {$slot < 2} {incr slot} {
+    set x1 [expr {[lindex $slot_x $slot] + $bank_w}]
+    set x2 [lindex $slot_x [expr {$slot + 1}]]
+    set y2 [expr {$row_y + $bank_h}]
+    if {$row_y == $row_n && $slot == 0} {
+      set y2 [expr {$y2 - $pocket_rows * 2.72}]
+    }
+    lappend gaps [list $x1 $row_y $x2 $y2]
+  }
+}
+# Rows are cut at each gap too, so that no tap cell lands there.
+foreach gap $gaps {
+  lassign [lmap value $gap {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y1 || [$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} {
+      continue
+    }
+    set site    [$row getSite]
+    set pitch   [$row getSpacing]
+    set name    [$row getName]
+    set orient  [$row getOrient]
+    set row_x1  [$box xMin]
+    set row_x2  [$box xMax]
+    set row_y   [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x1 - $row_x1) / $pitch}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $left_sites $pitch
+    }
+    set right_x [expr {$row_x1 + int(ceil(($x2 - $row_x1) / double($pitch))) * $pitch}]
+    set right_sites [expr {($row_x2 - $right_x) / $pitch}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $pitch
+    }
+  }
+}
+
+utl::info FLW 3 [format "Macro rows at y %.2f, %.2f, %.2f um; channels %.2f and %.2f um; strips %.2f um" \
+  $row_s $row_m $row_n [expr {$row_m - $row_s - $bank_h}] [expr {$row_n - $row_m - $bank_h}] $strip]

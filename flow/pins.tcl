@@ -1,0 +1,89 @@
+# ============================================================================
+# pins.tcl   Port sides by interface prefix
+# ============================================================================
+# Sourced by floorplan.tcl after the macros are placed.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set die_w [expr {[$die dx] / double($dbu)}]
+set die_h [expr {[$die dy] / double($dbu)}]
+set west_strip_end   [expr {[$core xMin] / double($dbu) + $strip}]
+set east_strip_start [expr {[$core xMax] / double($dbu) - $strip}]
+
+proc ports_matching {pattern} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  if {[llength $names] == 0} {
+    utl::error FLW 10 "No port matches $pattern"
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spread ports evenly from one point of a side to another, in list order,
+# each on a routing track: met2 on the north edge, met3 on the west and east.
+proc spread_pins {names side from to} {
+  set count [llength $names]
+  set step  [expr {$count > 1 ? ($to - $from) / double($count - 1) : 0}]
+  set index 0
+  foreach name $names {
+    set along [expr {$from + $index * $step}]
+    if {$side eq "north"} {
+      set x [expr {round(($along - 0.23) / 0.46) * 0.46 + 0.23}]
+      place_pin -pin_name $name -layer met2 -location [list $x $::die_h] -pin_size {0.28 1.0} \
+        -force_to_die_boundary
+    } else {
+      set y [expr {round(($along - 0.34) / 0.68) * 0.68 + 0.34}]
+      set x [expr {$side eq "west" ? 0 : $::die_w}]
+      place_pin -pin_name $name -layer met3 -location [list $x $y] -pin_size {1.0 0.3} \
+        -force_to_die_boundary
+    }
+    incr index
+  }
+}
+
+# ----------------------------------------------------------------------------
+# West edge: member stream beside channel A, GFP at the lower end
+# ----------------------------------------------------------------------------
+set channel_a_mid [expr {$row_s + $bank_h + $channel / 2}]
+spread_pins [ports_matching mbr_*] west [expr {$channel_a_mid - 25}] [expr {$channel_a_mid + 25}]
+spread_pins [ports_matching gfp_*] west 10 90
+
+# ----------------------------------------------------------------------------
+# East edge: eight channels over its full length, channel 0 at the north end
+# ----------------------------------------------------------------------------
+set channel_pins {}
+for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
+  lappend channel_pins ch_valid\[$channel_index\] ch_ready\[$channel_index\]
+  for {set bit [expr {$channel_index * 32 + 31}]} {$bit >= $channel_index * 32} {incr bit -1} {
+    lappend channel_pins ch_data\[$bit\]
+  }
+}
+if {[llength $channel_pins] != [llength [ports_matching ch_*]]} {
+  utl::error FLW 11 "ch_ ports differ from eight channels of 34"
+}
+spread_pins $channel_pins east [expr {$die_h - 5}] 5
+
+# ----------------------------------------------------------------------------
+# North edge: ring and scan at the west end, clock in the middle, LCAS east
+# ----------------------------------------------------------------------------
+set ring_side [concat ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matching ring_out_*] \
+  [ports_matching scan_*]]
+spread_pins $ring_side north 4 [expr {$west_strip_end - 4}]
+
+set middle [expr {$die_w / 2}]
+spread_pins {clk rst_n} north [expr {$middle - 2}] [expr {$middle + 2}]
+
+spread_pins [ports_matching lcas_*] north [expr {$east_strip_start + 4}] [expr {$die_w - 4}]
+
+# Every port must have been found by one of the rules above.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    utl::error FLW 12 "Port [$bterm getName] has no side"
+  }
+}

@@ -1,0 +1,38 @@
+# ============================================================================
+# route_trial.tcl   Trial global route of the placed database for congestion
+# ============================================================================
+source flow/setup.tcl
+read_db $build/place/$top.odb
+design_setup
+
+# The congestion report lists the overflowing tiles, which show whether the
+# channel mouths need soft blockages.
+file mkdir $build/route_trial
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $build/route_trial/congestion.rpt
+set route_log [utl::teeStringEnd]
+
+set report [open $build/route_trial/route_trial.txt w]
+foreach text [split $route_log "\n"] {
+  if {[regexp {^(Layer|-|li1|met|Total)} $text]} {
+    puts $report $text
+  }
+}
+
+# Overflowing tiles, and those over a macro where no track is free
+set tiles 0
+set blocked 0
+set overflow 0
+set congestion [open $build/route_trial/congestion.rpt]
+foreach text [split [read $congestion] "\n"] {
+  if {[regexp {capacity:(\d+) usage:\d+ overflow:(\d+)} $text -> capacity excess]} {
+    incr tiles
+    incr overflow $excess
+    if {$capacity == 0} {
+      incr blocked
+    }
+  }
+}
+close $congestion
+puts $report "congested tiles $tiles, total overflow $overflow, tiles without capacity (over macros) $blocked"
+close $report

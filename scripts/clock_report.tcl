@@ -1,0 +1,94 @@
+# ============================================================================
+# clock_report.tcl   Clock insertion delay and skew over every sink
+# ============================================================================
+# Run as: CLOCK_DB=build/flow/cts/vcat_rx.odb openroad -no_init -exit scripts/clock_report.tcl
+# The limits default to the specification's 3.5 ns and 0.6 ns and can be set
+# by CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT.
+set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
+set skew_limit      [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+set failures 0
+
+proc result {ok name detail} {
+  puts [format "%-4s %-24s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+if {[catch {
+  if {![info exists ::env(CLOCK_DB)] || ![file readable $::env(CLOCK_DB)]} {
+    error "no readable database in CLOCK_DB"
+  }
+  source flow/setup.tcl
+  read_db $::env(CLOCK_DB)
+  design_setup
+  set ::clock_tree_built 1
+  read_sdc $::env(FUNC_SDC)
+
+  # Arrivals are taken at the slow corner without derates, so they measure
+  # the tree itself rather than the margin the sign-off adds on top.
+  unset_timing_derate
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # --------------------------------------------------------------------------
+  # Sinks: flip-flop clock pins and SRAM clock pins
+  # --------------------------------------------------------------------------
+  set block [ord::get_db_block]
+  set sinks [dict create]
+  set unclocked {}
+  set macro_sinks 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set names {}
+    if {[$master isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[string match clk* [[$iterm getMTerm] getName]]} {
+          lappend names [[$iterm getMTerm] getName]
+        }
+      }
+    } elseif {[regexp {__s?e?df} [$master getName]]} {
+      lappend names CLK
+    }
+    foreach name $names {
+      set pin [get_pins "[$inst getName]/$name"]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] != 1} {
+        lappend unclocked [$inst getName]/$name
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      dict lappend sinks [get_name $clocks] [list $arrival [$inst getName]/$name]
+      if {[$master isBlock]} {
+        incr macro_sinks
+      }
+    }
+  }
+  result [expr {[llength $unclocked] == 0 && [dict size $sinks] > 0}] clocked_sinks \
+    "[expr {[llength [concat {*}[dict values $sinks]]]}] sinks ($macro_sinks SRAM clock pins), [llength $unclocked] without one clock[expr {[llength $unclocked] ? ", e.g. [lindex $unclocked 0]" : ""}]"
+
+  # --------------------------------------------------------------------------
+  # Insertion delay and skew per clock
+  # --------------------------------------------------------------------------
+  foreach clock [lsort [dict keys $sinks]] {
+    set sorted [lsort -real -index 0 [dict get $sinks $clock]]
+    lassign [lindex $sorted 0] earliest earliest_pin
+    lassign [lindex $sorted end] latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    puts [format "INFO %-8s %6d sinks  earliest %.3f ns at %s" $clock [llength $sorted] $earliest $earliest_pin]
+    puts [format "INFO %-8s %6s        latest   %.3f ns at %s" $clock "" $latest $latest_pin]
+    result [expr {$latest < $insertion_limit}] "insertion_delay $clock" \
+      [format "%.3f ns, limit %.3f ns" $latest $insertion_limit]
+    result [expr {$skew < $skew_limit}] "skew $clock" \
+      [format "%.3f ns, limit %.3f ns" $skew $skew_limit]
+  }
+} message]} {
+  result 0 clock_report "could not run: $message"
+}
+
+if {$failures > 0} {
+  puts "clock_report: $failures check(s) failed"
+  exit 1
+}
+puts "clock_report: all checks passed"
+exit 0
