@@ -1,9 +1,9 @@
 # ============================================================================
-# global_place.tcl   Quick global placement and scan for integration checks
+# global_place.tcl   Quick placement and scan for integration checks
 # ============================================================================
-# The stages after it repair and legalize in place.tcl. This one stops after
-# global placement and stitching, and fails on an illegal macro or a supply
-# pin that does not reach the grid, so every landing is held to both.
+# place.tcl places for timing and repairs. This one places without either,
+# stitches the chains and legalizes, and fails on an illegal macro or a
+# supply pin that does not reach the grid, so every landing is held to both.
 source flow/setup.tcl
 read_db $build/floorplan/$top.odb
 design_setup
@@ -58,10 +58,20 @@ if {[llength $boxes] != 9} {
 }
 
 # ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+global_placement -density $::env(PLACE_DENSITY)
+source flow/scan_stitch.tcl
+
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement 500
+check_placement
+
+# ----------------------------------------------------------------------------
 # Supplies
 # ----------------------------------------------------------------------------
-# Checked before global placement, while taps and macros are the only
-# placed cells, because cells between rows have no rail under their pins.
+# Checked once every cell sits on a row, because a cell between rows has no
+# rail under its pins.
 foreach net {VPWR VGND} {
   if {[catch {check_power_grid -net $net} message]} {
     puts "FAIL power grid $net: $message"
@@ -70,12 +80,6 @@ foreach net {VPWR VGND} {
     puts "power grid $net: every supply pin reaches the grid"
   }
 }
-
-# ----------------------------------------------------------------------------
-# Global placement and scan chains
-# ----------------------------------------------------------------------------
-global_placement -density $::env(PLACE_DENSITY)
-source flow/scan_stitch.tcl
 
 write_db $build/global/$top.odb
 
