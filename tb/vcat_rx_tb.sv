@@ -1127,6 +1127,8 @@ module vcat_rx_tb;
   task automatic test_workload();
     int          delays [13] = '{0, 3, 11, 40, 0, 75, 7, 140, 20, 1, 105, 33, 60};
     int          sizes [5] = '{13, 13, 13, 12, 12};
+    // The fifth group is 6, so a group above 3 holds more than eight members
+    int          groups [5] = '{0, 1, 2, 3, 6};
     int          window_start;
     int          window_cycles;
     longint      bytes_before;
@@ -1135,15 +1137,15 @@ module vcat_rx_tb;
     logic [31:0] v;
 
     /*verilator unroll_disable*/
-    for (int m = 0; m < 63; m++) add_member(m, m % 5, ((m / 5) * 7) % sizes[m % 5], delays[m / 5]);
+    for (int m = 0; m < 63; m++) add_member(m, groups[m % 5], ((m / 5) * 7) % sizes[m % 5], delays[m / 5]);
     build_tables();
     /*verilator unroll_disable*/
-    for (int c = 0; c < 5; c++) sb_setup(c, KIND_GROUP, c, 1'b1, RULE_EXACT, 0);
+    for (int c = 0; c < 5; c++) sb_setup(c, KIND_GROUP, groups[c], 1'b1, RULE_EXACT, 0);
     /*verilator unroll_disable*/
     for (int s = 0; s < 3; s++) sb_setup(5 + s, KIND_GFP, s, 1'b1, RULE_EXACT, 0);
 
     /*verilator unroll_disable*/
-    for (int c = 0; c < 5; c++) config_channel(c, 1'b1, 1'b0, c);
+    for (int c = 0; c < 5; c++) config_channel(c, 1'b1, 1'b0, groups[c]);
     /*verilator unroll_disable*/
     for (int s = 0; s < 3; s++) config_channel(5 + s, 1'b1, 1'b1, s);
     // The banks fill at one byte a cycle until the groups are enabled, so
@@ -1152,7 +1154,7 @@ module vcat_rx_tb;
     sched_rate = 1000;
     traffic_on = 1'b1;
     /*verilator unroll_disable*/
-    for (int m = 0; m < 63; m++) config_member(m, m % 5, 1'b1);
+    for (int m = 0; m < 63; m++) config_member(m, groups[m % 5], 1'b1);
 
     // Groups are enabled once every member holds its first word, and each
     // group then sees its most delayed member first. The reference then lies
@@ -1167,7 +1169,7 @@ module vcat_rx_tb;
     member_hold = 1'b1;
     if (lcas_mst !== '1) fail("lcas_mst not all ones before the groups are enabled");
     /*verilator unroll_disable*/
-    for (int g = 0; g < 5; g++) config_group(g, 1'b1, 1'b0);
+    for (int g = 0; g < 5; g++) config_group(groups[g], 1'b1, 1'b0);
     /*verilator unroll_disable*/
     for (int g = 0; g < 5; g++) begin
       force_member.push_back(35 + g);
@@ -1200,10 +1202,9 @@ module vcat_rx_tb;
 
     /*verilator unroll_disable*/
     for (int g = 0; g < 5; g++) begin
-      check_group(g, 1, sizes[g]);
-      check_counter(ADDR_GRP_OVERRUN + 16'(g), 0);
-      check_counter(ADDR_GRP_DISCARD + 16'(g), 0);
-      if (rs_toggles[g] != 0) fail($sformatf("lcas_rs_ack[%0d] of a fixed group toggled %0d times", g, rs_toggles[g]));
+      check_group(groups[g], 1, sizes[g]);
+      check_counter(ADDR_GRP_OVERRUN + 16'(groups[g]), 0);
+      check_counter(ADDR_GRP_DISCARD + 16'(groups[g]), 0);
     end
     /*verilator unroll_disable*/
     for (int s = 0; s < 3; s++) check_counter(ADDR_GFP_DROP + 16'(s), 0);
@@ -1213,10 +1214,11 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
-  // lcas: add a member hitlessly, then remove one with renumbered SQ
+  // lcas: add a member hitlessly, remove one with renumbered SQ, then drop
+  // one without renumbering
   // ==========================================================================
   task automatic test_lcas();
-    localparam int A = 0, B = 1, C = 2, D = 3;
+    localparam int A = 63, B = 23, C = 28, D = 25;
     group_lcas[0] = 1'b1;
     add_member(A, 0, 0, 0);
     add_member(B, 0, 1, 0);
@@ -1227,32 +1229,35 @@ module vcat_rx_tb;
       word_ctrl[A][k] = int'(CTRL_NORM);
       word_ctrl[B][k] = (k < 3) ? int'(CTRL_NORM) : int'(CTRL_IDLE);
       word_sq[B][k]   = (k < 3) ? 1 : 9;
-      word_ctrl[C][k] = (k < 2) ? int'(CTRL_EOS) : int'(CTRL_NORM);
+      word_ctrl[C][k] = (k < 2) ? int'(CTRL_EOS) : (k < 4) ? int'(CTRL_NORM) : int'(CTRL_IDLE);
       word_sq[C][k]   = (k < 3) ? 2 : 1;
       word_ctrl[D][k] = (k == 0) ? int'(CTRL_IDLE) : (k == 1) ? int'(CTRL_ADD) : int'(CTRL_EOS);
-      word_sq[D][k]   = (k < 3) ? 3 : 2;
+      word_sq[D][k]   = (k == 1) ? 4 : (k < 3) ? 3 : 2;
     end
     build_tables();
     sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
 
     sched_rate = 950;
     traffic_on = 1'b1;
-    /*verilator unroll_disable*/
-    for (int m = 0; m < 4; m++) config_member(m, 0, 1'b1);
+    config_member(A, 0, 1'b1);
+    config_member(B, 0, 1'b1);
+    config_member(C, 0, 1'b1);
+    config_member(D, 0, 1'b1);
     config_group(0, 1'b1, 1'b1);
     config_channel(0, 1'b1, 1'b0, 0);
 
     // multiframe 1: A, B, C carry, D IDLE with MST OK
     wait_member(A, 1, 3);
-    if (lcas_mst[3:0] !== 4'b0000) fail($sformatf("lcas_mst[3:0] = %b in multiframe 1", lcas_mst[3:0]));
+    if ({lcas_mst[A], lcas_mst[B], lcas_mst[C], lcas_mst[D]} !== 4'b0000)
+      fail("lcas_mst of the group's members not OK in multiframe 1");
     check_member(D, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 3, mfi_of(1), 0);
     check_group(0, 1, 3);
     if (rs_toggles[0] != 1) fail($sformatf("RS-Ack toggled %0d times at group start", rs_toggles[0]));
 
-    // multiframe 2: D steps from IDLE to ADD, which RS-Ack ignores
+    // multiframe 2: D steps from IDLE to ADD with another SQ, which RS-Ack ignores
     wait_member(A, 2, 5);
     if (rs_toggles[0] != 1) fail($sformatf("RS-Ack toggled %0d times after IDLE to ADD", rs_toggles[0]));
-    check_member(D, 1, 1, 0, 0, 0, int'(CTRL_ADD), 3, mfi_of(2), 0);
+    check_member(D, 1, 1, 0, 0, 0, int'(CTRL_ADD), 4, mfi_of(2), 0);
     check_group(0, 1, 3);
 
     // multiframe 3: D added as EOS with SQ 3
@@ -1273,8 +1278,17 @@ module vcat_rx_tb;
     check_member(B, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 9, mfi_of(4), 0);
     check_member(C, 1, 1, 0, 1, 0, int'(CTRL_NORM), 1, mfi_of(4), 0);
     check_member(D, 1, 1, 0, 1, 0, int'(CTRL_EOS), 2, mfi_of(4), 0);
-    wait_member(A, 4, 8);
-    if (lcas_mst[3:0] !== 4'b0000) fail("lcas_mst of the group's members not OK at the end");
+
+    // multiframe 5: C alone steps from NORM to IDLE and leaves a gap in SQ
+    wait_member(A, 5, 0);
+    if (rs_toggles[0] != 3) fail("RS-Ack toggled before the read position reached multiframe 5");
+    wait_member(A, 5, 5);
+    if (rs_toggles[0] != 4) fail($sformatf("RS-Ack toggled %0d times after C stepped to IDLE", rs_toggles[0]));
+    check_group(0, 1, 2);
+    check_member(C, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 1, mfi_of(5), 0);
+    wait_member(A, 5, 8);
+    if ({lcas_mst[A], lcas_mst[B], lcas_mst[C], lcas_mst[D]} !== 4'b0000)
+      fail("lcas_mst of the group's members not OK at the end");
     check_counter(ADDR_GRP_OVERRUN, 0);
     expect_delivered(0, 1000);
     if (sb_first[0] != 0) fail($sformatf("group 0 started at byte %0d, expected 0", sb_first[0]));
@@ -1328,10 +1342,10 @@ module vcat_rx_tb;
   // k4: CRC errors, one bad alignment signal, loss of lock and recovery
   // ==========================================================================
   task automatic test_k4();
-    localparam int A = 0, C = 1, E = 2;
+    localparam int A = 16, C = 1, E = 2;
     add_member(A, 0, 0, 0);
-    add_member(C, 1, 0, 0);
-    add_member(E, 1, 1, 0);
+    add_member(C, 9, 0, 0);
+    add_member(E, 9, 1, 0);
     order.push_back(C);
     order.push_back(E);
     align_bad[A][1]    = 1'b1;
@@ -1342,17 +1356,18 @@ module vcat_rx_tb;
     word_missing[C][2] = 1'b1;
     build_tables();
     sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
-    sb_setup(1, KIND_GROUP, 1, 1'b1, RULE_EXACT, 0);
+    sb_setup(1, KIND_GROUP, 9, 1'b1, RULE_EXACT, 0);
 
     sched_rate = 850;
     traffic_on = 1'b1;
     config_member(A, 0, 1'b1);
-    config_member(C, 1, 1'b1);
-    config_member(E, 1, 1'b1);
+    config_member(C, 9, 1'b1);
+    config_member(E, 9, 1'b1);
     config_group(0, 1'b1, 1'b0);
-    config_group(1, 1'b1, 1'b0);
+    config_group(9, 1'b1, 1'b0);
     config_channel(0, 1'b1, 1'b0, 0);
-    config_channel(1, 1'b1, 1'b0, 1);
+    config_channel(1, 1'b1, 1'b0, 9);
+    ready_permille[1] = 400;
 
     // C runs at twice the rate of A, so C's events come first
     wait_member(C, 1, 12);
@@ -1374,7 +1389,7 @@ module vcat_rx_tb;
     // C locks again at the next alignment signal and takes part after its next word
     wait_member(C, 3, 0);
     if (!sb_synced[1] || sb_resync_position[1] >= 3 * MF_POSITIONS)
-      fail($sformatf("group 1 did not deliver E alone in multiframe 2 after C lost its lock (from position %0d)",
+      fail($sformatf("group 9 did not deliver E alone in multiframe 2 after C lost its lock (from position %0d)",
                      sb_resync_position[1]));
     sb_strict[1] = sb_synced[1];
     wait_member(C, 3, 11);
@@ -1396,7 +1411,7 @@ module vcat_rx_tb;
 
     wait_member(C, 4, 9);
     if (!sb_synced[1] || sb_run[1] < 100)
-      fail($sformatf("group 1 not delivering in order after recovery (synced %0d, run %0d)", sb_synced[1], sb_run[1]));
+      fail($sformatf("group 9 not delivering in order after recovery (synced %0d, run %0d)", sb_synced[1], sb_run[1]));
     expect_delivered(0, 300);
   endtask
 
@@ -1428,29 +1443,43 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
-  // unmapped: a group without a channel, two channels on one group
+  // unmapped: groups without a channel or a carrying member, a stalled
+  // channel, two channels on one group
   // ==========================================================================
   task automatic test_unmapped();
     logic [31:0] v;
     int          handover;
-    add_member(0, 0, 0, 0);
+    int          sent;
+    // group 0 is an LCAS group with one member, and group 3 runs with a
+    // member that never carries
+    add_member(63, 0, 0, 0);
     add_member(1, 1, 0, 0);
     add_member(2, 2, 0, 0);
+    add_member(11, 3, 0, 0);
+    group_lcas[0] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[63][k] = int'(CTRL_EOS);
+      word_ctrl[11][k] = int'(CTRL_IDLE);
+    end
     build_tables();
     sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
     sb_setup(1, KIND_GROUP, 1, 1'b1, RULE_EXACT, 0);
 
-    sched_rate = 700;
+    sched_rate = 1000;
     traffic_on = 1'b1;
+    config_member(63, 0, 1'b1);
+    config_member(1, 1, 1'b1);
+    config_member(2, 2, 1'b1);
+    config_member(11, 3, 1'b1);
+    config_group(0, 1'b1, 1'b1);
     /*verilator unroll_disable*/
-    for (int m = 0; m < 3; m++) config_member(m, m, 1'b1);
-    /*verilator unroll_disable*/
-    for (int g = 0; g < 3; g++) config_group(g, 1'b1, 1'b0);
+    for (int g = 1; g < 4; g++) config_group(g, 1'b1, 1'b0);
     config_group(5, 1'b1, 1'b0);
     config_channel(0, 1'b1, 1'b0, 0);
     config_channel(1, 1'b1, 1'b0, 1);
-    config_channel(2, 1'b0, 1'b0, 2);
-    config_channel(3, 1'b1, 1'b0, 1);
+    config_channel(2, 1'b1, 1'b0, 1);
+    config_channel(3, 1'b0, 1'b0, 2);
     config_channel(4, 1'b1, 1'b0, 5);
     config_channel(7, 1'b1, 1'b0, GROUPS);
 
@@ -1461,26 +1490,38 @@ module vcat_rx_tb;
     check_counter(ADDR_GRP_DISCARD + 16'd1, 0);
 
     // map group 2: every word before the first delivered one was discarded
-    sb_setup(2, KIND_GROUP, 2, 1'b1, RULE_WORD, 0);
-    config_channel(2, 1'b1, 1'b0, 2);
-    wait_words(2, 20);
-    check_counter(ADDR_GRP_DISCARD + 16'd2, sb_first[2] / 4);
+    sb_setup(3, KIND_GROUP, 2, 1'b1, RULE_WORD, 0);
+    config_channel(3, 1'b1, 1'b0, 2);
+    wait_words(3, 20);
+    check_counter(ADDR_GRP_DISCARD + 16'd2, sb_first[3] / 4);
     reg_write(ADDR_GRP_DISCARD + 16'd2, 32'h0000_0001);
     check_counter(ADDR_GRP_DISCARD + 16'd2, 0);
 
-    // hand group 1 from channel 1 to channel 3 without losing a word
-    sb_setup(3, KIND_GROUP, 1, 1'b1, RULE_WORD, 0);
+    // Channel 3 stops for about ten words of group 2. Its FIFO takes seven,
+    // and the group waits for the rest within its spare 24 bytes.
+    ready_permille[3] = 0;
+    sent = stream_sent[2];
+    while (stream_sent[2] < sent + 42) @(posedge clk);
+    ready_permille[3] = 1000;
+
+    // hand group 1 from channel 1 to channel 2 without losing a word
+    sb_setup(2, KIND_GROUP, 1, 1'b1, RULE_WORD, 0);
     config_channel(1, 1'b0, 1'b0, 1);
-    wait_words(3, 30);
+    wait_words(2, 30);
     handover = sb_next[1];
-    if (sb_first[3] != handover)
-      fail($sformatf("channel 3 took group 1 over at byte %0d, channel 1 stopped at %0d", sb_first[3], handover));
+    if (sb_first[2] != handover)
+      fail($sformatf("channel 2 took group 1 over at byte %0d, channel 1 stopped at %0d", sb_first[2], handover));
     check_counter(ADDR_GRP_DISCARD + 16'd2, 0);
     check_counter(ADDR_GRP_DISCARD + 16'd1, 0);
     check_counter(ADDR_GRP_OVERRUN + 16'd2, 0);
     check_group(5, 0, 0);
+    check_group(3, 1, 0);
+    check_member(11, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 0, -1, 0);
+    if (rs_toggles[0] != 1) fail($sformatf("RS-Ack of group 0 toggled %0d times at its start", rs_toggles[0]));
+    check_counter(ADDR_GRP_OVERRUN + 16'd3, 0);
+    check_counter(ADDR_GRP_DISCARD + 16'd3, 0);
     expect_delivered(0, 200);
-    expect_delivered(2, 20);
+    expect_delivered(2, 30);
     expect_delivered(3, 30);
   endtask
 
@@ -1488,78 +1529,87 @@ module vcat_rx_tb;
   // backpressure: group overrun and GFP overflow
   // ==========================================================================
   task automatic test_backpressure();
+    localparam int G = 10;
     logic [31:0] v;
-    add_member(0, 0, 0, 0);
-    add_member(1, 0, 1, 0);
+    int          words_before;
+    add_member(0, G, 0, 0);
+    add_member(1, G, 1, 0);
     build_tables();
-    sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
-    sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
-    sb_setup(6, KIND_GFP, 1, 1'b1, RULE_EXACT, 0);
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+    sb_setup(4, KIND_GFP, 2, 1'b1, RULE_EXACT, 0);
+    sb_setup(6, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
+    sb_setup(7, KIND_GFP, 1, 1'b1, RULE_EXACT, 0);
 
-    config_channel(0, 1'b1, 1'b0, 0);
-    config_channel(5, 1'b1, 1'b1, 0);
-    config_channel(6, 1'b1, 1'b1, 1);
+    config_channel(0, 1'b1, 1'b0, G);
+    config_channel(4, 1'b1, 1'b1, 2);
+    config_channel(6, 1'b1, 1'b1, 0);
+    config_channel(7, 1'b1, 1'b1, 1);
     sched_rate = 700;
     traffic_on = 1'b1;
     start_gfp(0, 300);
     start_gfp(1, 250);
-    config_member(0, 0, 1'b1);
-    config_member(1, 0, 1'b1);
-    config_group(0, 1'b1, 1'b0);
+    start_gfp(2, 150);
+    config_member(0, G, 1'b1);
+    config_member(1, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
     wait_words(0, 100);
-    check_counter(ADDR_GRP_OVERRUN, 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
 
     // long stall of channel 0 and GFP 0, a trickle on GFP 1
     sb_strict[0] = 1'b0;
     sb_rule[0]   = RULE_POSITION;
-    sb_strict[5] = 1'b0;
-    sb_rule[5]   = RULE_WORD;
-    sb_base[5]   = 0;
     sb_strict[6] = 1'b0;
     sb_rule[6]   = RULE_WORD;
     sb_base[6]   = 0;
+    sb_strict[7] = 1'b0;
+    sb_rule[7]   = RULE_WORD;
+    sb_base[7]   = 0;
     ready_permille[0] = 0;
-    ready_permille[5] = 0;
-    ready_permille[6] = 40;
+    ready_permille[6] = 0;
+    ready_permille[7] = 40;
     wait_cycles(800);
-    ready_permille[5] = 1000;
+    ready_permille[6] = 1000;
     wait_cycles(1700);
     ready_permille[0] = 500;
     wait_cycles(300);
     ready_permille[0] = 1000;
-    ready_permille[6] = 1000;
     wait_run(0, 50);
     wait_cycles(200);
     sb_strict[0] = 1'b1;
-    sb_strict[5] = 1'b1;
     sb_strict[6] = 1'b1;
-    if (sb_resyncs[0] == 0) fail("group 0 words continued without a realignment after the stall");
+    if (sb_resyncs[0] == 0) fail("group words continued without a realignment after the stall");
 
-    reg_read(ADDR_GRP_OVERRUN, v);
-    if (v == 0 || v[31:16] != 0) fail($sformatf("GRP_OVERRUN[0] = %08h after the stall", v));
-    $display("GRP_OVERRUN[0] %0d, realignments seen on channel 0: %0d", v, sb_resyncs[0]);
-    reg_write(ADDR_GRP_OVERRUN, 32'h0);
-    check_counter(ADDR_GFP_DROP + 16'd0, sb_skipped[5]);
-    check_counter(ADDR_GFP_DROP + 16'd1, sb_skipped[6]);
-    if (sb_skipped[5] == 0 || sb_skipped[6] == 0)
-      fail($sformatf("GFP words dropped %0d and %0d, expected some on both", sb_skipped[5], sb_skipped[6]));
+    reg_read(ADDR_GRP_OVERRUN + 16'(G), v);
+    if (v == 0 || v[31:16] != 0) fail($sformatf("GRP_OVERRUN[%0d] = %08h after the stall", G, v));
+    $display("GRP_OVERRUN[%0d] %0d, realignments seen on channel 0: %0d", G, v, sb_resyncs[0]);
+    reg_write(ADDR_GRP_OVERRUN + 16'(G), 32'h0);
+    check_counter(ADDR_GFP_DROP + 16'd0, sb_skipped[6]);
+    if (sb_skipped[6] == 0) fail("no GFP 0 words dropped in the stall");
     reg_write(ADDR_GFP_DROP + 16'd0, 32'hFFFF_FFFF);
     check_counter(ADDR_GFP_DROP + 16'd0, 0);
-    check_counter(ADDR_GFP_DROP + 16'd1, sb_skipped[6]);
 
+    // The trickle on channel 7 goes on, and its full FIFO must not hold the
+    // group back.
     wait_run(0, 200);
-    check_counter(ADDR_GRP_OVERRUN, 0);
-    check_counter(ADDR_GRP_DISCARD, 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+    ready_permille[7] = 1000;
+    words_before = sb_words[7];
+    wait_words(7, words_before + 30);
+    sb_strict[7] = 1'b1;
+    check_counter(ADDR_GFP_DROP + 16'd1, sb_skipped[7]);
+    if (sb_skipped[7] == 0) fail("no GFP 1 words dropped in the trickle");
     expect_delivered(0, 300);
-    expect_delivered(5, 100);
+    expect_delivered(4, 100);
     expect_delivered(6, 100);
+    expect_delivered(7, 100);
   endtask
 
   // ==========================================================================
   // core_reset: rst_n alone in mid-traffic
   // ==========================================================================
   task automatic test_core_reset();
-    localparam int X = 20, Y = 21;
+    localparam int X = 14, Y = 21;
     logic [63:0] answer;
     bit          answered;
     logic [31:0] v;
@@ -1573,6 +1623,10 @@ module vcat_rx_tb;
     stream_on[X]       = 1'b0;
     stream_on[Y]       = 1'b0;
     word_missing[Y][0] = 1'b1;
+    // after rst_n, X joins LCAS group 2 as its only member
+    group_lcas[2] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) word_ctrl[X][k] = int'(CTRL_EOS);
     build_tables();
     sb_setup(0, KIND_GROUP, 0, 1'b1, RULE_EXACT, 0);
     sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
@@ -1638,19 +1692,20 @@ module vcat_rx_tb;
     sb_setup(5, KIND_GFP, 0, 1'b1, RULE_WORD, gfp_mark_index[0]);
     config_member(X, 2, 1'b1);
     config_member(Y, 3, 1'b1);
-    config_group(2, 1'b1, 1'b0);
+    config_group(2, 1'b1, 1'b1);
     config_channel(0, 1'b1, 1'b0, 2);
     config_channel(5, 1'b1, 1'b1, 0);
     wait_words(5, 10);
     check_counter(ADDR_GFP_DROP, (sb_first[5] - gfp_mark_index[0]) / 4);
 
     wait_member(X, 1, 2);
-    check_member(X, 1, 1, 0, -1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+    check_member(X, 1, 1, 0, -1, 0, int'(CTRL_EOS), 0, mfi_of(1), 0);
     check_member(Y, 1, 0, 0, 0, 1, 0, 0, -1, 1);
     wait_words(0, 100);
     expect_delivered(0, 100);
     expect_delivered(5, 50);
     if (!core_reset_seen) fail("reset values not checked during rst_n");
+    if (rs_toggles[2] != 1) fail($sformatf("RS-Ack of group 2 toggled %0d times when X joined", rs_toggles[2]));
   endtask
 
   // ==========================================================================
@@ -1750,6 +1805,8 @@ module vcat_rx_tb;
   function automatic logic [31:0] register_pattern(input int kind, input int index);
     logic [31:0] p;
     p = 32'(index) * 32'h0101_0107 ^ 32'h5A5A_3C3C ^ (32'(kind) << 28);
+    // enable on every other channel and member, groups stay disabled
+    p[31] = (kind != 3) && !index[0];
     return p;
   endfunction
 
@@ -1794,6 +1851,16 @@ module vcat_rx_tb;
     check_counter(ADDR_CH_MAP + 16'd3, 32'h8000_011F);
     check_counter(ADDR_MBR_CFG + 16'd63, 32'h8000_001F);
     check_counter(ADDR_GRP_CFG + 16'(GROUPS - 1), 32'h8000_0001);
+
+    // The last writes set enable and the ones before cleared it, so every
+    // other channel and member register is read once after each.
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 3) check_counter(ADDR_CH_MAP + 16'(c), register_pattern(1, c) & 32'h8000_011F);
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS - 1; m++) check_counter(ADDR_MBR_CFG + 16'(m), register_pattern(2, m) & 32'h8000_001F);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS - 1; g++) check_counter(ADDR_GRP_CFG + 16'(g), register_pattern(3, g) & 32'h8000_0001);
 
     // read-only registers ignore writes
     reg_write(ADDR_ID, 32'h0);
@@ -2032,35 +2099,45 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
-  // reconfig: group disabled and enabled again, GFP stream moved
+  // reconfig: LCAS group disabled and enabled again, GFP stream moved,
+  // stalled channel
   // ==========================================================================
   task automatic test_reconfig();
-    localparam int A = 5, B = 13;
+    localparam int A = 56, E = 45, B = 42;
     int stopped_words;
     int handover;
-    add_member(A, 6, 0, 0);
+    int sent;
+    // LCAS group 5: A carries alone in multiframe 1, E from multiframe 2
+    add_member(A, 5, 0, 0);
+    add_member(E, 5, 0, 0);
     add_member(B, 7, 0, 0);
+    group_lcas[5] = 1'b1;
     group_lcas[7] = 1'b1;
     /*verilator unroll_disable*/
-    for (int k = 0; k < KMAX; k++) word_ctrl[B][k] = (k < 1) ? int'(CTRL_IDLE) : int'(CTRL_EOS);
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[A][k] = (k < 1) ? int'(CTRL_EOS) : int'(CTRL_IDLE);
+      word_ctrl[E][k] = (k < 1) ? int'(CTRL_IDLE) : int'(CTRL_EOS);
+      word_ctrl[B][k] = (k < 1) ? int'(CTRL_IDLE) : int'(CTRL_EOS);
+    end
     build_tables();
-    sb_setup(2, KIND_GROUP, 6, 1'b1, RULE_EXACT, 0);
+    sb_setup(2, KIND_GROUP, 5, 1'b1, RULE_EXACT, 0);
     sb_setup(3, KIND_GROUP, 7, 1'b1, RULE_EXACT, 0);
     sb_setup(5, KIND_GFP, 0, 1'b1, RULE_EXACT, 0);
     sb_setup(6, KIND_GFP, 1, 1'b1, RULE_EXACT, 0);
 
-    config_channel(2, 1'b1, 1'b0, 6);
+    config_channel(2, 1'b1, 1'b0, 5);
     config_channel(5, 1'b1, 1'b1, 0);
     config_channel(6, 1'b1, 1'b1, 1);
     config_channel(7, 1'b1, 1'b1, 3);
-    sched_rate = 700;
+    sched_rate = 1000;
     traffic_on = 1'b1;
     start_gfp(0, 400);
     start_gfp(1, 150);
     start_gfp(2, 300);
-    config_member(A, 6, 1'b1);
+    config_member(A, 5, 1'b1);
+    config_member(E, 5, 1'b1);
     config_member(B, 7, 1'b1);
-    config_group(6, 1'b1, 1'b0);
+    config_group(5, 1'b1, 1'b1);
     config_group(7, 1'b1, 1'b1);
     config_channel(3, 1'b1, 1'b0, 7);
     wait_words(2, 100);
@@ -2077,21 +2154,24 @@ module vcat_rx_tb;
     check_counter(ADDR_GFP_DROP + 16'd0, 0);
     check_counter(ADDR_GFP_DROP + 16'd2, gfp_sent[2] / 4);
 
-    // a disabled group stops and reports FAIL for its member
-    config_group(6, 1'b0, 1'b0);
+    // A disabled group stops and reports FAIL for its members. It is
+    // disabled within multiframe 1, so E is the only one in sequence when
+    // it starts again.
+    if (rs_toggles[5] != 1) fail($sformatf("RS-Ack of group 5 toggled %0d times when A joined", rs_toggles[5]));
+    config_group(5, 1'b0, 1'b1);
     wait_cycles(50);
     stopped_words = sb_words[2];
-    if (lcas_mst[A] !== 1'b1) fail("lcas_mst of a member of a disabled group is OK");
-    check_group(6, 0, 0);
+    if (lcas_mst[A] !== 1'b1 || lcas_mst[E] !== 1'b1) fail("lcas_mst of a member of a disabled group is OK");
+    check_group(5, 0, 0);
     wait_cycles(2000);
     if (sb_words[2] != stopped_words) fail("channel 2 delivered words after its group was disabled");
 
     // enabled again, it starts over at a 16 ms multiframe
     sb_rule[2]   = RULE_MULTIFRAME;
     sb_synced[2] = 1'b0;
-    config_group(6, 1'b1, 1'b0);
+    config_group(5, 1'b1, 1'b1);
     wait_cycles(50);
-    if (lcas_mst[A] !== 1'b0) fail("lcas_mst of the member not OK after its group was enabled again");
+    if (lcas_mst[A] !== 1'b0 || lcas_mst[E] !== 1'b0) fail("lcas_mst of the members not OK after their group was enabled again");
 
     // An LCAS group whose only member is IDLE runs without delivering or
     // counting overruns, and carries from the multiframe after its EOS word.
@@ -2101,12 +2181,24 @@ module vcat_rx_tb;
     if (sb_words[3] != 0 || rs_toggles[7] != 0)
       fail($sformatf("IDLE group delivered %0d words, RS-Ack toggled %0d times", sb_words[3], rs_toggles[7]));
     wait_words(2, stopped_words + 100);
-    check_group(6, 1, 1);
-    check_counter(ADDR_GRP_OVERRUN + 16'd6, 0);
+    check_group(5, 1, 1);
+    check_counter(ADDR_GRP_OVERRUN + 16'd5, 0);
+    if (rs_toggles[5] != 2) fail($sformatf("RS-Ack of group 5 toggled %0d times, expected twice", rs_toggles[5]));
 
     wait_words(3, 100);
     check_group(7, 1, 1);
     check_counter(ADDR_GRP_OVERRUN + 16'd7, 0);
+
+    // Channel 3 stops for about ten words of group 7, which must wait with
+    // seven in the FIFO and lose none.
+    ready_permille[3] = 0;
+    sent = stream_sent[B];
+    while (stream_sent[B] < sent + 42) @(posedge clk);
+    ready_permille[3] = 1000;
+    wait_words(3, sb_words[3] + 30);
+    check_counter(ADDR_GRP_DISCARD + 16'd7, 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'd7, 0);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_EOS), 0, -1, 0);
     if (rs_toggles[7] != 1) fail($sformatf("RS-Ack of group 7 toggled %0d times, expected once", rs_toggles[7]));
     expect_delivered(3, 100);
     expect_delivered(2, stopped_words + 100);
@@ -2119,6 +2211,10 @@ module vcat_rx_tb;
   // ==========================================================================
   task automatic finish_run();
     channel_summary();
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++)
+      if (!group_lcas[g] && rs_toggles[g] != 0)
+        fail($sformatf("lcas_rs_ack[%0d] of a fixed group toggled %0d times", g, rs_toggles[g]));
     $display("FIGURE cycles %0d", cycle_count);
     if (errors == 0) $display("BENCH PASS");
     else begin
