@@ -16,8 +16,8 @@ reviewers who had no part in it. Each finding came with a failing case,
 and the plan was changed to fix it. Bench runs are
 named by their plusargs (``+test=NAME``), and the runs in runs/ are the
 placement, global route and clock tree records. The findings are listed in
-the following table, with "open" where the covering run has not yet been
-made.
+the following table. Its last column gives the result at commit a58734e,
+with "open" where the covering run has not passed or not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +42,7 @@ made.
        the request low.
      - ``core_reset`` and ``ring_reset``, with accesses in flight and an
        access in the first cycle after each reset ends
-     - open
+     - passed in the RTL bench (both runs), gate-level not yet run
    * - R2
      - The context SRAM survives rst_n. The first byte of a member after
        reset reads a stale state and group, updates an unconfigured
@@ -55,7 +55,9 @@ made.
        comes from the configuration registers, never from the context.
      - ``core_reset``, gate-level runs from random and all-ones starts,
        four-state Icarus check of the control outputs
-     - open
+     - passed in the RTL bench; gate-level and four-state runs not
+       yet made, and random-start simulation shows gated registers
+       missing the reset (open)
    * - R3
      - 16 groups and 3 GFP streams share eight untagged channels, so only
        eight sources can be delivered and the rest overrun. The load of 64 VC-12
@@ -67,7 +69,7 @@ made.
        VC-3, 0.423 payload bytes a cycle.
      - ``workload`` (at least 400 payload bytes each 1,000 cycles),
        ``unmapped``
-     - open
+     - passed in the RTL bench, 1,269 payload bytes a kilocycle
    * - R4
      - A byte read in cycle 0 reaches the output register only in cycle 6
        when it is captured and packed in separate stages. A group whose
@@ -81,7 +83,8 @@ made.
        when every buffer is empty.
      - latency assertion in the top level, active in every run, and
        ``bank_burst``
-     - open
+     - passed in the RTL bench; the assertion never fired, and it is
+       released for a burst with a skipped member
    * - R5
      - With scan_en held at 0 in func and at 1 in shift, the change from
        shift to capture is timed in neither mode, and an inserted enable
@@ -92,7 +95,8 @@ made.
        scan ports as inserted.
      - sign-off timing in both modes, scan shift simulation of every
        chain
-     - open
+     - open: constraint checks pass in both modes before routing,
+       timing on a routed layout and the shift simulation not yet run
    * - R6
      - One K4 word takes 16 ms, 1.33 million cycles at line rate, so a
        sustained run with LCAS groups takes millions of cycles and is
@@ -103,7 +107,8 @@ made.
        few members at up to one byte a cycle.
      - cycle count and RTL and gate-level run times of ``workload`` in
        runs/, bench, gate-level and mutant checks within their time-outs
-     - open
+     - open: workload takes 336,515 cycles and about 12 s on the RTL,
+       gate-level time not yet measured
    * - R7
      - A switch that selects among every group's word register needs 608
        source bits at 16 groups (864 at 24) along an east strip of about
@@ -115,7 +120,7 @@ made.
        wires run east.
      - first placement and global route records (overflow of the east
        strip)
-     - open
+     - open: the trial global route congested over the SRAM rows
    * - R8
      - From a clock pin at the middle of the west edge the farthest sinks
        lie about 2.9 mm away, about 3.9 ns of insertion with a stock tree
@@ -126,7 +131,8 @@ made.
        whole branches. The farthest sink is then about 1.9 mm away.
      - trial clock tree at the first placement, insertion and skew script
        on every clock tree run
-     - open
+     - open: trial trees gave 5.6 ns or more of insertion and 1.26 ns
+       or more of skew
    * - R9
      - At 48% the placeable area is about 0.94 mm2. A 10 um halo cuts it
        to about 0.77 mm2 and a 40 um halo to 0.43 mm2, where the grown
@@ -138,4 +144,5 @@ made.
        tracked from the first placement.
      - CI floorplan check (utilization, keep-outs, pin sides, macro
        orientation), first placement and global route records
-     - open
+     - open: the floorplan check passes, placed utilization 66.8 %,
+       and the trial global route congested

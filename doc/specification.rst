@@ -377,11 +377,14 @@ estimate is 36,000 cells x 12.5 um2 = 0.45 mm2, which gives a core of
 2.467 + 0.45 / 0.48 = 3.405 mm2, about 2,260 x 1,510 um. The measured
 figure replaces this estimate, and the outline is fixed at RTL freeze.
 
-The outline fits the macros with room for the channels and strips. Three
-macros and two 20 um gaps take 2,089 um of the width, which leaves two
-strips of about 85 um. Three macro rows take 1,250 um of the height, which
-leaves two channels of about 130 um. The placeable area is about
-0.94 mm2.
+The synthesis of the GROUPS 12 RTL (commit e860348) gave 686,735 um2 of
+standard cells and 23,764 um2 of taps. The core is therefore 2,431.10 x
+1,623.84 um (3.948 mm2, width to height 1.497) and the die 2,455.02 x
+1,639.48 um (4.025 mm2), at a starting utilization of 47.98%. The free
+area is 1.481 mm2. Three macros and two 20 um gaps take 2,089 um of the
+width, which leaves two strips of about 171 um. Three macro rows take
+1,250 um of the height, which leaves two channels of about 190 and 184 um.
+These figures are not frozen, because the RTL is not.
 
 
 7  Floorplan

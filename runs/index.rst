@@ -1,0 +1,41 @@
+..
+   ===========================================================================
+   index.rst   Table of the flow runs of vcat_rx
+   ===========================================================================
+
+===========
+Flow runs
+===========
+
+Every run of the flow that decided something is listed in the following
+table, failed ones too. Times are of 2026-12-19 and 2026-12-20 (UTC), on 8
+threads. Slack is at ss_100C_1v60 in func, with ideal clocks and placement
+parasitics; hold is at ff_n40C_1v95. Figures that rest on the SRAMs'
+typical-only Liberty (every slack through a bank or the context SRAM) are
+estimates. A dash marks a figure the run did not produce.
+
+=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
+Run    Start  Design                               Stage         WNS (ns)  TNS (ns)   Hold    Overflow      DRC    Area
+=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
+r1     23:01  RTL of 23:00, GROUPS 16, area map    synthesis     --        --         --      --            --     653,633 um2, 84,276 cells
+r4     00:00  RTL of 23:58, GROUPS 16, area map    floorplan     --        --         --      --            --     668,545 um2, 86,127 cells
+g12    00:02  r4 with GROUPS 12, area map          synthesis     --        --         --      --            --     641,145 um2, 82,230 cells
+r5     00:38  r4 RTL, speed map                    floorplan     --        --         --      --            --     678,899 um2, 61,903 cells
+g1     00:37  RTL of 23:00, trial global route     global route  -11.644   -5381.6    --      GRT-0115      --     65.46 % placed
+r5p    00:38  r5, GROUPS 16                        placement     -3.576    -1169.7    +0.117  --            --     65.65 % placed
+c2     01:44  r5p, trial clock tree                clock tree    --        --         --      --            --     5.795 ns, 1.678 ns
+r6     01:42  commit e860348, GROUPS 12            placement     -3.706    -1183.2    +0.118  --            --     66.80 % placed
+ci1    02:45  commit e860348, integration place    placement     --        --         --      --            --     53.84 % placed
+=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
+
+The records behind the table:
+
+- synthesis.rst: the mapping script and the group count (r1, r4, g12, r5).
+- placement_first.rst: r5p, the RS-Ack paths and the strap pair in the gaps.
+- placement_r6.rst: r6, the half-cycle bank read into the channel FIFOs.
+- clock_tree_trial.rst: the trial trees (c1, c2) against 3.5 ns and 0.6 ns.
+- global_route_trial.rst: g1, the congestion over the SRAM rows.
+
+The clock tree row gives insertion delay and skew in the Area column. The
+integration placement (ci1) has no timing repair or timing-driven
+placement, so its utilization is lower than r6's.
