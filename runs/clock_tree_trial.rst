@@ -24,10 +24,12 @@ c1b    r3 global placement    hand trunk, 32 taps                 5.6 ns        
 c1c    r3 global placement    gates hung on the register tree     6.35 ns          1.96 ns
 c2     r5p (GROUPS 16)        pin buffer in the north pocket,     5.795 ns         1.678 ns
                               trunk of 32 taps and 25 gates
+c3     r6 (GROUPS 12)         as c2                               5.727 ns         1.527 ns
 =====  =====================  ==================================  ===============  =============
 
 On c2 the ring_clk tree had 3.182 ns of insertion (PASS) and 0.705 ns of
-skew (FAIL).
+skew (FAIL). On c3, with 13,781 sinks, it had 1.164 ns and 0.013 ns (both
+PASS).
 
 2  Diagnosis
 ============

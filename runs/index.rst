@@ -25,6 +25,7 @@ g1     00:37  RTL of 23:00, trial global route     global route  -11.644   -5381
 r5p    00:38  r5, GROUPS 16                        placement     -3.576    -1169.7    +0.117  --            --     65.65 % placed
 c2     01:44  r5p, trial clock tree                clock tree    --        --         --      --            --     5.795 ns, 1.678 ns
 r6     01:42  commit e860348, GROUPS 12            placement     -3.706    -1183.2    +0.118  --            --     66.80 % placed
+c3     03:07  r6, trial clock tree                 clock tree    --        --         --      --            --     5.727 ns, 1.527 ns
 ci1    02:45  commit e860348, integration place    placement     --        --         --      --            --     53.84 % placed
 =====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
 
@@ -33,8 +34,10 @@ The records behind the table:
 - synthesis.rst: the mapping script and the group count (r1, r4, g12, r5).
 - placement_first.rst: r5p, the RS-Ack paths and the strap pair in the gaps.
 - placement_r6.rst: r6, the half-cycle bank read into the channel FIFOs.
-- clock_tree_trial.rst: the trial trees (c1, c2) against 3.5 ns and 0.6 ns.
+- clock_tree_trial.rst: the trial trees (c1, c2, c3) against 3.5 ns and 0.6 ns.
 - global_route_trial.rst: g1, the congestion over the SRAM rows.
+- bench_and_mutants.rst: the bench runs' cycles and times, and the mutant
+  runs m1 and m2.
 
 The clock tree row gives insertion delay and skew in the Area column. The
 integration placement (ci1) has no timing repair or timing-driven

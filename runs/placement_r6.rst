@@ -11,7 +11,7 @@ Placement of the GROUPS 12 RTL (r6)
 ======
 
 The RTL of commit e860348 (GROUPS 12, the one-hot lookup group and the
-parallel RS-Ack decision) was synthesized with the speed script (65,530
+parallel RS-Ack decision) was synthesized with the speed script (65,539
 cells), floorplanned with a met4 strap pair in the middle of every gap,
 and placed as in r5p on 8 threads. The stage took 75 minutes, 56 of them
 in timing-driven global placement.

@@ -45,7 +45,7 @@ Run                    GROUPS  Cells         Flip-flops
 =====================  ======  ============  ============
 r4 (area script)       16      86,127        14,112
 g12 (area script)      12      82,230        --
-r6 (speed script)      12      65,530        --
+r6 (speed script)      12      65,539        --
 =====================  ======  ============  ============
 
 Not checked here: the flip-flop count of g12 and r6 was not recorded.

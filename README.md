@@ -36,11 +36,11 @@ Open, with their records in runs/:
   half-cycle path from the bank data pins into the channel FIFOs cannot be
   met across the die; the aligner's member search and the LCAS rank sweep
   need a further stage (runs/placement_r6.rst).
-- The trial clock trees give 5.8 ns of insertion and 1.68 ns of skew
-  against 3.5 ns and 0.6 ns (runs/clock_tree_trial.rst).
+- The trial clock tree on r6 gives 5.727 ns of insertion and 1.527 ns of
+  skew on clk against 3.5 ns and 0.6 ns (runs/clock_tree_trial.rst).
 - A trial global route congested over the SRAM rows
   (runs/global_route_trial.rst).
-- The synthesized netlist has 65,530 cells against the planned 36,000
+- The synthesized netlist has 65,539 cells against the planned 36,000
   (runs/synthesis.rst); it is within the 72,000 ceiling.
 - With random start-up values, the gated group registers miss the core
   reset in simulation when the reset synchronizer starts at 0, which the
@@ -64,15 +64,15 @@ the measured figure and the run that gave it.
 | Hold, ff -40 C 1.95 V | no violation | +0.118 ns with ideal clocks | r6 |
 | Ring clock | 50.0 ns, asynchronous | constrained, crossings bounded at 12 ns | early on ci1 |
 | Modes | func and shift | both constrained, sdc and exceptions checks pass | early on ci1 |
-| Clock insertion delay | under 3.5 ns | 5.795 ns | c2 |
-| Clock skew | under 0.6 ns | 1.678 ns | c2 |
+| Clock insertion delay | under 3.5 ns | 5.727 ns (clk); 1.164 ns (ring_clk) | c3 |
+| Clock skew | under 0.6 ns | 1.527 ns (clk); 0.013 ns (ring_clk) | c3 |
 | Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc check; slack not yet judged | early on ci1 |
 | Outline | 3:2, 48 % starting utilization | core 2431.10 x 1623.84 um (1.497), 47.98 % | ci1 |
 | Die | from the outline | 2455.02 x 1639.48 um, 4.025 mm2 | ci1 |
 | Placed utilization | about 68 % final | 66.80 % after placement | r6 |
 | Signal layers | met1 to met4 | met1 to met4 | ci1 |
 | Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | 13,763 scan flip-flops, 8 x 1,709 and 92 | ci1 |
-| Cells | about 36,000, ceiling 72,000 | 65,530 synthesized | r6 |
+| Cells | about 36,000, ceiling 72,000 | 65,539 synthesized | r6 |
 | Throughput | at least 400 payload bytes a kilocycle | 1,269 (three times line rate) | bench workload |
 | Bench | every run passes | 12 of 12 pass, 34 s in all | bench |
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | mutants |
