@@ -61,6 +61,7 @@ if {[llength $boxes] != 9} {
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 global_placement -density $::env(PLACE_DENSITY)
+set scan_report $build/global/scan_chains.txt
 source flow/scan_stitch.tcl
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -165,7 +165,10 @@ foreach chain $chains {
   }
 }
 
-set report [open $build/place/scan_chains.txt w]
+if {![info exists scan_report]} {
+  set scan_report $build/place/scan_chains.txt
+}
+set report [open $scan_report w]
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   set chain [order_chain [lindex $chains $chain_index]]
   set scan_in  [$block findBTerm scan_in\[$chain_index\]]
