@@ -71,11 +71,11 @@ the measured figure and the run that gave it.
 | Die | from the outline | 2455.02 x 1639.48 um, 4.025 mm2 | ci1 |
 | Placed utilization | about 68 % final | 66.80 % after placement | r6 |
 | Signal layers | met1 to met4 | met1 to met4 | ci1 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | 13,763 scan flip-flops, 8 x 1,709 and 92 | ci1 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | 13,763 scan flip-flops in chains of 1,709 (seven), 1,708 and 92 | ci1 |
 | Cells | about 36,000, ceiling 72,000 | 65,539 synthesized | r6 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 (three times line rate) | bench workload |
-| Bench | every run passes | 12 of 12 pass, 34 s in all | bench |
-| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | mutants |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 (three times line rate) | m2, workload run |
+| Bench | every run passes | 12 of 12 pass, 34 s in all | m2 |
+| Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 19 of 20 | m2 |
 | Static IR drop | 3 % per rail | not yet run | -- |
 
 ## Tools
@@ -91,7 +91,6 @@ model tests need pytest, which .ci/run installs.
 ## Commands
 
 The test command is `make check`, which .ci/run calls.
-
 
 | Command | What it does |
 |---|---|
