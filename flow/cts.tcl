@@ -15,7 +15,6 @@ file mkdir $build/cts
 # right under each pin: for clk in the pocket of rows left at the top of the
 # west middle gap of row N, for ring_clk in the west strip.
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 set row_height 2720
 set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]

@@ -5,10 +5,12 @@
 include = "signoff/vcat_rx.limits.toml"
 design  = "design.json"
 
+# The routed database and GDS come from the routing and finishing stages,
+# which the flow does not have yet.
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "build/flow/synth/vcat_rx.v"
+odb   = "build/flow/final/vcat_rx.odb"
+gds   = "build/flow/final/vcat_rx.gds"
 
 # ----------------------------------------------------------------------
 # Modes
