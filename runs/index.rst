@@ -42,3 +42,21 @@ The records behind the table:
 The clock tree row gives insertion delay and skew in the Area column. The
 integration placement (ci1) has no timing repair or timing-driven
 placement, so its utilization is lower than r6's.
+
+A whole ``make check`` in a clean clone with an empty HOME, as CI runs it,
+passed on commit 2fc980f in about 18 minutes on 8 threads, as listed in
+the following table.
+
+========  ========  ======
+Check     Result    Time
+========  ========  ======
+function  PASS      437 s
+model     PASS      5 s
+place     PASS      486 s
+early     PASS      112 s
+targets   PASS      14 s
+========  ========  ======
+
+The first such run, on commit 0fce2ef, failed its placement step because
+the chain report was written to a folder that only a placed build has; the
+fix is in commit 2fc980f.
