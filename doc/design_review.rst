@@ -223,3 +223,84 @@ RTL of commit fc78ca2.
        writes)
      - failed before (a write answered with status 10 changed its
        register), passes after
+
+
+3  Review of the middle-row change
+==================================
+
+The move of the middle macro row to the core edges (section 7 of the
+specification) changes the floorplan, so it was reviewed in the same way:
+by a reading that had only the requirements, the changed plan and the SRAM
+LEFs, and that computed pin positions and distances from them. Its findings
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - F1
+     - The plan gave the farthest clock sink as 1.9 mm from the clk pin,
+       but the sinks in the south-west and south-east corners lie at least
+       2.85 mm away, about 3.8 ns with a stock tree. The row N west gap
+       now leads onto the context SRAM, not into a gap of the middle row.
+     - high
+     - The clock tree section now gives the distance and the path through
+       the opening. The planned tree is placed by script from the macro
+       outlines and measured on every tree.
+     - insertion and skew script on every tree
+     - passed on e3: 3.377 ns and 0.384 ns
+   * - F2
+     - Bank 3 (flush east) has csb1 and addr1[6:2] of its read port on
+       the east core edge, bank 7 (flush west) the same pins on the west
+       edge, and clk1 and addr1[1:0] of rows N and S lie on the north and
+       south core edges. They are reached only through the margin between
+       core and die (11.96, 10.2 and 5.44 um).
+     - medium
+     - None yet. The detailed route shows whether these pins are
+       reached. If not, banks 3 and 7 move in by one routing cell.
+     - detailed route of e3 (unrouted nets, DRC at the macro edges)
+     - open
+   * - F3
+     - The plan put mbr\_ on the upper part of the west edge, which is now
+       bank 7, while the overhead extractor sits at the west end of
+       channel A.
+     - medium
+     - The plan and the integration notes now place mbr\_ beside channel
+       A, where flow/pins.tcl has always put them.
+     - CI floorplan check (pin sides)
+     - passed
+   * - F4
+     - The context SRAM's read port (dout1, clk1) faces channel B, while
+       its reader, the overhead extractor, sits at the west end of channel
+       A. The half-cycle read path runs 1.3 to 1.5 mm, partly down the
+       gap west of the context SRAM.
+     - medium
+     - None. The path meets timing after repair on e3 (setup WNS +0.015
+       ns). Turning the context SRAM to R180 would face the read port to
+       channel A and is kept for a later floorplan change.
+     - timing after repair and at sign-off
+     - passed after repair on e3, sign-off open
+   * - F5
+     - The ECO limit was given as about 1,440 cells, 4 % of the planned
+       36,000, where the netlist has 62,841 cells and the placed design
+       about 98,000.
+     - low
+     - The ECO section now counts the routed base database's standard
+       cells other than fill and decap, taps included.
+     - ECO change count script
+     - open until the ECO
+   * - F6
+     - The placeable area was given as 0.94 mm2 from the first estimate,
+       where the outline gives 1.48 mm2. The integration notes said that
+       no met5 lies over the strips, while the grid crosses every macro
+       row over its whole width.
+     - low
+     - Both figures and the met5 rule are corrected in the documents.
+     - documents
+     - passed

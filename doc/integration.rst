@@ -80,11 +80,11 @@ given. The ECO revision moves only the gfp\_ pins, in the same order.
 ========================  ======================  ==================================================
 Edge and part             Direction of order      Pins, in order
 ========================  ======================  ==================================================
-west, upper part          north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
+west, beside channel A   north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
                                                   mbr_data
 west, lower end (base)    north to south          for s = 0, 1, 2: gfp_valid[s], gfp_data[8s+7:8s]
 south, west end (ECO)     west to east            the same as the base, in the same order
-east, full length         north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
+east, beside the channels north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
                                                   ch_data[32c+31:32c]
 north, west end           west to east            ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
                                                   ring_out_valid, ring_out_data, scan_en, scan_mode,
@@ -93,8 +93,9 @@ north, middle             west to east            clk, rst_n
 north, east end           west to east            lcas_mst, lcas_rs_ack
 ========================  ======================  ==================================================
 
-The 272 channel pins are spread over the full east edge. Pin layers and
-exact positions are those of the LEF.
+Bank 3 is flush with the east edge in the middle macro row, so channels 0
+to 3 are spread over the edge north of it and channels 4 to 7 over the edge
+south of it. Pin layers and exact positions are those of the LEF.
 
 
 4  Power
@@ -106,8 +107,9 @@ taken as the grid of the kit's sky130hd platform (straps 1.6 um wide at a
 27.2 um pitch and a 13.6 um offset). A top with another met5 grid must be
 agreed before the block's grid is built. The block must be placed with its
 origin on that pitch, so that the top's straps land on the block's. The
-block has no met5 over its channels and strips, and the top's straps may
-pass there. No signal of the block uses met5.
+block has no met5 over its two channels, and the top's straps may pass
+there. Over the macro rows, including the strips of rows N and S and the
+opening of the middle row, the block's met5 straps are its supply pins. No signal of the block uses met5.
 
 The block's static IR budget is 3% of the supply on each rail, 48 mV at
 1.60 V, measured from its met5 straps. Because the drops of the two levels

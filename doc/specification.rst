@@ -393,7 +393,29 @@ standard cells and 23,764 um2 of taps. The core is therefore 2,431.10 x
 area is 1.481 mm2. Three macros and two 20 um gaps take 2,089 um of the
 width, which leaves two strips of about 171 um. Three macro rows take
 1,250 um of the height, which leaves two channels of about 190 and 184 um.
-These figures are not frozen, because the RTL is not.
+The frozen netlist gives the outline of section 6.1.
+
+6.1  Outline at RTL freeze
+--------------------------
+
+The RTL is frozen at the commit that the README names. The routing runs
+before the freeze called for a change of the macro arrangement and for no
+change of the RTL (runs/floorplan_e3.rst). The synthesized netlist of the
+frozen RTL has 62,841 cells and gives the outline listed in the following
+table, which joins the limits.
+
+============================  ==========================================
+Figure                        Value
+============================  ==========================================
+Standard cells                687,280 um2 synthesized, 23,620 um2 of taps
+Core                          2,432.02 x 1,623.84 um (3.9492 mm2), 1.498:1
+Die                           2,455.94 x 1,639.48 um (4.0265 mm2)
+Core less macros              1.4822 mm2
+Starting utilization          47.96 %
+============================  ==========================================
+
+The core lies 11.96 um inside the die at the west and east edges, 5.44 um
+at the south edge and 10.20 um at the north edge.
 
 
 7  Floorplan
@@ -402,18 +424,21 @@ These figures are not frozen, because the RTL is not.
 7.1  Macro rows
 ---------------
 
-The macros stand in three rows of three slots, with the north and south
-rows flush with the core edges and the macros of a row 20 um apart. The
-placement is listed in the following table. In R0 port 0 of every macro is
-on its south edge.
+The macros stand in three rows. The north and south rows hold three banks
+each, flush with the core edges and 27.6 um apart. The middle row is flush
+with both side edges: bank 7 at the west edge, the context SRAM one gap
+east of it, and bank 3 at the east edge. Its free width is one opening of
+558 um between the context SRAM and bank 3, which joins channels A and B
+near the middle of the block. The placement is listed in the following
+table. In R0 port 0 of every macro is on its south edge.
 
 =====  ===========  =========  ===========  ===============================
-Row    West slot    Middle     East slot    Orientation and port 0
+Row    West         Middle     East         Orientation and port 0
 =====  ===========  =========  ===========  ===============================
 N      u_bank4      u_bank5    u_bank6      R0, port 0 faces channel B
-Mid    u_context    u_bank7    u_bank3      context R0 (write port to A,
-                                            read port to B), bank 7 MX to B,
-                                            bank 3 R0 to A
+Mid    u_bank7      u_context  u_bank3      bank 7 R180 to B, context MY
+                                            (write port to A, read port to
+                                            B), bank 3 R0 to A
 S      u_bank0      u_bank1    u_bank2      MX, port 0 faces channel A
 =====  ===========  =========  ===========  ===============================
 
@@ -425,37 +450,41 @@ The drawing below shows the arrangement.
       +--------+----------+--+----------+--+----------+--------+
       |        |  bank 4  |  |  bank 5  |  |  bank 6  |        |
       |        +----------+--+----------+--+----------+        |
-      | west   |  channel B: port 0 of banks 4 to 7   | east   |
-      | intake +-------+     +----------+--+----------+ output |
-      | strip  |context|     |  bank 7  |  |  bank 3  | strip  |
-      |        +-------+     +----------+--+----------+        |
-      | mbr_   |  channel A: port 0 of banks 0 to 3   | ch_    |
+      |           channel B: port 0 of banks 4 to 7            | ch_ 0-3
+      +--------------+--+--------+              +--------------+
+      |   bank 7     |  |context |   opening    |    bank 3    |
+      +--------------+--+--------+              +--------------+
+      | mbr_      channel A: port 0 of banks 0 to 3            | ch_ 4-7
       |        +----------+--+----------+--+----------+        |
       | gfp_   |  bank 0  |  |  bank 1  |  |  bank 2  |        |
       +--------+----------+--+----------+--+----------+--------+
                 south: gfp_ after the ECO, at the west end
 
-7.2  Channels, strips and gaps
-------------------------------
+7.2  Channels, opening, strips and gaps
+---------------------------------------
 
 Every SRAM blocks met1 to met4, so signals cannot cross a macro and all
-routing runs in the channels, the strips and the gaps. The gaps between
-macros carry wires only. The control pins of port 0 lie on a bank's short
-side, 40 to 185 um from the port-0 edge, and are reached through the gap
-or strip beside it.
+routing runs in the channels, the opening, the strips beside rows N and S
+and the gaps. The gaps between macros carry wires only. The control pins
+of port 0 lie on a bank's short side, 40 to 185 um from the port-0 edge,
+and are reached through the gap, strip or opening beside it.
 
-The context SRAM takes the west part of the middle row's west slot,
-because it uses both ports and both of its long edges face a channel. The
-203 um left beside it joins channels A and B and holds the group table and
-the aligner's pack registers, close to the overhead extractor and within
-about 1.5 mm of every bank.
+The LCAS tables, the aligner's group logic and its member search are the
+most wired logic of the block. A first arrangement (r8) had the middle row
+in the same three slots as the others, which split its free width into two
+160 um strips, two gaps and a 212 um opening beside the context SRAM. The
+LCAS tables then spread along the whole of channel B and drove 1.10 m of
+the channel's 1.50 m of horizontal wire, and the global route overflowed
+there. With the free width in one opening these units gather around it,
+and the routing demand fell from 93.1 % to 81.3 % of the met1 to met4
+capacity (runs/floorplan_e3.rst).
 
-The member stream and the overhead extractor sit in the west intake strip.
-The GFP input registers sit at the south-west corner, so that the ECO's
-move of the GFP pins keeps them close. The channel FIFOs and output
-registers sit in the east output strip. Only the aligner's word bus and the
-three GFP word buses run east, so the strip carries about 150 wires along
-its length.
+The member stream and the overhead extractor sit at the west end of
+channel A, beside the mbr\_ pins. The GFP input registers sit at the
+south-west corner, so that the ECO's move of the GFP pins keeps them close.
+The channel FIFOs and output registers sit at the east ends of the two
+channels and in the east strips of rows N and S, channels 0 to 3 beside
+channel B and 4 to 7 beside channel A.
 
 7.3  Pins
 ---------
@@ -466,10 +495,10 @@ along each edge is given in the integration notes.
 =========  ==============  ==========================================  ======
 Edge       Part            Ports                                       Pins
 =========  ==============  ==========================================  ======
-west       upper part      mbr\_                                       17
+west       beside A        mbr\_                                       17
 west       lower end       gfp\_ (base revision)                       27
 south      west end        gfp\_ (ECO revision)                        27
-east       full length     ch\_                                        272
+east       beside A and B  ch\_ (0 to 3 north of bank 3, 4 to 7 south)  272
 north      west end        ring_clk, ring_rst_n, ring\_, scan\_        40
 north      middle          clk, rst_n                                  2
 north      east end        lcas\_                                      64 + GROUPS
@@ -480,7 +509,7 @@ north      east end        lcas\_                                      64 + GROU
 
 Macro halos are kept to the few microns that spacing and tap rows need,
 because at 48% the placeable area is small. A 10 um halo would cut the
-placeable area from 0.94 mm2 to about 0.77 mm2. Scan, the clock tree and
+placeable area from 1.48 mm2 to about 1.38 mm2. Scan, the clock tree and
 repair are expected to add 10 to 20 points to the cell area, and a final
 density near 68% has routed on met1 to met4 in this kit, so the placed
 density of the placeable area is tracked from the first placement.
@@ -492,12 +521,17 @@ macro rows and no signal.
 8  Clock tree
 =============
 
-clk enters at the middle of the north edge. A planned trunk of large clock
-buffers runs down the middle gaps to both channels and then east and west
-along them, and the clock gates drive whole branches rather than adding a
-level. The farthest sink is then about 1.9 mm of wire from the pin, against
-about 2.9 mm from a pin at the middle of the west edge, which would give
-about 3.9 ns of insertion with a stock tree (an estimate).
+clk enters at the middle of the north edge, over bank 5. Its pin buffer
+stands in a pocket of three rows at the top of row N's west gap, the only
+sites near the pin. A planned tree of large clock buffers and inverters
+runs from there into channel B, through the opening of the middle row into
+channel A, and east and west along both channels, and the clock gates
+drive whole branches rather than adding a level. Every register sees the
+same number of stages. The farthest sinks, in the south-west and
+south-east corners, lie about 2.9 mm of wire from the pin. A stock tree
+from a pin at the middle of the west edge would reach about 3.9 ns
+(an estimate), and the planned tree measured 3.377 ns and 0.384 ns on
+the e3 placement (runs/floorplan_e3.rst).
 
 The limits are listed in the following table. They apply over all sinks,
 the SRAM clock pins included, at the slow corner.
@@ -581,7 +615,9 @@ The change is a timing ECO on the routed base database, with the RTL
 unchanged and proven equivalent. Macros and clock cells keep their places
 and sizes, no cell is added to the clock tree, and no flip-flop is added.
 At most 4% of the standard cells of the base database may be added, moved
-or resized, about 1,440 at 36,000 cells. A script reports that count and
+or resized, counted on the routed base database's standard cells other
+than fill and decap, taps included (3,927 of e3's 98,177 placed cells). A
+script reports that count and
 compares the clock cell lists of the two databases, which must be equal.
 The base is signed off to its own budgets, and the work is complete when the
 ECO revision passes at the ECO budgets.

@@ -80,15 +80,21 @@ set row_m   [expr {$top_mid - $bank_h}]
 # 40 to 185 um from that corner. R0 therefore faces port 0 south and MX north.
 # Row S is mirrored so that port 0 of banks 0 to 2 faces channel A above it,
 # and row N stays R0 so that port 0 of banks 4 to 6 faces channel B below it.
-# In the middle row bank 3 is R0 (port 0 down into channel A) and bank 7 MX
-# (port 0 up into channel B). Every west-edge control pin then faces the gap
-# or strip beside its bank.
+#
+# The middle row is pushed to the core edges, so that its free width forms
+# one opening between channels A and B instead of two strips and a narrow
+# opening. The LCAS tables and the aligner's group logic then gather around
+# the opening rather than along the whole of channel B, where in r8 they
+# drove 1.10 m of the channel's 1.50 m of horizontal wire. Bank 7 is R180,
+# so port 0 faces channel B and its control pins face the gap to the
+# context SRAM. Bank 3 is R0, flush east, with port 0 in channel A and its
+# control pins facing the opening.
 set plan [list \
   0 [lindex $slot_x 0] $row_s MX \
   1 [lindex $slot_x 1] $row_s MX \
   2 [lindex $slot_x 2] $row_s MX \
-  7 [lindex $slot_x 1] $row_m MX \
-  3 [lindex $slot_x 2] $row_m R0 \
+  7 $core_x $row_m R180 \
+  3 [expr {$core_x + $core_w - $bank_w}] $row_m R0 \
   4 [lindex $slot_x 0] $row_n R0 \
   5 [lindex $slot_x 1] $row_n R0 \
   6 [lindex $slot_x 2] $row_n R0]
@@ -96,14 +102,15 @@ foreach {index x y orient} $plan {
   place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# The context SRAM writes on port 0 (south edge in R0, into channel A) and
-# reads on port 1 (north edge, into channel B). Its west edge, with the port 0
-# address and controls, faces the intake strip and the overhead extractor.
+# The context SRAM writes on port 0 (south edge, into channel A) and reads
+# on port 1 (north edge, into channel B). It stands one gap east of bank 7,
+# mirrored (MY) so that its port 0 address and controls face the opening.
 # Its height is 57.6 routing cells, so both long edges cannot sit well.
 # The top edge is put 1.4 um above a cell line, which leaves the bottom
 # edge 4.1 um above the next line down, with 60 % of that cell free.
+set context_x [expr {$core_x + $bank_w + $slot_gap}]
 set context_y [expr {$top_mid - 0.8 - $gcell + 1.4 - $context_h}]
-place_macro -macro_name [$context getName] -location [list [lindex $slot_x 0] $context_y] -orientation R0 -exact
+place_macro -macro_name [$context getName] -location [list $context_x $context_y] -orientation MY -exact
 
 # ----------------------------------------------------------------------------
 # Halos and gap blockages
@@ -114,13 +121,14 @@ foreach inst [concat [dict values $banks] $context] {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
-# The 20 um gaps inside a row carry wires only. The one exception is a
-# pocket of three rows at the top of the west middle gap of row N, which
-# holds the clk root buffer right under the pin, because no other site lies
-# within 350 um of the middle of the north edge.
+# The gaps inside a row carry wires only: two in rows S and N, and the one
+# between bank 7 and the context SRAM. The one exception is a pocket of
+# three rows at the top of the west middle gap of row N, which holds the clk
+# root buffer right under the pin, because no other site lies within 350 um
+# of the middle of the north edge.
 set pocket_rows 3
-set gaps {}
-foreach row_y [list $row_s $row_m $row_n] {
+set gaps [list [list [expr {$core_x + $bank_w}] $row_m $context_x [expr {$row_m + $bank_h}]]]
+foreach row_y [list $row_s $row_n] {
   for {set slot 0} {$slot < 2} {incr slot} {
     set x1 [expr {[lindex $slot_x $slot] + $bank_w}]
     set x2 [lindex $slot_x [expr {$slot + 1}]]

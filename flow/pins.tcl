@@ -55,7 +55,7 @@ spread_pins [ports_matching mbr_*] west [expr {$channel_a_mid - 25}] [expr {$cha
 spread_pins [ports_matching gfp_*] west 10 90
 
 # ----------------------------------------------------------------------------
-# East edge: eight channels over its full length, channel 0 at the north end
+# East edge: eight channels beside the channels and strips, channel 0 north
 # ----------------------------------------------------------------------------
 set channel_pins {}
 for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
@@ -67,7 +67,11 @@ for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
 if {[llength $channel_pins] != [llength [ports_matching ch_*]]} {
   utl::error FLW 11 "ch_ ports differ from eight channels of 34"
 }
-spread_pins $channel_pins east [expr {$die_h - 5}] 5
+# Bank 3 is flush with the east edge in the middle row, so channels 0 to 3
+# take the edge above it and channels 4 to 7 the edge below it.
+set half [expr {[llength $channel_pins] / 2}]
+spread_pins [lrange $channel_pins 0 [expr {$half - 1}]] east [expr {$die_h - 5}] [expr {$row_m + $bank_h + 8}]
+spread_pins [lrange $channel_pins $half end] east [expr {$row_m - 8}] 5
 
 # ----------------------------------------------------------------------------
 # North edge: ring and scan at the west end, clock in the middle, LCAS east

@@ -142,7 +142,7 @@ if {[catch {
     "[dict size $banks] banks and [expr {$context ne "" ? 1 : 0}] context SRAM"
 
   # Port 0 of a bank lies on its south edge in R0, so it faces north in MX.
-  set expected {0 MX 1 MX 2 MX 3 R0 4 R0 5 R0 6 R0 7 MX}
+  set expected {0 MX 1 MX 2 MX 3 R0 4 R0 5 R0 6 R0 7 R180}
   set wrong {}
   dict for {index orient} $expected {
     set inst [dict get $banks $index]
@@ -150,7 +150,7 @@ if {[catch {
       lappend wrong "bank $index [$inst getOrient]"
     }
   }
-  if {[$context getOrient] ne "R0"} {
+  if {[$context getOrient] ne "MY"} {
     lappend wrong "context [$context getOrient]"
   }
   # Port 0 must face channel A for banks 0 to 3 and channel B for banks 4 to 7,
@@ -168,16 +168,17 @@ if {[catch {
     }
   }
   result [expr {[llength $wrong] == 0}] macro_orientation [expr {[llength $wrong] ? [join $wrong ", "] : \
-    "rows S MX, N R0, middle R0/MX/R0, port 0 of banks 0 to 3 on channel A and 4 to 7 on channel B"}]
+    "rows S MX, N R0, middle R180/MY/R0, port 0 of banks 0 to 3 on channel A and 4 to 7 on channel B"}]
 
-  # Rows: S flush south, N flush north, middle between; slots west to east
+  # Rows: S flush south, N flush north, middle between and flush with both
+  # core edges; slots west to east
   proc low {inst} { return [[$inst getBBox] yMin] }
   proc high {inst} { return [[$inst getBBox] yMax] }
   proc west {inst} { return [[$inst getBBox] xMin] }
   proc east {inst} { return [[$inst getBBox] xMax] }
   set row_s [lmap index {0 1 2} {dict get $banks $index}]
   set row_n [lmap index {4 5 6} {dict get $banks $index}]
-  set row_m [list $context [dict get $banks 7] [dict get $banks 3]]
+  set row_m [list [dict get $banks 7] $context [dict get $banks 3]]
   set problems {}
   foreach inst $row_s {
     if {[low $inst] != [$core yMin]} { lappend problems "[$inst getName] not flush south" }
@@ -185,12 +186,15 @@ if {[catch {
   foreach inst $row_n {
     if {[high $inst] != [$core yMax]} { lappend problems "[$inst getName] not flush north" }
   }
-  # Gaps of four 6.9 um routing cells, every west edge on a cell line and
-  # every top edge 0.5 to 1.5 um above one, where routes reach the pins
+  if {[west [dict get $banks 7]] != [$core xMin]} { lappend problems "bank 7 not flush west" }
+  if {[east [dict get $banks 3]] != [$core xMax]} { lappend problems "bank 3 not flush east" }
+  # Gaps of four 6.9 um routing cells, every west edge in rows S and N on a
+  # cell line and every top edge 0.5 to 1.5 um above one, where routes reach
+  # the pins
   set slot_gap 27.6
   set gcell [expr {round(6.9 * $dbu)}]
   foreach inst $macros {
-    if {[west $inst] % $gcell != 0} {
+    if {$inst ni $row_m && [west $inst] % $gcell != 0} {
       lappend problems "[$inst getName] west edge off the routing grid"
     }
     set above [microns [expr {[high $inst] % $gcell}]]
@@ -198,30 +202,25 @@ if {[catch {
       lappend problems "[$inst getName] top edge [format %.2f $above] um above a routing cell line"
     }
   }
-  foreach row [list $row_s $row_m $row_n] {
-    for {set slot 0} {$slot < 2} {incr slot} {
+  foreach row [list $row_s [lrange $row_m 0 1] $row_n] {
+    for {set slot 0} {$slot < [llength $row] - 1} {incr slot} {
       set here [lindex $row $slot]
       set next [lindex $row [expr {$slot + 1}]]
-      if {$here eq $context} {
-        set gap [expr {[west $next] - [west $here] - [[[dict get $banks 0] getMaster] getWidth]}]
-      } else {
-        set gap [expr {[west $next] - [east $here]}]
-      }
+      set gap [expr {[west $next] - [east $here]}]
       if {abs([microns $gap] - $slot_gap) > 0.5} {
         lappend problems "gap [format %.2f [microns $gap]] um after [$here getName]"
       }
     }
   }
-  if {[west $context] != [west [dict get $banks 0]]} {
-    lappend problems "context not at the west edge of the west slot"
-  }
+  set opening [microns [expr {[west [dict get $banks 3]] - [east $context]}]]
   set channel_a [microns [expr {[low [dict get $banks 3]] - [high [dict get $banks 0]]}]]
   set channel_b [microns [expr {[low [dict get $banks 4]] - [high [dict get $banks 3]]}]]
   foreach channel [list $channel_a $channel_b] {
     if {$channel < 60} { lappend problems "channel of [format %.1f $channel] um" }
   }
   result [expr {[llength $problems] == 0}] macro_rows [expr {[llength $problems] ? [join $problems ", "] : \
-    [format "three rows of three slots, %.1f um gaps on the routing grid, channels %.1f and %.1f um" $slot_gap $channel_a $channel_b]}]
+    [format "three rows, %.1f um gaps, middle row flush with both edges and a %.1f um opening, channels %.1f and %.1f um" \
+      $slot_gap $opening $channel_a $channel_b]}]
 
   # --------------------------------------------------------------------------
   # Halos and gap blockages
@@ -248,7 +247,7 @@ if {[catch {
   # The clk root pocket: three rows at the top of the row N west gap
   set pocket [expr {3 * 2720}]
   set gaps {}
-  foreach row [list $row_s $row_n [lrange $row_m 1 end]] {
+  foreach row [list $row_s $row_n [lrange $row_m 0 1]] {
     for {set slot 0} {$slot < [llength $row] - 1} {incr slot} {
       set here [lindex $row $slot]
       set next [lindex $row [expr {$slot + 1}]]
@@ -256,9 +255,6 @@ if {[catch {
       lappend gaps [list [east $here] [low $here] [west $next] $top]
     }
   }
-  set context_gap [list [expr {[west $context] + [[[dict get $banks 0] getMaster] getWidth]}] \
-    [low [dict get $banks 7]] [west [dict get $banks 7]] [high [dict get $banks 7]]]
-  lappend gaps $context_gap
   foreach gap $gaps {
     set covered 0
     foreach blockage [$block getBlockages] {
