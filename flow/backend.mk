@@ -8,6 +8,16 @@ ROUTE_THREADS  ?= 4
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export ROUTE_THREADS
 
+# A route with overflow stops at groute unless ROUTE_OVERFLOW_ALLOWED is 1,
+# which carries it on to a GDS with bounded rip-up rounds, so that the
+# sign-off run can list every miss of a layout that cannot route clean.
+ROUTE_OVERFLOW_ALLOWED ?= 0
+GROUTE_ITERATIONS      ?= 50
+DROUTE_END_ITER        ?= 64
+GROUTE_SETTINGS = ROUTE_OVERFLOW_ALLOWED=$(ROUTE_OVERFLOW_ALLOWED) GROUTE_ITERATIONS=$(GROUTE_ITERATIONS)
+DROUTE_SETTINGS = ROUTE_OVERFLOW_ALLOWED=$(ROUTE_OVERFLOW_ALLOWED) DROUTE_END_ITER=$(DROUTE_END_ITER) \
+  ROUTE_THREADS=$(ROUTE_THREADS)
+
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds
 GDS_FILES    = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
@@ -16,7 +26,7 @@ GDS_FILES    = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 LEF_FILES    = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef))
 
-.PHONY: cts clock_report repair route_trial groute droute finish
+.PHONY: cts clock_report repair route_trial groute droute finish views
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -59,7 +69,7 @@ route_trial: repair
 groute: repair
 	@$(STAGE) groute $(FLOW_BUILD)/groute \
 	  $(FLOW_BUILD)/repair/vcat_rx.odb flow/setup.tcl flow/groute.tcl -- \
-	  $(RUN_OPENROAD) flow/groute.tcl
+	  env $(GROUTE_SETTINGS) $(RUN_OPENROAD) flow/groute.tcl
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -67,7 +77,7 @@ groute: repair
 droute: groute
 	@$(STAGE) droute $(FLOW_BUILD)/droute \
 	  $(FLOW_BUILD)/groute/vcat_rx.odb flow/setup.tcl flow/droute.tcl -- \
-	  $(RUN_OPENROAD) flow/droute.tcl
+	  env $(DROUTE_SETTINGS) $(RUN_OPENROAD) flow/droute.tcl
 	@cat $(FLOW_BUILD)/droute/route.txt
 
 # ----------------------------------------------------------------------------
@@ -81,3 +91,16 @@ finish: droute
 	    --def $(FLOW_BUILD)/final/vcat_rx.def --top vcat_rx --tech $(PLATFORM_DIR)/sky130hd.lyt \
 	    --lef $(LEF_FILES) --gds $(GDS_FILES) --out $(FLOW_BUILD)/final/vcat_rx.gds'
 	@cat $(FLOW_BUILD)/final/checks.txt $(FLOW_BUILD)/final/timing.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# One session a corner for the timing views, then the abstract, the netlist,
+# the parasitics, the GDS and the constraints side by side in views/
+views: finish
+	@$(STAGE) views $(FLOW_BUILD)/views \
+	  $(FLOW_BUILD)/final/vcat_rx.odb $(FLOW_BUILD)/final/vcat_rx.spef flow/views.tcl $(SDC_FILES) -- \
+	  sh -c 'VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(RUN_OPENROAD) flow/views.tcl \
+	    && cp $(FLOW_BUILD)/final/vcat_rx.v $(FLOW_BUILD)/final/vcat_rx.spef $(FLOW_BUILD)/final/vcat_rx.gds \
+	      $(SDC_FILES) $(FLOW_BUILD)/views/'
+	@ls $(FLOW_BUILD)/views

@@ -27,7 +27,9 @@ check_placement
 # ----------------------------------------------------------------------------
 # The layers are those of set_routing_layers in the platform's setup,
 # met1 to met4.
-detailed_route -output_drc $build/droute/drc.rpt -verbose 1
+# DROUTE_END_ITER bounds the repair rounds of a route that cannot end clean.
+set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+detailed_route -output_drc $build/droute/drc.rpt -verbose 1 -droute_end_iter $end_iteration
 
 # ----------------------------------------------------------------------------
 # Unrouted nets and violations
@@ -74,6 +76,7 @@ foreach name [lrange $unrouted 0 49] {
 close $report
 
 write_db $build/droute/$top.odb
-if {[llength $unrouted] > 0} {
+set overflow_allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED)}]
+if {[llength $unrouted] > 0 && !$overflow_allowed} {
   utl::error FLW 60 "[llength $unrouted] nets are unrouted, the first [lindex $unrouted 0]"
 }

@@ -6,7 +6,8 @@
 # $FLOW_BUILD/groute): vcat_rx.odb, route.guide, congestion.rpt,
 # antennas.rpt, setup_paths.txt, groute.txt and summary.txt. GROUTE_SDC
 # (default FLOW_SDC) is read with propagated clocks unless CLOCK_TREE_BUILT
-# is 0. Any overflow fails the stage and leaves vcat_rx-failed.odb.
+# is 0. Any overflow fails the stage and leaves vcat_rx-failed.odb, unless
+# ROUTE_OVERFLOW_ALLOWED is 1. GROUTE_ITERATIONS bounds the rip-up rounds.
 source flow/setup.tcl
 read_db [expr {[info exists ::env(GROUTE_INPUT)] ? $::env(GROUTE_INPUT) : "$build/repair/$top.odb"}]
 design_setup
@@ -34,9 +35,11 @@ set stage_start [clock seconds]
 # and database are written. Overflow then fails the stage below.
 route_setup
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set iterations [expr {[info exists ::env(GROUTE_ITERATIONS)] ? $::env(GROUTE_ITERATIONS) : 50}]
+set overflow_allowed [expr {[info exists ::env(ROUTE_OVERFLOW_ALLOWED)] && $::env(ROUTE_OVERFLOW_ALLOWED)}]
 set start [clock seconds]
 utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 50 -verbose \
+global_route -allow_congestion -congestion_iterations $iterations -verbose \
   -congestion_report_file $out/congestion.rpt
 set route_log [utl::teeStringEnd]
 set route_seconds [elapsed $start]
@@ -46,13 +49,23 @@ foreach text [split $route_log "\n"] {
     line $text
   }
 }
-if {[regexp {GRT-0115} $route_log]} {
+set overflow 0
+foreach {text count} [regexp -all -inline {Total +\d+ +\d+ +[\d.]+% +\d+ / +\d+ / +(\d+)} $route_log] {
+  set overflow $count
+}
+set congested [regexp {GRT-0115} $route_log]
+if {$congested && !$overflow_allowed} {
   write_db $out/$top-failed.odb
-  line "global route: overflow left after $route_seconds s, see $out/congestion.rpt"
+  line "global route: overflow $overflow left after $route_seconds s, see $out/congestion.rpt"
   close $report
   utl::error FLW 60 "Global route finished with congestion (GRT-0115)"
 }
-line [format "global route: no overflow, %d s" $route_seconds]
+if {$congested} {
+  line [format "global route: OVERFLOW %d left after %d rounds, %d s, carried on by request" \
+    $overflow $iterations $route_seconds]
+} else {
+  line [format "global route: no overflow, %d s" $route_seconds]
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -60,8 +73,13 @@ line [format "global route: no overflow, %d s" $route_seconds]
 # The SRAM views carry a gate area on every input, so nets into the macros
 # are checked too. A 30 % ratio margin leaves room for the detailed route,
 # which lays the wires differently.
+# Each repair round routes again, which on a congested route did not end its
+# first round in 33 minutes, so a route carried on with overflow is only
+# checked.
 set start [clock seconds]
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+if {!$congested} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $out/antennas.rpt
 set diodes 0
@@ -95,5 +113,5 @@ line [format "stage: %d s" [elapsed $stage_start]]
 close $report
 
 set summary [open $out/summary.txt w]
-puts $summary [format "no overflow, setup WNS %.3f ns TNS %.1f ns, %d diodes" $setup_wns $setup_tns $diodes]
+puts $summary [format "overflow %d, setup WNS %.3f ns TNS %.1f ns, %d diodes" $overflow $setup_wns $setup_tns $diodes]
 close $summary
