@@ -82,6 +82,13 @@ sinks are now further apart. e3 is now the floorplan (flow/macros.tcl,
 flow/pins.tcl), and the channel FIFOs' pins leave the east edge beside bank
 3 free.
 
+A third arrangement (e4, 3 threads) put the opening at the west end of the
+middle row instead, with the context SRAM one gap west of bank 3 (R0). It
+placed with a WNS of -0.145 ns at 66.31 % (99,581 cells), met the tree
+limits (3.366 ns and 0.367 ns) and repair (+0.011 ns, hold +0.098 ns), but
+its bounded route needed 88.5 % of the capacity with 152,959 overflow and
+8.42 m of wire, so e3 was kept. Where e4's congestion lies was not read.
+
 .. image:: congestion_e3.png
 
 3  Global route of e3
