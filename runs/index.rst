@@ -9,7 +9,9 @@ Flow runs
 
 Every run of the flow that decided something is listed in the following
 table, failed ones too. Times are of 2026-12-19 and 2026-12-20 (UTC), on 8
-threads unless a record gives another count. Slack is at ss_100C_1v60 in func, with ideal clocks and placement
+threads unless a record gives another count. Slack is at ss_100C_1v60 in
+func, with ideal clocks and placement parasitics, except that rows after a
+clock tree give propagated clocks and the groute rows global-route
 parasitics; hold is at ff_n40C_1v95. Figures that rest on the SRAMs'
 typical-only Liberty (every slack through a bank or the context SRAM) are
 estimates. A dash marks a figure the run did not produce. A bounded global
@@ -47,6 +49,12 @@ xrd    07:33  r8 with routability-driven place     placement     -7.549    -1906
 xpb    08:18  r8 with 50 % blockages, west         placement     --        --         --      --            --     stopped in DPL
 s1     07:42  whole sign-off run, no layout        sign-off      --        --         --      --            --     7 passed, 21 failed
 e8     07:55  rp8, signoff --early                 sign-off      --        --         --      --            --     5 of 5 passed
+g20    10:04  rp8b, groute with 20 rounds          global route  -1.389    --         --      483,045       --     129.3 % of capacity
+g3     10:33  rp8b, groute with 3 rounds           global route  -1.389    -53.24     -0.076  203,520       --     93.1 % of capacity
+e2     10:00  r8 netlist, channel B 232 um         global route  -0.013    -0.0       +0.093  193,884       --     91.5 % of capacity
+e3     10:33  r8 netlist, middle row at the edges  global route  +0.015    -0.0       +0.096  107,224       --     81.3 % of capacity
+g3e    11:09  e3, groute with 3 rounds             global route  -0.907    -80.71     -0.057  106,903       --     81.3 % of capacity
+e4     11:10  r8 netlist, opening at the west end  global route  +0.011    -0.0       +0.098  152,959       --     88.5 % of capacity
 =====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
 
 The records behind the table:
@@ -64,6 +72,8 @@ The records behind the table:
   floorplan and the faster place stage.
 - backend_r8.rst: c8, rp8 and d8, the tree, repair and congestion map of
   r8.
+- floorplan_e3.rst: e2, e3 and e4, the middle macro row, and g20 and g3,
+  the rip-up rounds of a route that is carried on with overflow.
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair
