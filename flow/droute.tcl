@@ -27,7 +27,8 @@ check_placement
 # ----------------------------------------------------------------------------
 # The layers are those of set_routing_layers in the platform's setup,
 # met1 to met4.
-# DROUTE_END_ITER bounds the repair rounds of a route that cannot end clean.
+# DROUTE_END_ITER is the last pass the router makes, counted from 0, for a
+# route that cannot end clean.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
 detailed_route -output_drc $build/droute/drc.rpt -verbose 1 -droute_end_iter $end_iteration
 
