@@ -89,6 +89,20 @@ limits (3.366 ns and 0.367 ns) and repair (+0.011 ns, hold +0.098 ns), but
 its bounded route needed 88.5 % of the capacity with 152,959 overflow and
 8.42 m of wire, so e3 was kept. Where e4's congestion lies was not read.
 
+A fourth run (e5, 3 threads) kept e3's middle row and moved it 28 um south,
+for a channel B of 211 um and a channel A of 163 um, to give the remaining
+hot spot above the context SRAM more tracks. It placed with a WNS of -0.187
+ns at 65.00 % (97,972 cells), but legalization after repair failed:
+
+::
+
+   [INFO DPL-0035]  wire28302
+   [INFO DPL-0035]  wire28289
+   [ERROR DPL-0036] Detailed placement failed.
+
+Two repair buffers found no site within repair.tcl's default displacement,
+so no route was measured, and the run was not taken further.
+
 .. image:: congestion_e3.png
 
 3  Global route of e3

@@ -55,6 +55,7 @@ e2     10:00  r8 netlist, channel B 232 um         global route  -0.013    -0.0 
 e3     10:33  r8 netlist, middle row at the edges  global route  +0.015    -0.0       +0.096  107,224       --     81.3 % of capacity
 g3e    11:09  e3, groute with 3 rounds             global route  -0.907    -80.71     -0.057  106,903       --     81.3 % of capacity
 e4     11:10  r8 netlist, opening at the west end  global route  +0.011    -0.0       +0.098  152,959       --     88.5 % of capacity
+e5     11:51  e3 with channel B 211 um             repair        -0.187    -0.66      --      --            --     DPL-0036 in repair
 =====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
 
 The records behind the table:
@@ -72,7 +73,7 @@ The records behind the table:
   floorplan and the faster place stage.
 - backend_r8.rst: c8, rp8 and d8, the tree, repair and congestion map of
   r8.
-- floorplan_e3.rst: e2, e3 and e4, the middle macro row, and g20 and g3,
+- floorplan_e3.rst: e2 to e5, the middle macro row, and g20 and g3,
   the rip-up rounds of a route that is carried on with overflow.
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
