@@ -55,7 +55,7 @@ e2     10:00  r8 netlist, channel B 232 um         global route  -0.013    -0.0 
 e3     10:33  r8 netlist, middle row at the edges  global route  +0.015    -0.0       +0.096  107,224       --     81.3 % of capacity
 g3e    11:09  e3, groute with 3 rounds             global route  -0.907    -80.71     -0.057  106,903       --     81.3 % of capacity
 e4     11:10  r8 netlist, opening at the west end  global route  +0.011    -0.0       +0.098  152,959       --     88.5 % of capacity
-e5     11:51  e3 with channel B 211 um             repair        -0.187    -0.66      --      --            --     DPL-0036 in repair
+e5     11:40  e3 with channel B 211 um             repair        -0.187    -0.66      --      --            --     DPL-0036 in repair
 =====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
 
 The records behind the table:
