@@ -131,9 +131,10 @@ or not yet been made.
        wires run east.
      - first placement and global route records (overflow of the east
        strip)
-     - open: a bounded global route of r8 needs 93.1 % of the met1 to
-       met4 capacity with the overflow west of the middle gap
-       (runs/backend_r8.rst); the east strip is not the limit
+     - open: the global route of e3 needs 81.3 % of the met1 to met4
+       capacity and leaves 106,903 overflow, in channel B above the
+       context SRAM (runs/floorplan_e3.rst); the east strips are not the
+       limit
    * - R8
      - From a clock pin at the middle of the west edge the farthest sinks
        lie about 2.9 mm away, about 3.9 ns of insertion with a stock tree
@@ -158,9 +159,9 @@ or not yet been made.
        tracked from the first placement.
      - CI floorplan check (utilization, keep-outs, pin sides, macro
        orientation), first placement and global route records
-     - open: the floorplan check passes with the gaps widened to 27.6 um
-       and the macros on the routing grid, placed utilization 65.55 %
-       (r7), and no placement routes yet
+     - open: the floorplan check passes on e3 (27.6 um gaps, the middle
+       row at the core edges), placed utilization 65.00 %, and no
+       placement routes clean yet
 
 
 2  Cases from a second reading of the plan

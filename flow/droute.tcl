@@ -30,7 +30,9 @@ check_placement
 # DROUTE_END_ITER is the last pass the router makes, counted from 0, for a
 # route that cannot end clean.
 set end_iteration [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : 64}]
+utl::teeStringBegin
 detailed_route -output_drc $build/droute/drc.rpt -verbose 1 -droute_end_iter $end_iteration
+set route_log [utl::teeStringEnd]
 
 # ----------------------------------------------------------------------------
 # Unrouted nets and violations
@@ -51,19 +53,13 @@ foreach net [$block getNets] {
   }
 }
 
-# The router writes its report even when it is empty, so a missing one
-# means the count cannot be trusted.
-if {![file exists $build/droute/drc.rpt]} {
-  utl::error FLW 61 "The router wrote no DRC report"
+# The router's report lists at most 10,000 markers of each type, so the
+# count is the last total that the router printed.
+set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+if {[llength $counts] == 0} {
+  utl::error FLW 61 "The router printed no violation count"
 }
-set violations 0
-set drc [open $build/droute/drc.rpt]
-foreach text [split [read $drc] "\n"] {
-  if {[string match "violation type:*" [string trim $text]]} {
-    incr violations
-  }
-}
-close $drc
+set violations [lindex $counts end]
 
 set summary [open $build/droute/summary.txt w]
 puts $summary "$violations DRC violations, [llength $unrouted] unrouted nets"
