@@ -133,7 +133,9 @@ proc centre {group} {
   return [list $x $y]
 }
 
-# A buffer at x y driving the given loads; returns the load entry of its input
+# A buffer at x y driving the given loads; returns the load entry of its input.
+# Its output net takes the cell's name with _net, because a Verilog module
+# cannot hold a cell and a net of one name, and Icarus stops on it.
 proc drive_group {master prefix x y group} {
   lassign [off_macros $x $y] x y
   set name ${prefix}_$::buffer_count
@@ -141,7 +143,7 @@ proc drive_group {master prefix x y group} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   set output [$inst findITerm X]
   if {$output eq "NULL"} {

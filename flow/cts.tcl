@@ -37,7 +37,7 @@ proc pin_buffer {port x y} {
   set inst [odb::dbInst_create $::block $::pin_master ${port}_pin]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block ${port}_pin]
+  set output [odb::dbNet_create $::block ${port}_pin_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   [$inst findITerm A] connect $input
@@ -215,7 +215,7 @@ foreach tap $clock_taps {
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $pad setLocation {*}[$tap getLocation]
   $pad setPlacementStatus PLACED
-  set pad_net [odb::dbNet_create $block $name]
+  set pad_net [odb::dbNet_create $block ${name}_net]
   $pad_net setSigType CLOCK
   $input disconnect
   $input connect $pad_net
