@@ -44,7 +44,7 @@ proc clock_root {net} {
     set name [[[$driver getInst] getMaster] getName]
     if {[string match *dlclkp* $name]} {
       set net [[[$driver getInst] findITerm CLK] getNet]
-    } elseif {[regexp {__(clk)?(buf|dlygate|clkdlybuf)} $name]} {
+    } elseif {[regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $name]} {
       set net [[[$driver getInst] findITerm A] getNet]
     } else {
       return ""
@@ -457,15 +457,35 @@ if {[catch {
   regexp {MAX_ROUTING_LAYER\)\s+(\S+)} $setup_text -> max_layer
   set signal_layers ""
   regexp {set signal_layers\s+(\S+)} $setup_text -> signal_layers
-  # A placed database has no signal wiring, whose layers this does not read.
+  # A routed database's signal wires are read from the DEF written beside
+  # it, whose NETS section must name no layer above met4.
   set routed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       incr routed
     }
   }
-  result [expr {$max_layer eq "met4" && $signal_layers eq "met1-met4" && $routed == 0}] routing_layers \
-    "flow signal layers '$signal_layers', MAX_ROUTING_LAYER '$max_layer', $routed routed signal nets"
+  set high_wires 0
+  if {$routed > 0} {
+    set def_file [file rootname $::env(CHECK_DB)].def
+    if {![file readable $def_file]} {
+      error "$routed nets are routed, but $def_file is missing"
+    }
+    set in_nets 0
+    set def [open $def_file]
+    while {[gets $def text] >= 0} {
+      if {[regexp {^NETS } $text]} {
+        set in_nets 1
+      } elseif {[regexp {^END NETS} $text]} {
+        set in_nets 0
+      } elseif {$in_nets && [regexp {\mmet5\M} $text]} {
+        incr high_wires
+      }
+    }
+    close $def
+  }
+  result [expr {$max_layer eq "met4" && $signal_layers eq "met1-met4" && $high_wires == 0}] routing_layers \
+    "flow signal layers '$signal_layers', MAX_ROUTING_LAYER '$max_layer', $routed routed signal nets, $high_wires route lines above met4"
 
   # --------------------------------------------------------------------------
   # Scan chains
