@@ -46,8 +46,8 @@ or not yet been made.
        access in the first cycle after each reset ends
      - passed in the RTL bench (both runs, with 36 ns and 48 ns core
        resets across ring writes) and at gate level on the synthesized
-       netlist from random and all-ones starts; the final netlist not
-       yet run
+       netlist from random and all-ones starts, and on the final
+       netlist of e3 in the whole sign-off run (s2)
    * - R2
      - The context SRAM survives rst_n. The first byte of a member after
        reset reads a stale state and group, updates an unconfigured
@@ -63,7 +63,8 @@ or not yet been made.
      - passed in the RTL bench, in the four-state reset check
        (scripts/reset_xcheck.py) and at gate level on the synthesized
        netlist from three random starts and all ones. The clock gates
-       are now open during reset. The final netlist not yet run
+       are now open during reset. Passed on the final netlist of e3
+       (s2)
    * - R3
      - 16 groups and 3 GFP streams share eight untagged channels, so only
        eight sources can be delivered and the rest overrun. The load of 64 VC-12
@@ -103,9 +104,10 @@ or not yet been made.
        scan ports as inserted.
      - sign-off timing in both modes, scan shift simulation of every
        chain
-     - open: constraint checks pass in both modes before routing and
-       the scan shift simulation passes on a stitched netlist (nine
-       chains), timing on a routed layout not yet run
+     - open: the constraint checks pass in both modes on the routed e3
+       layout and the scan shift simulation passes on its final netlist
+       (nine chains); both modes are timed there, but that layout's
+       route has shorts and setup misses by 1.727 ns (s2)
    * - R6
      - One K4 word takes 16 ms, 1.33 million cycles at line rate, so a
        sustained run with LCAS groups takes millions of cycles and is
@@ -118,8 +120,9 @@ or not yet been made.
        runs/, bench, gate-level and mutant checks within their time-outs
      - open: workload takes 336,515 cycles and about 12 s on the RTL;
        the gate-level check of the synthesized netlist (all twelve runs,
-       four starts) took 295 s on 6 threads; the final netlist not yet
-       run
+       four starts) took 295 s on 6 threads; the gate-level runs of
+       the final netlist pass in the whole sign-off run (s2), which
+       stayed within its time-outs
    * - R7
      - A switch that selects among every group's word register needs 608
        source bits at 16 groups (864 at 24) along an east strip of about
@@ -146,8 +149,10 @@ or not yet been made.
      - trial clock tree at the first placement, insertion and skew script
        on every clock tree run
      - passed on the placement: the planned tree gives 3.455 ns and
-       0.418 ns on r8 (runs/backend_r8.rst), against 5.727 ns and 1.527
-       ns for the trial tree; not yet on a routed layout
+       0.418 ns on r8 (runs/backend_r8.rst) and 3.377 ns and 0.384 ns
+       on e3, against 5.727 ns and 1.527 ns for the trial tree. On the
+       routed e3 layout the sign-off clock check passes but for clock
+       slew at tt_025C_1v80 (172.75 ps against 150 ps at 73 sinks)
    * - R9
      - At 48% the placeable area is about 0.94 mm2. A 10 um halo cuts it
        to about 0.77 mm2 and a 40 um halo to 0.43 mm2, where the grown

@@ -80,11 +80,11 @@ given. The ECO revision moves only the gfp\_ pins, in the same order.
 ========================  ======================  ==================================================
 Edge and part             Direction of order      Pins, in order
 ========================  ======================  ==================================================
-west, beside channel A   north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
+west, beside channel A    north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
                                                   mbr_data
 west, lower end (base)    north to south          for s = 0, 1, 2: gfp_valid[s], gfp_data[8s+7:8s]
 south, west end (ECO)     west to east            the same as the base, in the same order
-east, beside the channels north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
+east, beside channels     north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
                                                   ch_data[32c+31:32c]
 north, west end           west to east            ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
                                                   ring_out_valid, ring_out_data, scan_en, scan_mode,

@@ -498,7 +498,7 @@ Edge       Part            Ports                                       Pins
 west       beside A        mbr\_                                       17
 west       lower end       gfp\_ (base revision)                       27
 south      west end        gfp\_ (ECO revision)                        27
-east       beside A and B  ch\_ (0 to 3 north of bank 3, 4 to 7 south)  272
+east       beside A and B  ch\_ (0 to 3 north, 4 to 7 south)           272
 north      west end        ring_clk, ring_rst_n, ring\_, scan\_        40
 north      middle          clk, rst_n                                  2
 north      east end        lcas\_                                      64 + GROUPS
@@ -572,7 +572,10 @@ The budget is a static drop of 3% of the supply on each rail, 48 mV at
 1.60 V. The load is about 43 mW of macros (8 x 5 mW + 3 mW) and an estimated
 25 mW of logic, about 68 mW or 43 mA at 1.60 V. The logic figure is
 replaced by the power of the sustained run, and the macro figures are the
-assumed ones above, because the SRAM Liberty gives no slow-corner power.
+assumed ones above, because the SRAM Liberty gives no slow-corner power. The
+sustained run on the routed e3 layout gave 162.9 mW at tt_025C_1v80, 83.2
+mW of it in the SRAMs and 30.2 mW in the clock tree, and a static drop of
+0.28 % on each rail (run s2, an estimate on a layout with shorts).
 
 
 10  Scan and clock gating

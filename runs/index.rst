@@ -18,45 +18,48 @@ estimates. A dash marks a figure the run did not produce. A bounded global
 route gives its overflow after three rip-up rounds and its demand as a
 share of the derated met1 to met4 capacity in the Area column.
 
-=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
-Run    Start  Design                               Stage         WNS (ns)  TNS (ns)   Hold    Overflow      DRC    Area
-=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
-r1     23:01  RTL of 23:00, GROUPS 16, area map    synthesis     --        --         --      --            --     653,633 um2, 84,276 cells
-r4     00:00  RTL of 23:58, GROUPS 16, area map    floorplan     --        --         --      --            --     668,545 um2, 86,127 cells
-g12    00:02  r4 with GROUPS 12, area map          synthesis     --        --         --      --            --     641,145 um2, 82,230 cells
-r5     00:38  r4 RTL, speed map                    floorplan     --        --         --      --            --     678,899 um2, 61,903 cells
-g1     00:37  RTL of 23:00, trial global route     global route  -11.644   -5381.6    --      GRT-0115      --     65.46 % placed
-r5p    00:38  r5, GROUPS 16                        placement     -3.576    -1169.7    +0.117  --            --     65.65 % placed
-c2     01:44  r5p, trial clock tree                clock tree    --        --         --      --            --     5.795 ns, 1.678 ns
-r6     01:42  commit e860348, GROUPS 12            placement     -3.706    -1183.2    +0.118  --            --     66.80 % placed
-c3     03:07  r6, trial clock tree                 clock tree    --        --         --      --            --     5.727 ns, 1.527 ns
-ci1    02:45  commit e860348, integration place    placement     --        --         --      --            --     53.84 % placed
-d1     04:00  r6, bounded global route (3 rounds)  global route  --        --         --      342,326       --     110.3 % of capacity
-d2     04:09  d1 with adjustments 0.1 and 0.05     global route  --        --         --      291,677       --     98.5 % of capacity
-p1     04:54  r6 netlist, new floorplan, no TD     placement     -3.555    -1559.9    +0.065  --            --     70.05 % placed
-d4     05:35  p1, bounded global route (3 rounds)  global route  --        --         --      433,028       --     120.1 % of capacity
-r7     05:19  commit 5231969, r6 flow              placement     -0.602    -11.82     +0.116  --            --     65.55 % placed
-v14    06:44  r6, planned clock tree               clock tree    --        --         --      --            --     3.678 ns, 0.728 ns
-rp1    06:45  r6, v14 tree, repair both corners    repair        -1.163    -433.1     +0.099  --            --     --
-r8     07:03  commit 41750d9, new floorplan        placement     -0.412    -2.07      +0.067  --            --     65.73 % placed
-c8     07:18  r8, planned clock tree               clock tree    --        --         --      --            --     3.729 ns, 1.053 ns
-rp8    07:19  r8, c8 tree, repair both corners     repair        -0.026    -0.0       +0.088  --            --     --
-d8     07:28  rp8, bounded global route            global route  --        --         --      199,030       --     92.4 % of capacity
-c8b    08:02  r8, tree tuned to the floorplan      clock tree    --        --         --      --            --     3.455 ns, 0.418 ns
-rp8b   08:06  r8, c8b tree, repair both corners    repair        -0.007    -0.0       +0.093  --            --     --
-d8b    08:12  rp8b, bounded global route           global route  --        --         --      203,800       --     93.1 % of capacity
-xrd    07:33  r8 with routability-driven place     placement     -7.549    -1906.3    +0.163  --            --     67.46 % placed
-xpb    08:18  r8 with 50 % blockages, west         placement     --        --         --      --            --     stopped in DPL
-s1     07:42  whole sign-off run, no layout        sign-off      --        --         --      --            --     7 passed, 21 failed
-e8     07:55  rp8, signoff --early                 sign-off      --        --         --      --            --     5 of 5 passed
-g20    10:04  rp8b, groute with 20 rounds          global route  -1.389    --         --      483,045       --     129.3 % of capacity
-g3     10:33  rp8b, groute with 3 rounds           global route  -1.389    -53.24     -0.076  203,520       --     93.1 % of capacity
-e2     10:00  r8 netlist, channel B 232 um         global route  -0.013    -0.0       +0.093  193,884       --     91.5 % of capacity
-e3     10:33  r8 netlist, middle row at the edges  global route  +0.015    -0.0       +0.096  107,224       --     81.3 % of capacity
-g3e    11:09  e3, groute with 3 rounds             global route  -0.907    -80.71     -0.057  106,903       --     81.3 % of capacity
-e4     11:10  r8 netlist, opening at the west end  global route  +0.011    -0.0       +0.098  152,959       --     88.5 % of capacity
-e5     11:40  e3 with channel B 211 um             repair        -0.187    -0.66      --      --            --     DPL-0036 in repair
-=====  =====  ===================================  ============  ========  =========  ======  ============  =====  ====================
+====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
+Run   Start  Design                               Stage         WNS (ns)  TNS (ns)  Hold    Overflow  DRC      Area
+====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
+r1    23:01  RTL of 23:00, GROUPS 16, area map    synthesis     --        --        --      --        --       653,633 um2, 84,276 cells
+r4    00:00  RTL of 23:58, GROUPS 16, area map    floorplan     --        --        --      --        --       668,545 um2, 86,127 cells
+g12   00:02  r4 with GROUPS 12, area map          synthesis     --        --        --      --        --       641,145 um2, 82,230 cells
+r5    00:38  r4 RTL, speed map                    floorplan     --        --        --      --        --       678,899 um2, 61,903 cells
+g1    00:37  RTL of 23:00, trial global route     global route  -11.644   -5381.6   --      GRT-0115  --       65.46 % placed
+r5p   00:38  r5, GROUPS 16                        placement     -3.576    -1169.7   +0.117  --        --       65.65 % placed
+c2    01:44  r5p, trial clock tree                clock tree    --        --        --      --        --       5.795 ns, 1.678 ns
+r6    01:42  commit e860348, GROUPS 12            placement     -3.706    -1183.2   +0.118  --        --       66.80 % placed
+c3    03:07  r6, trial clock tree                 clock tree    --        --        --      --        --       5.727 ns, 1.527 ns
+ci1   02:45  commit e860348, integration place    placement     --        --        --      --        --       53.84 % placed
+d1    04:00  r6, bounded global route (3 rounds)  global route  --        --        --      342,326   --       110.3 % of capacity
+d2    04:09  d1 with adjustments 0.1 and 0.05     global route  --        --        --      291,677   --       98.5 % of capacity
+p1    04:54  r6 netlist, new floorplan, no TD     placement     -3.555    -1559.9   +0.065  --        --       70.05 % placed
+d4    05:35  p1, bounded global route (3 rounds)  global route  --        --        --      433,028   --       120.1 % of capacity
+r7    05:19  commit 5231969, r6 flow              placement     -0.602    -11.82    +0.116  --        --       65.55 % placed
+v14   06:44  r6, planned clock tree               clock tree    --        --        --      --        --       3.678 ns, 0.728 ns
+rp1   06:45  r6, v14 tree, repair both corners    repair        -1.163    -433.1    +0.099  --        --       --
+r8    07:03  commit 41750d9, new floorplan        placement     -0.412    -2.07     +0.067  --        --       65.73 % placed
+c8    07:18  r8, planned clock tree               clock tree    --        --        --      --        --       3.729 ns, 1.053 ns
+rp8   07:19  r8, c8 tree, repair both corners     repair        -0.026    -0.0      +0.088  --        --       --
+d8    07:28  rp8, bounded global route            global route  --        --        --      199,030   --       92.4 % of capacity
+c8b   08:02  r8, tree tuned to the floorplan      clock tree    --        --        --      --        --       3.455 ns, 0.418 ns
+rp8b  08:06  r8, c8b tree, repair both corners    repair        -0.007    -0.0      +0.093  --        --       --
+d8b   08:12  rp8b, bounded global route           global route  --        --        --      203,800   --       93.1 % of capacity
+xrd   07:33  r8 with routability-driven place     placement     -7.549    -1906.3   +0.163  --        --       67.46 % placed
+xpb   08:18  r8 with 50 % blockages, west         placement     --        --        --      --        --       stopped in DPL
+s1    07:42  whole sign-off run, no layout        sign-off      --        --        --      --        --       7 passed, 21 failed
+e8    07:55  rp8, signoff --early                 sign-off      --        --        --      --        --       5 of 5 passed
+g20   10:04  rp8b, groute with 20 rounds          global route  -1.389    --        --      483,045   --       129.3 % of capacity
+g3    10:33  rp8b, groute with 3 rounds           global route  -1.389    -53.24    -0.076  203,520   --       93.1 % of capacity
+e2    10:00  r8 netlist, channel B 232 um         global route  -0.013    -0.0      +0.093  193,884   --       91.5 % of capacity
+e3    10:33  r8 netlist, middle row at the edges  global route  +0.015    -0.0      +0.096  107,224   --       81.3 % of capacity
+g3e   11:09  e3, groute with 3 rounds             global route  -0.907    -80.71    -0.057  106,903   --       81.3 % of capacity
+e4    11:10  r8 netlist, opening at the west end  global route  +0.011    -0.0      +0.098  152,959   --       88.5 % of capacity
+e5    11:40  e3 with channel B 211 um             repair        -0.187    -0.66     --      --        --       DPL-0036 in repair
+d3e   11:13  g3e, detailed route, passes 0 and 1  detailed      --        --        --      106,903   538,518  5.94 m of wire, 12 threads
+f3e   13:33  d3e, clock nets renamed, finish      GDS           -1.315    -234.9    -0.170  --        --       final checks, SPEF, GDS
+s2    13:36  f3e, whole sign-off run, --record    sign-off      -1.727    -499.2    -0.087  --        129,910  FAIL on 16 stale rows, 7 open
+====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
 
@@ -75,6 +78,8 @@ The records behind the table:
   r8.
 - floorplan_e3.rst: e2 to e5, the middle macro row, and g20 and g3,
   the rip-up rounds of a route that is carried on with overflow.
+- route_e3.rst: d3e, f3e and s2, the route of e3 carried on to a GDS and
+  the whole sign-off run on it.
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair
@@ -103,6 +108,11 @@ place     PASS      534 s
 early     PASS      130 s
 targets   PASS      16 s
 ========  ========  ======
+
+The same run on commit 76154b5 (the e3 floorplan) passed in 22 minutes 50
+seconds, started with nice beside the detailed route of d3e on 12
+threads: function 671 s, model 7 s, xcheck 2 s, place 525 s, early 149 s
+and targets 12 s.
 
 The first such run, on commit 0fce2ef, failed its placement step because
 the chain report was written to a folder that only a placed build has; the
