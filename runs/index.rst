@@ -114,6 +114,10 @@ seconds, started with nice beside the detailed route of d3e on 12
 threads: function 671 s, model 7 s, xcheck 2 s, place 525 s, early 149 s
 and targets 12 s.
 
+On commit 9f791cd, with the records of s2, it passed in 14 minutes 13
+seconds on an idle machine: function 334 s, model 7 s, xcheck 2 s, place
+388 s, early 112 s and targets 10 s.
+
 The first such run, on commit 0fce2ef, failed its placement step because
 the chain report was written to a folder that only a placed build has; the
 fix is in commit 2fc980f.
