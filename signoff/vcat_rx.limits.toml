@@ -76,8 +76,15 @@ input_ns  = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
 # ----------------------------------------------------------------------
-# Throughput
+# Outline and throughput
 # ----------------------------------------------------------------------
+
+# Outline fixed at RTL freeze: 48 % starting utilization of the netlist as
+# placed (scan flip-flops and taps counted) over the core less the macros,
+# at 3:2, which gives a die of about 4.21 mm2.
+[[goal]]
+figure = "die_area_um2"
+max    = 4240000
 
 [[goal]]
 figure = "bench_payload_bytes_per_kcycle"
