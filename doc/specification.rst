@@ -204,6 +204,115 @@ bank's write buffer. A burst starts only when every write buffer is empty,
 so a waiting write is always granted before the next burst. The latency is
 asserted inside the top level, so any run that breaks it fails.
 
+3.4  Read ports of the member and group tables
+----------------------------------------------
+
+The register bank reads one member or one group in each ring access. The
+state that MBR_STAT and GRP_STAT report stays in the unit that keeps it,
+and each of these units has a read port beside its tables. The bank drives
+status_index from the low six bits of its held address, which is loaded
+when the request is taken and stays unchanged from the DECODE state to the
+end of the access. Each unit selects a member by all six bits, or a group
+by the low five, and registers the fields on every clk edge. The fields
+are therefore ready in the EXECUTE state, where the bank joins them with
+its own CRC error count and loads the response, so no state is added to
+the access. The units' fields are taken one clk cycle before the bank's
+own, which cannot be seen across the asynchronous ring.
+
+The aligner's check of a byte needs the enable and group of the byte's
+member, which are configuration registers of the bank. The overhead
+extractor gives its stage-2 member on byte_lookup_member, and the bank
+returns byte_group and byte_enable from flip-flops loaded on the same edge
+as byte_member. Both are taken from the configuration of the cycle in
+which the byte leaves stage 2.
+
+The ports are listed in the following table. Each is an output of the
+unit named and comes straight from a flip-flop on clk. The status
+fields are loaded on every edge and have no reset, like the bank's held
+address that selects them. byte_group and byte_enable are reset by rst_n.
+
+==================  =====================  ====  =============================================
+Unit                Port                   Bits  Contents
+==================  =====================  ====  =============================================
+register_bank       status_index           6     held address [5:0], member or group number
+overhead_extractor  status_locked          1     lock flag of the member
+overhead_extractor  status_mfi_valid       1     MFI valid flag of the member
+overhead_extractor  status_mfi             5     current MFI of the member
+group_aligner       status_delay_alarm     1     delay alarm of the member
+group_aligner       status_running         1     running flag of the group
+lcas_sink           status_carrying        1     carrying in the current table, and accepted
+lcas_sink           status_mst             1     MST of the member, as on lcas_mst
+lcas_sink           status_ctrl            4     CTRL of the member's last good word
+lcas_sink           status_sq              6     SQ of the member's last good word
+lcas_sink           status_rs_ack          1     RS-Ack of the group
+lcas_sink           status_carrying_count  7     carrying members in the group's current table
+overhead_extractor  byte_lookup_member     6     member in stage 2
+register_bank       byte_group             5     group of byte_lookup_member
+register_bank       byte_enable            1     enable of byte_lookup_member
+==================  =====================  ====  =============================================
+
+3.5  Member-wide buses
+----------------------
+
+A bus with a bit or field for every member leaves a unit only where its
+consumer uses every member in the same cycle. Such a bus runs the length
+of the tables on both sides, so every one-member read goes through a port
+of section 3.4 instead. The buses that remain are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 14 30
+
+   * - Bus
+     - Bits
+     - From
+     - To
+     - Use of every member in one cycle
+   * - cfg_member_enable, cfg_member_group
+     - 384
+     - register_bank
+     - lcas_sink
+     - Each member's MST condition and sequence code are formed every
+       cycle, and the rank sweep copies every member's group at once.
+   * - member_locked, member_mfi_valid
+     - 128
+     - overhead_extractor
+     - lcas_sink
+     - Each member's MST condition is formed every cycle.
+   * - member_delay_alarm
+     - 64
+     - group_aligner
+     - lcas_sink
+     - Each member's MST condition is formed every cycle.
+   * - current_carrying, current_group, current_rank
+     - 768
+     - lcas_sink
+     - group_aligner
+     - Both member searches compare every member with the cursor's group
+       and rank in the lookup cycle, and every group's live flag is
+       reduced from all members.
+   * - next_carrying, next_group, next_rank
+     - 768
+     - lcas_sink
+     - group_aligner
+     - Both member searches, when the cursor reads the next table.
+   * - member_live
+     - 64
+     - lcas_sink
+     - group_aligner
+     - Both member searches and the group live flags.
+   * - lcas_mst
+     - 64
+     - lcas_sink
+     - port
+     - One pin for each member.
+
+The aligner also reads member_live for the earliest member of each group,
+one member for each of the twelve groups. That select stays in the aligner
+because the whole bus is there for the member searches, and a registered
+port would drop a stale earliest position one cycle later.
+
 
 4  Memories
 ===========

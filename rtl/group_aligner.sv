@@ -9,12 +9,12 @@ module group_aligner
   input  logic                              rst_n,
   input  logic                              scan_en,
 
-  input  logic [MEMBERS-1:0]                cfg_member_enable,
   input  logic [GROUPS-1:0]                 cfg_group_enable,
 
   input  logic                              byte_valid,
   input  logic [MEMBER_W-1:0]               byte_member,
   input  logic [GROUP_W-1:0]                byte_group,
+  input  logic                              byte_enable,
   input  logic [FRAME_COUNT_W-1:0]          byte_frame,
   input  logic [5:0]                        byte_index,
 
@@ -46,8 +46,11 @@ module group_aligner
   output logic [GROUP_W-1:0]                aligner_word_group,
   output logic [31:0]                       aligner_word_data,
 
-  output logic [MEMBERS-1:0]                status_delay_alarm,
-  output logic [GROUPS-1:0]                 status_running,
+  output logic [MEMBERS-1:0]                member_delay_alarm,
+
+  input  logic [MEMBER_W-1:0]               status_index,
+  output logic                              status_delay_alarm,
+  output logic                              status_running,
   output logic                              event_overrun,
   output logic [GROUP_W-1:0]                event_overrun_group,
 
@@ -228,8 +231,6 @@ module group_aligner
     assign early_member[g]    = early_member_q;
   end
 
-  assign status_running = running;
-
   // ==========================================================================
   // Window check
   // ==========================================================================
@@ -324,7 +325,7 @@ module group_aligner
 
   assign a_group        = byte_group[SELECT_W-1:0];
   assign a_group_exists = (byte_group < GROUP_W'(GROUPS));
-  assign a_take_part    = byte_valid && a_group_exists && cfg_member_enable[byte_member] && cfg_group_enable[a_group];
+  assign a_take_part    = byte_valid && a_group_exists && byte_enable && cfg_group_enable[a_group];
 
   assign a_table_class    = window_class(byte_frame, byte_index, ref_frame[a_group], ref_index[a_group]);
   assign a_early_class    = window_class(byte_frame, byte_index, early_frame[a_group], early_index[a_group]);
@@ -411,7 +412,24 @@ module group_aligner
     end
   end
 
-  assign status_delay_alarm = delay_alarm;
+  assign member_delay_alarm = delay_alarm;
+
+  // status read port
+  logic group_running;
+
+  always_comb begin
+    group_running = 1'b0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (status_index[GROUP_W-1:0] == GROUP_W'(g)) begin
+        group_running = running[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_delay_alarm <= delay_alarm[status_index];
+    status_running     <= group_running;
+  end
 
   // ==========================================================================
   // Read lag of each group

@@ -35,12 +35,13 @@ module lcas_sink
   output logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
   output logic [MEMBERS-1:0]                member_live,
 
-  output logic [MEMBERS-1:0]                status_carrying,
-  output logic [MEMBERS-1:0][3:0]           status_ctrl,
-  output logic [MEMBERS-1:0][5:0]           status_sq,
-  output logic [MEMBERS-1:0]                status_mst,
-  output logic [GROUPS-1:0]                 status_rs_ack,
-  output logic [GROUPS-1:0][6:0]            status_carrying_count,
+  input  logic [MEMBER_W-1:0]               status_index,
+  output logic                              status_carrying,
+  output logic [3:0]                        status_ctrl,
+  output logic [5:0]                        status_sq,
+  output logic                              status_mst,
+  output logic                              status_rs_ack,
+  output logic [6:0]                        status_carrying_count,
 
   output logic [63:0]                       lcas_mst,
   output logic [GROUPS-1:0]                 lcas_rs_ack
@@ -395,13 +396,33 @@ module lcas_sink
   assign lcas_rs_ack = rs_ack;
 
   // ==========================================================================
-  // Status
+  // Status read port
   // ==========================================================================
-  assign status_carrying       = current_carrying & accepted;
-  assign status_ctrl           = ctrl;
-  assign status_sq             = sq;
-  assign status_mst            = lcas_mst;
-  assign status_rs_ack         = rs_ack;
-  assign status_carrying_count = current_count;
+  // The register bank reads one member and one group at a time, by the low
+  // bits of its held address. The select sits here beside the tables, so
+  // only the index and one register's fields travel to the bank. The fields
+  // are data only, loaded every cycle, so they have no reset.
+  logic       group_rs_ack;
+  logic [6:0] group_carrying_count;
+
+  always_comb begin
+    group_rs_ack         = 1'b0;
+    group_carrying_count = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (status_index[GROUP_W-1:0] == GROUP_W'(g)) begin
+        group_rs_ack         = rs_ack[g];
+        group_carrying_count = current_count[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    status_carrying       <= current_carrying[status_index] && accepted[status_index];
+    status_ctrl           <= ctrl[status_index];
+    status_sq             <= sq[status_index];
+    status_mst            <= lcas_mst[status_index];
+    status_rs_ack         <= group_rs_ack;
+    status_carrying_count <= group_carrying_count;
+  end
 
 endmodule

@@ -14,8 +14,6 @@ module overhead_extractor
   input  logic                              mbr_frame,
   input  logic                              mbr_mframe,
 
-  input  logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group,
-
   output logic                              ctx_rd_en,
   output logic [CTX_ADDR_W-1:0]             ctx_rd_addr,
   input  logic [31:0]                       ctx_rd_data,
@@ -31,9 +29,9 @@ module overhead_extractor
   output logic [23:0]                       gather_partial,
   input  logic [23:0]                       gather_partial_new,
 
+  output logic [MEMBER_W-1:0]               byte_lookup_member,
   output logic                              byte_valid,
   output logic [MEMBER_W-1:0]               byte_member,
-  output logic [GROUP_W-1:0]                byte_group,
   output logic [FRAME_COUNT_W-1:0]          byte_frame,
   output logic [5:0]                        byte_index,
 
@@ -45,9 +43,13 @@ module overhead_extractor
   output logic                              event_crc_error,
   output logic [MEMBER_W-1:0]               event_crc_member,
 
-  output logic [MEMBERS-1:0]                status_locked,
-  output logic [MEMBERS-1:0]                status_mfi_valid,
-  output logic [MEMBERS-1:0][4:0]           status_mfi
+  output logic [MEMBERS-1:0]                member_locked,
+  output logic [MEMBERS-1:0]                member_mfi_valid,
+
+  input  logic [MEMBER_W-1:0]               status_index,
+  output logic                              status_locked,
+  output logic                              status_mfi_valid,
+  output logic [4:0]                        status_mfi
 );
 
   localparam logic [10:0] ALIGNMENT_SIGNAL = 11'b01111111110;
@@ -249,15 +251,15 @@ module overhead_extractor
   logic [MEMBERS-1:0][4:0] mfi;
   logic [MEMBERS-1:0][4:0] position;
 
-  logic                    member_locked;
-  logic                    member_mfi_valid;
-  logic [4:0]              member_mfi;
-  logic [4:0]              member_position;
+  logic                    s2_locked;
+  logic                    s2_mfi_valid;
+  logic [4:0]              s2_mfi;
+  logic [4:0]              s2_position;
 
-  assign member_locked    = locked[s2_member];
-  assign member_mfi_valid = mfi_valid[s2_member];
-  assign member_mfi       = mfi[s2_member];
-  assign member_position  = position[s2_member];
+  assign s2_locked    = locked[s2_member];
+  assign s2_mfi_valid = mfi_valid[s2_member];
+  assign s2_mfi       = mfi[s2_member];
+  assign s2_position  = position[s2_member];
 
   // payload byte
   logic [5:0]  byte_number;
@@ -267,9 +269,9 @@ module overhead_extractor
   assign byte_number   = s2_restart ? 6'd0 : s2_context[5:0];
   assign payload_taken = s2_valid && !s2_k4 && !s2_marker && (byte_number < 6'(PAYLOAD_BYTES));
 
-  assign gather_valid   = payload_taken && member_mfi_valid;
+  assign gather_valid   = payload_taken && s2_mfi_valid;
   assign gather_member  = s2_member;
-  assign gather_frame   = {member_position, s2_frame_index};
+  assign gather_frame   = {s2_position, s2_frame_index};
   assign gather_index   = byte_number;
   assign gather_data    = s2_data;
   assign gather_partial = s2_context[31:8];
@@ -322,20 +324,20 @@ module overhead_extractor
 
   // The SQ and CTRL bits stop shifting after position 14, so the word's
   // first fifteen positions are still in place at position 31.
-  assign bits_new = (!member_locked || (member_position <= LAST_SQ_POSITION)) ? {bits_old[13:0], k4_bit2} : bits_old;
+  assign bits_new = (!s2_locked || (s2_position <= LAST_SQ_POSITION)) ? {bits_old[13:0], k4_bit2} : bits_old;
 
   always_comb begin
-    next_locked    = member_locked;
-    next_mfi_valid = member_mfi_valid;
-    next_mfi       = member_mfi;
-    next_position  = member_position;
+    next_locked    = s2_locked;
+    next_mfi_valid = s2_mfi_valid;
+    next_mfi       = s2_mfi;
+    next_position  = s2_position;
     next_bad       = bad_old;
     next_crc       = crc_old;
     word_event     = 1'b0;
     crc_event      = 1'b0;
 
     if (s2_valid && s2_k4) begin
-      if (!member_locked) begin
+      if (!s2_locked) begin
         if (signal_found) begin
           next_locked   = 1'b1;
           next_position = LOCK_POSITION;
@@ -343,7 +345,7 @@ module overhead_extractor
           next_crc      = crc_eleven(bits_new[10:0]);
         end
       end
-      else if (member_position == LOCK_POSITION) begin
+      else if (s2_position == LOCK_POSITION) begin
         next_crc = crc_eleven(bits_new[10:0]);
         if (signal_found) begin
           next_bad = 1'b0;
@@ -357,9 +359,9 @@ module overhead_extractor
           next_bad = 1'b1;
         end
       end
-      else if (member_position > LOCK_POSITION) begin
+      else if (s2_position > LOCK_POSITION) begin
         next_crc = crc_next;
-        if (member_position == WORD_POSITION) begin
+        if (s2_position == WORD_POSITION) begin
           if (word_good) begin
             next_mfi       = bits_old[14:10];
             next_mfi_valid = 1'b1;
@@ -371,10 +373,10 @@ module overhead_extractor
         end
       end
     end
-    else if (s2_valid && s2_mframe && member_locked) begin
-      next_position = member_position + 1'b1;
-      if (member_position == WORD_POSITION) begin
-        next_mfi = member_mfi + 1'b1;
+    else if (s2_valid && s2_mframe && s2_locked) begin
+      next_position = s2_position + 1'b1;
+      if (s2_position == WORD_POSITION) begin
+        next_mfi = s2_mfi + 1'b1;
       end
     end
   end
@@ -422,7 +424,6 @@ module overhead_extractor
     if (!rst_n) begin
       byte_valid       <= 1'b0;
       byte_member      <= '0;
-      byte_group       <= '0;
       byte_frame       <= '0;
       byte_index       <= '0;
       word_valid       <= 1'b0;
@@ -435,8 +436,7 @@ module overhead_extractor
     else begin
       byte_valid       <= gather_valid;
       byte_member      <= s2_member;
-      byte_group       <= cfg_member_group[s2_member];
-      byte_frame       <= {member_mfi, member_position, s2_frame_index};
+      byte_frame       <= {s2_mfi, s2_position, s2_frame_index};
       byte_index       <= byte_number;
       word_valid       <= word_event;
       word_member      <= s2_member;
@@ -447,8 +447,20 @@ module overhead_extractor
     end
   end
 
-  assign status_locked    = locked;
-  assign status_mfi_valid = mfi_valid;
-  assign status_mfi       = mfi;
+  // The register bank returns the member's group and enable for the byte
+  // event from its own tables, registered alongside byte_member.
+  assign byte_lookup_member = s2_member;
+
+  assign member_locked    = locked;
+  assign member_mfi_valid = mfi_valid;
+
+  // ==========================================================================
+  // Status read port
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    status_locked    <= locked[status_index];
+    status_mfi_valid <= mfi_valid[status_index];
+    status_mfi       <= mfi[status_index];
+  end
 
 endmodule

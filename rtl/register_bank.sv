@@ -28,20 +28,24 @@ module register_bank
   output logic [CHANNELS-1:0]               cfg_channel_gfp,
   output logic [CHANNELS-1:0][GROUP_W-1:0]  cfg_channel_index,
 
-  // member status
-  input  logic [MEMBERS-1:0]                status_locked,
-  input  logic [MEMBERS-1:0]                status_mfi_valid,
-  input  logic [MEMBERS-1:0]                status_delay_alarm,
-  input  logic [MEMBERS-1:0]                status_carrying,
-  input  logic [MEMBERS-1:0]                status_mst,
-  input  logic [MEMBERS-1:0][3:0]           status_ctrl,
-  input  logic [MEMBERS-1:0][5:0]           status_sq,
-  input  logic [MEMBERS-1:0][4:0]           status_mfi,
+  // member configuration of each byte event
+  input  logic [MEMBER_W-1:0]               byte_lookup_member,
+  output logic [GROUP_W-1:0]                byte_group,
+  output logic                              byte_enable,
 
-  // group status
-  input  logic [GROUPS-1:0]                 status_running,
-  input  logic [GROUPS-1:0]                 status_rs_ack,
-  input  logic [GROUPS-1:0][6:0]            status_carrying_count,
+  // status read ports of the units
+  output logic [MEMBER_W-1:0]               status_index,
+  input  logic                              status_locked,
+  input  logic                              status_mfi_valid,
+  input  logic                              status_delay_alarm,
+  input  logic                              status_carrying,
+  input  logic                              status_mst,
+  input  logic [3:0]                        status_ctrl,
+  input  logic [5:0]                        status_sq,
+  input  logic [4:0]                        status_mfi,
+  input  logic                              status_running,
+  input  logic                              status_rs_ack,
+  input  logic [6:0]                        status_carrying_count,
 
   // counter events
   input  logic                              event_crc_error,
@@ -106,6 +110,7 @@ module register_bank
   logic [31:0]                      read_value;
   logic [31:0]                      channel_value;
   logic [31:0]                      member_config_value;
+  logic [7:0]                       crc_value;
   logic [31:0]                      member_status_value;
   logic [31:0]                      group_config_value;
   logic [31:0]                      group_status_value;
@@ -205,6 +210,11 @@ module register_bank
     end
   end
 
+  // The units select their status by the held address from DECODE on and
+  // register it, so their fields are ready in EXECUTE. A read thus takes
+  // them one cycle before the bank's own registers.
+  assign status_index = held_address[MEMBER_W-1:0];
+
   assign mapped = select_id || select_sizes || select_ch_map || select_mbr_cfg || select_grp_cfg || select_mbr_stat || select_grp_stat || select_discard || select_overrun || select_gfp_drop;
 
   assign execute_write = (state == EXECUTE) && held_write;
@@ -254,6 +264,20 @@ module register_bank
           cfg_group_lcas[g]   <= held_data[0];
         end
       end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Member configuration of each byte event
+  // ------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_group  <= '0;
+      byte_enable <= 1'b0;
+    end
+    else begin
+      byte_group  <= cfg_member_group[byte_lookup_member];
+      byte_enable <= cfg_member_enable[byte_lookup_member];
     end
   end
 
@@ -331,9 +355,8 @@ module register_bank
   always_comb begin
     channel_value       = '0;
     member_config_value = '0;
-    member_status_value = '0;
+    crc_value           = '0;
     group_config_value  = '0;
-    group_status_value  = '0;
     discard_value       = '0;
     overrun_value       = '0;
     drop_value          = '0;
@@ -342,11 +365,10 @@ module register_bank
     end
     for (int m = 0; m < MEMBERS; m++) begin
       member_config_value = member_config_value | ({32{member_hit[m]}} & {cfg_member_enable[m], 26'd0, cfg_member_group[m]});
-      member_status_value = member_status_value | ({32{member_hit[m]}} & {crc_count[m], 4'd0, status_mfi[m], status_sq[m], status_ctrl[m], status_mst[m], status_carrying[m], status_delay_alarm[m], status_mfi_valid[m], status_locked[m]});
+      crc_value           = crc_value | ({8{member_hit[m]}} & crc_count[m]);
     end
     for (int g = 0; g < GROUPS; g++) begin
       group_config_value = group_config_value | ({32{group_hit[g]}} & {cfg_group_enable[g], 30'd0, cfg_group_lcas[g]});
-      group_status_value = group_status_value | ({32{group_hit[g]}} & {23'd0, status_carrying_count[g], status_rs_ack[g], status_running[g]});
       discard_value      = discard_value | ({32{group_hit[g]}} & {16'd0, discard_count[g]});
       overrun_value      = overrun_value | ({32{group_hit[g]}} & {16'd0, overrun_count[g]});
     end
@@ -354,6 +376,9 @@ module register_bank
       drop_value = drop_value | ({32{stream_hit[s]}} & {16'd0, drop_count[s]});
     end
   end
+
+  assign member_status_value = {crc_value, 4'd0, status_mfi, status_sq, status_ctrl, status_mst, status_carrying, status_delay_alarm, status_mfi_valid, status_locked};
+  assign group_status_value  = {23'd0, status_carrying_count, status_rs_ack, status_running};
 
   always_comb begin
     read_value = '0;

@@ -27,20 +27,24 @@ module register_ring
   output logic [CHANNELS-1:0]               cfg_channel_gfp,
   output logic [CHANNELS-1:0][GROUP_W-1:0]  cfg_channel_index,
 
-  // member status
-  input  logic [MEMBERS-1:0]                status_locked,
-  input  logic [MEMBERS-1:0]                status_mfi_valid,
-  input  logic [MEMBERS-1:0]                status_delay_alarm,
-  input  logic [MEMBERS-1:0]                status_carrying,
-  input  logic [MEMBERS-1:0]                status_mst,
-  input  logic [MEMBERS-1:0][3:0]           status_ctrl,
-  input  logic [MEMBERS-1:0][5:0]           status_sq,
-  input  logic [MEMBERS-1:0][4:0]           status_mfi,
+  // member configuration of each byte event
+  input  logic [MEMBER_W-1:0]               byte_lookup_member,
+  output logic [GROUP_W-1:0]                byte_group,
+  output logic                              byte_enable,
 
-  // group status
-  input  logic [GROUPS-1:0]                 status_running,
-  input  logic [GROUPS-1:0]                 status_rs_ack,
-  input  logic [GROUPS-1:0][6:0]            status_carrying_count,
+  // status read ports of the units
+  output logic [MEMBER_W-1:0]               status_index,
+  input  logic                              status_locked,
+  input  logic                              status_mfi_valid,
+  input  logic                              status_delay_alarm,
+  input  logic                              status_carrying,
+  input  logic                              status_mst,
+  input  logic [3:0]                        status_ctrl,
+  input  logic [5:0]                        status_sq,
+  input  logic [4:0]                        status_mfi,
+  input  logic                              status_running,
+  input  logic                              status_rs_ack,
+  input  logic [6:0]                        status_carrying_count,
 
   // counter events
   input  logic                              event_crc_error,
@@ -162,6 +166,10 @@ module register_ring
     .cfg_channel_enable    (cfg_channel_enable),
     .cfg_channel_gfp       (cfg_channel_gfp),
     .cfg_channel_index     (cfg_channel_index),
+    .byte_lookup_member    (byte_lookup_member),
+    .byte_group            (byte_group),
+    .byte_enable           (byte_enable),
+    .status_index          (status_index),
     .status_locked         (status_locked),
     .status_mfi_valid      (status_mfi_valid),
     .status_delay_alarm    (status_delay_alarm),

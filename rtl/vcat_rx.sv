@@ -68,18 +68,24 @@ module vcat_rx
   logic [CHANNELS-1:0]               cfg_channel_gfp;
   logic [CHANNELS-1:0][GROUP_W-1:0]  cfg_channel_index;
 
-  // status
-  logic [MEMBERS-1:0]                status_locked;
-  logic [MEMBERS-1:0]                status_mfi_valid;
-  logic [MEMBERS-1:0][4:0]           status_mfi;
-  logic [MEMBERS-1:0]                status_delay_alarm;
-  logic [MEMBERS-1:0]                status_carrying;
-  logic [MEMBERS-1:0]                status_mst;
-  logic [MEMBERS-1:0][3:0]           status_ctrl;
-  logic [MEMBERS-1:0][5:0]           status_sq;
-  logic [GROUPS-1:0]                 status_running;
-  logic [GROUPS-1:0]                 status_rs_ack;
-  logic [GROUPS-1:0][6:0]            status_carrying_count;
+  // member state
+  logic [MEMBERS-1:0]                member_locked;
+  logic [MEMBERS-1:0]                member_mfi_valid;
+  logic [MEMBERS-1:0]                member_delay_alarm;
+
+  // status read ports
+  logic [MEMBER_W-1:0]               status_index;
+  logic                              status_locked;
+  logic                              status_mfi_valid;
+  logic [4:0]                        status_mfi;
+  logic                              status_delay_alarm;
+  logic                              status_carrying;
+  logic                              status_mst;
+  logic [3:0]                        status_ctrl;
+  logic [5:0]                        status_sq;
+  logic                              status_running;
+  logic                              status_rs_ack;
+  logic [6:0]                        status_carrying_count;
 
   // events
   logic                              event_crc_error;
@@ -112,9 +118,11 @@ module vcat_rx
   logic [31:0]                       line_data;
 
   // byte and word events
+  logic [MEMBER_W-1:0]               byte_lookup_member;
   logic                              byte_valid;
   logic [MEMBER_W-1:0]               byte_member;
   logic [GROUP_W-1:0]                byte_group;
+  logic                              byte_enable;
   logic [FRAME_COUNT_W-1:0]          byte_frame;
   logic [5:0]                        byte_index;
   logic                              word_valid;
@@ -177,6 +185,10 @@ module vcat_rx
     .cfg_channel_enable    (cfg_channel_enable),
     .cfg_channel_gfp       (cfg_channel_gfp),
     .cfg_channel_index     (cfg_channel_index),
+    .byte_lookup_member    (byte_lookup_member),
+    .byte_group            (byte_group),
+    .byte_enable           (byte_enable),
+    .status_index          (status_index),
     .status_locked         (status_locked),
     .status_mfi_valid      (status_mfi_valid),
     .status_delay_alarm    (status_delay_alarm),
@@ -208,7 +220,6 @@ module vcat_rx
     .mbr_data           (mbr_data),
     .mbr_frame          (mbr_frame),
     .mbr_mframe         (mbr_mframe),
-    .cfg_member_group   (cfg_member_group),
     .ctx_rd_en          (ctx_rd_en),
     .ctx_rd_addr        (ctx_rd_addr),
     .ctx_rd_data        (ctx_rd_data),
@@ -222,9 +233,9 @@ module vcat_rx
     .gather_data        (gather_data),
     .gather_partial     (gather_partial),
     .gather_partial_new (gather_partial_new),
+    .byte_lookup_member (byte_lookup_member),
     .byte_valid         (byte_valid),
     .byte_member        (byte_member),
-    .byte_group         (byte_group),
     .byte_frame         (byte_frame),
     .byte_index         (byte_index),
     .word_valid         (word_valid),
@@ -233,6 +244,9 @@ module vcat_rx
     .word_ctrl          (word_ctrl),
     .event_crc_error    (event_crc_error),
     .event_crc_member   (event_crc_member),
+    .member_locked      (member_locked),
+    .member_mfi_valid   (member_mfi_valid),
+    .status_index       (status_index),
     .status_locked      (status_locked),
     .status_mfi_valid   (status_mfi_valid),
     .status_mfi         (status_mfi)
@@ -346,11 +360,11 @@ module vcat_rx
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
-    .cfg_member_enable   (cfg_member_enable),
     .cfg_group_enable    (cfg_group_enable),
     .byte_valid          (byte_valid),
     .byte_member         (byte_member),
     .byte_group          (byte_group),
+    .byte_enable         (byte_enable),
     .byte_frame          (byte_frame),
     .byte_index          (byte_index),
     .line_valid          (line_valid),
@@ -377,6 +391,8 @@ module vcat_rx
     .aligner_word_valid  (aligner_word_valid),
     .aligner_word_group  (aligner_word_group),
     .aligner_word_data   (aligner_word_data),
+    .member_delay_alarm  (member_delay_alarm),
+    .status_index        (status_index),
     .status_delay_alarm  (status_delay_alarm),
     .status_running      (status_running),
     .event_overrun       (event_overrun),
@@ -397,9 +413,9 @@ module vcat_rx
     .word_member           (word_member),
     .word_sq               (word_sq),
     .word_ctrl             (word_ctrl),
-    .member_locked         (status_locked),
-    .member_mfi_valid      (status_mfi_valid),
-    .member_delay_alarm    (status_delay_alarm),
+    .member_locked         (member_locked),
+    .member_mfi_valid      (member_mfi_valid),
+    .member_delay_alarm    (member_delay_alarm),
     .table_change          (table_change),
     .table_change_group    (table_change_group),
     .current_carrying      (current_carrying),
@@ -411,6 +427,7 @@ module vcat_rx
     .next_group            (next_group),
     .next_rank             (next_rank),
     .member_live           (member_live),
+    .status_index          (status_index),
     .status_carrying       (status_carrying),
     .status_ctrl           (status_ctrl),
     .status_sq             (status_sq),
