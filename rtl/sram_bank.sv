@@ -14,7 +14,9 @@ module sram_bank (
   logic chip_select_n;
   logic write_enable_n;
 
-  // Port 1 is deselected, so its data pins are left unread.
+  // Port 1 is unused. Its clock is held low rather than tied to clk, so the
+  // clock tree does not reach the pin on the macro's far edge, which faces
+  // the core edge in rows N and S.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] port1_data;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -30,7 +32,7 @@ module sram_bank (
     .addr0  (addr),
     .din0   (wdata),
     .dout0  (rdata),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (port1_data)
