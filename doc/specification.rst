@@ -476,10 +476,12 @@ estimate. The size above the estimate is an open item of the design.
 6  Outline
 ==========
 
-The starting utilization is the standard-cell area of the synthesized
-netlist, taps included, over the core area less the macro footprints. It is
-48%, and the core has a width to height ratio of 3:2. The macro area is
-listed in the following table.
+The starting utilization is the standard-cell area of the netlist that
+placement starts from, over the core area less the macro footprints. That
+netlist holds the scan flip-flops that replace every synthesized flip-flop
+at the floorplan, and the taps. The utilization is 48%, and the core has a
+width to height ratio of 3:2. The macro area is listed in the following
+table.
 
 =====================  =====  ===================  ==================
 Macro                  Count  Footprint (um2)      Total (mm2)
@@ -507,24 +509,33 @@ The frozen netlist gives the outline of section 6.1.
 6.1  Outline at RTL freeze
 --------------------------
 
-The RTL is frozen at the commit that the README names. The routing runs
-before the freeze called for a change of the macro arrangement and for no
-change of the RTL (runs/floorplan_e3.rst). The synthesized netlist of the
-frozen RTL has 62,841 cells and gives the outline listed in the following
-table, which joins the limits.
+The RTL is frozen at the commit that the README names. The first outline
+of the freeze counted the synthesized netlist, before the scan swap, which
+adds 90,716 um2 (14,485 flip-flops at 6.3 to 7.5 um2 each), so placement
+started near 54%. The outline is therefore restated on the scan-mapped
+netlist of the frozen RTL, as listed in the following table, and joins the
+limits. flow/outline.py derives it, and scripts/check_floorplan.tcl counts
+the starting utilization of the same netlist.
 
 ============================  ==========================================
 Figure                        Value
 ============================  ==========================================
-Standard cells                687,280 um2 synthesized, 23,620 um2 of taps
-Core                          2,432.02 x 1,623.84 um (3.9492 mm2), 1.498:1
-Die                           2,455.94 x 1,639.48 um (4.0265 mm2)
-Core less macros              1.4822 mm2
-Starting utilization          47.96 %
+Standard cells                687,280 um2 synthesized (62,841 cells),
+                              777,996 um2 with the scan flip-flops
+Taps                          26,962 um2 (21,549 cells)
+Core                          2,478.02 x 1,672.80 um (4.1452 mm2), 1.481:1
+Die                           2,501.94 x 1,688.44 um (4.2244 mm2)
+Core less macros              1.6782 mm2
+Starting utilization          47.99 %
 ============================  ==========================================
 
-The core lies 11.96 um inside the die at the west and east edges, 5.44 um
-at the south edge and 10.20 um at the north edge.
+The core height is 615 rows, so that the top edge of row N lies 1.54 um
+above a line of the 6.9 um routing grid, which is why the ratio is 1.481
+and not 1.5. The core lies 11.96 um inside the die at the west and east
+edges, 5.44 um at the south edge and 10.20 um at the north edge.
+
+The outline stays fixed from here on. A netlist of a later RTL change is
+placed into it, and its starting utilization is reported as measured.
 
 
 7  Floorplan

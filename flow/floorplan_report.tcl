@@ -8,6 +8,7 @@ set core  [$block getCoreArea]
 
 set macro_area 0.0
 set tap_area   0.0
+set cell_area  0.0
 set taps       0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -17,20 +18,23 @@ foreach inst [$block getInsts] {
   } elseif {[string match *tapvpwrvgnd* [$master getName]]} {
     set tap_area [expr {$tap_area + $area}]
     incr taps
+  } else {
+    set cell_area [expr {$cell_area + $area}]
   }
 }
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set die_area  [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]
 set free_area [expr {$core_area - $macro_area}]
-set start_utilization [expr {100 * ($synth_cell_area + $tap_area) / $free_area}]
+set start_utilization [expr {100 * ($cell_area + $tap_area) / $free_area}]
 
 set report [open $build/floorplan/floorplan.txt w]
 foreach line [list \
   [format "die          %9.2f x %8.2f um  %8.4f mm2" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {$die_area / 1e6}]] \
   [format "core         %9.2f x %8.2f um  %8.4f mm2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] [expr {$core_area / 1e6}]] \
   [format "macros       %9.4f mm2" [expr {$macro_area / 1e6}]] \
+  [format "cells        %9.1f um2 with scan flip-flops, %.1f um2 sized the outline" $cell_area $frozen_cell_area] \
   [format "taps         %9d cells  %9.1f um2" $taps $tap_area] \
-  [format "utilization  %9.2f %% (synthesized cells and taps over core less macros)" $start_utilization]] {
+  [format "utilization  %9.2f %% (scan-mapped cells and taps over core less macros)" $start_utilization]] {
   puts $report $line
   puts $line
 }

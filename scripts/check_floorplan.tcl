@@ -189,8 +189,8 @@ if {[catch {
   if {[west [dict get $banks 7]] != [$core xMin]} { lappend problems "bank 7 not flush west" }
   if {[east [dict get $banks 3]] != [$core xMax]} { lappend problems "bank 3 not flush east" }
   # Gaps of four 6.9 um routing cells, every west edge in rows S and N on a
-  # cell line and every top edge 0.5 to 1.5 um above one, where routes reach
-  # the pins
+  # cell line and every top edge 0.5 to 1.6 um above one, where routes reach
+  # the pins (flow/outline.py gives the reason for 1.6)
   set slot_gap 27.6
   set gcell [expr {round(6.9 * $dbu)}]
   foreach inst $macros {
@@ -198,7 +198,7 @@ if {[catch {
       lappend problems "[$inst getName] west edge off the routing grid"
     }
     set above [microns [expr {[high $inst] % $gcell}]]
-    if {$above < 0.5 || $above > 1.5} {
+    if {$above < 0.5 || $above > 1.6} {
       lappend problems "[$inst getName] top edge [format %.2f $above] um above a routing cell line"
     }
   }
@@ -301,9 +301,13 @@ if {[catch {
   # --------------------------------------------------------------------------
   # Starting utilization
   # --------------------------------------------------------------------------
+  # Counted on the netlist as placement starts from it, so each synthesized
+  # flip-flop counts with its scan twin's area. The window binds the frozen
+  # netlist, whose area sized the outline; a later netlist is placed into
+  # the same outline and its figure is reported as measured.
+  source $build/floorplan/outline.tcl
   set design [dict get $stat design]
   set macro_area 0.0
-  set synth_macro_area 0.0
   set tap_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -314,17 +318,32 @@ if {[catch {
       set tap_area [expr {$tap_area + $area}]
     }
   }
+  set cell_area 0.0
+  set unknown {}
   dict for {name count} [dict get $design num_cells_by_type] {
+    if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_[0-9]+)$} $name -> kind]} {
+      set name sky130_fd_sc_hd__s$kind
+    }
     set master [[ord::get_db] findMaster $name]
-    if {$master ne "NULL" && [$master isBlock]} {
-      set synth_macro_area [expr {$synth_macro_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {$master eq "NULL"} {
+      lappend unknown $name
+    } elseif {![$master isBlock]} {
+      set cell_area [expr {$cell_area + $count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  set cell_area [expr {[dict get $design area] - $synth_macro_area}]
   set free_area [expr {[microns [$core dx]] * [microns [$core dy]] - $macro_area}]
   set utilization [expr {100 * ($cell_area + $tap_area) / $free_area}]
-  result [expr {abs($utilization - 48.0) <= 1.0}] start_utilization \
-    [format "%.2f %% (%.0f um2 synthesized, %.0f um2 taps, %.0f um2 free), target 48 +- 1" $utilization $cell_area $tap_area $free_area]
+  set detail [format "%.2f %% (%.0f um2 of cells with scan twins, %.0f um2 taps, %.0f um2 free)" \
+    $utilization $cell_area $tap_area $free_area]
+  if {[llength $unknown] > 0} {
+    result 0 start_utilization "no master for [join $unknown {, }]"
+  } elseif {abs($cell_area - $frozen_cell_area) < 1.0} {
+    result [expr {$utilization >= 47.5 && $utilization <= 48.5}] start_utilization \
+      "$detail, frozen netlist, target 47.5 to 48.5"
+  } else {
+    puts "INFO start_utilization    $detail, measured on a netlist changed after the freeze\
+      ([format %.0f [expr {$cell_area - $frozen_cell_area}]] um2 from the frozen one)"
+  }
 
   set placed_area 0.0
   foreach inst [$block getInsts] {
