@@ -310,3 +310,112 @@ are listed in the following table.
      - Both figures and the met5 rule are corrected in the documents.
      - documents
      - passed
+
+
+4  Review of the status read ports
+==================================
+
+The read ports of specification section 3.4, a change made after the RTL
+freeze, were reviewed in the same way: by a reading that had only the
+requirements, the changed specification and the datasheet, and that worked
+each access through cycle by cycle. It found no fault in the read ports
+themselves. Its findings, several of which concern older text that the
+change brought into view, are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - G1
+     - A member configured with a group number of GROUPS or more (the
+       field holds up to 31) is not ruled out by the datasheet, and the
+       aligner's group table would be indexed out of range.
+     - high
+     - None yet. The LCAS sink already refuses such a member
+       (group_exists). The aligner's byte check has not been read for
+       it, and no run configures such a member during traffic.
+     - a registers run with group 31 during traffic
+     - open
+   * - G2
+     - The member that set a group's earliest position E moves to another
+       group while it stays live. The text does not say how the old
+       group's E is released.
+     - high
+     - None yet. The aligner drops E when member_live falls; a move
+       between groups has not been run.
+     - a window run that moves the E-setter
+     - open
+   * - G3
+     - The text did not say on which edge the held address loads, so the
+       fields might have been selected by the previous address.
+     - medium
+     - Section 3.4 now says that the address loads on the edge that
+       enters DECODE, and that DECODE lasts one cycle.
+     - the bench's member status checks, which caught a fault injected
+       by hand that selected the wrong member
+     - passed
+   * - G4
+     - The fields of one MBR_STAT read can mix old and new state of a
+       member.
+     - medium
+     - Section 3.4 now says that the fields are not one snapshot.
+     - documents
+     - passed
+   * - G5
+     - MBR_STAT's carrying bit includes acceptance, while GRP_STAT's count
+       is the current table's count from its last change, so the count is
+       not the sum of the members' bits.
+     - medium
+     - None yet. The datasheet should give both definitions once.
+     - documents
+     - open
+   * - G6
+     - A GRP_STAT read of a group index of GROUPS or more selects past the
+       end of the group arrays, and before the first access the unreset
+       held address is unknown.
+     - low
+     - None needed. The bank answers an unmapped address with zero data
+       from its decode, and the status registers drive no output.
+     - registers run (unmapped), four-state reset check
+     - passed
+   * - G7
+     - The new status and lookup registers must not sit behind a clock
+       gate.
+     - low
+     - They are on the ungated clk, which section 3.4 now says.
+     - workload run with the ring idle
+     - passed
+   * - G8
+     - Section 3.1 had no row for register_bank.
+     - low
+     - Added.
+     - documents
+     - passed
+   * - G9
+     - Section 3.5 gave the earliest-member select as twelve wide, where
+       it is GROUPS wide.
+     - low
+     - Corrected.
+     - documents
+     - passed
+   * - G10
+     - The next_* buses (768 bits) are used only while a cursor crosses
+       into a new table.
+     - low
+     - None. The bus meets the rule, and the route is measured with it.
+     - bounded global route
+     - kept
+   * - G11
+     - The minimum rst_n pulse was given as three clk cycles in the
+       datasheet and three ring_clk cycles in the integration notes.
+     - low
+     - The integration notes now give the datasheet's figures for each
+       reset.
+     - documents
+     - passed

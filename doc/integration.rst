@@ -130,8 +130,8 @@ end of the north edge. The block's clock tree has an insertion delay under
 own tree against that insertion.
 
 rst_n and ring_rst_n are asynchronous, active low, and may be asserted at
-any time. Each must be held low for at least three ring_clk cycles
-(150 ns). Each is released through a two-stage synchronizer inside the
+any time. rst_n must be held low for at least three clk cycles (36 ns) and
+ring_rst_n for at least three ring_clk cycles (150 ns). Each is released through a two-stage synchronizer inside the
 block, and each domain may be reset alone while the other runs. While
 scan_mode is 1 the synchronizers are bypassed, so the chip's test
 controller must hold both resets high during shift and drive them only as

@@ -142,8 +142,9 @@ gfp_ingress         registers the three GFP byte streams and packs each into    
                     32-bit words
 word_switch         writes each word into the FIFO of the channel mapped to     channel map and FIFOs in
                     its source, one source a channel                            flip-flops
-register_ring       the ring node, its crossing into clk, and the               flip-flops
-                    configuration, status and counter registers
+register_ring       the ring node and its crossing into clk                     flip-flops
+register_bank       the configuration registers and counters, and the status    flip-flops
+                    reads through the units' read ports (section 3.4)
 ==================  ==========================================================  ================================
 
 3.2  Member byte path
@@ -211,13 +212,17 @@ The register bank reads one member or one group in each ring access. The
 state that MBR_STAT and GRP_STAT report stays in the unit that keeps it,
 and each of these units has a read port beside its tables. The bank drives
 status_index from the low six bits of its held address, which is loaded
-when the request is taken and stays unchanged from the DECODE state to the
-end of the access. Each unit selects a member by all six bits, or a group
+on the edge that takes the request and enters the DECODE state, and stays
+unchanged to the end of the access. DECODE lasts one cycle. Each unit selects a member by all six bits, or a group
 by the low five, and registers the fields on every clk edge. The fields
 are therefore ready in the EXECUTE state, where the bank joins them with
 its own CRC error count and loads the response, so no state is added to
 the access. The units' fields are taken one clk cycle before the bank's
-own, which cannot be seen across the asynchronous ring.
+own, which cannot be seen across the asynchronous ring. The fields of one
+MBR_STAT read are not one snapshot of the member. Each unit updates its
+own on its own events, so a read can show a new MFI together with the SQ
+and CTRL of the previous K4 word, or an MST that has not yet followed its
+condition. The units' status registers are clocked by the ungated clk.
 
 The aligner's check of a byte needs the enable and group of the byte's
 member, which are configuration registers of the bank. The overhead
@@ -309,7 +314,7 @@ table.
      - One pin for each member.
 
 The aligner also reads member_live for the earliest member of each group,
-one member for each of the twelve groups. That select stays in the aligner
+one member for each of the GROUPS groups. That select stays in the aligner
 because the whole bus is there for the member searches, and a registered
 port would drop a stale earliest position one cycle later.
 
