@@ -472,11 +472,31 @@ switch serve one word at a time. The cell ceiling is 72,000.
 The first synthesis at GROUPS 16 gave 86,127 cells (84,276 on an earlier
 snapshot) with the area-oriented ABC script and 61,903 with the
 delay-oriented one, for the same cell area of about 0.67 mm2. A trial at
-GROUPS 12 showed about 975 cells a group, so the per-member tables, the
-write buffers, the channel FIFOs and the register bank dominate, and no
-group count reaches 36,000. GROUPS is therefore 12, the value nearest the
-estimate. The size above the estimate is an open item of the design.
+GROUPS 12 showed about 975 cells a group, so no group count reaches 36,000,
+and GROUPS is 12, the value nearest the estimate.
 
+The estimate of 36,000 cells scaled with the group count, while most of the
+state scales with the member count, the banks and the channels. GROUPS 12
+gives about 63,000 cells, which is the corrected estimate. The flip-flops of
+the present netlist (62,692 cells, 14,515 flip-flops) are listed by source
+in the following table.
+
+=================================================  ===========
+Source                                             Flip-flops
+=================================================  ===========
+LCAS tables, 64 members (received, snapshot,       4,964
+next and current tables, rank counts)
+Bank write buffers, 8 banks                        2,704
+Channel FIFOs, 8 channels                          2,201
+Register bank (configuration, CRC and group        1,611
+counters)
+Aligner group entries, 12 groups                   912
+Overhead extractor, GFP ingress and the rest       2,123
+=================================================  ===========
+
+The status multiplexers of the register bank, a large part of the
+combinational logic at the freeze, moved into the units' read ports of
+section 3.4. The count stays under the ceiling of 72,000.
 
 6  Outline
 ==========
