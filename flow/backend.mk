@@ -68,8 +68,10 @@ route_trial: repair
 # ----------------------------------------------------------------------------
 groute: repair
 	@$(STAGE) groute $(FLOW_BUILD)/groute \
-	  $(FLOW_BUILD)/repair/vcat_rx.odb flow/setup.tcl flow/groute.tcl -- \
-	  env $(GROUTE_SETTINGS) $(RUN_OPENROAD) flow/groute.tcl
+	  $(FLOW_BUILD)/repair/vcat_rx.odb flow/setup.tcl flow/groute.tcl flow/congestion_image.py -- \
+	  sh -c 'env $(GROUTE_SETTINGS) $(RUN_OPENROAD) flow/groute.tcl && $(KLAYOUT_PYTHON) flow/congestion_image.py \
+	    --def $(FLOW_BUILD)/place/vcat_rx.def --lef $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef)) \
+	    --report $(FLOW_BUILD)/groute/congestion.rpt --out $(FLOW_BUILD)/groute/congestion.png'
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -85,11 +87,12 @@ droute: groute
 # ----------------------------------------------------------------------------
 finish: droute
 	@$(STAGE) finish $(FLOW_BUILD)/final \
-	  $(FLOW_BUILD)/droute/vcat_rx.odb flow/setup.tcl flow/finish.tcl flow/gds_merge.py \
+	  $(FLOW_BUILD)/droute/vcat_rx.odb flow/setup.tcl flow/finish.tcl flow/gds_merge.py flow/unit_image.py \
 	  $(SDC_FILES) $(GDS_FILES) -- \
 	  sh -c '$(RUN_OPENROAD) flow/finish.tcl && $(KLAYOUT_PYTHON) flow/gds_merge.py \
 	    --def $(FLOW_BUILD)/final/vcat_rx.def --top vcat_rx --tech $(PLATFORM_DIR)/sky130hd.lyt \
-	    --lef $(LEF_FILES) --gds $(GDS_FILES) --out $(FLOW_BUILD)/final/vcat_rx.gds'
+	    --lef $(LEF_FILES) --gds $(GDS_FILES) --out $(FLOW_BUILD)/final/vcat_rx.gds \
+	    && $(KLAYOUT_PYTHON) flow/unit_image.py $(FLOW_BUILD)/final'
 	@cat $(FLOW_BUILD)/final/checks.txt $(FLOW_BUILD)/final/timing.txt
 
 # ----------------------------------------------------------------------------

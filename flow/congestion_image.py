@@ -39,7 +39,9 @@ if not macros:
 
 # Overflowing tiles, by overflow
 tiles = []
-report = Path(args.report).read_text()
+# Without overflow the router may write no report; the map is then empty
+report_path = Path(args.report)
+report = report_path.read_text() if report_path.exists() else ""
 for overflow, box in re.findall(r"overflow:(\d+)\s*\n\s*bbox = (\([^)]*\) - \([^)]*\))", report):
     corners = [float(value) for value in re.findall(r"[\d.]+", box)]
     tiles.append((int(overflow), corners))

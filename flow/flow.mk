@@ -57,9 +57,11 @@ floorplan: synth
 place: floorplan
 	@$(STAGE) place $(FLOW_BUILD)/place \
 	  $(FLOW_BUILD)/floorplan/vcat_rx.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
-	  flow/place_report.tcl flow/layout_image.py $(SDC_FILES) -- \
+	  flow/place_report.tcl flow/layout_image.py flow/unit_image.py flow/wire_report.py flow/def_units.py \
+	  $(SDC_FILES) -- \
 	  sh -c '$(RUN_OPENROAD) flow/place.tcl && $(RUN_OPENROAD) flow/place_report.tcl \
-	    && python3 flow/layout_image.py $(FLOW_BUILD)/place'
+	    && python3 flow/layout_image.py $(FLOW_BUILD)/place && python3 flow/unit_image.py $(FLOW_BUILD)/place \
+	    && python3 flow/wire_report.py $(FLOW_BUILD)/place/vcat_rx.def $(FLOW_BUILD)/place/wires.txt'
 	@cat $(FLOW_BUILD)/place/place.txt
 
 check_floorplan: place

@@ -20,8 +20,9 @@ set step_start [clock seconds]
 # High-fanout nets are buffered by fanout first, which shortens the timing
 # pass. Net weights come from one timing pass at 30% overflow: without it,
 # repair chose larger buffers and the routing demand rose by a tenth (p1).
-# The routability mode is left off, because at this utilization its cell
-# inflation lengthened the wire by 12 %.
+# The routability mode is left off, because its cell inflation lengthened
+# the wire by 12 % at the first outline and raised the overflow by 6 % at
+# the present one (o2).
 repair_design -pre_placement
 step_done "pre-placement repair"
 

@@ -42,7 +42,8 @@ set signal_layers                met1-met4
 
 # Share of each layer's tracks that global routing leaves to the detailed
 # router, for pin access on met1 and met2 and the straps on met4
-set route_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set route_adjustments [expr {[info exists ::env(ROUTE_ADJUSTMENTS)] ? $::env(ROUTE_ADJUSTMENTS)
+  : {met1 0.2 met2 0.2 met3 0.2 met4 0.2}}]
 
 # ----------------------------------------------------------------------------
 # Repeated work

@@ -38,16 +38,33 @@ if {[catch {
   # --------------------------------------------------------------------------
   # Sinks: flip-flop clock pins and SRAM clock pins
   # --------------------------------------------------------------------------
+  # The banks' unused port-1 clocks are held low by a tie cell and are no sinks
+  proc tied {net} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+    return 0
+  }
   set block [ord::get_db_block]
   set sinks [dict create]
   set unclocked {}
   set macro_sinks 0
+  set tied_pins 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set names {}
     if {[$master isBlock]} {
       foreach iterm [$inst getITerms] {
         if {[string match clk* [[$iterm getMTerm] getName]]} {
+          if {[tied [$iterm getNet]]} {
+            incr tied_pins
+            continue
+          }
           lappend names [[$iterm getMTerm] getName]
         }
       }
@@ -69,7 +86,7 @@ if {[catch {
     }
   }
   result [expr {[llength $unclocked] == 0 && [dict size $sinks] > 0}] clocked_sinks \
-    "[expr {[llength [concat {*}[dict values $sinks]]]}] sinks ($macro_sinks SRAM clock pins), [llength $unclocked] without one clock[expr {[llength $unclocked] ? ", e.g. [lindex $unclocked 0]" : ""}]"
+    "[expr {[llength [concat {*}[dict values $sinks]]]}] sinks ($macro_sinks SRAM clock pins, $tied_pins held low), [llength $unclocked] without one clock[expr {[llength $unclocked] ? ", e.g. [lindex $unclocked 0]" : ""}]"
 
   # --------------------------------------------------------------------------
   # Insertion delay and skew per clock
