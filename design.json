@@ -58,9 +58,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lcas",
-      "+test=window",
-      "+test=k4",
+      "+test=lcas,k4_boundary",
+      "+test=window,spread_edge",
+      "+test=k4,skip_latency",
       "+test=bank_burst",
       "+test=unmapped",
       "+test=backpressure",

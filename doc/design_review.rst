@@ -88,12 +88,15 @@ or not yet been made.
        cycle 5. The aligner owns the bank port during a burst, line writes
        wait in an 8-entry buffer for each bank, and a burst starts only
        when every buffer is empty.
-     - latency assertion in the top level, active in every run, and
-       ``bank_burst``
+     - latency assertion in the top level, active in every run for every
+       burst, ``bank_burst`` and ``skip_latency``
      - passed in the RTL bench with the pack register taking all four
-       bytes and the FIFO's bypass giving cycle 5; the assertion never
-       fired, and it is released for a burst with a skipped member.
-       Placed slack of the half-cycle bank read is -0.602 ns (r7)
+       bytes and the FIFO's bypass giving cycle 5. A burst that passed an
+       empty rank missed cycle 5 in ``k4``, ``backpressure`` and
+       ``model_cases`` once the assertion covered it, so its reads now
+       start when the fourth byte is found and a group needs three free
+       FIFO entries. Placed slack of the half-cycle bank read is -0.602 ns
+       (r7)
    * - R5
      - With scan_en held at 0 in func and at 1 in shift, the change from
        shift to capture is timed in neither mode, and an inserted enable

@@ -240,7 +240,8 @@ seeing the update. The rules are:
 
 - If the group has no reference, R := P.
 - Otherwise, with D = P - R, the member is inside the window when
-  -204 <= D <= 204 (WINDOW_BYTES, 750 us), and R := P when D > 0.
+  -204 <= D and D - 1 <= 204 (WINDOW_BYTES, 750 us), and R := P when
+  D > 0.
 - Otherwise the member is outside the window. Its differential-delay alarm
   is set, R is unchanged and the member is not accepted, so it cannot carry
   and its MST is FAIL. The alarm clears at the member's next byte that is
@@ -253,7 +254,7 @@ members that set R and E, so that a new member cannot stretch the group
 beyond the window:
 
 - A byte with D > 0 from a member other than the one that set R is
-  accepted only when P - E <= 204 as well. Otherwise it is outside the
+  accepted only when P - E - 1 <= 204 as well. Otherwise it is outside the
   window as above, and R and E are unchanged.
 - An accepted byte sets E when the group has no E, when P < E, or when its
   member is the one that set E. E is therefore the latest accepted byte of
@@ -263,9 +264,14 @@ beyond the window:
   shrinks as members leave. R is never lowered. When the member that set R
   leaves, reading pauses until a remaining member passes R.
 
-Because E is the most-delayed member's previous byte, the spread is
-measured one byte larger than the true delay difference. A group loses its
-reference, E, read position and tables when it is disabled or reset.
+A byte behind R is compared with the latest byte of a member ahead of it,
+and a byte ahead of R or E with the latest byte of a member behind it,
+which lies between that byte and the next position. Each rule therefore
+takes the smaller difference, R - P, P - R - 1 or P - E - 1, so a member
+exactly at the window is never refused, and one less than a byte beyond
+it may be accepted, depending on the order of the two members' bytes. A
+group loses its reference, E, read position and tables when it is
+disabled or reset.
 
 5.3  Read position
 ------------------
@@ -325,6 +331,16 @@ the group's read position first becomes due in a new 16 ms multiframe
 member of the group is loaded from the next table. The change is never
 made when Q is merely set, because the words of the slower members for the
 previous multiframe may not have arrived yet.
+
+The next table is formed by a sweep over all members that takes 66 cycles,
+so a word reaches it 68 to 133 cycles after it arrives. While a word of a
+member of the group has not reached the next table, the change waits, and
+so does every burst that starts in the last six positions of a 16 ms
+multiframe, because a burst can pass six positions. In a group whose
+members stay within the window at one byte a cycle, the last word for a
+multiframe arrives at least 125 cycles before the change falls due, so the
+wait is at most about 20 cycles, which the group's 24 spare positions
+cover.
 
 6.4  MST and RS-Ack
 -------------------
@@ -394,11 +410,13 @@ word is taken, except through rst_n. ch_data is not defined while ch_valid
 is 0.
 
 A group has room (group_ready) when no enabled channel maps it, or when the
-FIFO of the lowest-numbered channel that maps it has at least two free
+FIFO of the lowest-numbered channel that maps it has at least three free
 entries. The aligner reads a word's four bytes in cycles 0 to 3 of a burst
 and counts the word into the FIFO at the end of cycle 4, so without
-backpressure the word is on the channel in cycle 5. This latency is
-asserted inside the design, so a violation fails any run. A group word that
+backpressure the word is on the channel in cycle 5. The reads start only
+once the burst's fourth byte has been found, so a rank whose member no
+longer carries never stretches them. This latency is asserted inside the
+design for every burst, so a violation fails any run. A group word that
 finds its FIFO full, which can happen only after a map change, is discarded
 and counted in GRP_DISCARD.
 

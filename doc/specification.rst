@@ -71,6 +71,19 @@ reset, so a reset can only ever lower a request. The crossing is qualified
 by the handshake, and its paths are constrained by a maximum delay rather
 than cut.
 
+The ring node raises a request without waiting for the acknowledge of the
+previous access, because that acknowledge is always low by then. A request
+falls at least 17 ring_clk cycles before the next one rises (the eight
+bytes of the answer, the eight of the next frame and the decision), and
+after a ring reset the first request rises in the tenth ring_clk cycle. The
+acknowledge falls within five clk cycles of a low request, counting a
+synchronizer stage that settles late and an access that the core had just
+taken, and the ring side then sees it low within three ring_clk cycles. It
+is therefore low before the next request is raised as long as five clk
+cycles are shorter than seven ring_clk cycles. This holds in both modes
+(12.0 ns against 50.0 ns in func, 50.0 ns against 50.0 ns in shift), so the
+node has no state that waits for the acknowledge to fall.
+
 2.2  Modes
 ----------
 
@@ -200,10 +213,16 @@ Cycle   Action
         FIFO was empty, and stored at the end of the cycle if not taken
 ======  ==================================================================
 
-During a burst the aligner owns the bank port and line writes wait in the
-bank's write buffer. A burst starts only when every write buffer is empty,
-so a waiting write is always granted before the next burst. The latency is
-asserted inside the top level, so any run that breaks it fails.
+A rank whose member no longer carries costs the member search a lookup
+and gives no byte. The reads of a burst therefore start only when the
+look-ahead search shows that the next lookup finds the fourth byte, so that
+they take four consecutive cycles whatever ranks the burst passed. Cycle 0
+is the cycle of that lookup, and the bytes found before it wait in a hold
+entry for each slot. During a burst the aligner owns the bank port and line
+writes wait in the bank's write buffer. A burst starts only when every
+write buffer is empty, so a waiting write is always granted before the
+next burst. The latency is asserted inside the top level for every burst,
+so any run that breaks it fails.
 
 3.4  Read ports of the member and group tables
 ----------------------------------------------
@@ -438,6 +457,25 @@ margin, and 28 lie between the lag and the limit. From the ready point a
 group can wait 252 - 228 = 24 bytes, about 88 us, for its channel before it
 is realigned and its overrun is counted.
 
+A byte ahead of R or E is measured to the position after the other
+member's latest byte, so when a newcomer passes R, the latest byte of the
+most-delayed member can lie 205 positions behind the new R until that
+member's next byte arrives. The 16 bytes of the read lag cover that
+position as well, because the write wait needs only 12.
+
+A group also waits at its 16 ms boundary while a K4 word of one of its
+members has not yet reached the next table (interface document, section
+6.3). The LCAS sink forms the next table in a sweep of 66 cycles, so a word
+reaches it at most 133 cycles after it arrives. A member that stays within
+the window at one byte a cycle sends its last word of a multiframe at least
+125 cycles before the table change falls due, since it and the leading
+member each send about 60 bytes in between. Bursts stop six positions
+before the boundary, about 12 cycles at that rate, so the wait is at most
+about 20 cycles, and R moves at most 10 positions of the 24 in that time.
+In the run ``k4_boundary`` the last word came 125 or 126 cycles before
+the change was due, and the group waited 16 cycles at each of the two
+boundaries where the word had just missed a sweep, without an overrun.
+
 5.5  Write buffer depth
 -----------------------
 
@@ -451,14 +489,14 @@ one bank fits even when the whole run meets a burst.
 
 A burst counts its word into the FIFO at the end of cycle 4 and stores
 its data at the end of cycle 5 unless the word is taken at once through
-the bypass. The same group can be
-judged ready for its next burst in that cycle, before the first word is in
-the FIFO. Two words of one group can therefore be in flight against one
-check, so a group is ready only when its FIFO has at least two free
-entries. Each FIFO has eight entries (CHANNEL_FIFO_DEPTH), which leaves six
-words, 24 bytes, to ride over short stalls of the deframer. A channel can
-drain a word every cycle, while one group fills it with at most one word
-every four cycles.
+the bypass. The next burst of the group is picked in cycle 0, in the lookup
+of the fourth byte, and the one after it four lookups later, in cycle 4,
+before the first word is counted. Three words of one group can therefore
+be in flight against one check, so a group is ready only when its FIFO has
+at least three free entries. Each FIFO has eight entries
+(CHANNEL_FIFO_DEPTH), which leaves five words, 20 bytes, to ride over short
+stalls of the deframer. A channel can drain a word every cycle, while one
+group fills it with at most one word every four cycles.
 
 5.7  Group count
 ----------------
@@ -777,10 +815,15 @@ ECO revision passes at the ECO budgets.
 The specification, the interface document and a Python reference model
 come before the RTL. The self-checking SystemVerilog testbench is written
 from them by an engineer other than the RTL's author, sees only the ports,
-and has the runs listed in the following table, under 40 s together.
+and has the tests listed in the following table. The bench allows twelve
+runs, so a run may name several tests, each starting from its own reset of
+both domains: ``lcas`` runs with ``k4_boundary``, ``window`` with
+``spread_edge`` and ``k4`` with ``skip_latency``. These three tests take
+about 65,000 of the bench's 933,000 cycles, and all runs must take under
+40 s together.
 
 ===================  ==============================================================
-Run                  Purpose
+Test                 Purpose
 ===================  ==============================================================
 ``workload``         sustained load, throughput figure and activity for power
 ``lcas``             adding and removing members, change timing, MST and RS-Ack
@@ -793,6 +836,12 @@ Run                  Purpose
 ``ring_reset``       ring_rst_n alone in mid-traffic, access right after its end
 ``registers``        register map, access types, reset values, unmapped addresses
 ``model_cases``      the counterexamples of the Murphi models
+``spread_edge``      newcomers exactly at and beyond the window of the most-delayed
+                     member
+``k4_boundary``      LCAS changes whose last K4 word arrives just before the 16 ms
+                     boundary of its group
+``skip_latency``     bursts past ranks of members that left, FIFO room with three
+                     words in flight
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

@@ -617,15 +617,17 @@ class VcatRx:
         """The window of R, and the spread of the group for a new lead.
 
         A member that passes R, other than the one that set it, is accepted
-        only if the most-delayed member stays within the window of it.
+        only if the most-delayed member stays within the window of it. A
+        byte ahead is measured to the position after the latest byte of the
+        member behind it, which lies between the two.
         """
         difference = window_difference(position, group.reference)
-        if difference is None or not -WINDOW_BYTES <= difference <= WINDOW_BYTES:
+        if difference is None or not -WINDOW_BYTES <= difference <= WINDOW_BYTES + 1:
             return False
         if difference <= 0 or member == group.reference_member or group.earliest is None:
             return True
         spread = window_difference(position, group.earliest)
-        return spread is not None and spread <= WINDOW_BYTES
+        return spread is not None and spread - 1 <= WINDOW_BYTES
 
     # Sequence order and LCAS tables
     def carrying(self, member):

@@ -149,7 +149,7 @@ module channel_fifo
       count         <= count_next;
       head_valid    <= (count_next != '0);
       full          <= (count_next == COUNT_W'(DEPTH));
-      room          <= (count_next <= COUNT_W'(DEPTH - 2));
+      room          <= (count_next <= COUNT_W'(DEPTH - 3));
     end
   end
 

@@ -38,6 +38,7 @@ module group_aligner
   input  logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
   input  logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
   input  logic [MEMBERS-1:0]                member_live,
+  input  logic [GROUPS-1:0]                 next_stale,
   output logic                              table_change,
   output logic [GROUP_W-1:0]                table_change_group,
 
@@ -55,8 +56,7 @@ module group_aligner
   output logic [GROUP_W-1:0]                event_overrun_group,
 
   output logic                              burst_first_read,
-  output logic [GROUP_W-1:0]                burst_group,
-  output logic                              burst_abort
+  output logic [GROUP_W-1:0]                burst_group
 );
 
   localparam int SELECT_W      = (GROUPS > 1) ? $clog2(GROUPS) : 1;
@@ -241,7 +241,9 @@ module group_aligner
 
   // The window test is decoded from the frame and index differences, with
   // no multiplication, to keep the group table update within one cycle.
-  // D = 34 * dF + db, with |db| <= 33.
+  // D = 34 * dF + db, with |db| <= 33. A byte ahead of its base is inside
+  // when D - 1 <= WINDOW_BYTES, because the member that set the base lies
+  // between its latest byte and the next position.
   localparam int WINDOW_FRAMES = WINDOW_BYTES / PAYLOAD_BYTES;
   localparam int WINDOW_REST   = WINDOW_BYTES % PAYLOAD_BYTES;
 
@@ -250,9 +252,9 @@ module group_aligner
   localparam logic signed [FRAME_W-1:0] EDGE_BEHIND  = -FRAME_W'(WINDOW_FRAMES);
   localparam logic signed [FRAME_W-1:0] BEYOND_AHEAD = FRAME_W'(WINDOW_FRAMES + 1);
   localparam logic signed [FRAME_W-1:0] BEYOND_BEHIND = -FRAME_W'(WINDOW_FRAMES + 1);
-  localparam logic signed [6:0]         REST_HIGH    = 7'(WINDOW_REST);
+  localparam logic signed [6:0]         REST_HIGH    = 7'(WINDOW_REST + 1);
   localparam logic signed [6:0]         REST_LOW     = -7'(WINDOW_REST);
-  localparam logic signed [6:0]         BEYOND_HIGH  = 7'(WINDOW_REST - PAYLOAD_BYTES);
+  localparam logic signed [6:0]         BEYOND_HIGH  = 7'(WINDOW_REST + 1 - PAYLOAD_BYTES);
   localparam logic signed [6:0]         BEYOND_LOW   = 7'(PAYLOAD_BYTES - WINDOW_REST);
 
   function automatic logic [2:0] window_class(
@@ -545,17 +547,25 @@ module group_aligner
     end
   end
 
+  // A table change waits while a word of the group is still on its way
+  // into the next table. A burst passes at most six position wraps, so one
+  // that starts in the last six positions of a 16 ms multiframe can make
+  // the change.
+  localparam logic [5:0] CHANGE_REACH = 6'(PAYLOAD_BYTES - 6);
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       logic active;
       logic settled;
-      active   = cfg_group_enable[g] && !recent[g];
-      settled  = running[g] && lag_ready[g] && !lag_over[g];
+      logic table_wait;
+      active     = cfg_group_enable[g] && !recent[g];
+      settled    = running[g] && lag_ready[g] && !lag_over[g];
+      table_wait = next_stale[g] && (change_pending[g] || ((read_frame[g][6:0] == 7'h7F) && (read_index[g] >= CHANGE_REACH)));
       request_start[g]   = active && ref_valid[g] && !running[g];
       request_overrun[g] = active && running[g] && lag_over[g];
-      request_change[g]  = active && settled && change_pending[g];
+      request_change[g]  = active && settled && change_pending[g] && !table_wait;
       request_skip[g]    = active && settled && !change_pending[g] && ((current_count[g] == '0) || !group_live[g]);
-      request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_live[g] && group_ready[g];
+      request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_live[g] && group_ready[g] && !table_wait;
       request_any[g]     = request_start[g] || request_overrun[g] || request_change[g] || request_skip[g] || request_burst[g];
     end
   end
@@ -903,21 +913,6 @@ module group_aligner
     end
   end
 
-  // The latency check follows hole-free bursts only, because a skipped rank
-  // delays the word by a cycle.
-  logic burst_gap;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      burst_gap <= 1'b0;
-    end
-    else begin
-      burst_gap <= lookup_valid && (!lookup_hit || burst_stuck || !lookup_live);
-    end
-  end
-
-  assign burst_abort = burst_gap;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_overrun       <= 1'b0;
@@ -1017,7 +1012,6 @@ module group_aligner
   assign lookup_bank   = lookup_first ? member_bank(search_hit) : ahead_bank;
 
   logic                   match_valid;
-  logic [SELECT_W-1:0]    match_group;
   logic [6:0]             match_frame;
   logic [5:0]             match_index;
   logic [1:0]             match_slot;
@@ -1028,7 +1022,6 @@ module group_aligner
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_valid  <= 1'b0;
-      match_group  <= '0;
       match_frame  <= '0;
       match_index  <= '0;
       match_slot   <= '0;
@@ -1037,7 +1030,6 @@ module group_aligner
     end
     else begin
       match_valid  <= lookup_valid && lookup_hit && lookup_live && !burst_stuck;
-      match_group  <= lookup_group;
       match_frame  <= cursor_frame[6:0];
       match_index  <= cursor_index;
       match_slot   <= engine_slot;
@@ -1059,8 +1051,33 @@ module group_aligner
   logic [1:0]             read_slot;
   logic [SELECT_W-1:0]    read_group;
 
+  // The bank reads of a burst start once the look-ahead search shows that
+  // the next lookup finds the fourth byte, and then run in four consecutive
+  // cycles, so the word reaches its channel in cycle 5 also when the
+  // lookups passed empty ranks. Each found byte waits in the hold entry of
+  // its slot. The OR of the look-ahead hits is taken in the search cycle
+  // here, but it feeds only the issue registers.
+  logic [3:0][BANKS-1:0]       hold_bank;
+  logic [3:0][BANK_ADDR_W-1:0] hold_row;
+  logic [3:0][1:0]             hold_lane;
+  logic                        issue_start;
+  logic                        issue_busy;
+  logic [1:0]                  issue_slot;
+
+  assign issue_start = burst_continues && ((engine_slot + 2'(lookup_live)) == 2'd3) && (|ahead_hit);
+
+  always_ff @(posedge clk) begin
+    if (match_valid) begin
+      hold_bank[match_slot] <= match_bank;
+      hold_row[match_slot]  <= {match_member[5:3], match_address[7:2]};
+      hold_lane[match_slot] <= match_address[1:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      issue_busy <= 1'b0;
+      issue_slot <= '0;
       read_valid <= 1'b0;
       read_bank  <= '0;
       read_row   <= '0;
@@ -1069,12 +1086,16 @@ module group_aligner
       read_group <= '0;
     end
     else begin
-      read_valid <= match_valid;
-      read_bank  <= match_bank;
-      read_row   <= {match_member[5:3], match_address[7:2]};
-      read_lane  <= match_address[1:0];
-      read_slot  <= match_slot;
-      read_group <= match_group;
+      issue_busy <= (issue_start || issue_busy) && (issue_slot != 2'd3);
+      issue_slot <= (issue_start || issue_busy) ? issue_slot + 1'b1 : '0;
+      read_valid <= issue_start || issue_busy;
+      read_bank  <= hold_bank[issue_slot];
+      read_row   <= hold_row[issue_slot];
+      read_lane  <= hold_lane[issue_slot];
+      read_slot  <= issue_slot;
+      if (issue_start) begin
+        read_group <= lookup_group;
+      end
     end
   end
 

@@ -34,6 +34,7 @@ module lcas_sink
   output logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
   output logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
   output logic [MEMBERS-1:0]                member_live,
+  output logic [GROUPS-1:0]                 next_stale,
 
   input  logic [MEMBER_W-1:0]               status_index,
   output logic                              status_carrying,
@@ -243,6 +244,38 @@ module lcas_sink
       group_count <= count_sum;
     end
   end
+
+  // ==========================================================================
+  // Words not yet in the next table
+  // ==========================================================================
+  // A word enters the snapshot at the next publish and the next table at the
+  // one after, up to 133 cycles after it arrives. Its group is marked stale
+  // until then, and the aligner holds the group's table change meanwhile.
+  logic [GROUPS-1:0] word_arrives;
+  logic [GROUPS-1:0] word_waiting;
+  logic [GROUPS-1:0] word_sweeping;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      word_arrives[g] = word_valid && (cfg_member_group[word_member] == GROUP_W'(g));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_waiting  <= '0;
+      word_sweeping <= '0;
+    end
+    else if (sweep_publish) begin
+      word_waiting  <= word_arrives;
+      word_sweeping <= word_waiting;
+    end
+    else begin
+      word_waiting  <= word_waiting | word_arrives;
+    end
+  end
+
+  assign next_stale = word_waiting | word_sweeping;
 
   // ==========================================================================
   // Current table

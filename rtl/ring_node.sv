@@ -28,7 +28,7 @@ module ring_node (
   typedef enum logic [2:0] {
     RECEIVE,
     DECIDE,
-    WAIT_IDLE,
+    REQUEST,
     WAIT_ACK,
     SEND
   } state_t;
@@ -90,7 +90,7 @@ module ring_node (
             {frame[4], frame[5], frame[6], frame[7]} <= not_ready_data;
           end
         end
-        WAIT_IDLE: begin
+        REQUEST: begin
           if (!core_ready) begin
             frame[0] <= {frame_write, STATUS_NOT_READY, 5'd0};
             {frame[4], frame[5], frame[6], frame[7]} <= not_ready_data;
@@ -119,8 +119,11 @@ module ring_node (
   // ------------------------------------------------------------------------
   // Node control
   // ------------------------------------------------------------------------
-  // A new request waits for the acknowledge of the last one to fall, which
-  // keeps the handshake four-phase across a reset of either side.
+  // A request is raised without looking at the acknowledge. At least nine
+  // ring_clk cycles lie between a request falling, or a ring reset, and the
+  // next request, while the acknowledge falls within five clk cycles of a
+  // low request and passes its synchronizer in three ring_clk cycles, so
+  // it is always low here.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state       <= RECEIVE;
@@ -138,14 +141,14 @@ module ring_node (
             state <= SEND;
           end
           else begin
-            state <= WAIT_IDLE;
+            state <= REQUEST;
           end
         end
-        WAIT_IDLE: begin
+        REQUEST: begin
           if (!core_ready) begin
             state <= SEND;
           end
-          else if (!access_ack) begin
+          else begin
             state <= WAIT_ACK;
           end
         end
@@ -172,7 +175,7 @@ module ring_node (
     if (!request_rst_n) begin
       access_request <= 1'b0;
     end
-    else if ((state == WAIT_IDLE) && core_ready && !access_ack) begin
+    else if ((state == REQUEST) && core_ready) begin
       access_request <= 1'b1;
     end
     else if ((state == WAIT_ACK) && (access_ack || !core_ready)) begin

@@ -143,6 +143,7 @@ module vcat_rx
   logic [MEMBERS-1:0][MEMBER_W-1:0]  current_rank;
   logic [GROUPS-1:0][6:0]            current_count;
   logic [GROUPS-1:0][6:0]            next_count;
+  logic [GROUPS-1:0]                 next_stale;
   logic [MEMBERS-1:0]                next_carrying;
   logic [MEMBERS-1:0][GROUP_W-1:0]   next_group;
   logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank;
@@ -160,7 +161,6 @@ module vcat_rx
 
   logic                              burst_first_read;
   logic [GROUP_W-1:0]                burst_group;
-  logic                              burst_abort;
 
   // ==========================================================================
   // Register ring
@@ -385,6 +385,7 @@ module vcat_rx
     .next_group          (next_group),
     .next_rank           (next_rank),
     .member_live         (member_live),
+    .next_stale          (next_stale),
     .table_change        (table_change),
     .table_change_group  (table_change_group),
     .group_ready         (group_ready),
@@ -398,8 +399,7 @@ module vcat_rx
     .event_overrun       (event_overrun),
     .event_overrun_group (event_overrun_group),
     .burst_first_read    (burst_first_read),
-    .burst_group         (burst_group),
-    .burst_abort         (burst_abort)
+    .burst_group         (burst_group)
   );
 
   lcas_sink u_lcas (
@@ -427,6 +427,7 @@ module vcat_rx
     .next_group            (next_group),
     .next_rank             (next_rank),
     .member_live           (member_live),
+    .next_stale            (next_stale),
     .status_index          (status_index),
     .status_carrying       (status_carrying),
     .status_ctrl           (status_ctrl),
@@ -502,10 +503,10 @@ module vcat_rx
       track_channel <= '0;
     end
     else begin
-      track_valid[1]   <= burst_first_read && burst_channel_found && !ch_valid[burst_channel] && ch_ready[burst_channel] && !burst_abort;
+      track_valid[1]   <= burst_first_read && burst_channel_found && !ch_valid[burst_channel] && ch_ready[burst_channel];
       track_channel[1] <= burst_channel;
       for (int k = 2; k <= LATENCY; k++) begin
-        track_valid[k]   <= track_valid[k-1] && ch_ready[track_channel[k-1]] && !burst_abort;
+        track_valid[k]   <= track_valid[k-1] && ch_ready[track_channel[k-1]];
         track_channel[k] <= track_channel[k-1];
       end
       if (track_valid[LATENCY]) begin

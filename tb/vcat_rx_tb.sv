@@ -128,6 +128,7 @@ module vcat_rx_tb;
   // ==========================================================================
   int    errors       = 0;
   int    cycle_count  = 0;
+  int    release_cycle = 0;
   string test_name    = "";
 
   function automatic void fail(input string text);
@@ -1049,8 +1050,11 @@ module vcat_rx_tb;
     sched_period = 0;
     sched_burst  = 0;
     sched_random = 1'b0;
+    run_left     = 0;
     member_hold  = 1'b0;
     traffic_on   = 1'b0;
+    gfp_mark_cycle = -1;
+    mst_watch_mask = '0;
     /*verilator unroll_disable*/
     for (int m = 0; m < MEMBERS; m++) begin
       stream_on[m] = 1'b0;
@@ -1092,6 +1096,7 @@ module vcat_rx_tb;
     @(posedge clk);
     #3.3;
     rst_n = 1'b1;
+    release_cycle = cycle_count;
     @(posedge ring_clk);
     #11.9;
     ring_rst_n = 1'b1;
@@ -2496,14 +2501,215 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
+  // spread_edge: a newcomer exactly at the window of the most-delayed member
+  // is accepted, and one beyond it refused
+  // ==========================================================================
+  task automatic test_spread_edge();
+    localparam int G = 5;
+    // SLOW alone is in service, so it sets both R and E, and a newcomer ahead
+    // of it meets the window of R and the spread to E. In stream bytes EDGE
+    // leads SLOW by six frames, exactly 204 payload positions at every byte,
+    // and BEYOND by six frames and two bytes, 205 or 206 positions. Each
+    // round sends BEYOND, EDGE and SLOW in that order, so a newcomer is judged
+    // before SLOW's byte of the same round. SLOW, last in the round, starts a
+    // round before its start round, which its start of 213 allows for.
+    localparam int BEYOND = 40, EDGE = 41, SLOW = 42;
+    int sent;
+    add_member(BEYOND, G, 2, 0);
+    add_member(EDGE, G, 1, 2);
+    add_member(SLOW, G, 0, 6 * FRAME_BYTES + 3);
+    member_refused[BEYOND] = 1'b1;
+    build_tables();
+
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    config_member(SLOW, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    wait_member(SLOW, 1, 1);
+    check_member(SLOW, 1, 1, 0, -1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    mst_watch_value = '0;
+    mst_watch_mask  = 64'(1) << SLOW;
+
+    // beyond the window
+    config_member(BEYOND, G, 1'b1);
+    sent = stream_sent[BEYOND];
+    while (stream_sent[BEYOND] < sent + 8) @(posedge clk);
+    wait_cycles(10);
+    check_member(BEYOND, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    mst_watch_value[BEYOND] = 1'b1;
+    mst_watch_mask[BEYOND]  = 1'b1;
+
+    // exactly at the window, then three frames so that every byte of a frame
+    // is judged
+    config_member(EDGE, G, 1'b1);
+    sent = stream_sent[EDGE];
+    while (stream_sent[EDGE] < sent + 8) @(posedge clk);
+    wait_cycles(10);
+    check_member(EDGE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    mst_watch_mask[EDGE] = 1'b1;
+    sent = stream_sent[SLOW];
+    while (stream_sent[SLOW] < sent + 3 * FRAME_BYTES) @(posedge clk);
+    check_member(EDGE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    check_member(BEYOND, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(SLOW, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    mst_watch_mask = '0;
+  endtask
+
+  // ==========================================================================
+  // k4_boundary: LCAS changes whose last K4 word arrives shortly before the
+  // read position of its group enters the next 16 ms multiframe
+  // ==========================================================================
+  task automatic test_k4_boundary();
+    localparam int G = 2;
+    // B trails A by six frames, exactly the window, and the two alternate at
+    // one byte a cycle. B's K4 word of multiframe k - 1 then completes about
+    // 125 cycles before the table change of k, the least that keeps B within
+    // the window. B is added in multiframe 2 and removed in 3. A pause in the
+    // middle of each multiframe moves the word against the LCAS sink's rank
+    // sweep of 66 cycles, so that both words arrive just after a sweep has
+    // taken its snapshot, the latest case.
+    localparam int A = 20, B = 21;
+    int pauses [4] = '{0, 0, 14, 17};
+    int carrying;
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 6 * FRAME_BYTES);
+    group_lcas[G] = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[A][k] = (k == 1) ? int'(CTRL_NORM) : int'(CTRL_EOS);
+      word_ctrl[B][k] = (k == 1) ? int'(CTRL_EOS) : int'(CTRL_IDLE);
+    end
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    // The stream starts a fixed time after rst_n, so its phase against the
+    // sweep does not depend on how long the ring accesses took.
+    config_channel(0, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_group(G, 1'b1, 1'b1);
+    while (cycle_count < release_cycle + 1000) @(posedge clk);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+
+    /*verilator unroll_disable*/
+    for (int k = 2; k <= 3; k++) begin
+      wait_member(A, k - 1, 16);
+      member_hold = 1'b1;
+      wait_cycles(pauses[k]);
+      member_hold = 1'b0;
+      wait_member(B, k, 8);
+      carrying = (k == 2) ? 2 : 1;
+      if (rs_toggles[G] != k)
+        fail($sformatf("RS-Ack of group %0d toggled %0d times by multiframe %0d, expected %0d",
+                       G, rs_toggles[G], k, k));
+      check_group(G, 1, carrying);
+      check_member(B, 1, 1, 0, carrying - 1, 0, word_ctrl[B][k - 1], 1, mfi_of(k), 0);
+    end
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    expect_delivered(0, 1500);
+    if (sb_first[0] != 0) fail($sformatf("group %0d started at byte %0d, expected 0", G, sb_first[0]));
+  endtask
+
+  // ==========================================================================
+  // skip_latency: bursts that pass ranks of members left out of the order
+  // ==========================================================================
+  task automatic test_skip_latency();
+    localparam int G = 4;
+    localparam int A = 3, B = 12, C = 21;
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    add_member(C, G, 2, 0);
+    build_tables();
+    sb_setup(2, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(2, 1'b1, 1'b0, G);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_member(C, G, 1'b1);
+
+    // The group is enabled once every member holds its first word, so that
+    // reading starts in multiframe 1.
+    while (!member_passed(C, 127, 0)) @(posedge clk);
+    config_group(G, 1'b1, 1'b0);
+    wait_words(2, 100);
+
+    // Every empty rank still takes a lookup, so the stream slows to keep the
+    // aligner ahead once two of the three ranks are empty.
+    sched_rate = 600;
+
+    // B leaves: one empty rank in each position
+    sb_mask(2, 64'(1) << B, 1'b0);
+    config_member(B, G, 1'b0);
+    wait_run(2, 60);
+    sb_strict[2] = 1'b1;
+    wait_words(2, sb_words[2] + 60);
+
+    // C leaves as well: two empty ranks in a row
+    sb_mask(2, 64'(1) << B | 64'(1) << C, 1'b0);
+    config_member(C, G, 1'b0);
+    wait_run(2, 40);
+    sb_strict[2] = 1'b1;
+    wait_words(2, sb_words[2] + 40);
+    if (lcas_mst[A] !== 1'b0 || lcas_mst[B] !== 1'b1 || lcas_mst[C] !== 1'b1)
+      fail($sformatf("lcas_mst of A, B, C = %b%b%b with B and C disabled", lcas_mst[A], lcas_mst[B], lcas_mst[C]));
+
+    // both return within the same table
+    sb_mask(2, '0, 1'b0);
+    config_member(B, G, 1'b1);
+    config_member(C, G, 1'b1);
+    wait_run(2, 60);
+    sb_strict[2] = 1'b1;
+    wait_words(2, sb_words[2] + 60);
+
+    // A stall fills the FIFO and leaves a backlog. Four words then leave, and
+    // the channel stops again while the group reads in back-to-back bursts,
+    // so three of its words are in flight against one check of the FIFO's
+    // room. No word may be discarded.
+    ready_permille[2] = 0;
+    wait_cycles(100);
+    ready_permille[2] = 1000;
+    wait_cycles(4);
+    ready_permille[2] = 0;
+    wait_cycles(40);
+    ready_permille[2] = 1000;
+    wait_words(2, sb_words[2] + 40);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+    check_group(G, 1, 3);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
-  task automatic finish_run();
+  // A run may name several tests separated by commas. Each test starts from
+  // its own power-on reset of both domains.
+  string test_list [$];
+  int    watchdog_limit = 0;
+
+  function automatic void split_tests(input string text);
+    int first;
+    first = 0;
+    /*verilator unroll_disable*/
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == ",") begin
+        if (i > first) test_list.push_back(text.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic end_test();
     channel_summary();
     /*verilator unroll_disable*/
     for (int g = 0; g < GROUPS; g++)
       if (!group_lcas[g] && rs_toggles[g] != 0)
         fail($sformatf("lcas_rs_ack[%0d] of a fixed group toggled %0d times", g, rs_toggles[g]));
+  endtask
+
+  task automatic finish_run();
     $display("FIGURE cycles %0d", cycle_count);
     if (errors == 0) $display("BENCH PASS");
     else begin
@@ -2523,40 +2729,57 @@ module vcat_rx_tb;
     return 70000;
   endfunction
 
+  // Most runs cross the MFI wrap from 31 to 0. core_reset needs an MFI of
+  // 16 or more in its first words.
+  function automatic int first_mfi(input string name);
+    if (name == "core_reset" || name == "registers") return 20;
+    if (name == "lcas" || name == "window")          return 30;
+    if (name == "k4" || name == "k4_boundary")       return 29;
+    if (name == "unmapped")                          return 28;
+    return 31;
+  endfunction
+
   initial begin : watchdog
     #2;
-    repeat (limit_cycles(test_name)) @(posedge clk);
+    repeat (watchdog_limit) @(posedge clk);
     fail($sformatf("watchdog: test %s still running", test_name));
     finish_run();
   end
 
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name)) test_name = "registers";
-    $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+    string text;
+    if (!$value$plusargs("test=%s", text)) text = "registers";
+    split_tests(text);
+    foreach (test_list[i]) watchdog_limit += limit_cycles(test_list[i]);
     if (crc3({5'd1, 24'h0}) != 3'b101 || crc3({5'd5, 6'd3, 4'b0010, 14'h0}) != 3'b010)
       fail("bench CRC-3 does not give the specified examples");
-    reset_bench_state();
-    // Most runs cross the MFI wrap from 31 to 0. core_reset needs an MFI of
-    // 16 or more in its first words.
-    mfi_base = (test_name == "core_reset" || test_name == "registers") ? 20 :
-               (test_name == "lcas" || test_name == "window") ? 30 :
-               (test_name == "k4") ? 29 : (test_name == "unmapped") ? 28 : 31;
-    power_on_reset();
 
-    if      (test_name == "workload")     test_workload();
-    else if (test_name == "lcas")         test_lcas();
-    else if (test_name == "window")       test_window();
-    else if (test_name == "k4")           test_k4();
-    else if (test_name == "bank_burst")   test_bank_burst();
-    else if (test_name == "unmapped")     test_unmapped();
-    else if (test_name == "backpressure") test_backpressure();
-    else if (test_name == "core_reset")   test_core_reset();
-    else if (test_name == "ring_reset")   test_ring_reset();
-    else if (test_name == "registers")    test_registers();
-    else if (test_name == "model_cases")  test_model_cases();
-    else if (test_name == "reconfig")     test_reconfig();
-    else fail($sformatf("unknown test %s", test_name));
+    foreach (test_list[i]) begin
+      test_name = test_list[i];
+      $display("test %s, clk period %0.3f ns", test_name, clk_period_ns);
+      monitor_on = 1'b0;
+      reset_bench_state();
+      mfi_base = first_mfi(test_name);
+      power_on_reset();
 
+      if      (test_name == "workload")     test_workload();
+      else if (test_name == "lcas")         test_lcas();
+      else if (test_name == "window")       test_window();
+      else if (test_name == "k4")           test_k4();
+      else if (test_name == "bank_burst")   test_bank_burst();
+      else if (test_name == "unmapped")     test_unmapped();
+      else if (test_name == "backpressure") test_backpressure();
+      else if (test_name == "core_reset")   test_core_reset();
+      else if (test_name == "ring_reset")   test_ring_reset();
+      else if (test_name == "registers")    test_registers();
+      else if (test_name == "model_cases")  test_model_cases();
+      else if (test_name == "reconfig")     test_reconfig();
+      else if (test_name == "spread_edge")  test_spread_edge();
+      else if (test_name == "k4_boundary")  test_k4_boundary();
+      else if (test_name == "skip_latency") test_skip_latency();
+      else fail($sformatf("unknown test %s", test_name));
+      end_test();
+    end
     finish_run();
   end
 

@@ -282,12 +282,13 @@ def test_spread_refuses_a_lag_beyond_the_least_delayed_member():
     assert not alarm(rx, 1) and not alarm(rx, 9)
 
 
-# C's byte meets B's byte of the slot before, one position older, so the
-# spread seen is one more than the difference of the lags.
-@pytest.mark.parametrize("lead", [40, 41])
+# C's byte meets B's byte of the slot before, one position older, and the
+# spread is taken to the position after it, so it is the difference of the
+# lags.
+@pytest.mark.parametrize("lead", [41, 42])
 def test_spread_edge(lead):
     rx = spread_run({1: 0, 9: 163, 17: -lead})
-    assert alarm(rx, 17) == (163 + lead + 1 > model.WINDOW_BYTES)
+    assert alarm(rx, 17) == (163 + lead > model.WINDOW_BYTES)
     assert not alarm(rx, 1) and not alarm(rx, 9)
 
 
