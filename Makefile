@@ -64,9 +64,10 @@ scan_shift:
 SIGNOFF_OUT ?= build/signoff/vcat_rx
 
 # The global route still overflows, so a whole run carries it on after three
-# rip-up rounds and stops the detailed route after its second pass, on 12
-# threads, to reach a GDS for the sign-off run (runs/route_e3.rst).
-SIGNOFF_ROUTE ?= ROUTE_OVERFLOW_ALLOWED=1 GROUTE_ITERATIONS=3 DROUTE_END_ITER=1 ROUTE_THREADS=12
+# rip-up rounds and stops the detailed route after its first pass, on 14
+# threads, to reach a GDS for the sign-off run in about three hours
+# (runs/route_e3.rst, runs/route_o1.rst).
+SIGNOFF_ROUTE ?= ROUTE_OVERFLOW_ALLOWED=1 GROUTE_ITERATIONS=3 DROUTE_END_ITER=0 ROUTE_THREADS=14
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; scripts/run_checks.sh \
