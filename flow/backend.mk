@@ -103,7 +103,8 @@ finish: droute
 views: finish
 	@$(STAGE) views $(FLOW_BUILD)/views \
 	  $(FLOW_BUILD)/final/vcat_rx.odb $(FLOW_BUILD)/final/vcat_rx.spef flow/views.tcl $(SDC_FILES) -- \
-	  sh -c 'VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl && VIEW_CORNER=fast $(RUN_OPENROAD) flow/views.tcl \
+	  sh -c 'VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl && VIEW_CORNER=typ $(RUN_OPENROAD) flow/views.tcl \
+	    && VIEW_CORNER=fast $(RUN_OPENROAD) flow/views.tcl \
 	    && cp $(FLOW_BUILD)/final/vcat_rx.v $(FLOW_BUILD)/final/vcat_rx.spef $(FLOW_BUILD)/final/vcat_rx.gds \
 	      $(SDC_FILES) $(FLOW_BUILD)/views/'
 	@ls $(FLOW_BUILD)/views
