@@ -59,6 +59,14 @@ e5    11:40  e3 with channel B 211 um             repair        -0.187    -0.66 
 d3e   11:13  g3e, detailed route, passes 0 and 1  detailed      --        --        --      106,903   538,518  5.94 m of wire, 12 threads
 f3e   13:33  d3e, clock nets renamed, finish      GDS           -1.315    -234.9    -0.170  --        --       final checks, SPEF, GDS
 s2    13:36  f3e, whole sign-off run, --record    sign-off      -1.727    -499.2    -0.087  --        129,910  FAIL on 16 stale rows, 7 open
+o0    15:45  frozen RTL, outline on scan netlist  global route  +0.026    -0.0      +0.099  87,401    --       72.9 % of capacity
+o1    15:37  read ports, port-1 clock held low    global route  -0.010    -0.0      +0.097  57,916    --       68.6 % of capacity
+o2    16:04  o1 with routability-driven place     global route  -0.066    -0.3      +0.090  61,177    --       71.6 % of capacity
+o1a   16:33  o1, adjustments .3 .3 .1 .05         global route  --        --        --      62,165    --       70.9 % of capacity
+o1b   16:33  o1, adjustments .2 .3 .2 .05         global route  --        --        --      60,108    --       70.3 % of capacity
+o1c   16:33  o1, adjustments .2 .2 .1 .1          global route  --        --        --      46,663    --       65.0 % of capacity
+g50   16:14  o1, groute with 50 rounds            global route  -2.743    -1807.0   -0.658  115,197   --       79.5 % of capacity
+o3    16:44  o1 with write-buffer strips          placement     -0.105    -1.84     +0.067  --        --       58.09 % placed, stopped
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -80,6 +88,8 @@ The records behind the table:
   the rip-up rounds of a route that is carried on with overflow.
 - route_e3.rst: d3e, f3e and s2, the route of e3 carried on to a GDS and
   the whole sign-off run on it.
+- route_o1.rst: o0 to o3 and g50, the restated outline, the status read
+  ports and the route trials that followed, on 6 threads (g50 on 2).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair
