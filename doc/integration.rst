@@ -27,15 +27,22 @@ View          Contents
 ============  ==================================================================
 GDS           full layout, macros included
 LEF           outline, pins, met1 to met4 obstruction, met5 power straps
-Liberty       timing model at the slow and the fast corner, one corner a file
+Liberty       timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
+              corner a file, each written in a session of its own
 Netlist       final Verilog netlist with scan inserted
-SPEF          parasitics at the slow (max RC) and the fast (min RC) corner
+SPEF          parasitics of the platform's extraction rules, one file for every
+              corner
 SDC           constraints of the func mode and of the shift mode
 ============  ==================================================================
 
 The slow corner is ss at 1.60 V and 100 C, with 5% OCV. The SRAMs have
 typical-corner Liberty only, so every figure at the SRAM pins, and the
-macro part of the block's Liberty, is an estimate.
+macro part of the block's Liberty, is an estimate. Each timing model holds
+the block's arcs from its ports to its port registers and from them to its
+ports, with the propagated clock tree, the constraints of the func mode and
+the extracted parasitics. It is written with no driving cell on the inputs,
+so its tables take the input slew that the top gives. The shift mode has no
+model: the top times scan from the netlist and SPEF.
 
 
 2  Port budgets

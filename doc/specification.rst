@@ -515,21 +515,21 @@ and GROUPS is 12, the value nearest the estimate.
 
 The estimate of 36,000 cells scaled with the group count, while most of the
 state scales with the member count, the banks and the channels. GROUPS 12
-gives about 63,000 cells, which is the corrected estimate. The flip-flops of
-the present netlist (62,692 cells, 14,515 flip-flops) are listed by source
-in the following table.
+gives about 63,000 to 64,000 cells, which is the corrected estimate. The
+flip-flops of the present netlist (64,058 cells with the nine SRAMs, 14,618
+flip-flops) are listed by source in the following table.
 
 =================================================  ===========
 Source                                             Flip-flops
 =================================================  ===========
-LCAS tables, 64 members (received, snapshot,       4,964
+LCAS tables, 64 members (received, snapshot,       4,988
 next and current tables, rank counts)
 Bank write buffers, 8 banks                        2,704
 Channel FIFOs, 8 channels                          2,201
 Register bank (configuration, CRC and group        1,611
 counters)
 Aligner group entries, 12 groups                   912
-Overhead extractor, GFP ingress and the rest       2,123
+Overhead extractor, GFP ingress and the rest       2,202
 =================================================  ===========
 
 The status multiplexers of the register bank, a large part of the
