@@ -194,7 +194,12 @@ The table is a flip-flop array of GROUPS entries with a bypass of its own
 write, so a byte sees the update of the byte in the previous cycle. The
 member search that follows the sequence order keeps a look-ahead copy of
 its 64 hits in flip-flops, so the decision to end a burst comes from
-registered hits instead of a live search.
+registered hits instead of a live search. The look-ahead search is made
+both for rank 0 and for the rank after the cursor's, and the rank wrap,
+which comes late through the group's carrying count, only selects one of
+the two results. The OR of the selected hits decides in the same cycle
+whether the reads of a burst start, as described below, so it cannot wait
+for the wrap.
 
 The third is the read-to-channel latency. Without backpressure the first
 byte of an aligner read must reach its output channel within five cycles.

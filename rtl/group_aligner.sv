@@ -972,25 +972,39 @@ module group_aligner
   endfunction
 
   logic [MEMBERS-1:0]     search_hit;
+  logic [MEMBERS-1:0]     wrap_hit;
+  logic [MEMBERS-1:0]     step_hit;
   logic [MEMBERS-1:0]     ahead_hit;
   logic [MEMBERS-1:0]     ahead_hit_held;
   logic                   search_live;
-  logic                   ahead_use_next;
+  logic                   wrap_use_next;
+  logic                   ahead_found;
   logic [MEMBER_W-1:3]    ahead_member;
   logic [BANKS-1:0]       ahead_bank;
   logic [MEMBER_W-1:3]    lookup_member;
   logic [BANKS-1:0]       lookup_bank;
 
-  assign ahead_use_next = cursor_pending || step_enters;
-
   assign search_hit = member_hits(cursor_pending, lookup_group_id, cursor_rank,
-                                  current_live, current_group, current_rank,
-                                  next_live, next_group, next_rank);
-  assign ahead_hit  = member_hits(ahead_use_next, lookup_group_id, step_rank,
                                   current_live, current_group, current_rank,
                                   next_live, next_group, next_rank);
 
   assign search_live = |search_hit;
+
+  // The second search is made for both outcomes of the rank wrap, rank 0
+  // and the rank after the cursor's, and rank_wrap only selects the result.
+  // The wrap comes late through the carrying count, while the OR of the
+  // hits must still start the bank reads in this cycle.
+  assign wrap_use_next = cursor_pending || (index_wrap && lookup_frame_enters);
+
+  assign wrap_hit = member_hits(wrap_use_next, lookup_group_id, '0,
+                                current_live, current_group, current_rank,
+                                next_live, next_group, next_rank);
+  assign step_hit = member_hits(cursor_pending, lookup_group_id, lookup_rank_step,
+                                current_live, current_group, current_rank,
+                                next_live, next_group, next_rank);
+
+  assign ahead_hit   = rank_wrap ? wrap_hit : step_hit;
+  assign ahead_found = rank_wrap ? (|wrap_hit) : (|step_hit);
 
   // The second search keeps its raw hits, so its OR and encoding fall in
   // the next cycle, ahead of the burst control.
@@ -1055,8 +1069,8 @@ module group_aligner
   // the next lookup finds the fourth byte, and then run in four consecutive
   // cycles, so the word reaches its channel in cycle 5 also when the
   // lookups passed empty ranks. Each found byte waits in the hold entry of
-  // its slot. The OR of the look-ahead hits is taken in the search cycle
-  // here, but it feeds only the issue registers.
+  // its slot. The first lookup of a burst never starts the reads, so the
+  // found count is taken from the registered hits alone.
   logic [3:0][BANKS-1:0]       hold_bank;
   logic [3:0][BANK_ADDR_W-1:0] hold_row;
   logic [3:0][1:0]             hold_lane;
@@ -1064,7 +1078,7 @@ module group_aligner
   logic                        issue_busy;
   logic [1:0]                  issue_slot;
 
-  assign issue_start = burst_continues && ((engine_slot + 2'(lookup_live)) == 2'd3) && (|ahead_hit);
+  assign issue_start = engine_busy && burst_continues && ((engine_slot + 2'(ahead_live)) == 2'd3) && ahead_found;
 
   always_ff @(posedge clk) begin
     if (match_valid) begin
