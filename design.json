@@ -61,7 +61,7 @@
       "+test=lcas,k4_boundary",
       "+test=window,spread_edge",
       "+test=k4,skip_latency",
-      "+test=bank_burst",
+      "+test=bank_burst,rank_zero",
       "+test=unmapped",
       "+test=backpressure",
       "+test=core_reset",

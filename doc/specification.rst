@@ -823,9 +823,9 @@ from them by an engineer other than the RTL's author, sees only the ports,
 and has the tests listed in the following table. The bench allows twelve
 runs, so a run may name several tests, each starting from its own reset of
 both domains: ``lcas`` runs with ``k4_boundary``, ``window`` with
-``spread_edge`` and ``k4`` with ``skip_latency``. These three tests take
-about 65,000 of the bench's 933,000 cycles, and all runs must take under
-40 s together.
+``spread_edge``, ``k4`` with ``skip_latency`` and ``bank_burst`` with
+``rank_zero``. These four tests take about 125,000 of the bench's 993,000
+cycles, and all runs must take under 40 s together.
 
 ===================  ==============================================================
 Test                 Purpose
@@ -847,6 +847,8 @@ Test                 Purpose
                      boundary of its group
 ``skip_latency``     bursts past ranks of members that left, FIFO room with three
                      words in flight
+``rank_zero``        high-numbered members at rank 0 whose group ends a multiframe
+                     on an empty rank and reads the next table within a burst
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

@@ -2682,6 +2682,80 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
+  // rank_zero: high-numbered members at SQ 0 while their groups' read
+  // positions enter the next 16 ms multiframe
+  // ==========================================================================
+  task automatic test_rank_zero();
+    // The member of the last rank is disabled late in multiframe 1, so the
+    // read position leaves the multiframe on an empty rank in mid-burst. The
+    // lookup of that rank then searches the next table for rank 0, and the
+    // member found there is the next byte of the same burst.
+    int stayers [3] = '{46, 50, 61};
+    int leavers [3] = '{7, 19, 34};
+    int groups  [3] = '{5, 2, 8};
+    bit crossed;
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      add_member(stayers[i], groups[i], 0, 0);
+      add_member(leavers[i], groups[i], 1, 0);
+    end
+    build_tables();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) sb_setup(i, KIND_GROUP, groups[i], 1'b1, RULE_EXACT, 0);
+
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      config_channel(i, 1'b1, 1'b0, groups[i]);
+      config_member(stayers[i], groups[i], 1'b1);
+      config_member(leavers[i], groups[i], 1'b1);
+      config_group(groups[i], 1'b1, 1'b0);
+    end
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+
+    // About 500 read positions before the end of multiframe 1. Each stayer
+    // then takes two lookups a byte, so the stream slows to 0.3 bytes a
+    // cycle.
+    wait_member(stayers[0], 1, 30);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      sb_mask(i, 64'(1) << leavers[i], 1'b0);
+      config_member(leavers[i], groups[i], 1'b0);
+      stream_on[leavers[i]] = 1'b0;
+    end
+    sched_rate = 300;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      wait_run(i, 20);
+      sb_strict[i] = 1'b1;
+      if (sb_position[i] > 2 * MF_POSITIONS - 200)
+        fail($sformatf("group %0d in order only from position %0d, too late in multiframe 1", groups[i], sb_position[i]));
+    end
+
+    // into multiframe 2 with every byte checked
+    crossed = 1'b0;
+    while (!crossed) begin
+      wait_cycles(8);
+      crossed = 1'b1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++) crossed &= (sb_position[i] >= 2 * MF_POSITIONS + 64);
+    end
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 3; i++) begin
+      if (!sb_synced[i] || sb_resync_position[i] >= 2 * MF_POSITIONS - 100)
+        fail($sformatf("group %0d not in order across multiframes 1 and 2 (from position %0d)",
+                       groups[i], sb_resync_position[i]));
+      check_group(groups[i], 1, 1);
+      check_counter(ADDR_GRP_OVERRUN + 16'(groups[i]), 0);
+      check_counter(ADDR_GRP_DISCARD + 16'(groups[i]), 0);
+      if (lcas_mst[stayers[i]] !== 1'b0 || lcas_mst[leavers[i]] !== 1'b1)
+        fail($sformatf("lcas_mst of members %0d and %0d = %b%b", stayers[i], leavers[i],
+                       lcas_mst[stayers[i]], lcas_mst[leavers[i]]));
+    end
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   // A run may name several tests separated by commas. Each test starts from
@@ -2726,6 +2800,7 @@ module vcat_rx_tb;
     if (name == "model_cases") return 200000;
     if (name == "k4")         return 120000;
     if (name == "bank_burst") return 90000;
+    if (name == "rank_zero")  return 90000;
     return 70000;
   endfunction
 
@@ -2777,6 +2852,7 @@ module vcat_rx_tb;
       else if (test_name == "spread_edge")  test_spread_edge();
       else if (test_name == "k4_boundary")  test_k4_boundary();
       else if (test_name == "skip_latency") test_skip_latency();
+      else if (test_name == "rank_zero")    test_rank_zero();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
