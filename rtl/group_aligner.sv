@@ -555,12 +555,14 @@ module group_aligner
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      logic active;
-      logic settled;
-      logic table_wait;
+      logic                active;
+      logic                settled;
+      logic                table_wait;
+      logic [FRAME_W-1:0]  frame;
+      frame      = read_frame[g];
       active     = cfg_group_enable[g] && !recent[g];
       settled    = running[g] && lag_ready[g] && !lag_over[g];
-      table_wait = next_stale[g] && (change_pending[g] || ((read_frame[g][6:0] == 7'h7F) && (read_index[g] >= CHANGE_REACH)));
+      table_wait = next_stale[g] && (change_pending[g] || ((frame[6:0] == 7'h7F) && (read_index[g] >= CHANGE_REACH)));
       request_start[g]   = active && ref_valid[g] && !running[g];
       request_overrun[g] = active && running[g] && lag_over[g];
       request_change[g]  = active && settled && change_pending[g] && !table_wait;
