@@ -67,6 +67,7 @@ o1b   16:33  o1, adjustments .2 .3 .2 .05         global route  --        --    
 o1c   16:33  o1, adjustments .2 .2 .1 .1          global route  --        --        --      46,663    --       65.0 % of capacity
 g50   16:14  o1, groute with 50 rounds            global route  -2.743    -1807.0   -0.658  115,197   --       79.5 % of capacity
 o3    16:44  o1 with write-buffer strips          placement     -0.105    -1.84     +0.067  --        --       58.09 % placed, stopped
+s3    17:17  make signoff, clean clone, 4f2c74e   sign-off      -3.323    -814.2    -0.180  70,927    83,246   FAIL on record, 7 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -90,6 +91,8 @@ The records behind the table:
   the whole sign-off run on it.
 - route_o1.rst: o0 to o3 and g50, the restated outline, the status read
   ports and the route trials that followed, on 6 threads (g50 on 2).
+- signoff_s3.rst: s3, the first whole make signoff in a clean clone, on
+  14 threads, and its checks one by one.
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair

@@ -10,7 +10,12 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Placed layout of e3](runs/layout_place.png)
+![Routed layout of run s3, standard cells by unit](runs/layout_units_s3.png)
+
+The picture shows the routed block of run s3 with its standard cells
+coloured by unit: LCAS sink red, aligner and write buffers blue, register
+ring and bank green, word switch and channel FIFOs orange, overhead
+extractor purple, SRAMs grey.
 
 The specification is doc/specification.rst, the port and register datasheet
 doc/interface.rst, the integration notes doc/integration.rst and the review
@@ -18,86 +23,66 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**. The RTL is complete at full size and frozen,
-the floorplan with the middle macro row at the core edges (e3) places
-within the timing target, and the planned clock tree meets its limits. The
-global route still leaves 106,903 overflow, so the routed layout and GDS
-behind these figures come from a route carried on with overflow, and the
-whole sign-off run (s2) lists every miss of that layout.
+vcat_rx is **not signed off**, in either revision. The global route of the
+block does not converge on met1 to met4: the best bounded route (run o1)
+leaves 57,916 overflow at 68.6 % of the capacity, and 50 rip-up rounds
+raise it to 115,197 (runs/route_o1.rst). Every layout figure below
+therefore comes from a route carried on with overflow, and the routing,
+antenna, DRC, LVS, slack and slew checks fail on its shorts. The timing ECO
+revision is not yet run for the record.
 
-RTL freeze: the RTL of commit 5231969 is frozen. The routing runs of this
-pass called for a change of the macro arrangement, not of the RTL
-(runs/floorplan_e3.rst). Its outline, for the limits, is listed in the
-following table (specification section 6.1).
+The figures of this README come from the whole run s3, `make signoff` in a
+clean clone of commit 4f2c74e on 14 threads (17:17 to 19:57 UTC,
+runs/signoff_s3.rst), except where a row names a trial. Later commits
+changed the RTL twice: 9671bb8 takes a setup regression of the functional
+fixes off the read-start path (-1.285 ns after repair in s3, -0.030 ns in
+trial tfix), and 43511fa rewrites one part-select that Icarus refused, which
+made the four-state check of s3 fail to compile. Neither has been through a
+whole run.
 
-| Figure | Value |
-|---|---|
-| Core | 2,432.02 x 1,623.84 um (3.9492 mm2), width to height 1.498 |
-| Die | 2,455.94 x 1,639.48 um, 4.0265 mm2 |
-| Starting utilization | 47.96 % of the core less the macros (687,280 um2 of cells, 23,620 um2 of taps) |
+Closed:
 
-From now on an RTL change needs a reason from a report, a review or a
-failing test, and CI runs coverage.
+- The outline restated on the scan-mapped netlist of the frozen RTL: core
+  2,478.02 x 1,672.80 um, die 2,501.94 x 1,688.44 um (4.2244 mm2, goal
+  4.24 mm2), 47.99 % starting utilization (specification section 6.1). The
+  floorplan check binds 47.5 to 48.5 % on the frozen netlist and fails the
+  old outline at 54.08 %; the present netlist starts at 48.79 % in the same
+  outline.
+- The status reads through indexed, registered ports beside each table,
+  with their review (design review section 4, G1 to G11; G1, G2 and G5
+  open), and the banks' unused port-1 clock held low. Together with the
+  outline they took the bounded route's overflow from 107,224 to 57,916.
+- The four functional misses, each with a directed test and a fix at its
+  cause: latency on every burst (skip_latency), a K4 word at the 16 ms
+  boundary (k4_boundary), the spread at the window's edge (spread_edge), and
+  ring_node's unreachable branch, removed with its reason. A further test
+  (rank_zero) catches the two mutants that the fixes left alive.
+- Bench 16 of 16 items (12 runs), coverage 100 % of lines and branches,
+  mutants 30 of 30 and 20 of 20, model tests 66 of 66.
+- The planned size corrected to about 63,000 cells (specification 5.7); the
+  row synth_cells left signoff/pending.
+- In s3: function, gate-level simulation on the final netlist, equivalence,
+  crossings, structure, placement, macros, grid, power, IR, parasitics,
+  corners and the constraint checks pass; scan shift through all nine
+  chains of the final netlist passes; the clock tree meets 3.5 ns and 0.6 ns
+  (3.499 ns and 0.414 ns on clk).
 
-Closed: the specification and interface datasheet with the review findings
-R1 to R9, the cases S1 to S3 and the review F1 to F6 of the floorplan
-change, the Python reference model (66 tests), both Murphi models, the
-full-size RTL (GROUPS 12), the self-checking testbench (12 runs, all
-passing, 100 % of lines and 99.49 % of branches), the mutant check (30 of
-30 and 20 of 20 caught), the four-state reset check, the scan shift
-simulation of all nine chains, placed timing within 5 % of the period, the
-planned clock tree within 3.5 ns and 0.6 ns, setup and hold after the tree
-and repair at both corners, and the flow from synthesis to GDS and the
-hand-off views, run stage by stage.
+Open, each with its row in signoff/pending:
 
-Open, with their records in runs/:
-
-- Routing: e3's global route leaves 106,903 overflow after three rip-up
-  rounds (81.3 % of the met1 to met4 capacity), in channel B above the
-  context SRAM. The route carried on to the GDS has 538,518 router
-  violations, 86 % of them shorts (runs/route_e3.rst), so routing, DRC,
-  LVS and antennas fail, and the slack and slew of that layout are no
-  measure of the design.
-- The whole sign-off run s2 on that layout: the function, equivalence,
-  crossing, structure, placement, macro, grid, power, IR, parasitics,
-  corners, constraint and gate-level checks pass; routing, antennas,
-  slack (setup -1.727 ns, hold -0.087 ns), electrical (11,610 slew
-  misses) and clock slew at tt_025C_1v80 (172.75 ps against 150 ps at 73
-  sinks) fail, each listed in signoff/pending. DRC finds 129,910 markers (most of them
-  met1 and met2 spacing) and LVS 1,237 shorts, VPWR with VGND among them,
-  and 245,759 places where a wire touches an SRAM's inner met1, where the
-  carried-on route crossed the macros. The verdict was SIGNOFF FAIL
-  because 16 rows of signoff/pending from the run without a layout no
-  longer had a miss under them. Those rows are removed, and every miss of
-  s2 has a row.
-- `make signoff` has not run end to end on the committed scripts. The e3
-  figures come from a separate checkout whose scripts differ in comments,
-  in naming and in how route settings are passed, and the clock nets of
-  its routed database were renamed by a one-off script before the finish
-  stage (runs/route_e3.rst, section 4); the tree script now names them.
-- The e3 floorplan's read-port pins on the core edges (review finding F2)
-  are reached only through the margin between core and die. The
-  carried-on route gave every net wires, but a clean route has not shown
-  them reached.
-- The synthesized netlist has 62,841 cells against the planned 36,000,
-  within the ceiling of 72,000 and the sign-off's size bar.
-- Known weaknesses: the latency assertion is released for bursts with a
-  skipped member; a K4 word within about 130 cycles of its group's 16 ms
-  boundary applies one multiframe late; the spread is measured one byte
-  larger than the true delay difference; ring_node's branch for a
-  WAIT_IDLE with the acknowledge still high is unreachable at the
-  specified clocks and stays uncovered.
-- The ECO revision has not been started.
-
-The flow and sign-off figures come from the e3 runs (runs/floorplan_e3.rst,
-runs/route_e3.rst) and the whole sign-off run s2, whose figures are in
-runs/signoff.csv (written by `signoff run --record`). They were made in a
-separate checkout of commit 7e7a960 that held the floorplan, pin and route
-scripts of commits 620386b and 40eaf71 in an earlier wording. s2 ran from
-this checkout, started on commit 9524104; only scripts/check_floorplan.tcl
-changed while it ran, and the documents after it. The bench,
-coverage and mutant figures come from CI. vcat_rx is one hardened level,
-so flat timing across a hierarchy does not apply.
+- Routing: the bounded route of s3 leaves 70,927 overflow, and one
+  detailed-route pass leaves 355,209 violations. The overflow is local
+  demand in the densest logic (the LCAS tables, the register bank and the
+  aligner at the corners of the opening), not the long buses of e3.
+  Routability-driven placement, shifted layer adjustments and write buffers
+  placed at their banks were tried and raised it (runs/route_o1.rst).
+- On that layout: antennas (944 nets), DRC, LVS (shorts, and wires into
+  the SRAMs' met1 where the route crosses them), setup -3.323 ns and hold
+  -0.180 ns, 11,552 slew misses at ss_100C_1v60, and clock slew at
+  tt_025C_1v80 (157.59 ps against 150 ps at 14 pins).
+- The timing ECO revision: its scripts and configuration are written and
+  tried on a routed base (runs/eco_trial.rst), but not run by make signoff.
+- Review findings F2 (pins reached through the core-die margin; the banks'
+  clk1 is now held low), F4, G1, G2 and G5.
 
 ## Targets and results
 
@@ -106,28 +91,29 @@ the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | placed WNS -0.048 ns; +0.015 ns after the tree and repair; -1.727 ns at sign-off on the layout with shorts | e3, s2 |
-| Hold, ff -40 C 1.95 V | no violation | +0.096 ns after the tree and repair (0.1 ns margin); -0.087 ns at 17 endpoints at sign-off | e3, s2 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s2 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions checks pass | s2 |
-| Clock insertion delay | under 3.5 ns | 3.377 ns (clk); 1.335 ns (ring_clk) | e3 |
-| Clock skew | under 0.6 ns | 0.384 ns (clk); 0.145 ns (ring_clk) | e3 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks | s2 |
-| Outline | 3:2, 48 % starting utilization | core 2432.02 x 1623.84 um, 47.96 % | e3 |
-| Die | from the outline | 2455.94 x 1639.48 um, 4.0265 mm2 | e3 |
-| Placed utilization | about 68 % final | 65.00 % after placement | e3 |
-| Routing | met1 to met4, no overflow, no violation | 106,903 overflow; 538,518 router violations | g3e, d3e |
-| Signal layers | met1 to met4 | met1 to met4, no signal wire above met4 | s2, targets |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,800, seven of 1,799 and 92; the shift simulation of the final netlist passes (114 s) | s2 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s2 |
-| Cells | about 36,000, ceiling 72,000 | 62,841 synthesized | e3 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 (three times line rate) | workload run |
-| Bench | every run passes | 12 of 12 pass on the RTL; every run passes on the final netlist | CI, s2 |
-| Coverage | 90 % of lines and branches | 100 % of lines, 99.49 % of branches | s2 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -1.285 ns after the tree and repair, -3.323 ns at sign-off on the layout with shorts; -0.030 ns after repair on commit 9671bb8 | s3, tfix |
+| Hold, ff -40 C 1.95 V | no violation | +0.094 ns after repair; -0.180 ns at 66 endpoints at sign-off | s3 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s3 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s3 |
+| Clock insertion delay | under 3.5 ns | 3.499 ns (clk), 0.810 ns (ring_clk) | s3 |
+| Clock skew | under 0.6 ns | 0.414 ns (clk), 0.045 ns (ring_clk) | s3 |
+| Clock pin slew at tt | 150 ps | 157.59 ps at 14 of 14,618 pins | s3 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks | s3 |
+| Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s3 |
+| Placed utilization | about 68 % final | 59.1 % after placement | s3 |
+| Routing | met1 to met4, no overflow, no violation | 70,927 overflow (57,916 in o1); 355,209 violations after one pass | s3, o1 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s3 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s3 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s3 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 64,058 synthesized (64,956 on commit 9671bb8) | s3, tfix |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s3 |
+| Bench | every run passes | 16 of 16 items | s3, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | CI |
 | Mutants | 85 % of 30, 70 % of 20 in control | 30 of 30, 20 of 20 | CI |
-| Power | estimate of about 68 mW | 162.9 mW in the sustained run at tt_025C_1v80, 83.2 mW of it in the SRAMs (an estimate) | s2 |
-| Static IR drop | 3 % per rail | 0.28 % on VPWR and VGND (5.1 mV at that power, an estimate) | s2 |
-| DRC and LVS | clean | 129,910 DRC markers; 1,237 shorts and 245,759 wires into SRAM met1 | s2 |
+| Power | estimate of about 68 mW | 144.0 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 29.0 mW clock tree cells, 50.2 mW other logic (an estimate) | s3 |
+| Static IR drop | 3 % per rail | 0.25 % on VPWR, 0.26 % on VGND (an estimate) | s3 |
+| DRC and LVS | clean | 83,246 DRC markers; 1,249 shorts and 195,512 wires into SRAM met1 | s3 |
 
 ## Tools
 
