@@ -11,6 +11,7 @@ export NUM_CORES
 
 include flow/flow.mk
 include flow/backend.mk
+include eco/eco.mk
 
 .PHONY: check function test-model early check_targets model reset_xcheck scan_shift signoff
 
@@ -58,9 +59,11 @@ scan_shift:
 # Whole sign-off, outside CI
 # ----------------------------------------------------------------------------
 # Rebuilds every stage whose inputs changed, down to the GDS, then runs the
-# project's own checks and the whole sign-off run, and writes the summary
-# that the README's table is taken from. Every step runs even when an
-# earlier one fails.
+# project's own checks and the whole sign-off run of the base, then the
+# timing ECO on the routed base with its change count, clock-cell comparison
+# and sign-off run, and writes the summary that the README's table is taken
+# from. The ECO reads the base run's parasitics. Every step runs even when
+# an earlier one fails.
 SIGNOFF_OUT ?= build/signoff/vcat_rx
 
 # The global route still overflows, so a whole run carries it on after three
@@ -78,6 +81,10 @@ signoff:
 	  "scan"    "$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final/vcat_rx.v" \
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \
 	  "signoff" "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)" \
+	  "eco"         "$(MAKE) --no-print-directory eco $(SIGNOFF_ROUTE)" \
+	  "eco_count"   "$(MAKE) --no-print-directory eco_count $(SIGNOFF_ROUTE)" \
+	  "clock_cells" "$(MAKE) --no-print-directory clock_cells $(SIGNOFF_ROUTE)" \
+	  "eco_signoff" "signoff run signoff/vcat_rx_eco.toml -j $(THREADS) --out build/signoff/vcat_rx_eco" \
 	  > build/signoff/steps.log 2>&1 || status=1; cat build/signoff/steps.log; \
 	  $(PYTHON) scripts/signoff_summary.py --report $(SIGNOFF_OUT)/report.json \
 	    --log build/signoff/steps.log --out build/signoff/summary.txt || status=1; \

@@ -89,7 +89,7 @@ Edge and part             Direction of order      Pins, in order
 ========================  ======================  ==================================================
 west, beside channel A    north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
                                                   mbr_data
-west, lower end (base)    north to south          for s = 0, 1, 2: gfp_valid[s], gfp_data[8s+7:8s]
+west, lower end (base)    north to south          gfp_valid[2:0], gfp_data[23:0]
 south, west end (ECO)     west to east            the same as the base, in the same order
 east, beside channels     north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
                                                   ch_data[32c+31:32c]

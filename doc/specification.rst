@@ -807,9 +807,10 @@ unchanged and proven equivalent. Macros and clock cells keep their places
 and sizes, no cell is added to the clock tree, and no flip-flop is added.
 At most 4% of the standard cells of the base database may be added, moved
 or resized, counted on the routed base database's standard cells other
-than fill and decap, taps included (3,927 of e3's 98,177 placed cells). A
-script reports that count and
-compares the clock cell lists of the two databases, which must be equal.
+than taps, fill and decap (3,233 of the 80,844 such cells of e3's routed
+database). scripts/eco_count.py reports that count, and
+scripts/clock_cells.py compares the clock cells and macros of the two
+databases, which must be equal.
 The base is signed off to its own budgets, and the work is complete when the
 ECO revision passes at the ECO budgets.
 
