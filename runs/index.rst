@@ -93,6 +93,8 @@ The records behind the table:
   ports and the route trials that followed, on 6 threads (g50 on 2).
 - signoff_s3.rst: s3, the first whole make signoff in a clean clone, on
   14 threads, and its checks one by one.
+- eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
+  on 4 threads.
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair

@@ -115,6 +115,24 @@ the measured figure and the run that gave it.
 | Static IR drop | 3 % per rail | 0.25 % on VPWR, 0.26 % on VGND (an estimate) | s3 |
 | DRC and LVS | clean | 83,246 DRC markers; 1,249 shorts and 195,512 wires into SRAM met1 | s3 |
 
+## ECO revision
+
+The timing ECO moves the gfp\_ pins to the west end of the south edge and
+repairs the block at the ECO budgets (gfp\_ 6.0 ns, ch\_ 6.6 ns) on the
+routed base, with the RTL unchanged. It has run only as a trial, in two
+rounds on e3's routed base (runs/eco_trial.rst), as listed in the following
+table.
+
+| Figure | Limit | Trial |
+|---|---|---|
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.796 ns |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -0.011 ns at 1 of 264 |
+| ch_ready, setup at ss | 6.6 ns budget | -1.374 ns at 77 endpoints (FIFO clock-gate enables) |
+| Hold at ff, these ports | no violation | +0.189 ns |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 187 of 80,844 (0.231 %) |
+| Clock cells and macros | equal to the base | equal (1,344 clock cells, 9 macros) |
+| Frozen logic, clock tree, outline | kept | frozen check passes |
+
 ## Tools
 
 The sign-off tool `signoff` (version 1.6d) is required: the project's
