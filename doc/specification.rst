@@ -616,8 +616,10 @@ The macros stand in three rows. The north and south rows hold three banks
 each, flush with the core edges and 27.6 um apart. The middle row is flush
 with both side edges: bank 7 at the west edge, the context SRAM one gap
 east of it, and bank 3 at the east edge. Its free width is one opening of
-558 um between the context SRAM and bank 3, which joins channels A and B
-near the middle of the block. The placement is listed in the following
+604.4 um between the context SRAM and bank 3, which joins channels A and B
+near the middle of the block. In the outline of section 6.1 channel A is
+211.1 um high, channel B 212.1 um, and the strips beside rows N and S are
+188.1 um wide. The placement is listed in the following
 table. In R0 port 0 of every macro is on its south edge.
 
 =====  ===========  =========  ===========  ===============================
