@@ -136,3 +136,10 @@ seconds on an idle machine: function 334 s, model 7 s, xcheck 2 s, place
 The first such run, on commit 0fce2ef, failed its placement step because
 the chain report was written to a folder that only a placed build has; the
 fix is in commit 2fc980f.
+
+On commit 0785101, with the read ports, the functional fixes, the timing
+fix and the ECO scripts, it passed in 13 minutes 57 seconds beside other
+runs: function 330 s (bench 16 of 16 items, coverage 1,264 of 1,264 lines
+and 412 of 412 branches, mutants 30 of 30 and 20 of 20), model 5 s, xcheck
+2 s, place 385 s, early 106 s and targets 9 s. The commits after it change
+documents and run records only.
