@@ -62,8 +62,8 @@
       "+test=window,spread_edge",
       "+test=k4,skip_latency",
       "+test=bank_burst,rank_zero",
-      "+test=unmapped",
-      "+test=backpressure",
+      "+test=unmapped,group_range",
+      "+test=backpressure,group_move",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=registers",

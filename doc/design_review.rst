@@ -340,20 +340,31 @@ change brought into view, are listed in the following table.
        field holds up to 31) is not ruled out by the datasheet, and the
        aligner's group table would be indexed out of range.
      - high
-     - None yet. The LCAS sink already refuses such a member
-       (group_exists). The aligner's byte check has not been read for
-       it, and no run configures such a member during traffic.
-     - a registers run with group 31 during traffic
-     - open
+     - Interface section 5.1 now says that such a member takes part in
+       no group. The aligner's byte check was read for it: the byte takes
+       part only when its group exists, and the reference and earliest
+       position are written only for an existing group, so the
+       out-of-range reads beside the check are never used. The LCAS sink
+       refuses the member too (group_exists).
+     - group_range, with members at groups 12 and 31 among a running
+       group's. With the aligner's range check removed by hand the run
+       still passes, because an out-of-range enable bit reads 0 in
+       two-state simulation. Only the gate-level run of the bench can
+       show that fault.
+     - passed
    * - G2
      - The member that set a group's earliest position E moves to another
        group while it stays live. The text does not say how the old
        group's E is released.
      - high
-     - None yet. The aligner drops E when member_live falls; a move
-       between groups has not been run.
-     - a window run that moves the E-setter
-     - open
+     - A fault, shown by the new test: the aligner dropped E only when
+       member_live fell, and a member moved to another group stays live,
+       so a newcomer stayed refused against the old E. The aligner now
+       also drops E when the member that set it sends a byte in another
+       group, and interface section 5.2 and the model say so.
+     - group_move, which fails without the fix and passes with it, and
+       the model test of a move
+     - passed
    * - G3
      - The text did not say on which edge the held address loads, so the
        fields might have been selected by the previous address.
@@ -375,9 +386,11 @@ change brought into view, are listed in the following table.
        is the current table's count from its last change, so the count is
        not the sum of the members' bits.
      - medium
-     - None yet. The datasheet should give both definitions once.
+     - The datasheet gives both definitions once, beside the register
+       map (interface section 10.1), and says that the count need not be
+       the sum of the bits.
      - documents
-     - open
+     - passed
    * - G6
      - A GRP_STAT read of a group index of GROUPS or more selects past the
        end of the group arrays, and before the first access the unreset

@@ -224,7 +224,9 @@ the ports, and their contents are never cleared.
 ---------------
 
 Member m takes part in group g = MBR_CFG[m].group when the member is
-enabled, group g is enabled and the member's MFI valid flag is set.
+enabled, group g is enabled and the member's MFI valid flag is set. A
+member whose group number is GROUPS or more takes part in no group, and its
+MST reads FAIL.
 
 5.2  Reference and window
 -------------------------
@@ -261,7 +263,8 @@ beyond the window:
   the most-delayed member.
 - When the member that set E stops taking part or its MST goes to FAIL, E
   is cleared and the next accepted byte sets it again, so the spread
-  shrinks as members leave. R is never lowered. When the member that set R
+  shrinks as members leave. A member moved to another group clears E in
+  the old one with its first byte in the new one. R is never lowered. When the member that set R
   leaves, reading pauses until a remaining member passes R.
 
 A byte behind R is compared with the latest byte of a member ahead of it,
@@ -506,8 +509,13 @@ Address          Name             Access                       Reset        Fiel
 0x0200 + s       GFP_DROP[s]      RO, write clears             0            [15:0] GFP words dropped, saturating
 ===============  ===============  ===========================  ===========  ========================================
 
-SIZES reads 0x400C_0803 while GROUPS is 12. The fields of MBR_STAT are
-listed in the following table. Its reset value shows MST at 1 (FAIL).
+SIZES reads 0x400C_0803 while GROUPS is 12. GRP_STAT's count is the
+number of members that carried in the group's current table when that
+table last changed, and it reads 0 while the group is disabled. MBR_STAT's
+carrying bit also requires that the member is accepted now (section 6.1),
+so between two table changes the count need not equal the sum of the
+members' carrying bits. The fields of MBR_STAT are listed in the following
+table. Its reset value shows MST at 1 (FAIL).
 
 =======  ===========  ================================================
 Bits     Field        Meaning
@@ -515,7 +523,7 @@ Bits     Field        Meaning
 0        locked       K4 multiframe found (section 3.2)
 1        mfi_valid    a good K4 word has been received since lock
 2        alarm        differential-delay alarm
-3        carrying     carrying in the current table
+3        carrying     carrying in the current table and accepted now
 4        mst          same as lcas_mst[m]
 8:5      ctrl         CTRL of the last good word
 14:9     sq           SQ of the last good word

@@ -571,6 +571,13 @@ class VcatRx:
         if lane == 3:
             self.banks[bank][row] = state.partial
 
+        # A member that set E and has moved to another group clears E in the
+        # old one with its first byte.
+        for number, other in enumerate(self.groups):
+            if number != self.member_group(member) and other.earliest_member == member:
+                other.earliest = None
+                other.earliest_member = None
+
         # window check
         if not self.taking_part(member):
             state.alarm = False

@@ -133,11 +133,21 @@ module group_aligner
     end
   end
 
+  // The member that set E may move to another group and stay live there.
+  // Its first byte in the new group clears E in the old one.
+  logic [GROUPS-1:0] early_moved;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      early_moved[g] = byte_valid && (byte_member == early_member[g]) && (byte_group != GROUP_W'(g));
+    end
+  end
+
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       ref_write[g]    = window_write && (check_group == SELECT_W'(g));
       early_write[g]  = window_early_write && (check_group == SELECT_W'(g));
-      early_drop[g]   = early_valid[g] && !member_live[early_member[g]];
+      early_drop[g]   = early_valid[g] && (!member_live[early_member[g]] || early_moved[g]);
       cursor_write[g] = engine_write && lookup_select[g];
       group_clear[g]  = !cfg_group_enable[g] && (ref_valid[g] || running[g] || change_pending[g]);
       group_update[g] = ref_write[g] || early_write[g] || early_drop[g] || cursor_write[g] || group_clear[g] || gate_reset;

@@ -2763,6 +2763,87 @@ module vcat_rx_tb;
   string test_list [$];
   int    watchdog_limit = 0;
 
+  // ==========================================================================
+  // group_range: members whose group number lies beyond the last group take
+  // part in no group, while their bytes arrive among a running group's
+  // ==========================================================================
+  task automatic test_group_range();
+    localparam int G = 4;
+    localparam int A = 8, B = 9, FIRST_OUT = 10, LAST_OUT = 11;
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    add_member(FIRST_OUT, G, 2, 0);
+    add_member(LAST_OUT, G, 3, 0);
+    member_refused[FIRST_OUT] = 1'b1;
+    member_refused[LAST_OUT]  = 1'b1;
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_member(FIRST_OUT, GROUPS, 1'b1);
+    config_member(LAST_OUT, 31, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    config_channel(0, 1'b1, 1'b0, G);
+
+    wait_words(0, 300);
+    expect_delivered(0, 300);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    check_member(FIRST_OUT, 1, 1, 0, 0, 1, int'(CTRL_FIXED), 2, -1, 0);
+    check_member(LAST_OUT, 1, 1, 0, 0, 1, int'(CTRL_FIXED), 3, -1, 0);
+    check_group(G, 1, 2);
+  endtask
+
+  // ==========================================================================
+  // group_move: the member that set a group's earliest position moves to
+  // another group, and the position is cleared for the members left
+  // ==========================================================================
+  task automatic test_group_move();
+    localparam int A = 6, B = 7;
+    // In stream bytes LATE trails MIDDLE by five frames and EARLY by nine,
+    // so MIDDLE joins within 204 payload positions of LATE's E and EARLY
+    // stays 305 or more beyond it. Without LATE, EARLY leads MIDDLE by four
+    // frames and is inside the window.
+    localparam int EARLY = 20, MIDDLE = 21, LATE = 22;
+    int sent;
+    add_member(EARLY, A, 2, 0);
+    add_member(MIDDLE, A, 1, 4 * FRAME_BYTES);
+    add_member(LATE, A, 0, 9 * FRAME_BYTES + 3);
+    build_tables();
+
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    config_member(LATE, A, 1'b1);
+    config_group(A, 1'b1, 1'b0);
+    config_group(B, 1'b1, 1'b0);
+    wait_member(LATE, 1, 1);
+    check_member(LATE, 1, 1, 0, -1, 0, int'(CTRL_FIXED), 0, -1, 0);
+
+    config_member(MIDDLE, A, 1'b1);
+    sent = stream_sent[MIDDLE];
+    while (stream_sent[MIDDLE] < sent + 8) @(posedge clk);
+    wait_cycles(10);
+    check_member(MIDDLE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+
+    config_member(EARLY, A, 1'b1);
+    sent = stream_sent[EARLY];
+    while (stream_sent[EARLY] < sent + 8) @(posedge clk);
+    wait_cycles(10);
+    check_member(EARLY, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+
+    // LATE leaves for group B, where it is alone
+    config_member(LATE, B, 1'b1);
+    sent = stream_sent[EARLY];
+    while (stream_sent[EARLY] < sent + 2 * FRAME_BYTES) @(posedge clk);
+    wait_cycles(10);
+    check_member(EARLY, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    check_member(MIDDLE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+    check_member(LATE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -2853,6 +2934,8 @@ module vcat_rx_tb;
       else if (test_name == "k4_boundary")  test_k4_boundary();
       else if (test_name == "skip_latency") test_skip_latency();
       else if (test_name == "rank_zero")    test_rank_zero();
+      else if (test_name == "group_range")  test_group_range();
+      else if (test_name == "group_move")   test_group_move();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end

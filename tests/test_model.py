@@ -251,7 +251,7 @@ def test_window_check(lag, refused):
 SPREAD_MEMBERS = {1: 0, 9: 1, 17: 2}
 
 
-def spread_run(lags, leave=None):
+def spread_run(lags, leave=None, move=None):
     rx = model.VcatRx()
     configure_group(rx, 2, (1, 9), channel=0)
     source = model.GroupSource(SPREAD_MEMBERS, fixed_plan(SPREAD_MEMBERS), multiframes=2)
@@ -260,6 +260,8 @@ def spread_run(lags, leave=None):
     rx.feed(events[:join])
     if leave is not None:
         assert rx.write_register(model.ADDRESS_MBR_CFG + leave, 0) == model.STATUS_DONE
+    if move is not None:
+        configure_group(rx, 3, (move,))
     assert rx.write_register(model.ADDRESS_MBR_CFG + 17, 1 << 31 | 2) == model.STATUS_DONE
     rx.feed(events[join:join + len(events) // 8])
     return rx
@@ -297,6 +299,13 @@ def test_spread_measured_afresh_when_the_earliest_member_leaves():
     assert not alarm(rx, 17) and not alarm(rx, 1)
     assert rx.groups[2].reference_member == 17
     assert rx.groups[2].earliest_member == 1
+
+
+def test_spread_measured_afresh_when_the_earliest_member_moves():
+    rx = spread_run({1: 0, 9: 163, 17: -109}, move=9)
+    assert not alarm(rx, 17) and not alarm(rx, 1) and not alarm(rx, 9)
+    assert rx.groups[2].earliest_member == 1
+    assert rx.groups[3].earliest_member == 9
 
 
 # ----------------------------------------------------------------------------
