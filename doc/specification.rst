@@ -780,7 +780,9 @@ synchronizer. Chain lengths come from the scan insertion.
 Clock gates use the kit's sdlclkp cell behind the clock_gate wrapper, with
 scan_en on the test enable. There is a gate for each group's table entry
 and word registers, for each channel FIFO and for the register bank. Their
-enables come from flip-flops or clean logic of the same domain.
+enables come from flip-flops or clean logic of the same domain. A channel
+FIFO's gate opens for an arriving word or a waiting head word, not for the
+read itself, so that ch_ready reaches no gate enable.
 
 scan_mode bypasses both reset synchronizers, so in test each domain's reset
 follows its port. The shift mode holds scan_mode at 1 and leaves scan_en
@@ -822,13 +824,15 @@ ECO revision passes at the ECO budgets.
 
 The specification, the interface document and a Python reference model
 come before the RTL. The self-checking SystemVerilog testbench is written
-from them by an engineer other than the RTL's author, sees only the ports,
-and has the tests listed in the following table. The bench allows twelve
-runs, so a run may name several tests, each starting from its own reset of
-both domains: ``lcas`` runs with ``k4_boundary``, ``window`` with
-``spread_edge``, ``k4`` with ``skip_latency`` and ``bank_burst`` with
-``rank_zero``. These four tests take about 125,000 of the bench's 993,000
-cycles, and all runs must take under 40 s together.
+from them alone, sees only the ports, and has the tests listed in the
+following table. The bench allows twelve runs, so a run may name several
+tests, each starting from its own reset of both domains: ``lcas`` runs
+with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
+``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
+``group_range`` and ``backpressure`` with ``group_move``. These six tests
+take about 162,000 of the bench's 1,030,000 cycles. The bench's budget is
+40 s for all runs together. On commit a92465f they took 47 to 51 s beside
+other runs (CI), which signoff notes as slowing gatesim and mutants.
 
 ===================  ==============================================================
 Test                 Purpose
@@ -852,6 +856,11 @@ Test                 Purpose
                      words in flight
 ``rank_zero``        high-numbered members at rank 0 whose group ends a multiframe
                      on an empty rank and reads the next table within a burst
+``group_range``      members configured with a group number of GROUPS and of 31
+                     among a running group's members
+``group_move``       the member that set a group's earliest position moves to
+                     another group, and a newcomer refused by the spread to it
+                     is taken
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

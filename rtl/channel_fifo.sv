@@ -65,7 +65,8 @@ module channel_fifo
   // ------------------------------------------------------------------------
   // The gate is held open from the first clock edge in reset to the first
   // edge after it, so that the gated registers see a clock in simulation
-  // even when rst_n is low from time zero.
+  // even when rst_n is low from time zero. It opens for a waiting head word
+  // rather than for a read, so that ch_ready reaches no gate enable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_reset <= 1'b1;
@@ -75,7 +76,7 @@ module channel_fifo
     end
   end
 
-  assign gate_enable = arriving || read || gate_reset;
+  assign gate_enable = arriving || head_valid || gate_reset;
 
   clock_gate u_fifo_gate (
     .clk         (clk),
