@@ -16,7 +16,9 @@ set buffer_count 0
 # Levels from the leaves up: most loads and widest group of each. Spines
 # and ribs are inverters, which drive the long channel wires faster than
 # buffers, and as a pair they keep every gate and register on the true
-# clock.
+# clock. A spine drives two ribs and a rib at most 600 um, because three
+# ribs of 800 um left no insertion margin and the longest ribs missed the
+# clock slew limit at the typical corner.
 set leaf_size    16
 set leaf_span    [expr {150 * $dbu}]
 set tap_size     12
@@ -24,8 +26,8 @@ set tap_span     [expr {400 * $dbu}]
 set branch_size  6
 set branch_span  [expr {600 * $dbu}]
 set rib_size     4
-set rib_span     [expr {800 * $dbu}]
-set spine_size   3
+set rib_span     [expr {600 * $dbu}]
+set spine_size   2
 set spine_span   [expr {4000 * $dbu}]
 
 # ----------------------------------------------------------------------------
