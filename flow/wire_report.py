@@ -49,6 +49,25 @@ def main():
     lines.append(f"{'unit':<16}{'nets':>9}{'horizontal m':>15}{'vertical m':>13}")
     for key, (h, v, n) in sorted(by_unit.items(), key=lambda item: -(item[1][0] + item[1][1])):
         lines.append(f"{key:<16}{n:>9d}{h / 1e6:>15.3f}{v / 1e6:>13.3f}")
+
+    # Nets across each cut of a channel, against its horizontal tracks on
+    # met1 and met3. A net belongs to the channel of its median pin.
+    lines.append("")
+    lines.append("nets across cuts every 200 um (channel tracks on met1 and met3)")
+    cuts = list(range(200, int(layout.die[2]), 200))
+    crossing = {"channel A": collections.Counter(), "channel B": collections.Counter()}
+    for _, pins in nets:
+        xs = sorted(place[p][0] for p in pins)
+        ys = sorted(place[p][1] for p in pins)
+        key = region(ys[len(ys) // 2])
+        if key in crossing:
+            for cut in cuts:
+                if xs[0] < cut < xs[-1]:
+                    crossing[key][cut] += 1
+    lines.append(f"{'cut um':<16}" + "".join(f"{cut:>6d}" for cut in cuts))
+    for key, (low, high) in (("channel A", channel_a), ("channel B", channel_b)):
+        tracks = int((high - low) / 0.34) + int((high - low) / 0.68)
+        lines.append(f"{key + ' ' + str(tracks):<16}" + "".join(f"{crossing[key][cut]:>6d}" for cut in cuts))
     report = "\n".join(lines) + "\n"
     print(report, end="")
     if len(sys.argv) > 2:

@@ -83,7 +83,10 @@ near the root (about 1.0 ns against a mean arrival of 3.6 ns) and stand
 about 1.2 mm from the east pins. At 6.6 ns of input budget no resizing or
 buffering closes them; an RTL or clock-tree change would, which the ECO
 may not make. The other 70 misses are FIFO storage and head-word enables,
-which further rounds may close.
+which further rounds may close. After this trial the base's RTL was
+changed so that each FIFO gate opens for a waiting head word rather than
+for a read (channel_fifo.sv), which takes ch_ready off every gate enable.
+That base has not been through the ECO.
 
 The in-flow slack read 150 to 280 ps better than sign-off's, because
 edited nets carry placement estimates and the flow's extraction has one
@@ -96,10 +99,45 @@ of a base that overflows. Round 2 ran before the last change to the pin
 section, which keeps pins already on the south edge, and moved eight pins
 by one met2 track; that section alone was rerun on both databases.
 
-6  Not checked
-==============
+6  The ECO's make targets on s3's base
+======================================
 
-The ECO has not run in a whole make signoff, nor on the base of s3. Lock,
-equivalence, layout and the decks were not run on it. The route was
+The ECO steps of ``make signoff`` (``make eco``, ``eco_count`` and
+``clock_cells``, then ``signoff run signoff/vcat_rx_eco.toml``) were run
+once by their make targets, on 6 threads, in a copy of the clean clone of
+s3 with the ECO scripts of commit 8370514 and s3's RTL (commit 4f2c74e),
+reading s3's routed base and its sign-off parasitics (trial eco5). It is
+not a whole run, and the lock was not compared there. The ECO's own report
+reads as follows.
+
+::
+
+   pins: 27 gfp_ pins moved to the south edge, x 21.96 to 102.20 um, pitch 3.09 um
+   routed gfp_ inputs setup slow worst   1.033 ns,   0 of  27 endpoints miss
+   routed ch_ready    setup slow worst  -1.441 ns, 181 of 2200 endpoints miss
+   routed ch_ outputs setup slow worst  -0.117 ns,   1 of 264 endpoints miss
+   PASS 157 changed cells, 0.189 % of the base
+   PASS 1357 clock cells and 9 macros alike in master, place and orientation
+
+The stage took 1,823 s, of which the detailed route of the 300 changed
+nets took 1,243 s and left the base's 294,296 violations. The ECO's
+sign-off run passed design, size, bench, coverage, structure, grid,
+placement, macros, equivalence, parasitics, corners, exceptions,
+constrained, sdc, frozen, gate-level simulation, power, IR, crossings, rtl
+and mutants, and left open the classes that rest on the base's route:
+antenna (941 nets), electrical, clocks (the base's clock slew at
+tt_025C_1v80), routing, LVS (1,221 shorts and wires into the SRAMs' met1)
+and slack. Its output budget check at ss_100C_1v60 reads -0.342 ns at 29
+of 358 ch\_ outputs, against -0.117 ns at one in the ECO's own timing,
+which estimates the changed nets. s3's RTL still opens the FIFO gates on a
+read, so the ch_ready misses stand as in section 5.
+
+7  Not checked
+===============
+
+The ECO has not run in a whole make signoff. On e3's base, lock,
+equivalence, layout and the decks were not run on it; trial eco5 ran them
+on s3's base, except the lock (section 6). The route was
 stopped after one pass, with about 545,000 violations, close to the
 base's count.
+

@@ -68,6 +68,20 @@ o1c   16:33  o1, adjustments .2 .2 .1 .1          global route  --        --    
 g50   16:14  o1, groute with 50 rounds            global route  -2.743    -1807.0   -0.658  115,197   --       79.5 % of capacity
 o3    16:44  o1 with write-buffer strips          placement     -0.105    -1.84     +0.067  --        --       58.09 % placed, stopped
 s3    17:17  make signoff, clean clone, 4f2c74e   sign-off      -3.323    -814.2    -0.180  70,927    83,246   FAIL on record, 7 open
+h0    21:50  commit 18b982f                       global route  -0.063    -0.1      +0.096  68,536    --       72.6 % of capacity
+d70   21:31  h0 with placement density 0.70       global route  -0.033    -0.1      +0.101  68,478    --       66.0 % of capacity
+cg3   21:52  h0 with clock gates from synthesis   global route  -0.462    -3.3      +0.091  67,415    --       64.2 % of capacity
+cg    21:31  h0 with clock gates, placed          global route  -0.166    -0.56     +0.108  53,486    --       60.6 %, at placement
+cgp   22:01  cg, lcas pins in the row N east gap  global route  -0.188    -1.32     +0.091  49,346    --       57.6 %, at placement
+cgf   22:02  cg, LCAS sink fenced                 placement     -0.617    -42.0     --      --        --       stopped in DPL
+cge   22:17  cgp, openings at both row ends       global route  --        --        --      106,317   --       67.4 %, at placement
+hm    22:42  h0, middle row 27.6 um lower         global route  --        --        --      58,926    --       69.7 %, at placement
+hc    22:42  h0, context SRAM beside bank 3       global route  --        --        --      94,438    --       75.2 %, at placement
+hy    23:19  h0, SRAM met4 cut to the GDS shapes  global route  -0.239    -2.29     +0.066  60,198    --       70.5 %, at placement
+ct2   23:58  h0, trunk spines of 2, ribs 600 um   global route  -0.134    -0.1      +0.098  68,755    --       72.6 % of capacity
+h1    00:16  commit a92465f                       global route  -0.000    -0.0      +0.100  66,285    --       71.8 % of capacity
+ct3   00:47  h1, trunk spines of 2, ribs 600 um   global route  +0.009    -0.0      +0.096  66,634    --       71.8 % of capacity
+eco5  23:57  s3's base, ECO by its make targets   sign-off      -3.322    --        -0.175  --        --       22 passed, 7 open, record
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -93,8 +107,11 @@ The records behind the table:
   ports and the route trials that followed, on 6 threads (g50 on 2).
 - signoff_s3.rst: s3, the first whole make signoff in a clean clone, on
   14 threads, and its checks one by one.
+- route_h.rst: h0 and the trials after it (d70 to hy), the routing
+  demand of commit 18b982f, clock gates from synthesis, the SRAMs' met4
+  and the clock trunk (ct2, h1, ct3), on 2 to 6 threads. The h0 row at placement reads 59,753.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
-  on 4 threads.
+  on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
   early run on the repaired r8 database.
 - clock_tree_and_repair.rst: the planned clock tree (v2 to v14), repair
@@ -141,5 +158,11 @@ On commit 0785101, with the read ports, the functional fixes, the timing
 fix and the ECO scripts, it passed in 13 minutes 57 seconds beside other
 runs: function 330 s (bench 16 of 16 items, coverage 1,264 of 1,264 lines
 and 412 of 412 branches, mutants 30 of 30 and 20 of 20), model 5 s, xcheck
-2 s, place 385 s, early 106 s and targets 9 s. The commits after it change
-documents and run records only.
+2 s, place 385 s, early 106 s and targets 9 s.
+
+On commit a92465f, with the tests group_range and group_move, the E fix of
+the aligner and the FIFO gate enable, it passed in 16 minutes 23 seconds
+beside other runs: function 376 s (bench 16 of 16 items, coverage 1,267
+of 1,267 lines and 412 of 412 branches, mutants 29 of 30 and 20 of 20,
+the survivor being the FIFO gate enable's redundant term), model 6 s, xcheck 1 s, place 474 s, early 115 s and targets
+11 s. Commit fa69eb9 passed in 15 minutes 36 seconds the same way.
