@@ -66,6 +66,10 @@ scan_shift:
 # an earlier one fails.
 SIGNOFF_OUT ?= build/signoff/vcat_rx
 
+# A whole run for the record renews runs/signoff.csv for both revisions:
+# make signoff SIGNOFF_ARGS=--record, then commit the file.
+SIGNOFF_ARGS ?=
+
 # The global route still overflows, so a whole run carries it on after three
 # rip-up rounds and stops the detailed route after its first pass, on 14
 # threads, to reach a GDS for the sign-off run in about three hours
@@ -80,11 +84,11 @@ signoff:
 	  "targets" "CHECK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl" \
 	  "scan"    "$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final/vcat_rx.v" \
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \
-	  "signoff" "signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)" \
+	  "signoff" "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	  "eco"         "$(MAKE) --no-print-directory eco $(SIGNOFF_ROUTE)" \
 	  "eco_count"   "$(MAKE) --no-print-directory eco_count $(SIGNOFF_ROUTE)" \
 	  "clock_cells" "$(MAKE) --no-print-directory clock_cells $(SIGNOFF_ROUTE)" \
-	  "eco_signoff" "signoff run signoff/vcat_rx_eco.toml -j $(THREADS) --out build/signoff/vcat_rx_eco" \
+	  "eco_signoff" "signoff run signoff/vcat_rx_eco.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/vcat_rx_eco" \
 	  > build/signoff/steps.log 2>&1 || status=1; cat build/signoff/steps.log; \
 	  $(PYTHON) scripts/signoff_summary.py --report $(SIGNOFF_OUT)/report.json \
 	    --log build/signoff/steps.log --out build/signoff/summary.txt || status=1; \

@@ -16,7 +16,9 @@ args = parser.parse_args()
 
 lines = []
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True)
-dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True)
+# runs/signoff.csv is rewritten by a run with --record, so it does not count
+dirty = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".", ":!runs/signoff.csv"],
+                       capture_output=True, text=True)
 if commit.returncode != 0:
     sys.exit("signoff_summary: git failed, so the commit of the figures is unknown")
 lines.append(f"commit {commit.stdout.strip()}{' with local changes' if dirty.stdout.strip() else ''}")
