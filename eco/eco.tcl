@@ -284,9 +284,13 @@ line [format "scope: %d clock cells held, setup WNS %.3f ns TNS %.1f ns in scope
 
 # The setup margin covers the change from placement estimates to the
 # routed wires of new buffers, the hold margin that of the base repair.
+# Sign-off extracts the slow corner at maximum RC, which the estimates do
+# not: on s3's base the ch_ outputs read -0.342 ns at sign-off against
+# -0.117 ns in this stage after a repair with 0.1 ns (trial eco5), so the
+# setup margin is 0.1 ns plus that gap of 0.225 ns, rounded up.
 # Buffer removal is skipped because its slew estimate crashed on the
 # routed base (signal 11 in stitchTrees).
-set setup_margin 0.1
+set setup_margin 0.35
 set hold_margin  0.1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
