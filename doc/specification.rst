@@ -831,7 +831,7 @@ with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
 ``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
 ``group_range`` and ``backpressure`` with ``group_move``. These six tests
 take about 162,000 of the bench's 1,030,000 cycles. The bench's budget is
-40 s for all runs together. On commit a92465f they took 47 to 51 s beside
+40 s for all runs together. On commit 70aca6e they took 47 to 51 s beside
 other runs (CI), which signoff notes as slowing gatesim and mutants.
 
 ===================  ==============================================================

@@ -79,7 +79,7 @@ hm    22:42  h0, middle row 27.6 um lower         global route  --        --    
 hc    22:42  h0, context SRAM beside bank 3       global route  --        --        --      94,438    --       75.2 %, at placement
 hy    23:19  h0, SRAM met4 cut to the GDS shapes  global route  -0.239    -2.29     +0.066  60,198    --       70.5 %, at placement
 ct2   23:58  h0, trunk spines of 2, ribs 600 um   global route  -0.134    -0.1      +0.098  68,755    --       72.6 % of capacity
-h1    00:16  commit a92465f                       global route  -0.000    -0.0      +0.100  66,285    --       71.8 % of capacity
+h1    00:16  commit 70aca6e                       global route  -0.000    -0.0      +0.100  66,285    --       71.8 % of capacity
 ct3   00:47  h1, trunk spines of 2, ribs 600 um   global route  +0.009    -0.0      +0.096  66,634    --       71.8 % of capacity
 eco5  23:57  s3's base, ECO by its make targets   sign-off      -3.322    --        -0.175  --        --       22 passed, 7 open, record
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
@@ -160,9 +160,15 @@ runs: function 330 s (bench 16 of 16 items, coverage 1,264 of 1,264 lines
 and 412 of 412 branches, mutants 30 of 30 and 20 of 20), model 5 s, xcheck
 2 s, place 385 s, early 106 s and targets 9 s.
 
-On commit a92465f, with the tests group_range and group_move, the E fix of
-the aligner and the FIFO gate enable, it passed in 16 minutes 23 seconds
+On the content of commit 70aca6e, with the tests group_range and
+group_move, the E fix of the aligner and the FIFO gate enable, it passed in
+16 minutes 23 seconds
 beside other runs: function 376 s (bench 16 of 16 items, coverage 1,267
 of 1,267 lines and 412 of 412 branches, mutants 29 of 30 and 20 of 20,
 the survivor being the FIFO gate enable's redundant term), model 6 s, xcheck 1 s, place 474 s, early 115 s and targets
-11 s. Commit fa69eb9 passed in 15 minutes 36 seconds the same way.
+11 s. An earlier state with the group_range test alone passed in 15
+minutes 36 seconds the same way.
+
+On commit 889c347 it passed in 15 minutes 36 seconds beside the whole run
+s4: function 338 s, model 10 s, xcheck 2 s, place 458 s, early 117 s and
+targets 10 s.

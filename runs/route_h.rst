@@ -148,7 +148,7 @@ was not followed further.
 =====================
 
 The planned tree of h0 meets the insertion limit by 17 ps, and that of h1
-(commit a92465f, with the RTL changes of this record's day) by 1 ps. The
+(commit 70aca6e, with the RTL changes of this record's day) by 1 ps. The
 latest path runs through the port (0.473 ns, with the port's driver), the
 pin buffer (0.592 ns) and a spine that drives three ribs over 0.634 pF
 (0.550 ns, 0.677 ns slew). Trials on the placements of h0 and h1 changed
