@@ -435,3 +435,91 @@ change brought into view, are listed in the following table.
        reset.
      - documents
      - passed
+
+
+5  Review of the upright middle row
+===================================
+
+Turning banks 7 and 3 upright (specification section 7.1) was reviewed in
+the same way as the middle-row change: by a reading that had only the
+requirements, the changed specification sections 6 to 9, the integration
+notes, the SRAM LEFs and the placement scripts, and that computed pin
+positions, free widths and track counts from them. Its findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - U1
+     - The first grid joined the upright banks by stacked via3 and via4
+       where the met5 band crosses their met3 ring sides. The LEF
+       obstructs met4 under every such crossing (at most 0.30 um free), so
+       the stacks short to the macro while pdngen and check_power_grid
+       pass.
+     - high
+     - The upright banks leave the macro grid. A met5 strip over each of
+       their four met4 ring sides, off the top's pitch inside the middle
+       band, runs to the two nearest core met4 straps of its net, with
+       via4 cuts on the ring side and on the straps.
+     - pdngen log (FLW-0043), check_power_grid, via count, met5 spacing;
+       DRC, LVS and IR at sign-off
+     - fixed, sign-off open
+   * - U2
+     - Every net between the opening and the east corners passes the end
+       channels beside bank 3: channel B (81.0 um, 119 met3 tracks) takes
+       at least 222 (lcas\_, channels 0 to 3, bank 3's controls), channel
+       A (75.6 um, 111 met3 tracks) 136 (channels 4 to 7).
+     - high
+     - None yet. The congestion map of u2 shows the end channels at the
+       four corners of the middle row among the places where overflow is
+       left. Laying bank 3 down again (an opening of about 760 um) was
+       tried only at the integration placement, where global routing
+       stopped (u8).
+     - bounded global route
+     - open
+   * - U3
+     - Bank 7's 57 used data pins and four of the context SRAM's pins face
+       the 27.6 um gap between them, about 90 vertical tracks, against 14
+       pins with the lying bank 7.
+     - medium
+     - The context SRAM stands 138 um east of bank 7, and the cells of
+       bank 7's paths stand between them. With the wire-only gap the
+       half-cycle read from bank 7 missed setup by 0.283 ns after repair
+       (u1r). Now setup reads +0.039 ns (u2), for 1,166 more overflow.
+     - bounded global route, timing after repair
+     - passed after repair
+   * - U4
+     - The integration notes gave the mbr\_ order as valid, frame, mframe,
+       member, data and every bus from its highest bit, where pins.tcl
+       places mbr_member between mbr_mframe and mbr_frame and the north
+       buses from bit 0 at the west.
+     - medium
+     - The integration notes now give the order that pins.tcl places.
+     - pin order read from the placed database
+     - passed
+   * - U5
+     - The plan had the context SRAM's port 0 controls facing the gap
+       (they face the opening), the upright banks' whole port 1 facing the
+       core edge (csb1 faces an end channel), and one strip width for both
+       sides (the east strips are 185.4 um).
+     - low
+     - Corrected in the placement script's comments and in sections 7.1
+       and 7.2.
+     - documents
+     - passed
+   * - U6
+     - Section 8 put the farthest clock sinks about 2.9 mm from the pin,
+       where the south-east corner lies about 3.4 mm away.
+     - low
+     - Corrected. The planned tree reads 3.500 ns, at the limit, and
+       0.340 ns of skew on u1r's placement, and 3.351 ns and 0.358 ns on
+       u2's.
+     - insertion and skew script on every tree
+     - passed on u2

@@ -81,28 +81,30 @@ this path than on the others.
 =======
 
 The pin sides and the order along each edge are listed in the following
-table. A bus is placed from its highest bit to its lowest in the direction
-given. The ECO revision moves only the gfp\_ pins, in the same order.
+table, as flow/pins.tcl places them. On the west and east edges a bus runs
+from its highest bit at the north end, and on the north edge from bit 0 at
+the west end. The ECO revision moves only the gfp\_ pins, in the same order.
 
 ========================  ======================  ==================================================
 Edge and part             Direction of order      Pins, in order
 ========================  ======================  ==================================================
-west, beside channel A    north to south          mbr_valid, mbr_frame, mbr_mframe, mbr_member,
-                                                  mbr_data
+west, lower end channel   north to south          mbr_valid, mbr_mframe, mbr_member[5:0], mbr_frame,
+                                                  mbr_data[7:0]
 west, lower end (base)    north to south          gfp_valid[2:0], gfp_data[23:0]
 south, west end (ECO)     west to east            the same as the base, in the same order
 east, beside channels     north to south          for c = 0 to 7: ch_valid[c], ch_ready[c],
                                                   ch_data[32c+31:32c]
-north, west end           west to east            ring_clk, ring_rst_n, ring_in_valid, ring_in_data,
-                                                  ring_out_valid, ring_out_data, scan_en, scan_mode,
-                                                  scan_in, scan_out
+north, west end           west to east            ring_clk, ring_rst_n, ring_in_data[0:7],
+                                                  ring_in_valid, ring_out_data[0:7], ring_out_valid,
+                                                  scan_en, scan_in[0:8], scan_mode, scan_out[0:8]
 north, middle             west to east            clk, rst_n
-north, east end           west to east            lcas_mst, lcas_rs_ack
+north, east end           west to east            lcas_mst[0:63], lcas_rs_ack[0:11]
 ========================  ======================  ==================================================
 
-Bank 3 is flush with the east edge in the middle macro row, so channels 0
-to 3 are spread over the edge north of it and channels 4 to 7 over the edge
-south of it. Pin layers and exact positions are those of the LEF.
+Banks 7 and 3 stand upright at the west and east edges of the middle macro
+row, so the mbr\_ pins enter at the end channel below bank 7, channels 0
+to 3 are spread over the east edge north of bank 3 and channels 4 to 7 over
+the edge south of it. Pin layers and exact positions are those of the LEF.
 
 
 4  Power
@@ -114,8 +116,10 @@ taken as the grid of the kit's sky130hd platform (straps 1.6 um wide at a
 27.2 um pitch and a 13.6 um offset). A top with another met5 grid must be
 agreed before the block's grid is built. The block must be placed with its
 origin on that pitch, so that the top's straps land on the block's. The
-block has no met5 over its two channels, and the top's straps may pass
-there. Over the macro rows, including the strips of rows N and S and the
+middle band of straps spans the height of the upright banks 7 and 3
+(683.1 um), so the block has no met5 only over its two end channels (75.6
+um below the middle row and 81.0 um above it), where the top's straps may
+pass. Over the macro rows, including the strips of rows N and S and the
 opening of the middle row, the block's met5 straps are its supply pins. No signal of the block uses met5.
 
 The block's static IR budget is 3% of the supply on each rail, 48 mV at

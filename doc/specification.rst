@@ -613,22 +613,31 @@ placed into it, and its starting utilization is reported as measured.
 ---------------
 
 The macros stand in three rows. The north and south rows hold three banks
-each, flush with the core edges and 27.6 um apart. The middle row is flush
-with both side edges: bank 7 at the west edge, the context SRAM one gap
-east of it, and bank 3 at the east edge. Its free width is one opening of
-604.4 um between the context SRAM and bank 3, which joins channels A and B
-near the middle of the block. In the outline of section 6.1 channel A is
-211.1 um high, channel B 212.1 um, and the strips beside rows N and S are
-188.1 um wide. The placement is listed in the following
-table. In R0 port 0 of every macro is on its south edge.
+each, lying (long side east to west), flush with the core edges and 27.6 um
+apart. The middle row stands upright and is flush with both side edges:
+bank 7 at the west edge, turned by a quarter (R90), the context SRAM 138 um
+(20 routing cells) east of it, lying, and bank 3 at the east edge, turned
+the other way (R270). An upright bank takes 416.54 um of the width instead
+of 683.10 um, so the free width of the middle row is one opening of
+1,027.2 um between the context SRAM and bank 3, which joins channels A and
+B over the middle of the block, and a space of 138 um between bank 7 and
+the context SRAM. The row is centred in the 839.7 um band between rows S and N.
+The upright banks leave an end channel of 75.6 um below them (channel A)
+and 81.0 um above them (channel B), and the context SRAM about 221 um on
+each side. The strips beside rows N and S are 188.1 um wide at the west and 185.4 um
+at the east. The placement
+is listed in the following table. In R0 port 0 of every macro is on its
+south edge and its controls on its west edge.
 
 =====  ===========  =========  ===========  ===============================
 Row    West         Middle     East         Orientation and port 0
 =====  ===========  =========  ===========  ===============================
 N      u_bank4      u_bank5    u_bank6      R0, port 0 faces channel B
-Mid    u_bank7      u_context  u_bank3      bank 7 R180 to B, context MY
+Mid    u_bank7      u_context  u_bank3      bank 7 R90, port 0 data east
+                                            and controls south; context MY
                                             (write port to A, read port to
-                                            B), bank 3 R0 to A
+                                            B); bank 3 R270, port 0 data
+                                            west and controls north
 S      u_bank0      u_bank1    u_bank2      MX, port 0 faces channel A
 =====  ===========  =========  ===========  ===============================
 
@@ -640,15 +649,24 @@ The drawing below shows the arrangement.
       +--------+----------+--+----------+--+----------+--------+
       |        |  bank 4  |  |  bank 5  |  |  bank 6  |        |
       |        +----------+--+----------+--+----------+        |
-      |           channel B: port 0 of banks 4 to 7            | ch_ 0-3
-      +--------------+--+--------+              +--------------+
-      |   bank 7     |  |context |   opening    |    bank 3    |
-      +--------------+--+--------+              +--------------+
-      | mbr_      channel A: port 0 of banks 0 to 3            | ch_ 4-7
-      |        +----------+--+----------+--+----------+        |
+      +------+      channel B                          +------+ ch_ 0-3
+      |      |  +--------+                             |      |
+      |bank 7|  |context |          opening            |bank 3|
+      |      |  +--------+                             |      |
+      +------+      channel A                          +------+ ch_ 4-7
+      | mbr_   +----------+--+----------+--+----------+        |
       | gfp_   |  bank 0  |  |  bank 1  |  |  bank 2  |        |
       +--------+----------+--+----------+--+----------+--------+
                 south: gfp_ after the ECO, at the west end
+
+The middle row lay down until commit ce4a0ba, with a 604.4 um opening.
+Channel B's horizontal tracks then could not carry the nets through it,
+most of them the LCAS sink's, which spread east from the opening along the
+channel, and no density, channel height or macro move of the lying row
+brought the global route near zero (runs/route_h.rst). Turning banks 7 and
+3 upright widens the opening by 423 um, so the LCAS sink stands inside it.
+After the tree and repair the bounded route's overflow fell from 66,816
+to 39,601 (runs/floorplan_upright.rst).
 
 7.2  Channels, opening, strips and gaps
 ---------------------------------------
@@ -656,8 +674,15 @@ The drawing below shows the arrangement.
 Every SRAM blocks met1 to met4, so signals cannot cross a macro and all
 routing runs in the channels, the opening, the strips beside rows N and S
 and the gaps. The gaps between macros carry wires only. The control pins
-of port 0 lie on a bank's short side, 40 to 185 um from the port-0 edge,
-and are reached through the gap, strip or opening beside it.
+of port 0 lie on a lying bank's short side, 40 to 185 um from the port-0
+edge, and are reached through the gap, strip or opening beside it. Bank 7's
+port 0 data pins face the space beside the context SRAM, where the cells
+of its read and write paths stand, and its controls the lower end
+channel. A wire-only gap of 27.6 um there left the half-cycle read from
+bank 7 0.283 ns short of setup after repair. Bank 3's data pins face the opening and its controls the upper
+end channel. Of the unused port 1 of both upright banks, clk1 and
+addr1[1:0] face the core edge, where their tie cells reach them through
+the margin between core and die, and csb1 faces an end channel.
 
 The LCAS tables, the aligner's group logic and its member search are the
 most wired logic of the block. A first arrangement (r8) had the middle row
@@ -670,7 +695,7 @@ and the routing demand fell from 93.1 % to 81.3 % of the met1 to met4
 capacity (runs/floorplan_e3.rst).
 
 The member stream and the overhead extractor sit at the west end of
-channel A, beside the mbr\_ pins. The GFP input registers sit at the
+channel A, beside the mbr\_ pins, which enter at the lower end channel. The GFP input registers sit at the
 south-west corner, so that the ECO's move of the GFP pins keeps them close.
 The channel FIFOs and output registers sit at the east ends of the two
 channels and in the east strips of rows N and S, channels 0 to 3 beside
@@ -717,8 +742,8 @@ sites near the pin. A planned tree of large clock buffers and inverters
 runs from there into channel B, through the opening of the middle row into
 channel A, and east and west along both channels, and the clock gates
 drive whole branches rather than adding a level. Every register sees the
-same number of stages. The farthest sinks, in the south-west and
-south-east corners, lie about 2.9 mm of wire from the pin. A stock tree
+same number of stages. The farthest sinks lie about 3.4 mm of wire from the pin in
+the south-east corner and 2.8 mm in the south-west corner. A stock tree
 from a pin at the middle of the west edge would reach about 3.9 ns
 (an estimate), and the planned tree measured 3.377 ns and 0.384 ns on
 the e3 placement (runs/floorplan_e3.rst).
@@ -752,10 +777,15 @@ drives only the ring node, a small tree of its own.
 =========================
 
 The grid carries VPWR and VGND on met1 rails and met4 straps in the
-channels, strips and gaps. The SRAM supply rings are on met4 and can be
-reached only by via4 from above, so met5 straps cross the three macro rows
-at the chip grid's pitch and offset, where the top's own straps will lie.
-There are no met5 straps over the channels. The met5 straps are the block's
+channels, strips and gaps. Each SRAM's supply ring has its sides along the
+macro's height on met4 and along its width on met3, in R0, and can be
+reached only from above, so met5 straps cross the three macro rows at the
+chip grid's pitch and offset, where the top's own straps will lie. They
+reach the met4 sides of the lying macros by via4. The upright banks turn
+their met4 sides parallel to the straps, so there the straps reach the
+upright met3 sides by stacked via4 and via3. The middle band of straps
+spans the upright banks' height, 683.1 um. There are no met5 straps over
+the end channels. The met5 straps are the block's
 power pins and the feed points of the static IR analysis.
 
 The budget is a static drop of 3% of the supply on each rail, 48 mV at

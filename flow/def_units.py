@@ -8,7 +8,13 @@ from types import SimpleNamespace
 
 BANK_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 CONTEXT_MASTER = "sky130_sram_1kbyte_1rw1r_32x256_8"
-MACRO_SIZE = {BANK_MASTER: (683.1, 416.54), CONTEXT_MASTER: (480.78, 397.5)}
+MACRO_SIZE = {BANK_MASTER: (683.1, 416.54), CONTEXT_MASTER: (479.78, 397.5)}
+
+
+def macro_size(master, orient):
+    """Width and height of a placed macro, turned for E, W, FE and FW."""
+    width, height = MACRO_SIZE[master]
+    return (height, width) if orient in ("E", "W", "FE", "FW") else (width, height)
 FANOUT_LIMIT = 40
 
 
@@ -38,12 +44,15 @@ def read_def(path):
     if not place:
         sys.exit("def_units: no placed component")
 
-    # Macro rows and the channels between them
+    # Macro rows and the channels between them. An upright bank (turned by a
+    # quarter: E, W, FE or FW) is as high as a lying one is wide, so the
+    # channels of the upright middle row are its end channels.
     rows = collections.defaultdict(list)
     for name, master in masters.items():
         if master == BANK_MASTER:
-            rows[round(place[name][1] / 50)].append(place[name][1])
-    spans = sorted((min(ys), min(ys) + MACRO_SIZE[BANK_MASTER][1]) for ys in rows.values())
+            width, height = macro_size(master, orients[name])
+            rows[round(place[name][1] / 50)].append((place[name][1], place[name][1] + height))
+    spans = sorted((min(y for y, _ in ys), max(top for _, top in ys)) for ys in rows.values())
     if len(spans) != 3:
         sys.exit(f"def_units: expected three macro rows, found {len(spans)}")
     channels = ((spans[0][1], spans[1][0]), (spans[1][1], spans[2][0]))

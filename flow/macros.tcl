@@ -65,12 +65,26 @@ set east_strip [expr {$core_x + $core_w - [lindex $slot_x 2] - $bank_w}]
 set row_s [expr {$core_y}]
 set row_n [expr {$core_y + $core_h - $bank_h}]
 
-# The middle row splits the rest into two equal channels, with its top edge
-# 0.8 um above a routing cell line like the north row's.
-set channel [expr {($core_h - 3 * $bank_h) / 2}]
-set top_mid [expr {$row_s + $bank_h + $channel + $bank_h}]
-set top_mid [expr {round(($top_mid - 0.8) / $gcell) * $gcell + 0.8}]
-set row_m   [expr {$top_mid - $bank_h}]
+# The middle row stands upright: banks 7 and 3 are turned by a quarter, so
+# that each takes 416.54 um of the width instead of 683.10 um, and the
+# context SRAM keeps its orientation. The row is centred in the band
+# between rows S and N, with the top edges 0.8 um (banks) and 1.4 um
+# (context SRAM) above a routing cell line like the north row's. The band
+# is 839.72 um high, so the upright banks leave an end channel of about
+# 78 um above and below them, and the context SRAM about 221 um.
+set band_mid    [expr {($row_s + $bank_h + $row_n) / 2}]
+set upright_h   $bank_w
+set upright_w   $bank_h
+set upright_top [expr {round(($band_mid + $upright_h / 2 - 0.8) / $gcell) * $gcell + 0.8}]
+set upright_y   [expr {$upright_top - $upright_h}]
+set context_top [expr {round(($band_mid + $context_h / 2 - 1.4) / $gcell) * $gcell + 1.4}]
+set context_y   [expr {$context_top - $context_h}]
+set end_channel [expr {$upright_y - $row_s - $bank_h}]
+# Channel A and channel B are the spaces below and above the middle row; at
+# the ends they are the end channels, and between the context SRAM and bank
+# 3 they join in the opening.
+set row_m       $upright_y
+set row_m_h     $upright_h
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -81,20 +95,22 @@ set row_m   [expr {$top_mid - $bank_h}]
 # Row S is mirrored so that port 0 of banks 0 to 2 faces channel A above it,
 # and row N stays R0 so that port 0 of banks 4 to 6 faces channel B below it.
 #
-# The middle row is pushed to the core edges, so that its free width forms
-# one opening between channels A and B instead of two strips and a narrow
-# opening. The LCAS tables and the aligner's group logic then gather around
-# the opening rather than along the whole of channel B, where in r8 they
-# drove 1.10 m of the channel's 1.50 m of horizontal wire. Bank 7 is R180,
-# so port 0 faces channel B and its control pins face the gap to the
-# context SRAM. Bank 3 is R0, flush east, with port 0 in channel A and its
-# control pins facing the opening.
+# The middle row is pushed to the core edges and its banks are turned
+# upright, so that its free width forms one opening of about 1,137 um
+# between the context SRAM and bank 3, where the LCAS tables and the
+# aligner's group logic gather. With the banks lying down the opening was
+# 604 um, the LCAS sink spread east along channel B, and channel B's
+# horizontal tracks could not carry the through nets (runs/route_h.rst).
+# Bank 7 is R90 at the west edge: its port 0 data pins face east, into the
+# gap beside the context SRAM, and its port 0 controls face south, into the
+# lower end channel. Bank 3 is R270 at the east edge: port 0 data faces
+# west, into the opening, and its controls face north, into the upper end
+# channel. Port 1 of both, unused but for its tied clock and select, faces
+# the core edge.
 set plan [list \
   0 [lindex $slot_x 0] $row_s MX \
   1 [lindex $slot_x 1] $row_s MX \
   2 [lindex $slot_x 2] $row_s MX \
-  7 $core_x $row_m R180 \
-  3 [expr {$core_x + $core_w - $bank_w}] $row_m R0 \
   4 [lindex $slot_x 0] $row_n R0 \
   5 [lindex $slot_x 1] $row_n R0 \
   6 [lindex $slot_x 2] $row_n R0]
@@ -102,14 +118,26 @@ foreach {index x y orient} $plan {
   place_macro -macro_name [[dict get $banks $index] getName] -location [list $x $y] -orientation $orient -exact
 }
 
+# place_macro checks a turned macro against the core with its unturned
+# outline, so the upright banks are placed by their lower-left corner here.
+proc place_upright {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation 0 0
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+}
+set bank3_x [expr {$core_x + $core_w - $upright_w}]
+place_upright [dict get $banks 7] $core_x $upright_y R90
+place_upright [dict get $banks 3] $bank3_x $upright_y R270
+
 # The context SRAM writes on port 0 (south edge, into channel A) and reads
-# on port 1 (north edge, into channel B). It stands one gap east of bank 7,
-# mirrored (MY) so that its port 0 address and controls face the opening.
-# Its height is 57.6 routing cells, so both long edges cannot sit well.
-# The top edge is put 1.4 um above a cell line, which leaves the bottom
-# edge 4.1 um above the next line down, with 60 % of that cell free.
-set context_x [expr {$core_x + $bank_w + $slot_gap}]
-set context_y [expr {$top_mid - 0.8 - $gcell + 1.4 - $context_h}]
+# on port 1 (north edge, into channel B), mirrored (MY) so that its port 0
+# address and controls face the opening. It stands 20 routing cells (138
+# um) east of bank 7, because bank 7's data pins face east and its
+# half-cycle read missed setup by 0.283 ns through a wire-only gap of 27.6
+# um beside the context SRAM. The space between takes cells.
+set context_x [expr {$core_x + $upright_w + 20 * $gcell}]
 place_macro -macro_name [$context getName] -location [list $context_x $context_y] -orientation MY -exact
 
 # ----------------------------------------------------------------------------
@@ -121,13 +149,12 @@ foreach inst [concat [dict values $banks] $context] {
   odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
 }
 
-# The gaps inside a row carry wires only: two in rows S and N, and the one
-# between bank 7 and the context SRAM. The one exception is a pocket of
-# three rows at the top of the west middle gap of row N, which holds the clk
-# root buffer right under the pin, because no other site lies within 350 um
-# of the middle of the north edge.
+# The gaps inside rows S and N carry wires only. The one exception is a
+# pocket of three rows at the top of the west middle gap of row N, which
+# holds the clk root buffer right under the pin, because no other site lies
+# within 350 um of the middle of the north edge.
 set pocket_rows 3
-set gaps [list [list [expr {$core_x + $bank_w}] $row_m $context_x [expr {$row_m + $bank_h}]]]
+set gaps {}
 foreach row_y [list $row_s $row_n] {
   for {set slot 0} {$slot < 2} {incr slot} {
     set x1 [expr {[lindex $slot_x $slot] + $bank_w}]
@@ -190,5 +217,6 @@ foreach gap $gaps {
   }
 }
 
-utl::info FLW 3 [format "Macro rows at y %.2f, %.2f, %.2f um; channels %.2f and %.2f um; strips %.2f um" \
-  $row_s $row_m $row_n [expr {$row_m - $row_s - $bank_h}] [expr {$row_n - $row_m - $bank_h}] $strip]
+utl::info FLW 3 [format "Macro rows at y %.2f, %.2f (upright), %.2f um; end channels %.2f and %.2f um; opening %.2f um; strips %.2f um" \
+  $row_s $upright_y $row_n $end_channel [expr {$row_n - $upright_y - $upright_h}] \
+  [expr {$bank3_x - $context_x - [[$context getMaster] getWidth] / double($dbu)}] $strip]

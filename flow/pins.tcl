@@ -50,7 +50,9 @@ proc spread_pins {names side from to} {
 # ----------------------------------------------------------------------------
 # West edge: member stream beside channel A, GFP at the lower end
 # ----------------------------------------------------------------------------
-set channel_a_mid [expr {$row_s + $bank_h + $channel / 2}]
+# Bank 7 stands upright at the west edge, so the member stream enters at the
+# lower end channel, below it.
+set channel_a_mid [expr {$row_s + $bank_h + $end_channel / 2}]
 spread_pins [ports_matching mbr_*] west [expr {$channel_a_mid - 25}] [expr {$channel_a_mid + 25}]
 spread_pins [ports_matching gfp_*] west 10 90
 
@@ -67,11 +69,12 @@ for {set channel_index 0} {$channel_index < 8} {incr channel_index} {
 if {[llength $channel_pins] != [llength [ports_matching ch_*]]} {
   utl::error FLW 11 "ch_ ports differ from eight channels of 34"
 }
-# Bank 3 is flush with the east edge in the middle row, so channels 0 to 3
-# take the edge above it and channels 4 to 7 the edge below it.
+# Bank 3 stands upright and flush with the east edge in the middle row, so
+# channels 0 to 3 take the edge above it and channels 4 to 7 the edge below
+# it.
 set half [expr {[llength $channel_pins] / 2}]
-spread_pins [lrange $channel_pins 0 [expr {$half - 1}]] east [expr {$die_h - 5}] [expr {$row_m + $bank_h + 8}]
-spread_pins [lrange $channel_pins $half end] east [expr {$row_m - 8}] 5
+spread_pins [lrange $channel_pins 0 [expr {$half - 1}]] east [expr {$die_h - 5}] [expr {$upright_y + $upright_h + 8}]
+spread_pins [lrange $channel_pins $half end] east [expr {$upright_y - 8}] 5
 
 # ----------------------------------------------------------------------------
 # North edge: ring and scan at the west end, clock in the middle, LCAS east

@@ -9,7 +9,7 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-from def_units import MACRO_SIZE, read_def
+from def_units import MACRO_SIZE, macro_size, read_def
 
 COLOURS = {
     "u_lcas": 0xd62728, "u_aligner": 0x1f77b4, "u_ring": 0x2ca02c, "u_switch": 0xff7f0e,
@@ -31,7 +31,7 @@ top.shapes(layers["other"]).insert(db.DPath([db.DPoint(x0, y0), db.DPoint(x1, y0
 for name, (x, y) in layout_data.place.items():
     master = layout_data.masters[name]
     if master in MACRO_SIZE:
-        width, height = MACRO_SIZE[master]
+        width, height = macro_size(master, layout_data.orients[name])
         top.shapes(layers["macro"]).insert(db.DBox(x, y, x + width, y + height))
         continue
     if "tapvpwrvgnd" in master or "fill" in master or "decap" in master:

@@ -141,8 +141,9 @@ if {[catch {
   result [expr {[dict size $banks] == 8 && $context ne ""}] macros \
     "[dict size $banks] banks and [expr {$context ne "" ? 1 : 0}] context SRAM"
 
-  # Port 0 of a bank lies on its south edge in R0, so it faces north in MX.
-  set expected {0 MX 1 MX 2 MX 3 R0 4 R0 5 R0 6 R0 7 R180}
+  # Port 0 of a bank lies on its south edge in R0, so it faces north in MX,
+  # east in R90 and west in R270.
+  set expected {0 MX 1 MX 2 MX 3 R270 4 R0 5 R0 6 R0 7 R90}
   set wrong {}
   dict for {index orient} $expected {
     set inst [dict get $banks $index]
@@ -153,22 +154,32 @@ if {[catch {
   if {[$context getOrient] ne "MY"} {
     lappend wrong "context [$context getOrient]"
   }
-  # Port 0 must face channel A for banks 0 to 3 and channel B for banks 4 to 7,
+  # Port 0 must face channel A for banks 0 to 2, channel B for banks 4 to 6,
+  # and the inside of the block for the upright banks 7 (east) and 3 (west),
   # judged from where the placed dout0 pins lie.
+  set want_faces {0 north 1 north 2 north 3 west 4 south 5 south 6 south 7 east}
   foreach index {0 1 2 3 4 5 6 7} {
     set inst [dict get $banks $index]
     set box [$inst getBBox]
     set pin_box [[$inst findITerm dout0\[0\]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    set faces [expr {$pin_y > $middle ? "north" : "south"}]
-    set want [expr {$index in {0 1 2 7} ? "north" : "south"}]
+    set middle_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set middle_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set dx [expr {abs($pin_x - $middle_x) / double([$box getDX])}]
+    set dy [expr {abs($pin_y - $middle_y) / double([$box getDY])}]
+    if {$dy >= $dx} {
+      set faces [expr {$pin_y > $middle_y ? "north" : "south"}]
+    } else {
+      set faces [expr {$pin_x > $middle_x ? "east" : "west"}]
+    }
+    set want [dict get $want_faces $index]
     if {$faces ne $want} {
       lappend wrong "bank $index port 0 faces $faces"
     }
   }
   result [expr {[llength $wrong] == 0}] macro_orientation [expr {[llength $wrong] ? [join $wrong ", "] : \
-    "rows S MX, N R0, middle R180/MY/R0, port 0 of banks 0 to 3 on channel A and 4 to 7 on channel B"}]
+    "rows S MX, N R0, middle R90/MY/R270, port 0 of banks 0 to 2 on channel A, 4 to 6 on channel B, 7 east and 3 west"}]
 
   # Rows: S flush south, N flush north, middle between and flush with both
   # core edges; slots west to east
@@ -202,7 +213,12 @@ if {[catch {
       lappend problems "[$inst getName] top edge [format %.2f $above] um above a routing cell line"
     }
   }
-  foreach row [list $row_s [lrange $row_m 0 1] $row_n] {
+  # The context SRAM stands 20 routing cells east of bank 7, with cells between
+  set context_space [microns [expr {[west $context] - [east [dict get $banks 7]]}]]
+  if {abs($context_space - 138.0) > 0.5} {
+    lappend problems "context SRAM [format %.2f $context_space] um east of bank 7"
+  }
+  foreach row [list $row_s $row_n] {
     for {set slot 0} {$slot < [llength $row] - 1} {incr slot} {
       set here [lindex $row $slot]
       set next [lindex $row [expr {$slot + 1}]]
@@ -219,8 +235,8 @@ if {[catch {
     if {$channel < 60} { lappend problems "channel of [format %.1f $channel] um" }
   }
   result [expr {[llength $problems] == 0}] macro_rows [expr {[llength $problems] ? [join $problems ", "] : \
-    [format "three rows, %.1f um gaps, middle row flush with both edges and a %.1f um opening, channels %.1f and %.1f um" \
-      $slot_gap $opening $channel_a $channel_b]}]
+    [format "three rows, %.1f um gaps, upright middle row flush with both edges, context SRAM %.1f um east of bank 7, a %.1f um opening, end channels %.1f and %.1f um" \
+      $slot_gap $context_space $opening $channel_a $channel_b]}]
 
   # --------------------------------------------------------------------------
   # Halos and gap blockages
@@ -247,7 +263,7 @@ if {[catch {
   # The clk root pocket: three rows at the top of the row N west gap
   set pocket [expr {3 * 2720}]
   set gaps {}
-  foreach row [list $row_s $row_n [lrange $row_m 0 1]] {
+  foreach row [list $row_s $row_n] {
     for {set slot 0} {$slot < [llength $row] - 1} {incr slot} {
       set here [lindex $row $slot]
       set next [lindex $row [expr {$slot + 1}]]
