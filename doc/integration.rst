@@ -126,9 +126,12 @@ The block's static IR budget is 3% of the supply on each rail, 48 mV at
 1.60 V, measured from its met5 straps. Because the drops of the two levels
 add, the top's own drop to those straps must fit in the rest of the chip's
 budget. A chip budget of N% therefore leaves N - 3% for the top's grid at
-the block. The block draws about 68 mW, of which 43 mW is taken for the
-macros (5 mW for each 512x32 and 3 mW for the 256x32 macro) and about
-25 mW is logic, an estimate until the sustained workload gives its power.
+the block. The plan gave about 68 mW, 43 mW of it for the macros (5 mW for
+each 512x32 and 3 mW for the 256x32 macro) and 25 mW for logic. The
+sustained workload of the testbench draws 144.0 mW at tt_025C_1v80 on the
+routed layout of release 1.0: 64.8 mW in the SRAMs, 29.2 mW in the clock
+tree cells and 50.0 mW in the other logic, an estimate on a layout whose
+route still has shorts.
 
 
 5  Clocks and resets

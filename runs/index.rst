@@ -82,6 +82,16 @@ ct2   23:58  h0, trunk spines of 2, ribs 600 um   global route  -0.134    -0.1  
 h1    00:16  commit 70aca6e                       global route  -0.000    -0.0      +0.100  66,285    --       71.8 % of capacity
 ct3   00:47  h1, trunk spines of 2, ribs 600 um   global route  +0.009    -0.0      +0.096  66,634    --       71.8 % of capacity
 eco5  23:57  s3's base, ECO by its make targets   sign-off      -3.322    --        -0.175  --        --       22 passed, 7 open, record
+s4    02:35  make signoff, clean clone, 889c347   sign-off      -3.226    -1003.0   -0.004  66,816    84,115   OPEN, 21 passed, 7 open
+s4e   05:08  s4's base, ECO, ce4a0ba              sign-off      -3.225    -1004.0   -0.004  --        80,918   FAIL on a stale row, 7 open
+u1    03:13  banks 7 and 3 upright (trial)        global route  --        --        --      15,271    --       57.0 %, integration place
+u1c   03:22  u1, bank 3 set in by the east strip  global route  --        --        --      23,179    --       57.8 %, integration place
+u1i   03:46  u1, context SRAM 138 um east         global route  --        --        --      16,651    --       58.1 %, integration place
+u1a   04:06  u1 with the upright banks' strips    global route  --        --        --      14,704    --       56.5 %, integration place
+u8    04:22  only bank 7 upright                  global route  --        --        --      GRT-0229  --       stopped in global route
+u1p   03:30  u1, timing-driven place              global route  -0.552    -20.6     +0.067  31,347    --       67.0 % of capacity
+u1r   03:57  u1, stacked vias, tree and repair    global route  -0.283    -3.3      +0.094  38,435    --       69.5 % of capacity
+u2    05:00  commit e0e8c4a, make route_trial     global route  +0.039    -0.0      +0.094  39,601    --       69.5 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -110,6 +120,10 @@ The records behind the table:
 - route_h.rst: h0 and the trials after it (d70 to hy), the routing
   demand of commit 18b982f, clock gates from synthesis, the SRAMs' met4
   and the clock trunk (ct2, h1, ct3), on 2 to 6 threads. The h0 row at placement reads 59,753.
+- signoff_s4.rst: s4 and s4e, the whole make signoff of both revisions
+  on 14 threads, release 1.0.
+- floorplan_upright.rst: u1 to u2, the upright banks of the middle row and
+  their met5 strips, on 1 to 3 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
