@@ -479,9 +479,9 @@ in the following table.
      - high
      - None yet. The congestion map of u2 shows the end channels at the
        four corners of the middle row among the places where overflow is
-       left. Laying bank 3 down again (an opening of about 760 um) was
-       tried only at the integration placement, where global routing
-       stopped (u8).
+       left. Laying bank 3 down again (an opening of about 760 um) doubled
+       the overflow at the timing-driven placement, from 31,707 to 63,522
+       (u9), so bank 3 stays upright.
      - bounded global route
      - open
    * - U3

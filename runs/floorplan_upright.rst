@@ -47,6 +47,7 @@ u8    only bank 7 upright, gap of 40.7 um             integration place    --   
 s4    lying middle row (whole run s4)                 timing-driven place  69.58 %   57,358
 u1p   u1                                              timing-driven place  66.97 %   31,347
 u2p   u1i with the met5 strips, as committed          timing-driven place  67.33 %   31,707
+u9    u2p with bank 3 lying flush east (R0)          timing-driven place  70.22 %   63,522
 s4    lying middle row (whole run s4)                 tree and repair      71.74 %   66,816
 u1r   u1, stacked vias to the banks                   tree and repair      69.53 %   38,435
 u2    u1i with the met5 strips, as committed          tree and repair      69.51 %   39,601
@@ -72,7 +73,10 @@ opening to them must then cross the bank. u1i gives bank 7's data pins
 cells to face instead of a wire-only gap and loses a little overflow, but
 u2, which is u1i with the committed grid, meets setup after repair where
 u1r does not (section 4). u8 stopped global routing with an edge usage of
-65,535 over bank 2 and was not followed further.
+65,535 over bank 2. u9 lays bank 3 down again on the committed scripts
+(its place stage stopped in the channel report, which expects three macro
+rows, after writing the database), and its overflow at the timing-driven
+placement doubles to 63,522, close to s4's, so bank 3 stays upright.
 
 3  Power of the upright banks
 =============================

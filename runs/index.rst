@@ -91,6 +91,7 @@ u1a   04:06  u1 with the upright banks' strips    global route  --        --    
 u8    04:22  only bank 7 upright                  global route  --        --        --      GRT-0229  --       stopped in global route
 u1p   03:30  u1, timing-driven place              global route  -0.552    -20.6     +0.067  31,347    --       67.0 % of capacity
 u1r   03:57  u1, stacked vias, tree and repair    global route  -0.283    -3.3      +0.094  38,435    --       69.5 % of capacity
+u9    06:52  u2 with bank 3 lying, placed         global route  -0.071    -0.39     +0.068  63,522    --       70.2 % of capacity
 u2    05:00  commit e0e8c4a, make route_trial     global route  +0.039    -0.0      +0.094  39,601    --       69.5 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
