@@ -138,5 +138,5 @@ None of these runs went past the bounded global route, so detailed
 routing, DRC and LVS of the upright banks and of their met5 strips, pin
 access to their turned pins and the IR drop through the strips are not
 measured. u2 ran ``make route_trial`` with the committed scripts on 3
-threads; the other u runs ran from trial copies of them on 1 to 3 threads,
+threads; the other u runs ran from trial copies of them on 1 to 6 threads,
 so no placement here is the placement of a 14-thread run.

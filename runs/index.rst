@@ -123,8 +123,8 @@ The records behind the table:
   and the clock trunk (ct2, h1, ct3), on 2 to 6 threads. The h0 row at placement reads 59,753.
 - signoff_s4.rst: s4 and s4e, the whole make signoff of both revisions
   on 14 threads, release 1.0.
-- floorplan_upright.rst: u1 to u2, the upright banks of the middle row and
-  their met5 strips, on 1 to 3 threads.
+- floorplan_upright.rst: u1 to u9, the upright banks of the middle row and
+  their met5 strips, on 1 to 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
@@ -187,3 +187,7 @@ minutes 36 seconds the same way.
 On commit 889c347 it passed in 15 minutes 36 seconds beside the whole run
 s4: function 338 s, model 10 s, xcheck 2 s, place 458 s, early 117 s and
 targets 10 s.
+Commit e0e8c4a, the upright middle row, passed in 21 minutes 5 seconds
+beside the ECO's sign-off run, and commit 51765c9 in 14 minutes 20
+seconds: function 362 s, model 9 s, xcheck 2 s, early 90 s and targets
+9 s.
