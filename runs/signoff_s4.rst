@@ -18,8 +18,8 @@ then the timing ECO, its change count and clock-cell comparison, and
 889c347 and ended at 06:48 UTC. Before the ECO step the clone was moved to ce4a0ba by a
 fast-forward, which changes eco/eco.tcl alone (the ECO's setup margin). No
 base stage reads that file, so the base stages of either commit are the
-same. The clone had no ../shared folder during the base's sign-off run,
-so its lock check read N/A there. Its stages took the following times.
+same. The locked limits were not beside the clone during the base's
+sign-off run, so its lock check read N/A there. Its stages took the following times.
 
 ===========  ==========  ==================================================
 Stage        Time        Result
@@ -84,7 +84,7 @@ slack          OPEN    setup -3.226 ns (1,670 endpoints), hold -0.004 ns
 clocks         OPEN    slew 169.45 ps at tt (70 pins); tree and port skew
                        pass
 electrical     OPEN    11,949 slew and 63 capacitance misses at ss
-lock           N/A     no ../shared folder beside the clone
+lock           N/A     no locked limits beside the clone
 record         N/A     17 figures written to runs/signoff.csv
 =============  ======  ==================================================
 
@@ -158,7 +158,7 @@ sign-off run, and took 1,173 s, 652 s of it in the detailed route of the
 
 The change count is 4 added cells (no flip-flop) and 141 resized ones
 against 82,736 standard cells of the base, taps, fill and decap aside. The
-ECO's sign-off run compared the lock (the clone had ../shared by then)
+ECO's sign-off run compared the lock (the locked limits were beside the clone by then)
 and passed design, size, bench, coverage, mutants, gate-level simulation,
 equivalence, RTL, structure, crossings, frozen, placement, macros, grid,
 power, IR, parasitics, corners and the constraint checks. It left open the

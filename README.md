@@ -102,8 +102,9 @@ Open, each with its row in signoff/pending:
   remain.
 - Review findings F2 (pins reached through the core-die margin), F4, and
   U2 of the upright floorplan (the end channels beside bank 3).
-- The base's lock check read N/A in s4, because the clone had no
-  ../shared folder beside it; CI compares the lock on every landing.
+- The base's lock check read N/A in s4, because the locked limits were
+  not beside the clone during that run; the ECO's run and CI compared
+  them.
 
 ## Targets and results
 
