@@ -477,13 +477,14 @@ in the following table.
        at least 222 (lcas\_, channels 0 to 3, bank 3's controls), channel
        A (75.6 um, 111 met3 tracks) 136 (channels 4 to 7).
      - high
-     - None yet. The congestion map of u2 shows the end channels at the
-       four corners of the middle row among the places where overflow is
-       left. Laying bank 3 down again (an opening of about 760 um) doubled
-       the overflow at the timing-driven placement, from 31,707 to 63,522
-       (u9), so bank 3 stays upright.
-     - bounded global route
-     - open
+     - The end channels beside bank 3 carry wires only (hard blockage,
+       rows cut), so that met1 as well as met3 is free for the nets through
+       them. Laying bank 3 down again (an opening of about 760 um) had
+       doubled the overflow at the timing-driven placement, from 31,707 to
+       63,522 (u9), so bank 3 stays upright.
+     - bounded global route (t1, runs/end_channels.rst); floorplan check
+       halos_and_gaps
+     - fixed, route open
    * - U3
      - Bank 7's 57 used data pins and four of the context SRAM's pins face
        the 27.6 um gap between them, about 90 vertical tracks, against 14

@@ -680,7 +680,17 @@ port 0 data pins face the space beside the context SRAM, where the cells
 of its read and write paths stand, and its controls the lower end
 channel. A wire-only gap of 27.6 um there left the half-cycle read from
 bank 7 0.283 ns short of setup after repair. Bank 3's data pins face the opening and its controls the upper
-end channel. Of the unused port 1 of both upright banks, clk1 and
+end channel.
+
+The end channels beside bank 3 carry wires only, like the gaps. Every net
+from the opening to the east corners passes one of them: about 210 in
+each, from the word switch to the channel FIFOs, the lcas\_ status and
+bank 3's controls, against about 90 met3 tracks that the global router
+keeps in a channel of 78 um. With cells in them, met1 went to their pins
+and the route overflowed at the channels' mouths. The wire-only channels
+take 65,500 um2 from the placeable area (runs/end_channels.rst). The end
+channels beside bank 7 keep their cells, because the same change there
+moved the overflow into the west part of the opening. Of the unused port 1 of both upright banks, clk1 and
 addr1[1:0] face the core edge, where their tie cells reach them through
 the margin between core and die, and csb1 faces an end channel.
 
@@ -697,9 +707,10 @@ capacity (runs/floorplan_e3.rst).
 The member stream and the overhead extractor sit at the west end of
 channel A, beside the mbr\_ pins, which enter at the lower end channel. The GFP input registers sit at the
 south-west corner, so that the ECO's move of the GFP pins keeps them close.
-The channel FIFOs and output registers sit at the east ends of the two
-channels and in the east strips of rows N and S, channels 0 to 3 beside
-channel B and 4 to 7 beside channel A.
+The channel FIFOs and output registers sit in the east strips of rows N
+and S, channels 0 to 3 in the north strip and 4 to 7 in the south strip.
+The placer puts most of the FIFOs of channels 3 and 4 at the east side of
+the opening instead (trial t1).
 
 7.3  Pins
 ---------

@@ -166,9 +166,13 @@ foreach row_y [list $row_s $row_n] {
     lappend gaps [list $x1 $row_y $x2 $y2]
   }
 }
-# Rows are cut at each gap too, so that no tap cell lands there.
-foreach gap $gaps {
-  lassign [lmap value $gap {expr {round($value * $dbu)}}] x1 y1 x2 y2
+
+# A wire-only area gets a hard blockage, and its rows are cut so that no
+# tap cell lands there either.
+proc keep_wires_only {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -193,6 +197,21 @@ foreach gap $gaps {
       odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $right_sites $pitch
     }
   }
+}
+foreach gap $gaps {
+  keep_wires_only {*}$gap
+}
+
+# The end channels beside bank 3 carry wires only. About 210 nets from the
+# opening to the channel FIFOs and ch_ pins pass through each of them, while
+# its met3 keeps about 90 tracks after the router's adjustment. With cells
+# there, met1 was taken by their pins as well, and the route overflowed at
+# the channel's mouths (trial t1 in runs/end_channels.rst).
+set end_channels [list \
+  [expr {$bank3_x - $halo}] [expr {$row_s + $bank_h}] [expr {$core_x + $core_w}] $upright_y \
+  [expr {$bank3_x - $halo}] [expr {$upright_y + $upright_h}] [expr {$core_x + $core_w}] $row_n]
+foreach {x1 y1 x2 y2} $end_channels {
+  keep_wires_only $x1 $y1 $x2 $y2
 }
 
 # Every wire through a gap turns into the channel at the gap's mouth, so a

@@ -8,7 +8,7 @@ Flow runs
 ===========
 
 Every run of the flow that decided something is listed in the following
-table, failed ones too. Times are of 2026-12-19 and 2026-12-20 (UTC), on 8
+table, failed ones too. Times are of 2026-12-19 to 2026-12-21 (UTC), on 8
 threads unless a record gives another count. Slack is at ss_100C_1v60 in
 func, with ideal clocks and placement parasitics, except that rows after a
 clock tree give propagated clocks and the groute rows global-route
@@ -93,6 +93,12 @@ u1p   03:30  u1, timing-driven place              global route  -0.552    -20.6 
 u1r   03:57  u1, stacked vias, tree and repair    global route  -0.283    -3.3      +0.094  38,435    --       69.5 % of capacity
 u9    06:52  u2 with bank 3 lying, placed         global route  -0.071    -0.39     +0.068  63,522    --       70.2 % of capacity
 u2    05:00  commit e0e8c4a, make route_trial     global route  +0.039    -0.0      +0.094  39,601    --       69.5 % of capacity
+b0    07:47  u2 as committed, integration place   global route  --        --        --      17,302    --       58.0 %, integration place
+t1    07:45  bank 3's end channels wire-only     global route  --        --        --      7,811     --       57.0 %, integration place
+t2    07:53  all four end channels wire-only      global route  --        --        --      8,648     --       58.1 %, integration place
+t3    08:12  t1 and bank 7's upper end channel    global route  --        --        --      9,513     --       58.1 %, integration place
+c1    08:03  t1 as committed                      global route  --        --        --      7,811     --       57.0 %, integration place
+t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0      +0.100  36,688    --       69.5 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -125,6 +131,8 @@ The records behind the table:
   on 14 threads, release 1.0.
 - floorplan_upright.rst: u1 to u9, the upright banks of the middle row and
   their met5 strips, on 1 to 6 threads.
+- end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
+  beside bank 3, on 1 thread (t1r on 14).
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

@@ -271,6 +271,11 @@ if {[catch {
       lappend gaps [list [east $here] [low $here] [west $next] $top]
     }
   }
+  # The end channels beside bank 3 carry wires only, like the gaps
+  set bank3 [dict get $banks 3]
+  lappend gaps [list [west $bank3] [high [dict get $banks 2]] [$core xMax] [low $bank3]]
+  lappend gaps [list [west $bank3] [high $bank3] [$core xMax] [low [dict get $banks 6]]]
+
   foreach gap $gaps {
     set covered 0
     foreach blockage [$block getBlockages] {
@@ -281,7 +286,7 @@ if {[catch {
       }
     }
     if {!$covered} {
-      lappend problems "gap at x [format %.1f [microns [lindex $gap 0]]] y [format %.1f [microns [lindex $gap 1]]] has no hard blockage"
+      lappend problems "wire-only area at x [format %.1f [microns [lindex $gap 0]]] y [format %.1f [microns [lindex $gap 1]]] has no hard blockage"
     }
   }
 
@@ -312,7 +317,7 @@ if {[catch {
     lappend problems "[llength $intruders] cells in halos or gaps, e.g. [lindex $intruders 0]"
   }
   result [expr {[llength $problems] == 0}] halos_and_gaps [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : \
-    "[llength $macros] halos, [llength $gaps] gap blockages, no cell or row inside"}]
+    "[llength $macros] halos, [expr {[llength $gaps] - 2}] gap and 2 end channel blockages, no cell or row inside"}]
 
   # --------------------------------------------------------------------------
   # Starting utilization
