@@ -50,6 +50,22 @@ def main():
     for key, (h, v, n) in sorted(by_unit.items(), key=lambda item: -(item[1][0] + item[1][1])):
         lines.append(f"{key:<16}{n:>9d}{h / 1e6:>15.3f}{v / 1e6:>13.3f}")
 
+    # Wire inside one unit against wire between units, by the units of
+    # each net's pins
+    by_pair = collections.defaultdict(lambda: [0.0, 0])
+    for _, pins in nets:
+        xs = [place[p][0] for p in pins]
+        ys = [place[p][1] for p in pins]
+        units = sorted(set(unit.get(p, "other") for p in pins))
+        key = " + ".join(units) if len(units) <= 2 else "three or more units"
+        by_pair[key][0] += max(xs) - min(xs) + max(ys) - min(ys)
+        by_pair[key][1] += 1
+    total = sum(value[0] for value in by_pair.values())
+    lines.append("")
+    lines.append(f"{'units of the pins':<32}{'nets':>9}{'wire m':>9}{'share':>8}")
+    for key, (length, n) in sorted(by_pair.items(), key=lambda item: -item[1][0])[:16]:
+        lines.append(f"{key:<32}{n:>9d}{length / 1e6:>9.3f}{100 * length / total:>7.1f}%")
+
     # Nets across each cut of a channel, against its horizontal tracks on
     # met1 and met3. A net belongs to the channel of its median pin.
     lines.append("")

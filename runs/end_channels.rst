@@ -90,7 +90,33 @@ The timing-driven placement of t1r reads setup -0.100 ns (TNS -3.35 ns) at
 58.22 % placed utilization. The placer puts most of the FIFOs of channels 3
 and 4 at the east side of the opening and the rest in the east strips.
 
-4  Not checked
+4  Wire inside and between units
+================================
+
+flow/wire_report.py now also splits the half-perimeter wire by the units
+of each net's pins. On t1r's timing-driven placement it reads as follows
+(the first ten lines).
+
+::
+
+   units of the pins                    nets   wire m   share
+   u_lcas                              27771    1.187   25.5%
+   u_aligner                           17935    0.770   16.6%
+   u_ring                              10020    0.555   11.9%
+   u_switch                            11409    0.461    9.9%
+   u_extractor                          5350    0.226    4.9%
+   u_lcas + u_ring                       826    0.109    2.3%
+   u_bank2                               176    0.107    2.3%
+   u_bank3                               146    0.094    2.0%
+   u_aligner + u_lcas                    971    0.090    1.9%
+   other                                 503    0.080    1.7%
+
+Nets between units carry less than a tenth of the wire. The LCAS sink's
+own nets carry a quarter and the aligner's a sixth, so the demand left in
+the opening and channel B rests on the logic inside those two units more
+than on the wires between units.
+
+5  Not checked
 ==============
 
 The gain at the integration placement (55 %) shrinks to 7 % after the
