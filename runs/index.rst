@@ -99,6 +99,7 @@ t2    07:53  all four end channels wire-only      global route  --        --    
 t3    08:12  t1 and bank 7's upper end channel    global route  --        --        --      9,513     --       58.1 %, integration place
 c1    08:03  t1 as committed                      global route  --        --        --      7,811     --       57.0 %, integration place
 t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0      +0.100  36,688    --       69.5 % of capacity
+sh2   11:02  s5's tree, scan_en hold in the flow  repair        +0.005    -0.0      +0.100  --        --       85 hold buffers
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -133,6 +134,8 @@ The records behind the table:
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
   beside bank 3, on 1 thread (t1r on 14).
+- scan_enable_hold.rst: sh2, the hold of scan_en that the shift mode signs
+  off, brought into the flow's constraints, on 4 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

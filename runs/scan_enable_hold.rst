@@ -1,0 +1,72 @@
+..
+   ===========================================================================
+   scan_enable_hold.rst   Run record: hold of scan_en in the shift mode
+   ===========================================================================
+
+======================================
+Hold of scan_en in the shift mode (sh runs)
+======================================
+
+1  Cause
+========
+
+The whole run s5 left hold misses in the shift mode from scan_en to the
+scan enables of clk registers, with the enable launched by ring_clk.
+
+::
+
+   fail hold/shift/tt_025C_1v80: -0.11344 ns (at least 0), scan_en to u_ring.u_bank.cfg_member_group[223]$_DFFE_PN0P_/SCE; 35 of 44279 endpoints miss
+   fail hold/shift/ff_n40C_1v95: -0.073401 ns (at least 0), scan_en to u_ring.u_bank.cfg_member_group[223]$_DFFE_PN0P_/SCE; 45 of 44279 endpoints miss
+   fail hold/shift/ss_100C_1v60: -0.012794 ns (at least 0), scan_en to u_ring.u_bank.cfg_member_group[224]$_DFFE_PN0P_/SCE; 7 of 44279 endpoints miss
+
+The shift mode gives scan_en a budget against both clocks, so an enable
+that changes at ring_clk's mean arrival (0.46 ns at tt) must not reach a
+clk register before that register's clock (2.34 ns at tt, behind the
+register bank's clock gate). The flow's constraints never timed that
+check. Their multicycle for scan_en was written from the port, so it also
+applied to the ring_clk launch, and with the clocks of the functional mode
+(12 and 50 ns) it moved that hold check to the clk edge at -114 ns.
+The false path across the clocks covered hold as well as setup. On s5's
+repaired database, with placement parasitics at ff_n40C_1v95, the worst
+hold from scan_en read +0.930 ns in the flow's constraints and +0.010 ns
+in the shift mode's.
+
+2  Fix
+======
+
+flow/constraints/vcat_rx_flow.sdc now names the launching clock in the
+multicycles (clk through scan_en to clk) and keeps the false paths across
+the clocks for setup only. The flow's constraints then read the same hold
+from scan_en as the shift mode (+0.010 ns at ff_n40C_1v95 and +0.046 ns at
+ss_100C_1v60 on s5's repaired database), and the hold repair with its
+0.1 ns margin takes those paths in.
+
+3  Trial
+========
+
+Run sh2 repeated the repair stage on s5's clock tree database with the
+changed constraints, on 4 threads. The runs compare as follows.
+
+=======================================  ==============  ==============
+Figure                                   s5 repair       sh2
+=======================================  ==============  ==============
+Endpoints with hold misses found         84              218
+Hold buffers inserted                    84              85
+Setup WNS at ss_100C_1v60 after repair   +0.005 ns       +0.005 ns
+Hold WNS at ff_n40C_1v95 after repair    +0.100 ns       +0.100 ns
+scan_en hold in the shift mode, ff       +0.010 ns       +0.392 ns
+scan_en hold in the shift mode, ss       +0.046 ns       +1.243 ns
+=======================================  ==============  ==============
+
+The shift-mode figures are from the shift mode's constraints with
+placement parasitics on the repaired databases.
+
+4  Not checked
+==============
+
+The flow repairs at ss_100C_1v60 and ff_n40C_1v95 only, where the misses
+of s5 were worst at tt_025C_1v80. The change has not been through a
+routed layout or sign-off; the next whole run gives those figures. The
+functional-mode hold misses of s5 (scan data pins of channel FIFOs, -0.068
+ns at ff_n40C_1v95) have another cause and are listed in
+runs/signoff_s5.rst.
