@@ -84,6 +84,8 @@ ct3   00:47  h1, trunk spines of 2, ribs 600 um   global route  +0.009    -0.0  
 eco5  23:57  s3's base, ECO by its make targets   sign-off      -3.322    --        -0.175  --        --       22 passed, 7 open, record
 s4    02:35  make signoff, clean clone, 889c347   sign-off      -3.226    -1003.0   -0.004  66,816    84,115   OPEN, 21 passed, 7 open
 s4e   05:08  s4's base, ECO, ce4a0ba              sign-off      -3.225    -1004.0   -0.004  --        80,918   FAIL on a stale row, 7 open
+s5    08:20  make signoff, clean clone, cc06a4a   sign-off      -2.331    -636.7    -0.113  37,286    53,118   OPEN, 22 passed, 7 open
+s5e   10:45  s5's base, ECO, cc06a4a              sign-off      -2.329    -636.8    -0.114  --        54,339   OPEN, 23 passed, 7 open
 u1    03:13  banks 7 and 3 upright (trial)        global route  --        --        --      15,271    --       57.0 %, integration place
 u1c   03:22  u1, bank 3 set in by the east strip  global route  --        --        --      23,179    --       57.8 %, integration place
 u1i   03:46  u1, context SRAM 138 um east         global route  --        --        --      16,651    --       58.1 %, integration place
@@ -99,6 +101,7 @@ t2    07:53  all four end channels wire-only      global route  --        --    
 t3    08:12  t1 and bank 7's upper end channel    global route  --        --        --      9,513     --       58.1 %, integration place
 c1    08:03  t1 as committed                      global route  --        --        --      7,811     --       57.0 %, integration place
 t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0      +0.100  36,688    --       69.5 % of capacity
+g30   10:09  s5's repaired base, 30 rounds      global route  --        --        --      40,084    --       76.2 % of capacity
 sh2   11:02  s5's tree, scan_en hold in the flow  repair        +0.005    -0.0      +0.100  --        --       85 hold buffers
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
@@ -130,6 +133,8 @@ The records behind the table:
   and the clock trunk (ct2, h1, ct3), on 2 to 6 threads. The h0 row at placement reads 59,753.
 - signoff_s4.rst: s4 and s4e, the whole make signoff of both revisions
   on 14 threads, release 1.0.
+- signoff_s5.rst: s5 and s5e, the whole make signoff of both revisions on
+  the upright middle row, on 14 threads, release 1.1, and g30.
 - floorplan_upright.rst: u1 to u9, the upright banks of the middle row and
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
@@ -202,3 +207,10 @@ Commit e0e8c4a, the upright middle row, passed in 21 minutes 5 seconds
 beside the ECO's sign-off run, and commit 51765c9 in 14 minutes 20
 seconds: function 362 s, model 9 s, xcheck 2 s, early 90 s and targets
 9 s.
+
+Commit cc06a4a, the wire-only end channels, passed in 14 minutes 29
+seconds beside the whole run s5: function 328 s, model 5 s, xcheck 2 s,
+place 406 s, early 116 s and targets 12 s. Commit 38d7924, the flow's
+hold of scan_en, passed in 14 minutes 34 seconds beside the ECO's sign-off
+run of s5: function 360 s, model 8 s, xcheck 2 s, place 400 s, early 94 s
+and targets 9 s.
