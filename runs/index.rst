@@ -103,6 +103,7 @@ c1    08:03  t1 as committed                      global route  --        --    
 t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0      +0.100  36,688    --       69.5 % of capacity
 g30   10:09  s5's repaired base, 30 rounds      global route  --        --        --      40,084    --       76.2 % of capacity
 sh2   11:02  s5's tree, scan_en hold in the flow  repair        +0.005    -0.0      +0.100  --        --       85 hold buffers
+sh3   12:04  commit 55d8970, make route_trial     global route  +0.005    -0.0      +0.100  36,666    --       69.5 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -139,8 +140,8 @@ The records behind the table:
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
   beside bank 3, on 1 thread (t1r on 14).
-- scan_enable_hold.rst: sh2, the hold of scan_en that the shift mode signs
-  off, brought into the flow's constraints, on 4 threads.
+- scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
+  mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an
@@ -214,3 +215,6 @@ place 406 s, early 116 s and targets 12 s. Commit 38d7924, the flow's
 hold of scan_en, passed in 14 minutes 34 seconds beside the ECO's sign-off
 run of s5: function 360 s, model 8 s, xcheck 2 s, place 400 s, early 94 s
 and targets 9 s.
+Commit 55d8970, with the records of s5, passed in 16 minutes 55 seconds
+beside run sh3: function 382 s, model 10 s, xcheck 2 s, place 469 s,
+early 136 s and targets 16 s.

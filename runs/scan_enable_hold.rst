@@ -61,12 +61,19 @@ scan_en hold in the shift mode, ss       +0.046 ns       +1.243 ns
 The shift-mode figures are from the shift mode's constraints with
 placement parasitics on the repaired databases.
 
+Run sh3 took commit 55d8970, which holds the change, through ``make
+route_trial`` in a clean clone on 6 threads. Its placement, repair and
+shift-mode figures equal sh2's (218 hold endpoints, 85 hold buffers,
+setup +0.005 ns, scan_en hold +0.392 ns at ff_n40C_1v95), and its bounded
+route leaves 36,666 overflow at 69.54 % of the capacity, against 36,688 in
+t1r.
+
 4  Not checked
 ==============
 
 The flow repairs at ss_100C_1v60 and ff_n40C_1v95 only, where the misses
 of s5 were worst at tt_025C_1v80. The change has not been through a
-routed layout or sign-off; the next whole run gives those figures. The
+detailed route or sign-off; the next whole run gives those figures. The
 functional-mode hold misses of s5 (scan data pins of channel FIFOs, -0.068
 ns at ff_n40C_1v95) have another cause and are listed in
 runs/signoff_s5.rst.

@@ -51,7 +51,8 @@ member search over the 64-member current and next tables.
 
 Commit 38d7924, after the release, brings the hold of scan_en that the
 shift mode signs off into the flow's repair (runs/scan_enable_hold.rst).
-It has been through the repair stage only.
+It has been through the bounded global route only (run sh3, 36,666
+overflow).
 
 Closed:
 
