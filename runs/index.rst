@@ -96,14 +96,25 @@ u1r   03:57  u1, stacked vias, tree and repair    global route  -0.283    -3.3  
 u9    06:52  u2 with bank 3 lying, placed         global route  -0.071    -0.39     +0.068  63,522    --       70.2 % of capacity
 u2    05:00  commit e0e8c4a, make route_trial     global route  +0.039    -0.0      +0.094  39,601    --       69.5 % of capacity
 b0    07:47  u2 as committed, integration place   global route  --        --        --      17,302    --       58.0 %, integration place
-t1    07:45  bank 3's end channels wire-only     global route  --        --        --      7,811     --       57.0 %, integration place
+t1    07:45  bank 3's end channels wire-only      global route  --        --        --      7,811     --       57.0 %, integration place
 t2    07:53  all four end channels wire-only      global route  --        --        --      8,648     --       58.1 %, integration place
 t3    08:12  t1 and bank 7's upper end channel    global route  --        --        --      9,513     --       58.1 %, integration place
 c1    08:03  t1 as committed                      global route  --        --        --      7,811     --       57.0 %, integration place
 t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0      +0.100  36,688    --       69.5 % of capacity
-g30   10:09  s5's repaired base, 30 rounds      global route  --        --        --      40,084    --       76.2 % of capacity
+g30   10:09  s5's repaired base, 30 rounds        global route  --        --        --      40,084    --       76.2 % of capacity
 sh2   11:02  s5's tree, scan_en hold in the flow  repair        +0.005    -0.0      +0.100  --        --       85 hold buffers
 sh3   12:04  commit 55d8970, make route_trial     global route  +0.005    -0.0      +0.100  36,666    --       69.5 % of capacity
+ka    13:37  sh3, timing pass not kept            global route  -0.306    -18.9     --      54,601    --       74.5 %, at placement
+kb    13:37  sh3, no timing-driven placement      global route  -0.420    -1.7      +0.097  68,359    --       77.2 % of capacity
+kc    13:37  sh3, no pre-placement repair         placement     --        --        --      --        --       stopped after 60 min
+kg    15:07  clock gates for three table sets     global route  -0.294    -1.9      +0.092  25,573    --       64.3 %, 55,432 cells
+kt1   16:08  kg, gates in place of taps           clock tree    --        --        --      --        --       3.808 ns, 1.070 ns
+kt2   16:15  kt1, gated spines and delay cells    clock tree    --        --        --      --        --       4.098 ns, 0.584 ns
+kh    16:05  kg and current-table gates           bench         --        --        --      --        --       54,393 cells, 27 of 30
+kt3   16:56  kt2, smaller gated taps              clock tree    --        --        --      --        --       3.752 ns, 0.486 ns
+kg2   16:37  kg without the next-table gate       global route  -0.016    -0.0      +0.094  36,397    --       68.5 %, 61,458 cells
+kt4   17:33  kg2, no delay cells at gates         clock tree    --        --        --      --        --       3.622 ns, 0.875 ns
+km    17:15  kg2, a next-table gate per member    global route  -0.074    -0.2      +0.095  42,912    --       67.6 %, 56,814 cells
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -140,6 +151,8 @@ The records behind the table:
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
   beside bank 3, on 1 thread (t1r on 14).
+- clock_gates.rst: ka to kc, the placement flow's variants, and kg to
+  kt4, clock gates in place of load multiplexers and their clock trees.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,

@@ -54,6 +54,18 @@ shift mode signs off into the flow's repair (runs/scan_enable_hold.rst).
 It has been through the bounded global route only (run sh3, 36,666
 overflow).
 
+The trials recorded after it (runs/clock_gates.rst) route sh3's databases
+stage by stage: the timing-driven placement adds ten points of routing
+demand to the integration placement and the clock tree three, and no
+variant of the placement stage did better. Clock gates in trial copies of
+the RTL, in place of the load multiplexers of the LCAS sink's snapshot and
+next table, its received CTRL and SQ and the write buffers' entries, took
+the netlist from 64,383 to 55,432 cells and the bounded route after the
+tree and repair from 36,666 to 25,573 overflow (run kg). The planned tree
+then misses the 3.5 ns insertion limit (3.842 ns, and 3.622 to 4.098 ns in
+four trial trees), so no gate is committed, and the tree below the spread
+gates is the next step.
+
 Closed:
 
 - The outline restated on the scan-mapped netlist of the frozen RTL: core
