@@ -39,12 +39,12 @@ Run   Change in flow/place.tcl                        Placed     Overflow  Stage
 sh3   none (pre-placement repair, timing-driven)      -0.100 ns  28,833    placement
 ka    timing pass without keeping its resizing        -0.306 ns  54,601    placement
 kb    no timing-driven placement                      -0.364 ns  68,359    tree and repair
-kc    no pre-placement repair                         --         --        stopped after 60 min
-kd    ka and kc                                       --         --        stopped after 60 min
+kc    no pre-placement repair                         --         --        stopped after 40 min
+kd    ka and kc                                       --         --        stopped after 40 min
 ====  ==============================================  =========  ========  ==========================
 
 Without the pre-placement repair the timing pass of the placer repairs
-every high-fanout net itself and did not finish within an hour. The
+every high-fanout net itself and had not finished after 40 minutes. The
 committed placement flow stays as it is.
 
 3  Clock gates in place of load multiplexers

@@ -104,17 +104,17 @@ t1r   07:57  t1, make route_trial, 14 threads     global route  +0.005    -0.0  
 g30   10:09  s5's repaired base, 30 rounds        global route  --        --        --      40,084    --       76.2 % of capacity
 sh2   11:02  s5's tree, scan_en hold in the flow  repair        +0.005    -0.0      +0.100  --        --       85 hold buffers
 sh3   12:04  commit 55d8970, make route_trial     global route  +0.005    -0.0      +0.100  36,666    --       69.5 % of capacity
-ka    13:37  sh3, timing pass not kept            global route  -0.306    -18.9     --      54,601    --       74.5 %, at placement
-kb    13:37  sh3, no timing-driven placement      global route  -0.420    -1.7      +0.097  68,359    --       77.2 % of capacity
-kc    13:37  sh3, no pre-placement repair         placement     --        --        --      --        --       stopped after 60 min
-kg    15:07  clock gates for three table sets     global route  -0.294    -1.9      +0.092  25,573    --       64.3 %, 55,432 cells
-kt1   16:08  kg, gates in place of taps           clock tree    --        --        --      --        --       3.808 ns, 1.070 ns
-kt2   16:15  kt1, gated spines and delay cells    clock tree    --        --        --      --        --       4.098 ns, 0.584 ns
-kh    16:05  kg and current-table gates           bench         --        --        --      --        --       54,393 cells, 27 of 30
-kt3   16:56  kt2, smaller gated taps              clock tree    --        --        --      --        --       3.752 ns, 0.486 ns
-kg2   16:37  kg without the next-table gate       global route  -0.016    -0.0      +0.094  36,397    --       68.5 %, 61,458 cells
-kt4   17:33  kg2, no delay cells at gates         clock tree    --        --        --      --        --       3.622 ns, 0.875 ns
-km    17:15  kg2, a next-table gate per member    global route  -0.074    -0.2      +0.095  42,912    --       67.6 %, 56,814 cells
+ka    13:17  sh3, timing pass not kept            global route  -0.306    -18.9     --      54,601    --       74.5 %, at placement
+kb    13:17  sh3, no timing-driven placement      global route  -0.420    -1.7      +0.097  68,359    --       77.2 % of capacity
+kc    13:17  sh3, no pre-placement repair         placement     --        --        --      --        --       stopped after 40 min
+kg    13:52  clock gates for three table sets     global route  -0.294    -1.9      +0.092  25,573    --       64.3 %, 55,432 cells
+kt1   14:21  kg, gates in place of taps           clock tree    --        --        --      --        --       3.808 ns, 1.070 ns
+kt2   14:26  kt1, gated spines and delay cells    clock tree    --        --        --      --        --       4.098 ns, 0.584 ns
+kh    14:07  kg and current-table gates           bench         --        --        --      --        --       54,393 cells, 27 of 30
+kt3   14:39  kt2, smaller gated taps              clock tree    --        --        --      --        --       3.752 ns, 0.486 ns
+kg2   14:31  kg without the next-table gate       global route  -0.016    -0.0      +0.094  36,397    --       68.5 %, 61,458 cells
+kt4   14:51  kg2, no delay cells at gates         clock tree    --        --        --      --        --       3.622 ns, 0.875 ns
+km    14:43  kg2, a next-table gate per member    global route  -0.074    -0.2      +0.095  42,912    --       67.6 %, 56,814 cells
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
