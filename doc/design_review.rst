@@ -524,3 +524,74 @@ in the following table.
        u2's.
      - insertion and skew script on every tree
      - passed on u2
+
+
+6  Review of the clock gates for the LCAS tables and write buffers
+===================================================================
+
+Gating the registers that load under one enable (specification section
+10) was read like the plan, with only the requirements and the changed
+specification sections 8 and 10, at the stage where the LCAS sink's
+current table was gated as well (run kh). Its findings are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - K1
+     - A gate in place of a tap is a slower stage than the clkbuf_16 it
+       replaces (0.25 to 0.70 ns with its leaf, from the Liberty tables),
+       so its registers would pass the 3.5 ns insertion limit.
+     - high
+     - Measured on kg's placement, the gates in place of a tap came out
+       0.7 ns early rather than late, because each drives one to four
+       nearby leaves. They get delay cells like the taps.
+     - insertion and skew script on every tree
+     - passed on kp
+   * - K2
+     - A gate in place of a tap sees its clock one tap and leaf ahead of
+       its registers, so table_change, late from the aligner, could not
+       reach the 128 current-table gate enables in time.
+     - high
+     - The current table stays on load multiplexers. The remaining
+       enables come from registers: the K4 word register, the write
+       pointer and push, and the sweep counter.
+     - setup after repair
+     - passed after repair
+   * - K3
+     - A member leaving a group would stay carrying in it if the leave
+       loaded the next table's carrying bit.
+     - medium
+     - Not applicable, since the current table is not gated.
+     - --
+     - --
+   * - K4
+     - While a gate is held open through reset, each register takes the
+       value on its input at the first edge after reset, not its own.
+     - medium
+     - Received CTRL and SQ take zero in that edge through the hold
+       itself, not through the K4 word register. The publish gates open in
+       reset because sweep_publish is high then, and that edge is a
+       publish in the ungated design as well. Only rst_n holds the gates.
+     - four-state reset check, reset tests of the bench
+     - passed
+   * - K5
+     - The current entry's group, rank and SQ are 17 bits, not 16.
+     - low
+     - Not applicable, since the current table is not gated.
+     - --
+     - --
+   * - K6
+     - Gate clock pins must not count as sinks for the skew limit.
+     - low
+     - The clock report counts register and SRAM clock pins only (14,628
+       sinks).
+     - clock report
+     - passed

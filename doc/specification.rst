@@ -539,7 +539,11 @@ Overhead extractor, GFP ingress and the rest       2,202
 
 The status multiplexers of the register bank, a large part of the
 combinational logic at the freeze, moved into the units' read ports of
-section 3.4. The count stays under the ceiling of 72,000.
+section 3.4. The clock gates of section 10 in place of the load
+multiplexers of the LCAS snapshot, next table and received words and of
+the write-buffer entries took the netlist from 64,383 to 55,551 cells and
+the starting utilization from 48.82 to 45.78 % (run kp). The count stays
+under the ceiling of 72,000.
 
 6  Outline
 ==========
@@ -752,7 +756,11 @@ stands in a pocket of three rows at the top of row N's west gap, the only
 sites near the pin. A planned tree of large clock buffers and inverters
 runs from there into channel B, through the opening of the middle row into
 channel A, and east and west along both channels, and the clock gates
-drive whole branches rather than adding a level. Every register sees the
+stand in for a level rather than adding one. A gate whose registers fill at
+most four leaves within a leaf's reach (150 um) stands in for a tap, a
+gate of up to twelve leaves within a tap's reach (400 um) for a branch,
+and a gate whose registers spread further drives a spine of its own from
+the junction under the pin, with taps of half the usual leaves. Every register sees the
 same number of stages. The farthest sinks lie about 3.4 mm of wire from the pin in
 the south-east corner and 2.8 mm in the south-west corner. A stock tree
 from a pin at the middle of the west edge would reach about 3.9 ns
@@ -819,11 +827,37 @@ Chains are stitched by placement and never end on the first stage of a
 synchronizer. Chain lengths come from the scan insertion.
 
 Clock gates use the kit's sdlclkp cell behind the clock_gate wrapper, with
-scan_en on the test enable. There is a gate for each group's table entry
-and word registers, for each channel FIFO and for the register bank. Their
-enables come from flip-flops or clean logic of the same domain. A channel
+scan_en on the test enable. The flow uses no enable flip-flops, so a
+register that holds its value costs a load multiplexer and its wires, and
+the large sets of registers that load under one enable sit behind gates
+instead. The gates are listed in the following table.
+
+=================  =====  ==============================================  ===========================================
+Unit               Gates  Registers behind each gate                      Opens for
+=================  =====  ==============================================  ===========================================
+group_aligner      12     the group's table entry and word registers      an update of the group's entry
+lcas_sink          4      the snapshot and next-table entries of 16       a publish of the rank sweep
+                          members (about 530)
+lcas_sink          64     a member's received CTRL and SQ (10)            a word of that member
+write_buffer       64     one entry of a bank's write buffer (41)         a push into that entry
+channel_fifo       8      the FIFO's storage and head word                an arriving word or a waiting head word
+register_bank      1      the configuration registers                     a configuration write
+=================  =====  ==============================================  ===========================================
+
+Their enables come from flip-flops or clean logic of the same domain: the
+sweep counter, the K4 word register and the write pointer. A channel
 FIFO's gate opens for an arriving word or a waiting head word, not for the
-read itself, so that ch_ready reaches no gate enable.
+read itself, so that ch_ready reaches no gate enable. The LCAS sink's
+current table stays on load multiplexers, because its load takes
+table_change, which arrives late in the cycle from the aligner, and a gate
+sees its clock ahead of its registers.
+
+The gates of the aligner and of the received CTRL and SQ are held open
+from the first clock edge in rst_n to the first edge after it, so that the
+gated registers see a clock in simulation even when rst_n is low from time
+zero. In that edge the received CTRL and SQ of every member load zero, the
+reset value. The publish gates are open in reset as well, because the
+sweep rests at its publish step, and that edge is a publish in any case.
 
 scan_mode bypasses both reset synchronizers, so in test each domain's reset
 follows its port. The shift mode holds scan_mode at 1 and leaves scan_en

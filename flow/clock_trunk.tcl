@@ -212,23 +212,31 @@ foreach iterm [$clock_root getITerms] {
 # ----------------------------------------------------------------------------
 set leaves   [build_level $free_sinks $leaf_size $leaf_span $leaf_master clock_leaf]
 set taps     [build_level $leaves $tap_size $tap_span $trunk_master clock_tap]
-set branches [build_level $taps $branch_size $branch_span $trunk_master clock_branch]
 
 # ----------------------------------------------------------------------------
 # Clock gates
 # ----------------------------------------------------------------------------
-# A gate whose leaves lie within one tap's reach is moved among them, near
-# its registers and its enable logic, and hung on a rib in place of a
-# branch. It drives one tap of its own, so gate, tap and leaf match the
-# branch, tap and leaf beside it. A gate whose registers spread further, as
-# those of the register bank, the group entries and the channel FIFOs do,
-# moves to the junction under the pin, fed by the first pin buffer, and
-# drives a spine of its own: gate, spine, rib, tap and leaf then match the
-# pin buffer's spine, rib, branch, tap and leaf. Its enable then travels to
-# the junction, which the timing repair buffers.
+# A gate of at most four leaves within a leaf's reach stands in for a tap.
+# It is placed among its leaves and hung on a branch, so gate and leaf
+# match the tap and leaf beside it, and it gets a delay cell like a tap. A
+# gate of more leaves within one tap's reach is moved among them, near its
+# registers and its enable logic, and hung on a rib in place of a branch.
+# It drives one tap of its own, so gate, tap and leaf match the branch, tap
+# and leaf beside it. A gate whose registers spread further, as those of
+# the register bank, the group entries, the channel FIFOs and the LCAS
+# snapshot and next table do, moves to the junction under the pin, fed by
+# the first pin buffer, and drives a spine of its own: gate, spine, rib,
+# tap and leaf then match the pin buffer's spine, rib, branch, tap and
+# leaf. Its enable then travels to the junction, which the timing repair
+# buffers. Its taps take half the leaves of a free tap, because with full
+# taps the branches of the LCAS snapshot and next table set the latest
+# arrival, 0.3 to 0.4 ns past the limit (runs/clock_gates.rst).
+set gate_leaves  4
 set junction_x [expr {($gap_x1 + $gap_x2) / 2}]
 set junction_y [expr {round($channel_b_y)}]
-set spread_gates {}
+set gate_branches {}
+set spread_gates  {}
+set tap_gates     {}
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
   set gated_sinks {}
@@ -238,7 +246,16 @@ foreach gate $gates {
     }
   }
   set gated_leaves [build_level $gated_sinks $leaf_size $leaf_span $leaf_master clock_leaf]
-  if {[llength $gated_leaves] <= $tap_size && [span $gated_leaves] <= $tap_span} {
+  if {[llength $gated_leaves] <= $gate_leaves && [span $gated_leaves] <= $leaf_span} {
+    foreach load $gated_leaves {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $gated_net
+    }
+    lassign [off_macros {*}[centre $gated_leaves]] x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend taps [sink_entry [$gate findITerm CLK]]
+    lappend tap_gates $gate
+  } elseif {[llength $gated_leaves] <= $tap_size && [span $gated_leaves] <= $tap_span} {
     set gated_taps [build_level $gated_leaves $tap_size $tap_span $trunk_master clock_tap]
     foreach load $gated_taps {
       [lindex $load 0] disconnect
@@ -248,9 +265,9 @@ foreach gate $gates {
     # branch and tap it stands in for.
     lassign [lrange [lindex $gated_taps 0] 1 2] x y
     $gate setLocation $x $y
-    lappend branches [sink_entry [$gate findITerm CLK]]
+    lappend gate_branches [sink_entry [$gate findITerm CLK]]
   } else {
-    set gated_taps [build_level $gated_leaves $tap_size $tap_span $trunk_master clock_tap]
+    set gated_taps [build_level $gated_leaves [expr {$tap_size / 2}] $tap_span $trunk_master clock_tap]
     set gated_ribs [build_level $gated_taps $rib_size $rib_span $spine_master clock_rib]
     set spine [drive_group $spine_master clock_spine $junction_x $junction_y $gated_ribs]
     [lindex $spine 0] disconnect
@@ -259,6 +276,9 @@ foreach gate $gates {
     lappend spread_gates [$gate findITerm CLK]
   }
 }
+
+set branches [build_level $taps $branch_size $branch_span $trunk_master clock_branch]
+lappend branches {*}$gate_branches
 
 # ----------------------------------------------------------------------------
 # Ribs, spines and pin buffers
@@ -316,5 +336,5 @@ foreach share $shares site $spine_sites {
 }
 set trunk_summary "[llength $leaves] leaves, [llength $taps] taps, [llength $ribs] ribs,\
   [llength $spines] spines and $pin_count pin buffers for [llength $free_sinks] free sinks;\
-  [llength $gates] gates, [llength $spread_gates] of them spread"
+  [llength $gates] gates, [llength $tap_gates] of them in place of a tap and [llength $spread_gates] spread"
 utl::info FLW 51 "Clock trunk: $trunk_summary"

@@ -143,10 +143,10 @@ detailed_placement -max_displacement 500
 # Delay cells ahead of early taps
 # ----------------------------------------------------------------------------
 # Taps near the junction see the clock several hundred picoseconds before
-# those at the far ends of the strips. Each early tap gets a delay cell at
-# its input, the slowest that keeps its registers a guard below the latest
-# arrival. Arrivals are taken as the clock report takes them, at the slow
-# corner without derates.
+# those at the far ends of the strips. Each early tap, and each gate in
+# place of a tap, gets a delay cell at its input, the slowest that keeps
+# its registers a guard below the latest arrival. Arrivals are taken as the
+# clock report takes them, at the slow corner without derates.
 unset_timing_derate
 set pad_guard  0.04
 set pad_delays [dict create \
@@ -154,11 +154,22 @@ set pad_delays [dict create \
   sky130_fd_sc_hd__clkdlybuf4s15_2 0.40 \
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.55 \
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.80]
-set clock_taps {}
+set clock_taps $tap_gates
 foreach inst [$block getInsts] {
   if {[string match clock_tap_* [$inst getName]]} {
     lappend clock_taps $inst
   }
+}
+
+# Clock input and output of a tap or of a gate in place of one
+proc tap_input {tap} {
+  set input [$tap findITerm A]
+  return [expr {$input eq "NULL" ? [$tap findITerm CLK] : $input}]
+}
+
+proc tap_output {tap} {
+  set output [$tap findITerm X]
+  return [expr {$output eq "NULL" ? [$tap findITerm GCLK] : $output}]
 }
 
 proc rise_arrival {iterm} {
@@ -172,7 +183,7 @@ proc tap_latest {} {
   set latest [dict create]
   foreach tap $::clock_taps {
     set worst 0.0
-    foreach leaf [[[$tap findITerm X] getNet] getITerms] {
+    foreach leaf [[[tap_output $tap] getNet] getITerms] {
       if {![$leaf isInputSignal]} {
         continue
       }
@@ -209,7 +220,7 @@ foreach tap $clock_taps {
   if {$master eq ""} {
     continue
   }
-  set input [$tap findITerm A]
+  set input [tap_input $tap]
   set trunk_net [$input getNet]
   set name clock_pad_[dict size $pads]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -231,7 +242,7 @@ set latest [tap_latest]
 set measured [dict create]
 set pad_own [dict create]
 dict for {tap pad} $pads {
-  set delay [expr {[rise_arrival [$tap findITerm A]] - [rise_arrival [$pad findITerm A]]}]
+  set delay [expr {[rise_arrival [tap_input $tap]] - [rise_arrival [$pad findITerm A]]}]
   dict lappend measured [[$pad getMaster] getName] $delay
   dict set pad_own $tap $delay
 }
@@ -248,8 +259,8 @@ dict for {tap pad} $pads {
   if {$master eq ""} {
     set trunk_net [[$pad findITerm A] getNet]
     set pad_net [[$pad findITerm X] getNet]
-    [$tap findITerm A] disconnect
-    [$tap findITerm A] connect $trunk_net
+    [tap_input $tap] disconnect
+    [tap_input $tap] connect $trunk_net
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $pad_net
     dict unset pads $tap

@@ -1148,6 +1148,7 @@ module group_aligner
     write_buffer u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .push      (buffer_push[b]),
       .push_row  (line_row),
       .push_data (line_data),

@@ -7,6 +7,7 @@ module lcas_sink
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
 
   input  logic [MEMBERS-1:0]                cfg_member_enable,
   input  logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group,
@@ -72,16 +73,54 @@ module lcas_sink
   // ==========================================================================
   logic [MEMBERS-1:0][3:0] ctrl;
   logic [MEMBERS-1:0][5:0] sq;
+  logic [MEMBERS-1:0]      word_write;
+  logic                    gate_reset;
+  logic [3:0]              load_ctrl;
+  logic [5:0]              load_sq;
 
+  // The gates are held open from the first clock edge in reset to the first
+  // edge after it, so that the gated registers are reset in simulation even
+  // when rst_n is low from time zero. In that last edge every member loads
+  // the reset value.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctrl <= '0;
-      sq   <= '0;
+      gate_reset <= 1'b1;
     end
-    else if (word_valid) begin
-      ctrl[word_member] <= word_ctrl;
-      sq[word_member]   <= word_sq;
+    else begin
+      gate_reset <= 1'b0;
     end
+  end
+
+  assign load_ctrl = gate_reset ? '0 : word_ctrl;
+  assign load_sq   = gate_reset ? '0 : word_sq;
+
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_word
+    logic       word_clock;
+    logic [3:0] ctrl_q;
+    logic [5:0] sq_q;
+
+    assign word_write[m] = (word_valid && (word_member == MEMBER_W'(m))) || gate_reset;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write[m]),
+      .test_enable (scan_en),
+      .gclk        (word_clock)
+    );
+
+    always_ff @(posedge word_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        ctrl_q <= '0;
+        sq_q   <= '0;
+      end
+      else begin
+        ctrl_q <= load_ctrl;
+        sq_q   <= load_sq;
+      end
+    end
+
+    assign ctrl[m] = ctrl_q;
+    assign sq[m]   = sq_q;
   end
 
   // ==========================================================================
@@ -210,34 +249,83 @@ module lcas_sink
     end
   end
 
+  // The snapshot and the next table load only at a publish, behind one gate
+  // for each quarter of the members, so that no gate drives more than one
+  // short spine. sweep_publish is high throughout reset, so the gates are
+  // open then.
+  localparam int PUBLISH_PARTS = 4;
+  localparam int PART_MEMBERS  = MEMBERS / PUBLISH_PARTS;
+
+  for (genvar p = 0; p < PUBLISH_PARTS; p++) begin : g_publish
+    logic publish_clock;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sweep_publish),
+      .test_enable (scan_en),
+      .gclk        (publish_clock)
+    );
+
+    for (genvar k = 0; k < PART_MEMBERS; k++) begin : g_member
+      localparam int m = p * PART_MEMBERS + k;
+
+      logic                snap_carrying_q;
+      logic [1:0]          snap_code_q;
+      logic [GROUP_W-1:0]  snap_group_q;
+      logic [5:0]          snap_sq_q;
+      logic                next_carrying_q;
+      logic [GROUP_W-1:0]  next_group_q;
+      logic [5:0]          next_sq_q;
+      logic [1:0]          next_code_q;
+      logic [MEMBER_W-1:0] next_rank_q;
+
+      always_ff @(posedge publish_clock or negedge rst_n) begin
+        if (!rst_n) begin
+          snap_carrying_q <= 1'b0;
+          snap_code_q     <= '0;
+          snap_group_q    <= '0;
+          snap_sq_q       <= '0;
+          next_carrying_q <= 1'b0;
+          next_group_q    <= '0;
+          next_sq_q       <= '0;
+          next_code_q     <= '0;
+          next_rank_q     <= '0;
+        end
+        else begin
+          next_carrying_q <= snap_carrying_q;
+          next_group_q    <= snap_group_q;
+          next_sq_q       <= snap_sq_q;
+          next_code_q     <= snap_code_q;
+          next_rank_q     <= rank_sum[m];
+          snap_carrying_q <= live_carrying[m];
+          snap_code_q     <= live_code[m];
+          snap_group_q    <= cfg_member_group[m];
+          snap_sq_q       <= sq[m];
+        end
+      end
+
+      assign snap_carrying[m] = snap_carrying_q;
+      assign snap_code[m]     = snap_code_q;
+      assign snap_group[m]    = snap_group_q;
+      assign snap_sq[m]       = snap_sq_q;
+      assign next_carrying[m] = next_carrying_q;
+      assign next_group[m]    = next_group_q;
+      assign next_sq[m]       = next_sq_q;
+      assign next_code[m]     = next_code_q;
+      assign next_rank[m]     = next_rank_q;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_carrying <= '0;
-      snap_code     <= '0;
-      snap_group    <= '0;
-      snap_sq       <= '0;
-      rank_count    <= '0;
-      group_count   <= '0;
-      next_carrying <= '0;
-      next_group    <= '0;
-      next_sq       <= '0;
-      next_code     <= '0;
-      next_rank     <= '0;
-      next_count    <= '0;
+      rank_count  <= '0;
+      group_count <= '0;
+      next_count  <= '0;
     end
     else if (sweep_publish) begin
-      next_carrying <= snap_carrying;
-      next_group    <= snap_group;
-      next_sq       <= snap_sq;
-      next_code     <= snap_code;
-      next_rank     <= rank_sum;
-      next_count    <= count_sum;
-      snap_carrying <= live_carrying;
-      snap_code     <= live_code;
-      snap_group    <= cfg_member_group;
-      snap_sq       <= sq;
-      rank_count    <= '0;
-      group_count   <= '0;
+      next_count  <= count_sum;
+      rank_count  <= '0;
+      group_count <= '0;
     end
     else begin
       rank_count  <= rank_sum;

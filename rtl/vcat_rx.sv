@@ -405,6 +405,7 @@ module vcat_rx
   lcas_sink u_lcas (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .cfg_member_enable     (cfg_member_enable),
     .cfg_member_group      (cfg_member_group),
     .cfg_group_enable      (cfg_group_enable),

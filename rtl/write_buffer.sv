@@ -7,6 +7,7 @@ module write_buffer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   push,
   input  logic [BANK_ADDR_W-1:0] push_row,
   input  logic [31:0]            push_data,
@@ -53,11 +54,28 @@ module write_buffer
   // Storage
   // ------------------------------------------------------------------------
   // The entries hold data only, so they are left out of reset.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_row[tail]  <= push_row;
-      entry_data[tail] <= push_data;
+  for (genvar k = 0; k < WRITE_BUFFER_DEPTH; k++) begin : g_entry
+    logic                   entry_clock;
+    logic                   entry_write;
+    logic [BANK_ADDR_W-1:0] row_q;
+    logic [31:0]            data_q;
+
+    assign entry_write = push && (tail == POINTER_W'(k));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      row_q  <= push_row;
+      data_q <= push_data;
     end
+
+    assign entry_row[k]  = row_q;
+    assign entry_data[k] = data_q;
   end
 
   assign empty     = (fill == '0);

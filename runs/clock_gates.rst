@@ -134,43 +134,81 @@ follows in kt3.
 
 In kt4 the latest sink is a channel FIFO's storage behind its spread gate
 (3.622 ns), the path that set sh3's 3.408 ns, and the gates in place of a
-tap are 0.875 ns early without delay cells. None of the trees meets the
-3.5 ns limit, so no gate is committed.
+tap are 0.875 ns early without delay cells. None of these trees meets the
+3.5 ns limit.
 
-5  Review
+5  The change taken (kp)
+========================
+
+kp splits kg's snapshot and next-table gate into four, one for each
+quarter of the members (about 530 registers each), so that each gated
+spine drives two ribs, and keeps kt3's tree: gates of at most four leaves
+in place of a tap with delay cells like the taps, and taps of six leaves
+below a spread gate. The current table stays on load multiplexers (K2 in
+section 6). kp ran ``make route_trial`` on 8 threads in a trial copy of the
+scripts that differs from the committed ones in comments only.
+
+::
+
+   Clock trunk: 386 leaves, 117 taps, 21 ribs, 11 spines and 4 pin buffers for 5672 free sinks; 153 gates, 76 of them in place of a tap and 33 spread; 211 delay cells
+   INFO clk       14536 sinks  earliest 3.056 ns at u_aligner.g_entry\[6\].read_frame_q\[0\]$_DFFE_PN0P_/CLK
+   INFO clk                    latest   3.431 ns at u_aligner.g_bank\[7\].u_buffer.g_entry\[6\].data_q\[2\]$_DFF_P_/CLK
+   PASS insertion_delay clk      3.431 ns, limit 3.500 ns
+   PASS skew clk                 0.375 ns, limit 0.600 ns
+
+The runs compare as follows.
+
+=====================================  ==============  ==============
+Figure                                 sh3             kp
+=====================================  ==============  ==============
+Synthesized cells                      64,383          55,551
+Starting utilization                   48.82 %         45.78 %
+Placed setup WNS, placed utilization   -0.100 ns,      -0.338 ns,
+                                       58.2 %          54.9 %
+Clock insertion and skew               3.408 ns,       3.431 ns,
+                                       0.345 ns (s5)   0.375 ns
+Setup / hold after repair              +0.005 /        -0.193 /
+                                       +0.100 ns       +0.087 ns
+Bounded route demand                   69.54 %         65.94 %
+Bounded route overflow                 36,666          30,967
+=====================================  ==============  ==============
+
+Per layer the bounded route of kp reads as follows.
+
+::
+
+   met1            357419        247906           69.36%             7 /  2 / 14693
+   met2            360884        251952           69.82%             1 /  7 / 6950
+   met3            270689        181049           66.88%             7 /  1 / 7679
+   met4            166960         81322           48.71%             1 /  4 / 1645
+   Total          1155952        762229           65.94%            16 / 14 / 30967
+
+The setup miss after repair is one of the aligner's member searches
+(u_aligner.g_entry[0].read_rank_q[3] to u_aligner.issue_slot[0], -0.193
+ns, 1.0 ns TNS), the path that s5 also missed at sign-off. kg, with one
+gate for the whole table and the old tree, had routed to 25,573, so part
+of kp's gain went to the extra gated spines and to placement noise.
+
+A trial of the enable flip-flops in place of the gates (ke: sedfxtp
+allowed in synthesis and taken by the scan swap) gave 58,150 cells but
+35,773 overflow at placement and 44,884 after the tree and repair, because
+the larger cells take met1 (332,186 met1 tracks left against 357,684).
+It was not taken.
+
+6  Review
 =========
 
 The change was read like the plan, with only the requirements and the
-changed specification sections 8 and 10. The findings are listed in the
-following table.
+changed specification sections 8 and 10, while kh still gated the current
+table. Its six findings and their outcome are listed in the design review,
+section 6 (K1 to K6). The gates in place of a tap came out 0.7 ns early
+on kg's placement rather than late (K1), so they take delay cells like
+the taps, and the current table stays on load multiplexers (K2).
 
-====  ========  ==================================================================  ========================================
-ID    Severity  Failing case                                                        Outcome
-====  ========  ==================================================================  ========================================
-K1    high      A gate in place of a tap is slower than the tap and would put       Measured in kt1: those gates were early
-                its registers past 3.5 ns                                           by 0.7 ns, and the limit was missed on
-                                                                                    the spread gates' branches
-K2    high      A gate in place of a tap sees its clock before its registers, so    The current table stays on load
-                table_change (late from the aligner) cannot reach 128 gate          multiplexers (kh not followed)
-                enables in time
-K3    medium    A member leaving a group would keep carrying if a leave loaded      Not reached, because kh loads 0 on a
-                the next table's bit                                                leave and kh was not followed
-K4    medium    While the gates are held open through reset, each register loads    The trials force received CTRL and SQ to
-                whatever its input carries                                          zero in that edge, and the snapshot and
-                                                                                    next gates open only at a publish
-K5    low       The current entry's group, rank and SQ are 17 bits, not 16          Corrected in the trial's table
-K6    low       Gate clock pins are not register sinks for the skew limit           The clock report counts register and
-                                                                                    SRAM clock pins only (14,628 sinks)
-====  ========  ==================================================================  ========================================
-
-6  Not checked
+7  Not checked
 ==============
 
-No k run went past the bounded global route, and none of the trial RTL
-went through gate-level simulation, equivalence or the four-state reset
-check. The trial copies of the RTL and tree scripts are not committed.
-The next step is a clock tree with about 0.4 ns less insertion below the
-spread gates, so that kg's single snapshot and next-table gate can be
-taken: a spine of fewer ribs and taps of fewer leaves below it, and the
-spread gates split over more pin buffers. Per-member gates for registers
-that the placer spreads (km) are not a way there.
+kp is the only k run of the change taken. No k run went past the bounded
+global route, and the gate-level simulation, equivalence and sign-off
+checks of the change wait for the next whole run. The trial copies of the
+other variants are not committed.

@@ -115,6 +115,8 @@ kt3   14:39  kt2, smaller gated taps              clock tree    --        --    
 kg2   14:31  kg without the next-table gate       global route  -0.016    -0.0      +0.094  36,397    --       68.5 %, 61,458 cells
 kt4   14:51  kg2, no delay cells at gates         clock tree    --        --        --      --        --       3.622 ns, 0.875 ns
 km    14:43  kg2, a next-table gate per member    global route  -0.074    -0.2      +0.095  42,912    --       67.6 %, 56,814 cells
+ke    15:07  sh3 with enable flip-flops           global route  +0.012    -0.0      +0.095  44,884    --       70.3 %, 58,150 cells
+kp    15:28  four publish gates, tree of kt3      global route  -0.193    -1.0      +0.087  30,967    --       65.9 %, 55,551 cells
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -151,8 +153,9 @@ The records behind the table:
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
   beside bank 3, on 1 thread (t1r on 14).
-- clock_gates.rst: ka to kc, the placement flow's variants, and kg to
-  kt4, clock gates in place of load multiplexers and their clock trees.
+- clock_gates.rst: ka to kc, the placement flow's variants, kg to kt4
+  and ke, clock gates in place of load multiplexers and their clock trees,
+  and kp, the change taken.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,

@@ -54,17 +54,20 @@ shift mode signs off into the flow's repair (runs/scan_enable_hold.rst).
 It has been through the bounded global route only (run sh3, 36,666
 overflow).
 
-The trials recorded after it (runs/clock_gates.rst) route sh3's databases
+The runs recorded after it (runs/clock_gates.rst) route sh3's databases
 stage by stage: the timing-driven placement adds ten points of routing
 demand to the integration placement and the clock tree three, and no
-variant of the placement stage did better. Clock gates in trial copies of
-the RTL, in place of the load multiplexers of the LCAS sink's snapshot and
-next table, its received CTRL and SQ and the write buffers' entries, took
-the netlist from 64,383 to 55,432 cells and the bounded route after the
-tree and repair from 36,666 to 25,573 overflow (run kg). The planned tree
-then misses the 3.5 ns insertion limit (3.842 ns, and 3.622 to 4.098 ns in
-four trial trees), so no gate is committed, and the tree below the spread
-gates is the next step.
+variant of the placement stage did better. HEAD therefore puts clock gates
+in place of the load multiplexers of the LCAS sink's snapshot and next
+table (four gates), of its received CTRL and SQ (one a member) and of the
+write buffers' entries (one an entry), with the tree placing small gates
+in place of a tap (specification sections 8 and 10, design review section
+6). In run kp this took the netlist from 64,383 to 55,551 cells, the
+starting utilization to 45.78 %, and the bounded route after the tree and
+repair from 36,666 to 30,967 overflow, with clock insertion 3.431 ns and
+skew 0.375 ns. Setup after repair reads -0.193 ns on one of the aligner's
+member searches (+0.005 ns in sh3). HEAD has been through the bounded
+global route only, so the table below still gives release 1.1.
 
 Closed:
 
