@@ -65,7 +65,7 @@
       "+test=unmapped,group_range",
       "+test=backpressure,group_move",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,rs_ack_groups",
       "+test=registers",
       "+test=model_cases",
       "+test=reconfig"

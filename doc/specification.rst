@@ -904,8 +904,9 @@ following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
 with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
 ``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
-``group_range`` and ``backpressure`` with ``group_move``. These six tests
-take about 162,000 of the bench's 1,030,000 cycles. The bench's budget is
+``group_range``, ``backpressure`` with ``group_move`` and ``ring_reset``
+with ``rs_ack_groups``. These seven tests take about 230,000 of the
+bench's 1,098,000 cycles. The bench's budget is
 40 s for all runs together. On commit 70aca6e they took 47 to 51 s beside
 other runs (CI), which signoff notes as slowing gatesim and mutants.
 
@@ -936,6 +937,8 @@ Test                 Purpose
 ``group_move``       the member that set a group's earliest position moves to
                      another group, and a newcomer refused by the spread to it
                      is taken
+``rs_ack_groups``    RS-Ack of each of the twelve groups at its start, and at one
+                     removal
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

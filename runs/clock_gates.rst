@@ -146,7 +146,9 @@ spine drives two ribs, and keeps kt3's tree: gates of at most four leaves
 in place of a tap with delay cells like the taps, and taps of six leaves
 below a spread gate. The current table stays on load multiplexers (K2 in
 section 6). kp ran ``make route_trial`` on 8 threads in a trial copy of the
-scripts that differs from the committed ones in comments only.
+scripts that differs from the committed ones in comments only. The same
+target on commit e95468c on 14 threads (kp14) gave the same placement,
+tree and repair, and 30,933 overflow at 66.02 % demand.
 
 ::
 
@@ -189,6 +191,13 @@ ns, 1.0 ns TNS), the path that s5 also missed at sign-off. kg, with one
 gate for the whole table and the old tree, had routed to 25,573, so part
 of kp's gain went to the extra gated spines and to placement noise.
 
+A further trial (kf) gave each channel FIFO's storage entry a gate of its
+own (56 more gates in place of a tap), which took the netlist to 52,477
+cells. Its tree missed the insertion limit at those entries in the east
+strips (3.752 ns), and its bounded route read 46,915 overflow, so it was
+not taken. Its mutant draw also showed a survivor in the committed RTL
+(section 7).
+
 A trial of the enable flip-flops in place of the gates (ke: sedfxtp
 allowed in synthesis and taken by the scan swap) gave 58,150 cells but
 35,773 overflow at placement and 44,884 after the tree and repair, because
@@ -208,7 +217,24 @@ the taps, and the current table stays on load multiplexers (K2).
 7  Not checked
 ==============
 
-kp is the only k run of the change taken. No k run went past the bounded
-global route, and the gate-level simulation, equivalence and sign-off
-checks of the change wait for the next whole run. The trial copies of the
+The bounded routes of close netlists differ widely with their placement.
+kg, kp, kf and km range from 25,573 to 46,915 for netlists within 4,000
+cells of each other, so one run does not tell a change of less than about
+a fifth from that spread. kp is the only k run of the change taken.
+
+In kf's mutant draw a mutant that holds change_enabled at 0 for one group
+(rtl/lcas_sink.sv, the comparison of change_select with the group)
+survived, so the bench did not see every group's RS-Ack decision. The
+committed RTL has the same logic. The bench's new test rs_ack_groups
+starts all twelve groups in turn and removes one member. With the
+comparison held false for group 9 in a copy of the RTL it fails as
+follows, and it passes on the committed RTL.
+
+::
+
+   fail run/test=rs_ack_groups: BENCH FAIL, after: BENCH ERROR at 700146000, cycle 58345: RS-Ack of group 9 toggled 0 times after group 9 started, expected 1
+
+No k run went past the bounded global route, and the gate-level
+simulation, equivalence and sign-off checks of the change wait for the
+next whole run. The trial copies of the
 other variants are not committed.

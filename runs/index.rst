@@ -117,6 +117,8 @@ kt4   14:51  kg2, no delay cells at gates         clock tree    --        --    
 km    14:43  kg2, a next-table gate per member    global route  -0.074    -0.2      +0.095  42,912    --       67.6 %, 56,814 cells
 ke    15:07  sh3 with enable flip-flops           global route  +0.012    -0.0      +0.095  44,884    --       70.3 %, 58,150 cells
 kp    15:28  four publish gates, tree of kt3      global route  -0.193    -1.0      +0.087  30,967    --       65.9 %, 55,551 cells
+kf    15:57  kp and gated FIFO entries            global route  -0.179    -0.7      +0.090  46,915    --       67.4 %, 52,477 cells
+kp14  16:23  commit e95468c, make route_trial     global route  -0.193    -1.0      +0.087  30,933    --       66.0 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -155,7 +157,7 @@ The records behind the table:
   beside bank 3, on 1 thread (t1r on 14).
 - clock_gates.rst: ka to kc, the placement flow's variants, kg to kt4
   and ke, clock gates in place of load multiplexers and their clock trees,
-  and kp, the change taken.
+  kp and kp14, the change taken, and kf.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,

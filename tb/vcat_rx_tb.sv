@@ -2756,6 +2756,80 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
+  // rs_ack_groups: one LCAS member in every group, each group's RS-Ack at
+  // its start and one removal
+  // ==========================================================================
+  function automatic void check_rs_toggles(input int expected [GROUPS], input string step);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++)
+      if (rs_toggles[g] != expected[g])
+        fail($sformatf("RS-Ack of group %0d toggled %0d times %s, expected %0d", g, rs_toggles[g], step, expected[g]));
+  endfunction
+
+  task automatic test_rs_ack_groups();
+    // Member 5g + 2 is the only member of group g and trails the member of
+    // group g - 1 by one frame, so the groups start one after another.
+    // R - Q reaches 228 at byte 25 of frame 6 of a 16 ms multiframe, so no
+    // group may toggle before that byte and each must have toggled about 20
+    // bytes later, before the next member reaches its own byte 25.
+    localparam int LAST = GROUPS - 1;
+    int members  [GROUPS];
+    int expected [GROUPS];
+    int m;
+
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) begin
+      members[g]  = 5 * g + 2;
+      expected[g] = 0;
+      add_member(members[g], g, 0, g * FRAME_BYTES);
+      group_lcas[g] = 1'b1;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < KMAX; k++) word_ctrl[members[g]][k] = int'(CTRL_EOS);
+    end
+    // the last group's member leaves with its word of multiframe 1
+    /*verilator unroll_disable*/
+    for (int k = 1; k < KMAX; k++) word_ctrl[members[LAST]][k] = int'(CTRL_IDLE);
+    build_tables();
+
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) begin
+      config_member(members[g], g, 1'b1);
+      config_group(g, 1'b1, 1'b1);
+    end
+
+    // group starts in multiframe 1
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) begin
+      m = members[g];
+      while (!member_passed(m, 128 + 6, 24)) @(posedge clk);
+      check_rs_toggles(expected, $sformatf("before group %0d started", g));
+      while (!member_passed(m, 128 + 7, 10)) @(posedge clk);
+      expected[g] = 1;
+      check_rs_toggles(expected, $sformatf("after group %0d started", g));
+    end
+
+    // The last member alone runs on to multiframe 2, where its IDLE word
+    // takes it out of the table. It slows to 0.6 bytes a cycle, because a
+    // lone member at one byte a cycle takes the aligner's whole capacity.
+    m = members[LAST];
+    /*verilator unroll_disable*/
+    for (int g = 0; g < LAST; g++) stream_on[members[g]] = 1'b0;
+    sched_rate = 600;
+    while (!member_passed(m, 256 + 6, 24)) @(posedge clk);
+    check_rs_toggles(expected, "before the removal");
+    while (!member_passed(m, 256 + 7, 10)) @(posedge clk);
+    expected[LAST] = 2;
+    check_rs_toggles(expected, "after the removal");
+
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++) check_group(g, 1, (g == LAST) ? 0 : 1);
+    check_member(m, 1, 1, 0, 0, 0, int'(CTRL_IDLE), 0, mfi_of(2), 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'(LAST), 0);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   // A run may name several tests separated by commas. Each test starts from
@@ -2882,6 +2956,7 @@ module vcat_rx_tb;
     if (name == "k4")         return 120000;
     if (name == "bank_burst") return 90000;
     if (name == "rank_zero")  return 90000;
+    if (name == "rs_ack_groups") return 90000;
     return 70000;
   endfunction
 
@@ -2936,6 +3011,7 @@ module vcat_rx_tb;
       else if (test_name == "rank_zero")    test_rank_zero();
       else if (test_name == "group_range")  test_group_range();
       else if (test_name == "group_move")   test_group_move();
+      else if (test_name == "rs_ack_groups") test_rs_ack_groups();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
