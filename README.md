@@ -67,7 +67,10 @@ starting utilization to 45.78 %, and the bounded route after the tree and
 repair from 36,666 to 30,967 overflow, with clock insertion 3.431 ns and
 skew 0.375 ns. Setup after repair reads -0.193 ns on one of the aligner's
 member searches (+0.005 ns in sh3). HEAD has been through the bounded
-global route only, so the table below still gives release 1.1.
+global route only, so the table below still gives release 1.1. A mutant
+drawn in one of these trials showed that the bench saw the RS-Ack
+decision of only four groups, and the test rs_ack_groups now checks all
+twelve.
 
 Closed:
 
