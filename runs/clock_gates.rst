@@ -175,7 +175,10 @@ Bounded route demand                   69.54 %         65.94 %
 Bounded route overflow                 36,666          30,967
 =====================================  ==============  ==============
 
-Per layer the bounded route of kp reads as follows.
+The congestion map of kp14 is runs/congestion_kp14.png. It shows the
+overflow left in channel B over the LCAS tables, at the south-east corner
+of the context SRAM and beside bank 7. Per layer the bounded route of kp
+reads as follows.
 
 ::
 
@@ -233,6 +236,11 @@ follows, and it passes on the committed RTL.
 ::
 
    fail run/test=rs_ack_groups: BENCH FAIL, after: BENCH ERROR at 700146000, cycle 58345: RS-Ack of group 9 toggled 0 times after group 9 started, expected 1
+
+More rip-up rounds on kp14's repaired database (g15p, g40p, 7 to 8
+threads) gave 24,154 overflow after 15 rounds and 41,342 after 40 (42
+minutes, demand 73.61 %, met2 at 84.15 %), so the route still does not
+converge, and the sign-off route keeps its three rounds.
 
 No k run went past the bounded global route, and the gate-level
 simulation, equivalence and sign-off checks of the change wait for the

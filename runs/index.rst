@@ -119,6 +119,8 @@ ke    15:07  sh3 with enable flip-flops           global route  +0.012    -0.0  
 kp    15:28  four publish gates, tree of kt3      global route  -0.193    -1.0      +0.087  30,967    --       65.9 %, 55,551 cells
 kf    15:57  kp and gated FIFO entries            global route  -0.179    -0.7      +0.090  46,915    --       67.4 %, 52,477 cells
 kp14  16:23  commit e95468c, make route_trial     global route  -0.193    -1.0      +0.087  30,933    --       66.0 % of capacity
+g15p  16:48  kp14, groute with 15 rounds          global route  --        --        --      24,154    --       68.1 % of capacity
+g40p  17:01  kp14, groute with 40 rounds          global route  --        --        --      41,342    --       73.6 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -157,7 +159,8 @@ The records behind the table:
   beside bank 3, on 1 thread (t1r on 14).
 - clock_gates.rst: ka to kc, the placement flow's variants, kg to kt4
   and ke, clock gates in place of load multiplexers and their clock trees,
-  kp and kp14, the change taken, and kf.
+  kp and kp14, the change taken, kf, and g15p and g40p,
+  the rip-up rounds on kp14.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
