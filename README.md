@@ -62,14 +62,15 @@ in place of the load multiplexers of the LCAS sink's snapshot and next
 table (four gates), of its received CTRL and SQ (one a member) and of the
 write buffers' entries (one an entry), with the tree placing small gates
 in place of a tap (specification sections 8 and 10, design review section
-6). In run kp this took the netlist from 64,383 to 55,551 cells, the
-starting utilization to 45.78 %, and the bounded route after the tree and
-repair from 36,666 to 30,967 overflow, with clock insertion 3.431 ns and
-skew 0.375 ns (congestion map runs/congestion_kp14.png). More rip-up
+6). `make route_trial` on commit e95468c (run kp14, 14 threads) took the
+netlist from 64,383 to 55,551 cells, the starting utilization to
+45.78 %, and the bounded route after the tree and repair from 36,666 to
+30,933 overflow, with clock insertion 3.431 ns and skew 0.375 ns
+(congestion map runs/congestion_kp14.png). More rip-up
 rounds do not make it converge (24,154 after 15 rounds, 41,342 after 40).
 Setup after repair reads -0.193 ns on one of the aligner's member
-searches (+0.005 ns in sh3). HEAD has been through the bounded
-global route only, so the table below still gives release 1.1. A mutant
+searches (+0.005 ns in sh3). HEAD has been through the bounded global
+route only, so the table below still gives release 1.1. A mutant
 drawn in one of these trials showed that the bench saw the RS-Ack
 decision of only four groups, and the test rs_ack_groups now checks all
 twelve.
