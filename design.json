@@ -66,7 +66,7 @@
       "+test=backpressure,group_move",
       "+test=core_reset",
       "+test=ring_reset,rs_ack_groups",
-      "+test=registers",
+      "+test=registers,disabled_code",
       "+test=model_cases",
       "+test=reconfig"
     ]

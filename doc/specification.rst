@@ -904,11 +904,12 @@ following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
 with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
 ``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
-``group_range``, ``backpressure`` with ``group_move`` and ``ring_reset``
-with ``rs_ack_groups``. These seven tests take about 230,000 of the
-bench's 1,098,000 cycles. The bench's budget is
-40 s for all runs together. On commit 70aca6e they took 47 to 51 s beside
-other runs (CI), which signoff notes as slowing gatesim and mutants.
+``group_range``, ``backpressure`` with ``group_move``, ``ring_reset``
+with ``rs_ack_groups`` and ``registers`` with ``disabled_code``. The
+bench's budget is 40 s for all runs together. They took about 42 s alone
+on commit e2bc0e9 and 63 s with disabled_code beside a whole run (function
+check of trial t, runs/member_config.rst), which signoff notes as slowing
+gatesim and mutants.
 
 ===================  ==============================================================
 Test                 Purpose
@@ -923,6 +924,7 @@ Test                 Purpose
 ``core_reset``       rst_n alone in mid-traffic, access right after its end
 ``ring_reset``       ring_rst_n alone in mid-traffic, access right after its end
 ``registers``        register map, access types, reset values, unmapped addresses
+                     and read-only writes that leave every configuration register
 ``model_cases``      the counterexamples of the Murphi models
 ``spread_edge``      newcomers exactly at and beyond the window of the most-delayed
                      member
@@ -939,6 +941,8 @@ Test                 Purpose
                      is taken
 ``rs_ack_groups``    RS-Ack of each of the twelve groups at its start, and at one
                      removal
+``disabled_code``    a disabled member of an LCAS group stepping from IDLE to NORM,
+                     which must not toggle RS-Ack
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

@@ -78,3 +78,20 @@ synchronizer starts at 0, the internal reset never falls, so the
 registers behind clock gates that are off never see the reset. Real
 hardware resets on the level, but the gate-level check starts from random
 values and will show it.
+
+4  RS-Ack of a lone member at one byte a cycle
+==============================================
+
+A first version of rs_ack_groups ran the last group's lone member at one
+byte a cycle after the others stopped, and RS-Ack had not toggled 20
+bytes after the removal's change point (GRP_OVERRUN read 0x40). The test
+was run again on commit e2bc0e9 with the lone member's rate taken from a
+plusarg and every toggle printed, in a trial copy of the bench. At 0.6
+bytes a cycle RS-Ack of group 11 toggled 13 cycles after the member passed
+byte 24 of frame 6 of multiframe 2. At one byte a cycle it toggled 29
+cycles after that byte, 8 cycles after the test's check, and the group had
+realigned at each overrun meanwhile. The toggle is late, not missing. It
+follows the read position, which an overrun puts back to 224 bytes behind
+the reference. One member at one byte a cycle takes the aligner's whole
+read capacity and is almost five times the member stream's line rate of
+0.212 bytes a cycle (section 5.2 of the specification).

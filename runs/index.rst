@@ -121,6 +121,8 @@ kf    15:57  kp and gated FIFO entries            global route  -0.179    -0.7  
 kp14  16:23  commit e95468c, make route_trial     global route  -0.193    -1.0      +0.087  30,933    --       66.0 % of capacity
 g15p  16:48  kp14, groute with 15 rounds          global route  --        --        --      24,154    --       68.1 % of capacity
 g40p  17:01  kp14, groute with 40 rounds          global route  --        --        --      41,342    --       73.6 % of capacity
+r     18:29  kp14, member table in the LCAS sink  global route  +0.032    0.0       +0.093  32,665    --       64.6 %, 55,469 cells
+r2    18:53  r with the table on the ungated clk  global route  +0.012    0.0       +0.088  26,880    --       63.1 %, 55,710 cells
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -161,6 +163,9 @@ The records behind the table:
   and ke, clock gates in place of load multiplexers and their clock trees,
   kp and kp14, the change taken, kf, and g15p and g40p,
   the rip-up rounds on kp14.
+- member_config.rst: the channel overflow of kp14 by unit, and r and r2,
+  the member configuration moved into the LCAS sink, not taken, on 4
+  threads beside s6.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,

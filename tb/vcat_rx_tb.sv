@@ -2084,7 +2084,7 @@ module vcat_rx_tb;
   endfunction
 
   task automatic test_registers();
-    logic [15:0] unmapped [14];
+    logic [15:0] unmapped [15];
     logic [63:0] answer;
     bit          answered;
     logic [31:0] v;
@@ -2093,7 +2093,7 @@ module vcat_rx_tb;
 
     unmapped = '{16'h0002, 16'h000F, 16'h0018, 16'h003F, 16'h0080 + 16'(GROUPS), 16'h00FF, 16'h0140,
                  16'h0180 + 16'(GROUPS), 16'h01C0 + 16'(GROUPS), 16'h01E0 + 16'(GROUPS), 16'h0203,
-                 16'h0400, 16'h8000, 16'hFFFF};
+                 16'h0400, 16'h1045, 16'h8000, 16'hFFFF};
 
     // identity and reset values
     check_counter(ADDR_ID, 32'h5643_0001);
@@ -2150,6 +2150,18 @@ module vcat_rx_tb;
       ring_access(1'b0, unmapped[i], 32'h0, STATUS_ADDRESS, v);
       ring_access(1'b1, unmapped[i], 32'hDEAD_0000 + 32'(i), STATUS_ADDRESS, v);
     end
+
+    // Neither the read-only writes nor the unmapped ones, whose low bits
+    // select a member, reach the configuration.
+    /*verilator unroll_disable*/
+    for (int c = 0; c < CHANNELS; c++)
+      check_counter(ADDR_CH_MAP + 16'(c), (c == 3) ? 32'h8000_011F : register_pattern(1, c) & 32'h8000_011F);
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++)
+      check_counter(ADDR_MBR_CFG + 16'(m), (m == 63) ? 32'h8000_001F : register_pattern(2, m) & 32'h8000_001F);
+    /*verilator unroll_disable*/
+    for (int g = 0; g < GROUPS; g++)
+      check_counter(ADDR_GRP_CFG + 16'(g), (g == GROUPS - 1) ? 32'h8000_0001 : register_pattern(3, g) & 32'h8000_0001);
 
     // frames for other nodes pass with the hop count decremented
     ring_send(ring_frame(1'b0, STATUS_REQUEST, 3, ADDR_ID, 32'h1234_5678), 1'b0);
@@ -2830,6 +2842,46 @@ module vcat_rx_tb;
   endtask
 
   // ==========================================================================
+  // disabled_code: a disabled member's CTRL is no part of the RS-Ack decision
+  // ==========================================================================
+  task automatic test_disabled_code();
+    // Member B stays configured in the group with its enable cleared and
+    // steps from IDLE to NORM in multiframe 2. Only the start of the group
+    // in multiframe 1 may toggle RS-Ack, because A sends EOS throughout.
+    localparam int G = 3;
+    localparam int A = 20, B = 21;
+
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    member_refused[B] = 1'b1;
+    group_lcas[G]     = 1'b1;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < KMAX; k++) begin
+      word_ctrl[A][k] = int'(CTRL_EOS);
+      word_ctrl[B][k] = (k < 2) ? int'(CTRL_IDLE) : int'(CTRL_NORM);
+    end
+    build_tables();
+
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b0);
+    config_group(G, 1'b1, 1'b1);
+
+    while (!member_passed(A, 128 + 7, 10)) @(posedge clk);
+    if (rs_toggles[G] != 1)
+      fail($sformatf("RS-Ack of group %0d toggled %0d times at the group start", G, rs_toggles[G]));
+
+    // read position into multiframe 4, past every table change that B's
+    // step can reach
+    while (!member_passed(A, 512 + 7, 10)) @(posedge clk);
+    if (rs_toggles[G] != 1)
+      fail($sformatf("RS-Ack of group %0d toggled %0d times after the disabled member stepped to NORM", G, rs_toggles[G]));
+    check_member(B, 1, 1, 0, 0, 1, int'(CTRL_NORM), 1, -1, 0);
+    check_group(G, 1, 1);
+  endtask
+
+  // ==========================================================================
   // Run control
   // ==========================================================================
   // A run may name several tests separated by commas. Each test starts from
@@ -2956,7 +3008,7 @@ module vcat_rx_tb;
     if (name == "k4")         return 120000;
     if (name == "bank_burst") return 90000;
     if (name == "rank_zero")  return 90000;
-    if (name == "rs_ack_groups") return 90000;
+    if (name == "rs_ack_groups" || name == "disabled_code") return 90000;
     return 70000;
   endfunction
 
@@ -3012,6 +3064,7 @@ module vcat_rx_tb;
       else if (test_name == "group_range")  test_group_range();
       else if (test_name == "group_move")   test_group_move();
       else if (test_name == "rs_ack_groups") test_rs_ack_groups();
+      else if (test_name == "disabled_code") test_disabled_code();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
