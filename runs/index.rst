@@ -121,8 +121,10 @@ kf    15:57  kp and gated FIFO entries            global route  -0.179    -0.7  
 kp14  16:23  commit e95468c, make route_trial     global route  -0.193    -1.0      +0.087  30,933    --       66.0 % of capacity
 g15p  16:48  kp14, groute with 15 rounds          global route  --        --        --      24,154    --       68.1 % of capacity
 g40p  17:01  kp14, groute with 40 rounds          global route  --        --        --      41,342    --       73.6 % of capacity
+s6    18:20  make signoff, clean clone, e2bc0e9   sign-off      -2.052    -999.7    -0.080  31,073    37,383   FAIL on a stale row, 6 open
 r     18:29  kp14, member table in the LCAS sink  global route  +0.032    0.0       +0.093  32,665    --       64.6 %, 55,469 cells
 r2    18:53  r with the table on the ungated clk  global route  +0.012    0.0       +0.088  26,880    --       63.1 %, 55,710 cells
+s6e   20:37  s6's base, ECO, e2bc0e9              sign-off      -2.051    -1001.0   -0.080  --        40,602   FAIL on a stale row, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -155,6 +157,8 @@ The records behind the table:
   on 14 threads, release 1.0.
 - signoff_s5.rst: s5 and s5e, the whole make signoff of both revisions on
   the upright middle row, on 14 threads, release 1.1, and g30.
+- signoff_s6.rst: s6 and s6e, the whole make signoff of both revisions
+  with the clock gates and the scan_en hold, on 14 threads, release 1.2.
 - floorplan_upright.rst: u1 to u9, the upright banks of the middle row and
   their met5 strips, on 1 to 6 threads.
 - end_channels.rst: b0, t1 to t3, c1 and t1r, the wire-only end channels
@@ -244,3 +248,6 @@ and targets 9 s.
 Commit 55d8970, with the records of s5, passed in 16 minutes 55 seconds
 beside run sh3: function 382 s, model 10 s, xcheck 2 s, place 469 s,
 early 136 s and targets 16 s.
+Commit 330f969, with the test disabled_code and the read-back, passed in
+21 minutes 30 seconds at low priority beside the whole run s6: function
+747 s, model 9 s, xcheck 2 s, place 406 s, early 115 s and targets 11 s.

@@ -10,9 +10,9 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Routed layout of run s5, standard cells by unit](runs/layout_units_s5.png)
+![Routed layout of run s6, standard cells by unit](runs/layout_units_s6.png)
 
-The picture shows the routed block of run s5 (release 1.1) with its
+The picture shows the routed block of run s6 (release 1.2) with its
 standard cells coloured by unit: LCAS sink red, aligner and write buffers
 blue, register ring and bank green, word switch and channel FIFOs orange,
 overhead extractor purple, SRAMs grey.
@@ -23,57 +23,62 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.1 is commit
-cc06a4a: `make signoff` ran both configurations end to end on it, in a
-clean clone on 14 threads with the locked limits compared (whole run s5,
-08:20 to 12:01 UTC, runs/signoff_s5.rst), and every figure of this README
-comes from s5 unless a row names another run. Release 1.0 (commit ce4a0ba,
-whole run s4, runs/signoff_s4.rst) had the middle macro row lying. The
-base reads SIGNOFF OPEN: 22 checks pass, and routing, antenna, DRC, LVS,
-slack, clocks and electrical stay open. The ECO revision reads SIGNOFF
-OPEN as well: 23 checks pass, the frozen check among them, and it is open
-in the same seven classes, with the ch\_ outputs 1.635 ns short of their
-6.6 ns budget at 68 endpoints on the base's detoured wires.
+vcat_rx is **not signed off**, in either revision. Release 1.2 is commit
+e2bc0e9: `make signoff` ran both configurations end to end on it, in a
+clean clone on 14 threads with the locked limits compared (whole run s6,
+18:20 to 21:51 UTC on 2026-12-21, runs/signoff_s6.rst), and every figure
+of this README comes from s6 unless a row names another run. Releases 1.1
+(commit cc06a4a, run s5) and 1.0 (commit ce4a0ba, run s4) are recorded in
+runs/. The commits after e2bc0e9 add a bench test and a read-back check to
+the register test, a report of the overflow by unit and run records. The
+RTL and the flow stages that `make signoff` runs are unchanged.
+
+The base read SIGNOFF FAIL: 22 checks passed, and routing, antenna, DRC,
+LVS, slack and electrical stay open. The clocks check failed on one item
+alone, the pending row for s5's clock slew, under which nothing failed any
+more: every tree, slew and port-skew item of it passed (148.54 ps at tt
+against 150 ps). signoff/pending no longer has that row. The ECO revision
+read SIGNOFF FAIL in the same way: 23 checks passed, the frozen check
+among them, clocks failed only on its own stale pending row, and it is
+open in the same six classes, with the ch\_ outputs 1.203 ns short of
+their 6.6 ns budget at 53 endpoints on the base's detoured wires.
 
 Every open class rests on one cause. The global route of the block does
-not converge on met1 to met4: s5's bounded route leaves 37,286 overflow
-after the tree and repair (66,816 in s4), the route is carried on, and one
-detailed-route pass leaves 232,210 violations whose shorts the checks then
-see. Thirty rip-up rounds in place of three end at 40,084 (run g30). The
-upright middle row (commit e0e8c4a) and the wire-only end channels beside
-bank 3 (commit cc06a4a) took the overflow down from s4's, and the
-congestion left lies where the LCAS tables meet the register bank and
-the aligner. The nets inside the LCAS sink and the aligner carry 42 % of
-the placed wire and the nets between units less than a tenth
-(runs/end_channels.rst), so the next step is less wired logic inside those
-two units: the LCAS sink's member tables and rank sweep, and the aligner's
-member search over the 64-member current and next tables.
+not converge on met1 to met4: s6's bounded route leaves 31,073 overflow
+after the tree and repair (37,286 in s5), more rip-up rounds on the same
+database do not make it converge (24,154 after 15, 41,342 after 40, runs
+g15p and g40p), the route is carried on, and one detailed-route pass
+leaves 196,775 violations whose shorts the checks then see. The overflow
+lies in channel B where the register bank and the LCAS tables meet the
+aligner, and at the south-east corner of the context SRAM
+(runs/congestion_s6.png). Shared out over the nets of the overflowing
+channel tiles (flow/overflow_units.tcl), the register bank takes part in
+about a third of it, mostly through the member configuration and the
+selects over it, and the aligner's and LCAS sink's own nets in most of
+the rest (runs/member_config.rst).
 
-Commit 38d7924, after the release, brings the hold of scan_en that the
-shift mode signs off into the flow's repair (runs/scan_enable_hold.rst).
-It has been through the bounded global route only (run sh3, 36,666
-overflow).
+Release 1.2 carries the clock gates in place of the load multiplexers of
+the LCAS sink's snapshot and next table, its received CTRL and SQ and the
+write buffers' entries (specification sections 8 and 10, design review
+section 6, runs/clock_gates.rst), and the scan_en hold in repair
+(runs/scan_enable_hold.rst). Against s5 they took the netlist from 64,383
+to 55,551 cells, the starting utilization from 48.82 to 45.78 %, the
+overflow from 37,286 to 31,073, the DRC markers from 53,118 to 37,383 and
+the power of the sustained run from 143.7 to 114.8 mW, and the clock slew
+now passes. Setup after repair reads -0.193 ns on one of the aligner's
+member searches (+0.005 ns in s5), and hold after repair +0.087 ns, below
+the 0.1 ns margin, while the sign-off run finds hold misses of up to
+0.080 ns on the routed layout.
 
-The runs recorded after it (runs/clock_gates.rst) route sh3's databases
-stage by stage: the timing-driven placement adds ten points of routing
-demand to the integration placement and the clock tree three, and no
-variant of the placement stage did better. HEAD therefore puts clock gates
-in place of the load multiplexers of the LCAS sink's snapshot and next
-table (four gates), of its received CTRL and SQ (one a member) and of the
-write buffers' entries (one an entry), with the tree placing small gates
-in place of a tap (specification sections 8 and 10, design review section
-6). `make route_trial` on commit e95468c (run kp14, 14 threads) took the
-netlist from 64,383 to 55,551 cells, the starting utilization to
-45.78 %, and the bounded route after the tree and repair from 36,666 to
-30,933 overflow, with clock insertion 3.431 ns and skew 0.375 ns
-(congestion map runs/congestion_kp14.png). More rip-up
-rounds do not make it converge (24,154 after 15 rounds, 41,342 after 40).
-Setup after repair reads -0.193 ns on one of the aligner's member
-searches (+0.005 ns in sh3). HEAD has been through the bounded global
-route only, so the table below still gives release 1.1. A mutant
-drawn in one of these trials showed that the bench saw the RS-Ack
-decision of only four groups, and the test rs_ack_groups now checks all
-twelve.
+After the release, moving the member configuration from the register bank
+into the LCAS sink (trials r and r2) lowered the demand by 1.4 and 2.9
+points but left the overflow within the spread of close netlists, and
+both clock trees missed the 3.5 ns insertion limit (3.589 and 3.726 ns),
+so it was not taken. Its review led to a read-back of every configuration
+register after the read-only and unmapped writes, and a mutant of its
+draw to the test disabled_code. The next steps are fewer selects over the
+member configuration, margin in the clock tree before a change that moves
+the LCAS registers, and a hold margin in repair that covers the route.
 
 Closed:
 
@@ -81,7 +86,7 @@ Closed:
   2,478.02 x 1,672.80 um, die 2,501.94 x 1,688.44 um (4.2244 mm2, goal
   4.24 mm2), 47.99 % starting utilization (specification section 6.1). The
   floorplan check binds 47.5 to 48.5 % on the frozen netlist and fails the
-  old outline at 54.08 %. The netlist of release 1.1 starts at 48.82 %.
+  old outline at 54.08 %. The netlist of release 1.2 starts at 45.78 %.
 - The status reads through indexed, registered ports beside each table,
   with their review (design review section 4, G1 to G11), and the banks'
   unused port-1 clock held low. Together with the outline they took the
@@ -97,41 +102,48 @@ Closed:
   group_range shows that members configured beyond the last group take
   part in no group (review G1). group_move found that a group kept the
   earliest position of a member that had moved to another group, which
-  the aligner now clears (review G2).
+  the aligner now clears (review G2). rs_ack_groups checks the RS-Ack of
+  all twelve groups, and disabled_code that a disabled member's CTRL is
+  no part of the RS-Ack decision.
 - Bench 16 of 16 items (12 runs), coverage 100 % of lines and branches,
   mutants 29 of 30 and 20 of 20, gate-level simulation 24 of 24 on the
   synthesized and final netlists, model tests 67 of 67. The surviving
   mutant inverts arriving in a channel FIFO's clock-gate enable. Every
   arriving word is already counted in head_valid, so the mutant only opens
-  the gate in more cycles, and no test can see it.
-- The planned size corrected to about 63,000 cells (specification 5.7); the
-  row synth_cells left signoff/pending.
-- In s5: lock, function, gate-level simulation, equivalence, RTL,
+  the gate in more cycles, and no test can see it. On HEAD, with
+  disabled_code and the read-back, the bench, coverage and mutants give
+  the same counts (trial t, runs/member_config.rst).
+- The planned size corrected to about 63,000 cells (specification 5.7),
+  and 55,551 with the clock gates; the row synth_cells left
+  signoff/pending.
+- Clock slew at tt: 148.54 ps against 150 ps at every clock pin, with
+  insertion 3.431 ns and skew 0.375 ns on the project's clock report and
+  the port-register skew 0.334 ns against 0.5 ns in the functional mode.
+- In s6: lock, function, gate-level simulation, equivalence, RTL,
   structure, crossings, placement, macros, grid, power, IR, parasitics,
   corners, the constraint checks and the goals pass; scan shift through all
   nine chains of the final netlist, the four-state reset check, the
-  floorplan and scan targets and the clock report pass (clk 3.408 ns
-  insertion, 0.345 ns skew).
-- The ECO revision's own targets in s5: 469 changed cells (0.571 % of the
+  floorplan and scan targets and the clock report pass.
+- The ECO revision's own targets in s6: 485 changed cells (0.660 % of the
   base, limit 4 %), no flip-flop added, the clock cells and macros equal to
-  the base's, equivalence and the frozen check passing, gfp\_ (+0.515 ns) and ch_ready
-  (+0.138 ns) within their budgets on the ECO's sign-off parasitics.
+  the base's, equivalence and the frozen check passing, and the
+  gfp\_ inputs (+0.856 ns) and ch_ready (+0.120 ns) within their budgets
+  in the ECO stage.
 
 Open, each with its row in signoff/pending:
 
-- Routing: 37,286 overflow after three rounds, 232,210 violations after
-  one detailed-route pass, 36,907 checker markers and 73,871 shorts.
-- On s5's layout: antennas (1,076 nets), DRC (53,118 markers), LVS (1,250
-  shorts, and 79,216 wires into the SRAMs' met1 where the route crosses
-  them), setup -2.331 ns at 980 endpoints (+0.005 ns after repair, before
-  the route), the ch\_ outputs 1.280 ns short of the base budget at 17 of
-  358 on one detoured net, hold -0.068 ns at 17 FIFO scan data pins and
-  -0.113 ns in the shift mode at 35 scan enables, 13,528 slew misses at
-  ss_100C_1v60, and clock slew at tt_025C_1v80 (153.91 ps against 150 ps at
-  35 leaf pins).
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 1.635 ns
-  at 68 endpoints, on the base's worst output net, and the base's open
-  classes remain.
+- Routing: 31,073 overflow after three rounds, 196,775 violations after
+  one detailed-route pass, 36,341 checker markers and 63,142 shorts.
+- On s6's layout: antennas (1,027 nets), DRC (37,383 markers), LVS (1,245
+  shorts, and 66,643 wires into the SRAMs' met1 where the route crosses
+  them), setup -2.052 ns at 1,438 endpoints (-0.193 ns after repair,
+  before the route), the ch\_ outputs 1.223 ns short of the base budget at
+  9 of 358, hold -0.080 ns at ff_n40C_1v95 at 50 write-buffer scan data
+  pins (53 in the shift mode) and -0.070 ns at tt_025C_1v80, and 11,807
+  slew and 55 capacitance misses at ss_100C_1v60.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 1.203 ns at 53
+  of 358 at sign-off (-1.243 ns already after the ECO's placement), and the
+  base's open classes remain.
 - Review findings F2 (pins reached through the core-die margin) and F4.
 
 ## Targets and results
@@ -141,50 +153,51 @@ the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.005 ns after the tree and repair, -2.331 ns at sign-off on the layout with shorts | s5 |
-| Hold, ff -40 C 1.95 V | no violation | +0.100 ns after repair; -0.068 ns at 17 endpoints at sign-off, and -0.113 ns in shift at tt at 35 | s5 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s5 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s5 |
-| Clock insertion delay | under 3.5 ns | 3.408 ns (clk), 0.856 ns (ring_clk) | s5 |
-| Clock skew | under 0.6 ns | 0.345 ns (clk), 0.039 ns (ring_clk); port-register skew 0.415 ns against 0.5 ns | s5 |
-| Clock pin slew at tt | 150 ps | 153.91 ps at 35 of 14,618 pins | s5 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -1.280 ns at 17 of 358 | s5 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.193 ns after the tree and repair, -2.052 ns at sign-off on the layout with shorts | s6 |
+| Hold, ff -40 C 1.95 V | no violation | +0.087 ns after repair; -0.080 ns at 50 endpoints at sign-off (53 in shift), -0.070 ns at tt | s6 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s6 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s6 |
+| Clock insertion delay | under 3.5 ns | 3.431 ns (clk), 0.802 ns (ring_clk) | s6 |
+| Clock skew | under 0.6 ns | 0.375 ns (clk), 0.029 ns (ring_clk); port-register skew 0.334 ns against 0.5 ns (func) | s6 |
+| Clock pin slew at tt | 150 ps | 148.54 ps, no pin over | s6 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -1.223 ns at 9 of 358 | s6 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s5 |
-| Placed utilization | about 68 % final | 58.22 % after placement | s5 |
-| Routing | met1 to met4, no overflow, no violation | 37,286 overflow; 232,210 violations after one pass | s5 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s5 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s5 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s5 |
-| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 64,383 synthesized | s5 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s5 |
-| Bench | every run passes | 16 of 16 items | s5, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s5, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s5, CI |
-| Power | estimate of about 68 mW | 143.7 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 29.6 mW clock tree cells, 49.3 mW other logic (an estimate) | s5 |
-| Static IR drop | 3 % per rail | 0.42 % (7.63 mV, an estimate), worst at the upright banks | s5 |
-| DRC and LVS | clean | 53,118 DRC markers; 1,250 shorts and 79,216 wires into SRAM met1 | s5 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s6 |
+| Placed utilization | about 68 % final | 54.88 % after placement | s6 |
+| Routing | met1 to met4, no overflow, no violation | 31,073 overflow; 196,775 violations after one pass | s6 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s6 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s6 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s6 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s6 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s6 |
+| Bench | every run passes | 16 of 16 items | s6, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s6, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s6, CI |
+| Power | estimate of about 68 mW | 114.8 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 19.5 mW clock tree cells, 30.6 mW other logic (an estimate) | s6 |
+| Static IR drop | 3 % per rail | 0.42 % (7.49 mV, an estimate), worst at bank 7 | s6 |
+| DRC and LVS | clean | 37,383 DRC markers; 1,245 shorts and 66,643 wires into SRAM met1 | s6 |
 
 ## ECO revision
 
 The timing ECO moves the gfp\_ pins to the west end of the south edge and
 repairs the block at the ECO budgets (gfp\_ 6.0 ns, ch\_ 6.6 ns) on the
-routed base, with the RTL unchanged. In s5 `make signoff` ran it on the
+routed base, with the RTL unchanged. In s6 `make signoff` ran it on the
 base of the same run, with its change count, clock-cell comparison and
-sign-off run (runs/signoff_s5.rst, section 5). The ECO's sign-off run
-reads SIGNOFF OPEN, with routing, antenna, DRC, LVS, slack, clocks and
+sign-off run (runs/signoff_s6.rst, section 5). The ECO's sign-off run
+reads SIGNOFF FAIL, where the one failed item is its stale clock-slew
+row in signoff/pending, with routing, antenna, DRC, LVS, slack and
 electrical open as in the base. Its own
 figures are listed in the following table.
 
-| Figure | Limit | s5 |
+| Figure | Limit | s6 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.819 ns in the ECO stage; +0.515 ns on the sign-off parasitics |
-| ch_ready, setup at ss | 6.6 ns budget | +0.267 ns in the ECO stage; +0.138 ns on the sign-off parasitics |
-| ch\_ outputs, setup at ss | 6.6 ns budget | +0.097 ns after placement, -1.425 ns at 42 of 264 in the ECO stage, -1.635 ns at 68 at sign-off, on the detoured wires of the base's route |
-| Hold at ff, these ports | no violation | +0.198 ns (ch\_ outputs) in the ECO stage |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 469 of 82,121 (0.571 %): 49 added, 420 resized, no flip-flop |
-| Clock cells and macros | equal to the base | equal (1,394 clock cells, 9 macros) |
-| Frozen logic, clock tree, outline | kept | frozen check passes |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.856 ns in the ECO stage; not separately timed in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | +0.120 ns in the ECO stage; not separately timed in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -2.426 ns at 131 of 264 before the ECO, -1.243 ns at 12 after placement, -1.099 ns at 31 in the ECO stage; -1.203 ns at 53 of 358 at sign-off |
+| Hold at ff, these ports | no violation | +0.249 ns (ch\_ outputs) in the ECO stage |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 485 of 73,430 (0.660 %): 69 added, 416 resized, no flip-flop |
+| Clock cells and macros | equal to the base | equal (1,987 clock cells, 9 macros) |
+| Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
 | Equivalence | ECO netlist equal to the RTL | passes |
 
 ## Tools
