@@ -125,6 +125,7 @@ s6    18:20  make signoff, clean clone, e2bc0e9   sign-off      -2.052    -999.7
 r     18:29  kp14, member table in the LCAS sink  global route  +0.032    0.0       +0.093  32,665    --       64.6 %, 55,469 cells
 r2    18:53  r with the table on the ungated clk  global route  +0.012    0.0       +0.088  26,880    --       63.1 %, 55,710 cells
 s6e   20:37  s6's base, ECO, e2bc0e9              sign-off      -2.051    -1001.0   -0.080  --        40,602   FAIL on a stale row, 6 open
+hm2   21:53  kp14, repair, 0.2 ns hold margin     global route  -0.193    -1.0      +0.191  33,016    --       66.6 %, 4,707 hold buffers
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -171,7 +172,8 @@ The records behind the table:
   the member configuration moved into the LCAS sink, not taken, on 4
   threads beside s6.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
-  mode signs off, brought into the flow's constraints, on 4 and 6 threads.
+  mode signs off, brought into the flow's constraints, on 4 and 6 threads,
+  and hm2, a larger hold margin in repair, on 6 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

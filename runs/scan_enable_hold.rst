@@ -3,9 +3,9 @@
    scan_enable_hold.rst   Run record: hold of scan_en in the shift mode
    ===========================================================================
 
-======================================
+===========================================
 Hold of scan_en in the shift mode (sh runs)
-======================================
+===========================================
 
 1  Cause
 ========
@@ -77,3 +77,31 @@ detailed route or sign-off; the next whole run gives those figures. The
 functional-mode hold misses of s5 (scan data pins of channel FIFOs, -0.068
 ns at ff_n40C_1v95) have another cause and are listed in
 runs/signoff_s5.rst.
+
+5  Hold margin after s6 (hm2)
+=============================
+
+In s6 repair left hold at +0.087 ns at ff_n40C_1v95, and the sign-off run
+found -0.080 ns at 50 scan data pins of write-buffer entries (bank 6's
+buffer, entry 0 to entry 6), so the route took up to 0.17 ns from paths
+that repair had judged on placement parasitics. Trial hm2 repaired kp14's
+clock-tree database (the same database as s6's) with a hold margin of
+0.2 ns in place of 0.1 ns and routed it by the bounded global route, on 6
+threads beside a CI run.
+
+=====================  ===============  ===============
+Figure                 kp14 (0.1 ns)    hm2 (0.2 ns)
+=====================  ===============  ===============
+Hold endpoints found   596              5,390
+Hold buffers inserted  552              4,707
+Setup after repair     -0.193 ns        -0.193 ns
+Hold after repair      +0.087 ns        +0.191 ns
+Demand                 66.02 %          66.61 %
+Overflow               30,933           33,016
+=====================  ===============  ===============
+
+A margin that covers the route's change puts 4,155 more buffers into the
+congested channels. The margin stays at 0.1 ns. The misses lie on short
+scan hops between entries of one write buffer, so a larger margin for
+scan data pins alone, or chains that do not hop between neighbouring
+entries, is the next thing to try. Neither was run.

@@ -78,7 +78,9 @@ so it was not taken. Its review led to a read-back of every configuration
 register after the read-only and unmapped writes, and a mutant of its
 draw to the test disabled_code. The next steps are fewer selects over the
 member configuration, margin in the clock tree before a change that moves
-the LCAS registers, and a hold margin in repair that covers the route.
+the LCAS registers, and hold repair aimed at the scan hops between
+write-buffer entries, because a 0.2 ns margin everywhere added 4,707 hold
+buffers and 7 % overflow (trial hm2, runs/scan_enable_hold.rst).
 
 Closed:
 
