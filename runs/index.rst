@@ -253,3 +253,6 @@ early 136 s and targets 16 s.
 Commit 330f969, with the test disabled_code and the read-back, passed in
 21 minutes 30 seconds at low priority beside the whole run s6: function
 747 s, model 9 s, xcheck 2 s, place 406 s, early 115 s and targets 11 s.
+Commit 0e3b987, with the records of s6, passed in 14 minutes 57 seconds
+beside trial hm2: function 418 s, model 9 s, xcheck 2 s, place 359 s,
+early 100 s and targets 8 s.
