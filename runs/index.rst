@@ -8,7 +8,7 @@ Flow runs
 ===========
 
 Every run of the flow that decided something is listed in the following
-table, failed ones too. Times are of 2026-12-19 to 2026-12-21 (UTC), on 8
+table, failed ones too. Times are of 2026-12-19 to 2026-12-22 (UTC), on 8
 threads unless a record gives another count. Slack is at ss_100C_1v60 in
 func, with ideal clocks and placement parasitics, except that rows after a
 clock tree give propagated clocks and the groute rows global-route
@@ -126,6 +126,11 @@ r     18:29  kp14, member table in the LCAS sink  global route  +0.032    0.0   
 r2    18:53  r with the table on the ungated clk  global route  +0.012    0.0       +0.088  26,880    --       63.1 %, 55,710 cells
 s6e   20:37  s6's base, ECO, e2bc0e9              sign-off      -2.051    -1001.0   -0.080  --        40,602   FAIL on a stale row, 6 open
 hm2   21:53  kp14, repair, 0.2 ns hold margin     global route  -0.193    -1.0      +0.191  33,016    --       66.6 %, 4,707 hold buffers
+dp    22:38  s6's route, detailed to pass 3       detailed      --        --        --      31,073    102,011  stopped in pass 4, 14 threads
+sc    23:08  b4, chains ordered by clock gate     global route  -0.223    -1.7      +0.090  32,025    --       66.3 %, 364 hold buffers
+nw1   23:45  b4, north-west corner wire-only      global route  -0.102    -0.3      +0.088  35,803    --       66.8 %, 1,011 hold buffers
+b4    23:46  commit ccdd69a, make route_trial     global route  -0.193    -1.0      +0.087  30,967    --       65.9 %, 4 threads
+g15d  00:31  s6's repaired base, 15 rounds        detailed      --        --        --      24,232    141,868  2 passes, 68.1 % of capacity
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -173,7 +178,11 @@ The records behind the table:
   threads beside s6.
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads,
-  and hm2, a larger hold margin in repair, on 6 threads.
+  hm2, a larger hold margin in repair, on 6 threads, and sc, the chains
+  ordered by clock gate, with b4, the committed flow on 4 threads.
+- route_passes.rst: dp and g15d, detailed-route passes on s6's route and
+  after fifteen global-route rounds, the nets across the SRAMs by unit,
+  and nw1, the north-west corner wire-only.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

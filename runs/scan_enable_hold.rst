@@ -105,3 +105,38 @@ congested channels. The margin stays at 0.1 ns. The misses lie on short
 scan hops between entries of one write buffer, so a larger margin for
 scan data pins alone, or chains that do not hop between neighbouring
 entries, is the next thing to try. Neither was run.
+
+6  Chains ordered by clock gate (sc)
+====================================
+
+Trial sc orders each chain by nearest neighbour as before, but counts a
+hop to a flip-flop behind another clock gate as 30 um longer than it is,
+so that a chain takes the nearby flip-flops of one gate before it moves
+on. The partition into eight chains is unchanged. The trial ran `make
+route_trial` on 4 threads from s6's synthesis and floorplan, and b4 ran
+the committed flow in the same way as its baseline. b4 matches kp14 (14
+threads) within 34 overflow and to the picosecond in setup and hold, so
+the thread count hardly moves the placement.
+
+Direct scan hops were counted on the repaired databases as a flip-flop's
+Q driving another's SCD with no cell between, across gates when the
+first clock gate above the two clock pins differs.
+
+=============================  ===============  ===============
+Figure                         b4 (committed)   sc
+=============================  ===============  ===============
+Direct hops across gates       5,133            1,268
+Of them into write buffers     2,488            578
+Hold buffers inserted          553              364
+Setup after repair             -0.193 ns        -0.223 ns
+Hold after repair              +0.087 ns        +0.090 ns
+Demand                         65.94 %          66.28 %
+Overflow                       30,967           32,025
+=============================  ===============  ===============
+
+The scan shift simulation passed through all nine chains of sc's placed
+netlist. The order leaves a quarter of the exposed hops and a third fewer
+hold buffers, but whether the route's shift of up to 0.17 ns still breaks
+the hops that remain was not measured, because sc was not routed. With the
+overflow 3.4 % higher and no routed hold figure, the change is not
+committed.

@@ -30,8 +30,9 @@ clean clone on 14 threads with the locked limits compared (whole run s6,
 of this README comes from s6 unless a row names another run. Releases 1.1
 (commit cc06a4a, run s5) and 1.0 (commit ce4a0ba, run s4) are recorded in
 runs/. The commits after e2bc0e9 add a bench test and a read-back check to
-the register test, a report of the overflow by unit and run records. The
-RTL and the flow stages that `make signoff` runs are unchanged.
+the register test, a report of the overflow by unit and the records of
+the trials that followed the release. The RTL and the flow stages that
+`make signoff` runs are unchanged.
 
 The base read SIGNOFF FAIL: 22 checks passed, and routing, antenna, DRC,
 LVS, slack and electrical stay open. The clocks check failed on one item
@@ -76,11 +77,26 @@ points but left the overflow within the spread of close netlists, and
 both clock trees missed the 3.5 ns insertion limit (3.589 and 3.726 ns),
 so it was not taken. Its review led to a read-back of every configuration
 register after the read-only and unmapped writes, and a mutant of its
-draw to the test disabled_code. The next steps are fewer selects over the
-member configuration, margin in the clock tree before a change that moves
-the LCAS registers, and hold repair aimed at the scan hops between
-write-buffer entries, because a 0.2 ns margin everywhere added 4,707 hold
-buffers and 7 % overflow (trial hm2, runs/scan_enable_hold.rst).
+draw to the test disabled_code. A hold margin of 0.2 ns everywhere added
+4,707 hold buffers and 7 % overflow (trial hm2,
+runs/scan_enable_hold.rst), so the margin stays at 0.1 ns.
+
+Letting the detailed router go on past its first pass on s6's route
+(run dp) left 102,011 violations after four passes and 2 hours 11
+minutes, 81,553 of them shorts, and fifteen global-route rounds ahead of
+it (g15d, 24,232 overflow) changed the first pass by 2 % (192,810). The
+route therefore has to converge in the global router. Nearly two thirds
+of the overflow in s6's congestion report lies over the SRAMs, on a few
+hundred nets that cut through them: the extractor's write path across the context SRAM, the
+aligner's path to bank 3 and the register bank's own nets between the
+north-west corner and channel B (runs/route_passes.rst). Making that
+corner wire-only (nw1) raised the overflow by 16 %. Scan chains ordered by
+clock gate (sc) left a quarter of the scan hops between gates and a third
+fewer hold buffers, but raised the overflow by 3.4 % and were not routed,
+so they are not committed. The next steps are to take the extractor's
+write path and the aligner's path to bank 3 off the context SRAM and to
+keep the register bank in one place, each judged at the bounded global
+route, then a whole run.
 
 Closed:
 
