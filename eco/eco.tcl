@@ -294,6 +294,39 @@ set setup_margin 0.35
 set hold_margin  0.1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# A slow driver on a failing ch_ path gets a buffer beside it, and the
+# setup repair runs again. The repair buffers at the pins of a net, so on
+# s6's base an a221oi_4 kept driving 0.088 pF of the base's detoured wire
+# at 1.8 ns of slew, and the ch_ outputs stopped at -1.243 ns.
+set driver_buffer [lindex [get_lib_cells */sky130_fd_sc_hd__buf_8] 0]
+set slow_slew     0.5
+set slow_drivers  {}
+foreach path_end [find_timing_paths -to $channel_outputs -path_delay max -corner slow -slack_max 0 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver] || [$pin is_top_level_port]} {
+      continue
+    }
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $slow_slew} {
+      lappend slow_drivers $pin
+    }
+  }
+}
+set index 0
+foreach pin [lsort -unique $slow_drivers] {
+  lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+  insert_buffer -buffer_cell $driver_buffer -net [$pin net] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_driver_buffer_$index -net_name eco_driver_net_$index
+  incr index
+}
+line "drivers: $index buffers beside slow drivers of failing ch_ paths"
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 port_figures placed
 
 # The scope stays for the rest of the session, because removing the

@@ -131,6 +131,9 @@ sc    23:08  b4, chains ordered by clock gate     global route  -0.223    -1.7  
 nw1   23:45  b4, north-west corner wire-only      global route  -0.102    -0.3      +0.088  35,803    --       66.8 %, 1,011 hold buffers
 b4    23:46  commit ccdd69a, make route_trial     global route  -0.193    -1.0      +0.087  30,967    --       65.9 %, 4 threads
 g15d  00:31  s6's repaired base, 15 rounds        detailed      --        --        --      24,232    141,868  2 passes, 68.1 % of capacity
+ecw   01:48  s6's base, ECO, wires split at 300   repair        --        --        --      --        --       ch\_ -0.962 ns, 27 endpoints
+ecd   02:21  s6's base, ECO, slow drivers         repair        --        --        --      --        --       ch\_ -0.099 ns, 4 endpoints
+ecdr  02:30  s6's base, make eco with ecd's step  ECO stage     --        --        +0.194  --        194,504  ch\_ -0.594 ns, 572 changed
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -180,6 +183,8 @@ The records behind the table:
   mode signs off, brought into the flow's constraints, on 4 and 6 threads,
   hm2, a larger hold margin in repair, on 6 threads, and sc, the chains
   ordered by clock gate, with b4, the committed flow on 4 threads.
+- eco_slow_drivers.rst: ecw, ecd and ecdr, the ch\_ outputs of the
+  ECO on s6's base with long wires split and with slow drivers buffered.
 - route_passes.rst: dp and g15d, detailed-route passes on s6's route and
   after fifteen global-route rounds, the nets across the SRAMs by unit,
   and nw1, the north-west corner wire-only.

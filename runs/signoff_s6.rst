@@ -195,11 +195,20 @@ endpoints at sign-off, from u_switch.arrive_group[0] to ch_data[18]. In
 s5 the ECO's placement had met the 6.6 ns budget (+0.097 ns) and the
 route lost it, while in s6 the placement repair already stopped at -1.243
 ns on the base's placement and route of those paths. Why the repair
-stopped there was not looked into. The sign-off run's slack check gives
-its input paths only within the setup item, whose worst path is internal,
-so the gfp\_ inputs and ch_ready were timed at the ECO budgets in the ECO
-stage alone (+0.856 and +0.120 ns). The other slack misses are the
-base's (setup -2.051 ns, the hold misses of section 2).
+stopped there was looked at only afterwards, in the ECO stage's path
+report of ch_data[16], the endpoint that the repair's log names as worst
+throughout. There an a221oi_4 drives a single buffer through 0.088 pF of
+the base's extracted, detoured wire (1.533 ns slew, 1.269 ns), and six
+buffers follow before the output's last gate, 3.55 ns from the
+a221oi_4's input to the last buffer. The repair upsized 639 cells
+and inserted 61 buffers, none on that net, and its moves buffer at the
+pins of a net rather than along its wire, so the net keeps its extracted
+load. The trials that followed are in runs/eco_slow_drivers.rst. The
+sign-off run's slack check gives its input paths only within the setup
+item, whose worst path is internal, so the gfp\_ inputs and ch_ready were timed at
+the ECO budgets in the ECO stage alone (+0.856 and +0.120 ns). The other
+slack misses are the base's (setup -2.051 ns, the hold misses of section
+2).
 
 The ECO runs of s5 and s6 compare as follows.
 

@@ -31,8 +31,9 @@ of this README comes from s6 unless a row names another run. Releases 1.1
 (commit cc06a4a, run s5) and 1.0 (commit ce4a0ba, run s4) are recorded in
 runs/. The commits after e2bc0e9 add a bench test and a read-back check to
 the register test, a report of the overflow by unit and the records of
-the trials that followed the release. The RTL and the flow stages that
-`make signoff` runs are unchanged.
+the trials that followed the release, and a step in the ECO script that
+puts a buffer beside each slow driver of a failing ch\_ path (section ECO
+revision). The RTL and the base's flow stages are unchanged.
 
 The base read SIGNOFF FAIL: 22 checks passed, and routing, antenna, DRC,
 LVS, slack and electrical stay open. The clocks check failed on one item
@@ -217,6 +218,15 @@ figures are listed in the following table.
 | Clock cells and macros | equal to the base | equal (1,987 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
 | Equivalence | ECO netlist equal to the RTL | passes |
+
+After the release, the ECO script puts a buffer beside each driver of a
+failing ch\_ path whose slew exceeds 0.5 ns and repairs again, because
+the repair had left an a221oi_4 driving 0.088 pF of the base's detoured
+wire at 1.8 ns of slew. Run ecdr made the ECO with it on s6's base: the
+ch\_ outputs read -0.594 ns at 40 of 264 endpoints in the ECO stage
+(-1.099 ns at 31 in s6), with 572 changed cells (0.779 %) and the clock
+cells and macros equal. No sign-off run has been made of it
+(runs/eco_slow_drivers.rst).
 
 ## Tools
 
