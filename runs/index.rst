@@ -270,3 +270,9 @@ Commit 330f969, with the test disabled_code and the read-back, passed in
 Commit 0e3b987, with the records of s6, passed in 14 minutes 57 seconds
 beside trial hm2: function 418 s, model 9 s, xcheck 2 s, place 359 s,
 early 100 s and targets 8 s.
+Commit 6140848, with the records of dp, g15d, sc, nw1 and b4, passed in
+13 minutes 37 seconds beside trial ecw: function 360 s, model 6 s, xcheck
+2 s, place 330 s, early 109 s and targets 9 s. Commit 9a3aab6, with the
+ECO's buffers beside slow drivers, passed in 11 minutes 7 seconds on an
+idle machine: function 299 s, model 5 s, xcheck 2 s, place 272 s, early
+80 s and targets 8 s.
