@@ -79,6 +79,19 @@ The route took half of the gain back. On ch_data[18], now the worst, the
 a221oi_4 drives a short net (0.322 ns slew), and the base's chain of
 six wire buffers across the detoured channel gives 2.4 ns. The ch\_
 outputs therefore still miss their budget, by 0.594 ns at 40 of 264
-endpoints in the ECO stage. No sign-off run was made of ecdr, so its
-figure at sign-off, where s6's ECO read 0.10 ns worse than in its stage,
-is not known.
+endpoints in the ECO stage.
+
+The timing group of the ECO's sign-off ran on ecdr's database (`signoff
+run signoff/vcat_rx_eco.toml -D eco=... --only timing`, 14 threads, 6
+minutes), with the following output line for the ch\_ outputs.
+
+::
+
+   fail output_setup/func/ss_100C_1v60: -0.73074 ns (at least 0), u_switch.arrive_stream[3]$_DFF_PN0_/Q to ch_data[34]; 59 of 358 endpoints miss, by 13.72 ns in all
+
+At sign-off the ch\_ outputs therefore miss by 0.731 ns at 59 of 358
+endpoints, against 1.203 ns at 53 in s6, and the worst path is now one
+of the GFP streams' words. The group's other misses are the base's
+(setup -2.049 ns inside the aligner, hold -0.080 ns at ff_n40C_1v95 on
+write-buffer scan hops, 11,693 slew misses at ss_100C_1v60). The
+other sign-off checks of the ECO were not run on ecdr.

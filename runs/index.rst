@@ -133,7 +133,7 @@ b4    23:46  commit ccdd69a, make route_trial     global route  -0.193    -1.0  
 g15d  00:31  s6's repaired base, 15 rounds        detailed      --        --        --      24,232    141,868  2 passes, 68.1 % of capacity
 ecw   01:48  s6's base, ECO, wires split at 300   repair        --        --        --      --        --       ch\_ -0.962 ns, 27 endpoints
 ecd   02:21  s6's base, ECO, slow drivers         repair        --        --        --      --        --       ch\_ -0.099 ns, 4 endpoints
-ecdr  02:30  s6's base, make eco with ecd's step  ECO stage     --        --        +0.194  --        194,504  ch\_ -0.594 ns, 572 changed
+ecdr  02:30  s6's base, make eco with ecd's step  ECO stage     --        --        +0.194  --        194,504  ch\_ -0.594, sign-off -0.731
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:

@@ -225,7 +225,9 @@ the repair had left an a221oi_4 driving 0.088 pF of the base's detoured
 wire at 1.8 ns of slew. Run ecdr made the ECO with it on s6's base: the
 ch\_ outputs read -0.594 ns at 40 of 264 endpoints in the ECO stage
 (-1.099 ns at 31 in s6), with 572 changed cells (0.779 %) and the clock
-cells and macros equal. No sign-off run has been made of it
+cells and macros equal. The timing group of the ECO's sign-off on that
+database reads -0.731 ns at 59 of 358 ch\_ outputs (-1.203 ns at 53 in
+s6). No whole sign-off run has been made of it
 (runs/eco_slow_drivers.rst).
 
 ## Tools
