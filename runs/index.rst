@@ -134,6 +134,11 @@ g15d  00:31  s6's repaired base, 15 rounds        detailed      --        --    
 ecw   01:48  s6's base, ECO, wires split at 300   repair        --        --        --      --        --       ch\_ -0.962 ns, 27 endpoints
 ecd   02:21  s6's base, ECO, slow drivers         repair        --        --        --      --        --       ch\_ -0.099 ns, 4 endpoints
 ecdr  02:30  s6's base, make eco with ecd's step  ECO stage     --        --        +0.194  --        194,504  ch\_ -0.594, sign-off -0.731
+rg    03:45  s6's floorplan, region for buffer 2  placement     --        --        --      --        --       GPL-0307, region density -0.1
+wb    03:49  b4, far write buffers held in boxes  global route  -0.130    -0.6      +0.092  51,985    --       68.7 %, 4 threads
+wb2   04:07  wb, boxes take a first arrangement   global route  -0.166    -0.7      +0.094  34,710    --       65.4 %, 4 threads
+b4g   04:28  b4, make groute (three rounds)       global route  -1.054    -186.9    -0.126  31,073    --       as s6, 4 threads
+scg   04:28  sc, make groute (three rounds)       global route  -1.354    -210.6    +0.011  32,089    --       4 threads
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -182,12 +187,15 @@ The records behind the table:
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads,
   hm2, a larger hold margin in repair, on 6 threads, and sc, the chains
-  ordered by clock gate, with b4, the committed flow on 4 threads.
+  ordered by clock gate, with b4, the committed flow on 4 threads, and
+  both through the global route (b4g, scg).
 - eco_slow_drivers.rst: ecw, ecd and ecdr, the ch\_ outputs of the
   ECO on s6's base with long wires split and with slow drivers buffered.
 - route_passes.rst: dp and g15d, detailed-route passes on s6's route and
   after fifteen global-route rounds, the nets across the SRAMs by unit,
   and nw1, the north-west corner wire-only.
+- write_buffers.rst: rg, wb and wb2, the write buffers of the far banks
+  held beside their banks, on 4 threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

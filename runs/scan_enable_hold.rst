@@ -140,3 +140,25 @@ hold buffers, but whether the route's shift of up to 0.17 ns still breaks
 the hops that remain was not measured, because sc was not routed. With the
 overflow 3.4 % higher and no routed hold figure, the change is not
 committed.
+
+After s6's release, `make groute` (three rounds, the overflow carried on,
+4 threads) ran on the repaired databases of b4 and sc, and timed both on
+the global route's parasitics. b4 reproduced s6's global route to the
+unit and the picosecond.
+
+=============================  ===============  ===============
+Global-route stage             b4 (as s6)       sc
+=============================  ===============  ===============
+Overflow                       31,073           32,089
+Setup at ss (propagated)       -1.054 ns        -1.354 ns
+Hold at ff                     -0.126 ns        +0.011 ns
+=============================  ===============  ===============
+
+Ordered by gate, the chains meet hold on the global route's parasitics,
+where the committed order misses it by 0.126 ns. The worst setup path in
+both is the recovery of an aligner entry's flip-flop from the core
+reset's synchronizer (u_core_reset.second_stage), 0.3 ns worse in sc.
+The order is still not committed: it raises the overflow of a route that
+does not converge by 3.3 %, and no detailed route or sign-off timing has
+run on it. It is the candidate for the hold class once the route
+converges.
