@@ -129,10 +129,10 @@ budget. A chip budget of N% therefore leaves N - 3% for the top's grid at
 the block. The plan gave about 68 mW, 43 mW of it for the macros (5 mW for
 each 512x32 and 3 mW for the 256x32 macro) and 25 mW for logic. The
 sustained workload of the testbench draws 114.8 mW at tt_025C_1v80 on the
-routed layout of release 1.2 (run s6): 64.8 mW in the SRAMs, 19.5 mW in
-the clock tree cells and 30.6 mW in the other logic, an estimate on a
-layout whose route still has shorts. The block's own static drop on that
-layout is 0.42 % (7.5 mV), worst at the upright banks 3 and 7.
+routed layout of releases 1.2 and 1.3 (runs s6 and s7): 64.8 mW in the
+SRAMs, 19.5 mW in the clock tree cells and 30.6 mW in the other logic, an
+estimate on a layout whose route still has shorts. The block's own static
+drop on that layout is 0.42 % (7.5 mV), worst at the upright banks 3 and 7.
 
 
 5  Clocks and resets

@@ -139,6 +139,9 @@ wb    03:49  b4, far write buffers held in boxes  global route  -0.130    -0.6  
 wb2   04:07  wb, boxes take a first arrangement   global route  -0.166    -0.7      +0.094  34,710    --       65.4 %, 4 threads
 b4g   04:28  b4, make groute (three rounds)       global route  -1.054    -186.9    -0.126  31,073    --       as s6, 4 threads
 scg   04:28  sc, make groute (three rounds)       global route  -1.354    -210.6    +0.011  32,089    --       4 threads
+s7    03:41  make signoff, clean clone, a3f3576   sign-off      -2.052    -999.7    -0.080  31,073    37,383   OPEN, 23 passed, 6 open
+s7e   04:51  s7's base, ECO, a3f3576              sign-off      -2.049    -1002.0   -0.080  --        39,726   OPEN, 24 passed, 6 open
+an1   04:44  s6's repaired base, antenna repair   global route  --        --        --      GRT-0115  --       3,881 diodes, stopped at 50 min
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -196,6 +199,10 @@ The records behind the table:
   and nw1, the north-west corner wire-only.
 - write_buffers.rst: rg, wb and wb2, the write buffers of the far banks
   held beside their banks, on 4 threads.
+- signoff_s7.rst: s7 and s7e, the whole make signoff of both revisions
+  on 14 threads with the ECO's slow-driver step, release 1.3.
+- antenna_repair.rst: an1, antenna repair on the carried-on route, on 2
+  threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

@@ -20,16 +20,16 @@ vcat_rx_eco,bench_cycles,336515
 vcat_rx_eco,bench_payload_bytes_per_kcycle,1269
 vcat_rx_eco,bench_steady_end_ns,4.01655e+06
 vcat_rx_eco,bench_steady_start_ns,3.65655e+06
-vcat_rx_eco,cell_area_um2,950783
+vcat_rx_eco,cell_area_um2,951621
 vcat_rx_eco,core_area_um2,4.14523e+06
 vcat_rx_eco,die_area_um2,4.22438e+06
 vcat_rx_eco,excepted_endpoints,18968
 vcat_rx_eco,exceptions,13
-vcat_rx_eco,hold_slack_ns,-0.080416
+vcat_rx_eco,hold_slack_ns,-0.08038
 vcat_rx_eco,max_delays_ns,12
 vcat_rx_eco,period_ns,12
-vcat_rx_eco,power_mw,114.849
-vcat_rx_eco,setup_slack_ns,-2.05068
+vcat_rx_eco,power_mw,114.847
+vcat_rx_eco,setup_slack_ns,-2.04917
 vcat_rx_eco,synth_cells,55551
 vcat_rx_eco,timed_endpoints,93651
 vcat_rx_eco,wire_length_um,5.50848e+06

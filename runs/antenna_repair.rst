@@ -1,0 +1,53 @@
+..
+   ===========================================================================
+   antenna_repair.rst   Run record: antenna repair on the carried-on route (an1)
+   ===========================================================================
+
+==============================================
+Antenna repair on the carried-on route (an1)
+==============================================
+
+1  Why
+======
+
+flow/groute.tcl repairs antennas only when the global route ends without
+overflow, so the sign-off runs s6 and s7 find 1,027 nets over the ratio
+with no diode in the layout. Trial an1 ran the repair on a route that
+overflows, to see whether it can serve while the route does not converge.
+
+2  Run
+======
+
+an1 read s6's repaired database, set the flow's layers and adjustments,
+ran the global route with three rounds (the overflow carried on), then
+check_antennas, ``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5
+-ratio_margin 30`` as flow/groute.tcl calls it, check_antennas again and
+check_placement, on 2 threads at low priority under a 50-minute limit,
+beside the whole run s7. Its log reads as follows.
+
+::
+
+   [WARNING GRT-0115] Global routing finished with congestion.
+   [INFO ANT-0002] Found 955 net violations.
+   [INFO ANT-0001] Found 1143 pin violations.
+   [INFO GRT-0012] Found 1616 antenna violations.
+   [INFO GRT-0302] Inserted 370 jumpers for 350 nets.
+   [INFO GRT-0012] Found 1329 antenna violations.
+   [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+   [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
+   [INFO GRT-0015] Inserted 3881 diodes.
+
+After the diodes were legalized the repair went on alone on one thread
+for about 40 minutes without a further line, until the limit stopped it
+(exit 124), so neither the second check_antennas nor the placement check
+ran.
+
+3  Result
+=========
+
+On the overflowing route the repair put 370 jumpers on 350 nets and 3,881
+diodes, about four for each net that the first check listed, and did not
+finish its iterations. The diodes
+would also take room in the channels that already overflow. The flow
+keeps the repair behind a route without overflow, and the antenna class
+stays open on its cause, the route (signoff/pending).

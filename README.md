@@ -12,10 +12,10 @@ ring on its own 20 MHz clock.
 
 ![Routed layout of run s6, standard cells by unit](runs/layout_units_s6.png)
 
-The picture shows the routed block of run s6 (release 1.2) with its
-standard cells coloured by unit: LCAS sink red, aligner and write buffers
-blue, register ring and bank green, word switch and channel FIFOs orange,
-overhead extractor purple, SRAMs grey.
+The picture shows the routed base of releases 1.2 and 1.3, made in run
+s6 and kept by s7, with its standard cells coloured by unit: LCAS sink
+red, aligner and write buffers blue, register ring and bank green, word
+switch and channel FIFOs orange, overhead extractor purple, SRAMs grey.
 
 The specification is doc/specification.rst, the port and register datasheet
 doc/interface.rst, the integration notes doc/integration.rst and the review
@@ -23,27 +23,27 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.2 is commit
-e2bc0e9: `make signoff` ran both configurations end to end on it, in a
-clean clone on 14 threads with the locked limits compared (whole run s6,
-18:20 to 21:51 UTC on 2026-12-21, runs/signoff_s6.rst), and every figure
-of this README comes from s6 unless a row names another run. Releases 1.1
-(commit cc06a4a, run s5) and 1.0 (commit ce4a0ba, run s4) are recorded in
-runs/. The commits after e2bc0e9 add a bench test and a read-back check to
-the register test, a report of the overflow by unit and the records of
-the trials that followed the release, and a step in the ECO script that
-puts a buffer beside each slow driver of a failing ch\_ path (section ECO
-revision). The RTL and the base's flow stages are unchanged.
+vcat_rx is **not signed off**, in either revision. Release 1.3 is commit
+a3f3576: `make signoff` ran both configurations end to end on it, in a
+clean clone on 14 threads with the locked limits compared (whole run s7,
+03:41 to 05:48 UTC on 2026-12-22, runs/signoff_s7.rst). Its flow stages,
+whose inputs had not changed since release 1.2 (commit e2bc0e9, run s6,
+runs/signoff_s6.rst), kept s6's databases by their input hashes, and the
+ECO, whose script had changed, and both sign-off runs ran again. So the
+base's figures are s6's layout checked again, and they repeat s6's to the
+unit; the ECO's figures are new. Every figure of this README comes from s7
+(s6 for the stage figures of the layout) unless a row names another run.
+Releases 1.2 (e2bc0e9, s6), 1.1 (cc06a4a, s5) and 1.0 (ce4a0ba, s4) are
+recorded in runs/. The commits after a3f3576 add records of trials and
+this run's figures; the RTL and the flow are unchanged.
 
-The base read SIGNOFF FAIL: 22 checks passed, and routing, antenna, DRC,
-LVS, slack and electrical stay open. The clocks check failed on one item
-alone, the pending row for s5's clock slew, under which nothing failed any
-more: every tree, slew and port-skew item of it passed (148.54 ps at tt
-against 150 ps). signoff/pending no longer has that row. The ECO revision
-read SIGNOFF FAIL in the same way: 23 checks passed, the frozen check
-among them, clocks failed only on its own stale pending row, and it is
-open in the same six classes, with the ch\_ outputs 1.203 ns short of
-their 6.6 ns budget at 53 endpoints on the base's detoured wires.
+The base read SIGNOFF OPEN: 23 checks passed, and routing, antenna, DRC,
+LVS, slack and electrical stay open, each with its row in signoff/pending.
+The ECO revision read SIGNOFF OPEN with 24 checks passed, the frozen check
+among them, and is open in the same six classes. With the ECO step that
+buffers the slow drivers of failing ch\_ paths, its ch\_ outputs miss
+their 6.6 ns budget by 0.737 ns at 61 endpoints (1.203 ns at 53 in s6), on
+the base's detoured wires.
 
 Every open class rests on one cause. The global route of the block does
 not converge on met1 to met4: s6's bounded route leaves 31,073 overflow
@@ -59,7 +59,7 @@ about a third of it, mostly through the member configuration and the
 selects over it, and the aligner's and LCAS sink's own nets in most of
 the rest (runs/member_config.rst).
 
-Release 1.2 carries the clock gates in place of the load multiplexers of
+Releases 1.2 and 1.3 carry the clock gates in place of the load multiplexers of
 the LCAS sink's snapshot and next table, its received CTRL and SQ and the
 write buffers' entries (specification sections 8 and 10, design review
 section 6, runs/clock_gates.rst), and the scan_en hold in repair
@@ -72,7 +72,7 @@ member searches (+0.005 ns in s5), and hold after repair +0.087 ns, below
 the 0.1 ns margin, while the sign-off run finds hold misses of up to
 0.080 ns on the routed layout.
 
-After the release, moving the member configuration from the register bank
+After release 1.2, moving the member configuration from the register bank
 into the LCAS sink (trials r and r2) lowered the demand by 1.4 and 2.9
 points but left the overflow within the spread of close netlists, and
 both clock trees missed the 3.5 ns insertion limit (3.589 and 3.726 ns),
@@ -91,12 +91,20 @@ of the overflow in s6's congestion report lies over the SRAMs, on a few
 hundred nets that cut through them: the extractor's write path across the context SRAM, the
 aligner's path to bank 3 and the register bank's own nets between the
 north-west corner and channel B (runs/route_passes.rst). Making that
-corner wire-only (nw1) raised the overflow by 16 %. Scan chains ordered by
-clock gate (sc) left a quarter of the scan hops between gates and a third
-fewer hold buffers, but raised the overflow by 3.4 % and were not routed,
-so they are not committed. The next steps are to take the extractor's
-write path and the aligner's path to bank 3 off the context SRAM and to
-keep the register bank in one place, each judged at the bounded global
+corner wire-only (nw1) raised the overflow by 16 %. Holding the write
+buffers of the five banks east of the context SRAM beside their banks
+(wb2) shortened the SRAMs' pin nets from 231 to 140 mm but took their
+room in the opening and channel B, and the overflow rose by 12 % (34,710,
+runs/write_buffers.rst); the global placer's own regions diverged in this
+build (GPL-0307). Scan chains ordered by clock gate (sc) left a quarter
+of the scan hops between gates and a third fewer hold buffers, and met
+hold on the global route's parasitics (+0.011 ns against -0.126 ns), but
+raised the overflow by 3.4 %, so they are not committed
+(runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
+3,881 diodes and did not finish within 50 minutes (an1,
+runs/antenna_repair.rst). The next steps are fewer wired selects over the
+member table and a shorter write path across the context SRAM, with
+specification, review and bench first, each judged at the bounded global
 route, then a whole run.
 
 Closed:
@@ -105,7 +113,8 @@ Closed:
   2,478.02 x 1,672.80 um, die 2,501.94 x 1,688.44 um (4.2244 mm2, goal
   4.24 mm2), 47.99 % starting utilization (specification section 6.1). The
   floorplan check binds 47.5 to 48.5 % on the frozen netlist and fails the
-  old outline at 54.08 %. The netlist of release 1.2 starts at 45.78 %.
+  old outline at 54.08 %. The netlist of releases 1.2 and 1.3 starts at
+  45.78 %.
 - The status reads through indexed, registered ports beside each table,
   with their review (design review section 4, G1 to G11), and the banks'
   unused port-1 clock held low. Together with the outline they took the
@@ -138,97 +147,94 @@ Closed:
 - Clock slew at tt: 148.54 ps against 150 ps at every clock pin, with
   insertion 3.431 ns and skew 0.375 ns on the project's clock report and
   the port-register skew 0.334 ns against 0.5 ns in the functional mode.
-- In s6: lock, function, gate-level simulation, equivalence, RTL,
+- In s7: lock, function, gate-level simulation, equivalence, RTL,
   structure, crossings, placement, macros, grid, power, IR, parasitics,
-  corners, the constraint checks and the goals pass; scan shift through all
-  nine chains of the final netlist, the four-state reset check, the
-  floorplan and scan targets and the clock report pass.
-- The ECO revision's own targets in s6: 485 changed cells (0.660 % of the
+  corners, clocks, the constraint checks and the goals pass; scan shift
+  through all nine chains of the final netlist, the four-state reset
+  check, the floorplan and scan targets and the clock report pass.
+- The ECO revision's own targets in s7: 572 changed cells (0.779 % of the
   base, limit 4 %), no flip-flop added, the clock cells and macros equal to
   the base's, equivalence and the frozen check passing, and the
-  gfp\_ inputs (+0.856 ns) and ch_ready (+0.120 ns) within their budgets
+  gfp\_ inputs (+0.879 ns) and ch_ready (+0.177 ns) within their budgets
   in the ECO stage.
 
 Open, each with its row in signoff/pending:
 
 - Routing: 31,073 overflow after three rounds, 196,775 violations after
   one detailed-route pass, 36,341 checker markers and 63,142 shorts.
-- On s6's layout: antennas (1,027 nets), DRC (37,383 markers), LVS (1,245
-  shorts, and 66,643 wires into the SRAMs' met1 where the route crosses
-  them), setup -2.052 ns at 1,438 endpoints (-0.193 ns after repair,
+- On s6's layout, checked again in s7: antennas (1,027 nets; the repair
+  on the carried-on route did not finish, runs/antenna_repair.rst), DRC
+  (37,383 markers), LVS (1,245 shorts, and 66,643 wires into the SRAMs'
+  met1 where the route crosses them), setup -2.052 ns at 1,438 endpoints (-0.193 ns after repair,
   before the route), the ch\_ outputs 1.223 ns short of the base budget at
   9 of 358, hold -0.080 ns at ff_n40C_1v95 at 50 write-buffer scan data
   pins (53 in the shift mode) and -0.070 ns at tt_025C_1v80, and 11,807
   slew and 55 capacitance misses at ss_100C_1v60.
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 1.203 ns at 53
-  of 358 at sign-off (-1.243 ns already after the ECO's placement), and the
-  base's open classes remain.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.737 ns
+  at 61 of 358 at sign-off (-0.099 ns after the ECO's placement, -0.570 ns
+  after its route), and the base's open classes remain.
 - Review findings F2 (pins reached through the core-die margin) and F4.
 
 ## Targets and results
 
 Each target of the specification is listed in the following table with
-the measured figure and the run that gave it.
+the measured figure and the run that gave it. "s6, s7" marks a figure of
+s6's layout that s7's checks measured again with the same result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.193 ns after the tree and repair, -2.052 ns at sign-off on the layout with shorts | s6 |
-| Hold, ff -40 C 1.95 V | no violation | +0.087 ns after repair; -0.080 ns at 50 endpoints at sign-off (53 in shift), -0.070 ns at tt | s6 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s6 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s6 |
-| Clock insertion delay | under 3.5 ns | 3.431 ns (clk), 0.802 ns (ring_clk) | s6 |
-| Clock skew | under 0.6 ns | 0.375 ns (clk), 0.029 ns (ring_clk); port-register skew 0.334 ns against 0.5 ns (func) | s6 |
-| Clock pin slew at tt | 150 ps | 148.54 ps, no pin over | s6 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -1.223 ns at 9 of 358 | s6 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.193 ns after the tree and repair, -2.052 ns at sign-off on the layout with shorts | s6, s7 |
+| Hold, ff -40 C 1.95 V | no violation | +0.087 ns after repair; -0.080 ns at 50 endpoints at sign-off (53 in shift), -0.070 ns at tt | s6, s7 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s6, s7 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s6, s7 |
+| Clock insertion delay | under 3.5 ns | 3.431 ns (clk), 0.802 ns (ring_clk) | s6, s7 |
+| Clock skew | under 0.6 ns | 0.375 ns (clk), 0.029 ns (ring_clk); port-register skew 0.334 ns against 0.5 ns (func) | s6, s7 |
+| Clock pin slew at tt | 150 ps | 148.54 ps, no pin over | s6, s7 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -1.223 ns at 9 of 358 | s6, s7 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s6 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s6, s7 |
 | Placed utilization | about 68 % final | 54.88 % after placement | s6 |
-| Routing | met1 to met4, no overflow, no violation | 31,073 overflow; 196,775 violations after one pass | s6 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s6 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s6 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s6 |
+| Routing | met1 to met4, no overflow, no violation | 31,073 overflow; 196,775 violations after one pass | s6, s7 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s6, s7 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s6, s7 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s6, s7 |
 | Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s6 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s6 |
-| Bench | every run passes | 16 of 16 items | s6, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s6, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s6, CI |
-| Power | estimate of about 68 mW | 114.8 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 19.5 mW clock tree cells, 30.6 mW other logic (an estimate) | s6 |
-| Static IR drop | 3 % per rail | 0.42 % (7.49 mV, an estimate), worst at bank 7 | s6 |
-| DRC and LVS | clean | 37,383 DRC markers; 1,245 shorts and 66,643 wires into SRAM met1 | s6 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s6, s7 |
+| Bench | every run passes | 16 of 16 items | s7, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s7, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s7, CI |
+| Power | estimate of about 68 mW | 114.8 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 19.5 mW clock tree cells, 30.6 mW other logic (an estimate) | s6, s7 |
+| Static IR drop | 3 % per rail | 0.42 % (7.49 mV, an estimate), worst at bank 7 | s6, s7 |
+| DRC and LVS | clean | 37,383 DRC markers; 1,245 shorts and 66,643 wires into SRAM met1 | s6, s7 |
 
 ## ECO revision
 
 The timing ECO moves the gfp\_ pins to the west end of the south edge and
 repairs the block at the ECO budgets (gfp\_ 6.0 ns, ch\_ 6.6 ns) on the
-routed base, with the RTL unchanged. In s6 `make signoff` ran it on the
-base of the same run, with its change count, clock-cell comparison and
-sign-off run (runs/signoff_s6.rst, section 5). The ECO's sign-off run
-reads SIGNOFF FAIL, where the one failed item is its stale clock-slew
-row in signoff/pending, with routing, antenna, DRC, LVS, slack and
-electrical open as in the base. Its own
-figures are listed in the following table.
+routed base, with the RTL unchanged. Besides resizing and buffering on
+failing paths, it puts a buffer beside each driver of a failing ch\_ path
+whose slew exceeds 0.5 ns and repairs again, because the repair alone had
+left an a221oi_4 driving 0.088 pF of the base's detoured wire at 1.8 ns of
+slew (runs/eco_slow_drivers.rst). In s7 `make signoff` ran it on the base
+of the same run, with its change count, clock-cell comparison and sign-off
+run (runs/signoff_s7.rst, section 3). The ECO's sign-off run reads SIGNOFF
+OPEN, with routing, antenna, DRC, LVS, slack and electrical open as in the
+base. Its own figures are listed in the following table.
 
-| Figure | Limit | s6 |
+| Figure | Limit | s7 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.856 ns in the ECO stage; not separately timed in the sign-off run, whose worst setup path is internal |
-| ch_ready, setup at ss | 6.6 ns budget | +0.120 ns in the ECO stage; not separately timed in the sign-off run |
-| ch\_ outputs, setup at ss | 6.6 ns budget | -2.426 ns at 131 of 264 before the ECO, -1.243 ns at 12 after placement, -1.099 ns at 31 in the ECO stage; -1.203 ns at 53 of 358 at sign-off |
-| Hold at ff, these ports | no violation | +0.249 ns (ch\_ outputs) in the ECO stage |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 485 of 73,430 (0.660 %): 69 added, 416 resized, no flip-flop |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.879 ns in the ECO stage; not separately timed in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | +0.177 ns in the ECO stage; not separately timed in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -2.426 ns at 131 of 264 before the ECO, -0.099 ns at 4 after placement, -0.570 ns at 41 in the ECO stage; -0.737 ns at 61 of 358 at sign-off (s6: -1.203 ns at 53) |
+| Hold at ff, these ports | no violation | +0.255 ns (ch\_ outputs) in the ECO stage |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 572 of 73,430 (0.779 %): 109 added, 463 resized, no flip-flop |
 | Clock cells and macros | equal to the base | equal (1,987 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
 | Equivalence | ECO netlist equal to the RTL | passes |
 
-After the release, the ECO script puts a buffer beside each driver of a
-failing ch\_ path whose slew exceeds 0.5 ns and repairs again, because
-the repair had left an a221oi_4 driving 0.088 pF of the base's detoured
-wire at 1.8 ns of slew. Run ecdr made the ECO with it on s6's base: the
-ch\_ outputs read -0.594 ns at 40 of 264 endpoints in the ECO stage
-(-1.099 ns at 31 in s6), with 572 changed cells (0.779 %) and the clock
-cells and macros equal. The timing group of the ECO's sign-off on that
-database reads -0.731 ns at 59 of 358 ch\_ outputs (-1.203 ns at 53 in
-s6). No whole sign-off run has been made of it
-(runs/eco_slow_drivers.rst).
+The ch\_ misses that remain run through the base's chains of wire buffers
+across the detoured channel; the ECO's moves do not shorten those wires,
+so a base whose route converges is their likely cure.
 
 ## Tools
 
