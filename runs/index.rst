@@ -142,6 +142,7 @@ scg   04:28  sc, make groute (three rounds)       global route  -1.354    -210.6
 s7    03:41  make signoff, clean clone, a3f3576   sign-off      -2.052    -999.7    -0.080  31,073    37,383   OPEN, 23 passed, 6 open
 s7e   04:51  s7's base, ECO, a3f3576              sign-off      -2.049    -1002.0   -0.080  --        39,726   OPEN, 24 passed, 6 open
 an1   04:44  s6's repaired base, antenna repair   global route  --        --        --      GRT-0115  --       3,881 diodes, stopped at 50 min
+scr   05:07  scg, detailed route, finish, timing  sign-off      -2.349    -973.7    -0.065  32,089    197,145  hold misses 3 (s7: 50), 8 thr
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -190,8 +191,9 @@ The records behind the table:
 - scan_enable_hold.rst: sh2 and sh3, the hold of scan_en that the shift
   mode signs off, brought into the flow's constraints, on 4 and 6 threads,
   hm2, a larger hold margin in repair, on 6 threads, and sc, the chains
-  ordered by clock gate, with b4, the committed flow on 4 threads, and
-  both through the global route (b4g, scg).
+  ordered by clock gate, with b4, the committed flow on 4 threads, both
+  through the global route (b4g, scg), and sc's route and sign-off timing
+  (scr).
 - eco_slow_drivers.rst: ecw, ecd and ecdr, the ch\_ outputs of the
   ECO on s6's base with long wires split and with slow drivers buffered.
 - route_passes.rst: dp and g15d, detailed-route passes on s6's route and

@@ -138,8 +138,8 @@ The scan shift simulation passed through all nine chains of sc's placed
 netlist. The order leaves a quarter of the exposed hops and a third fewer
 hold buffers, but whether the route's shift of up to 0.17 ns still breaks
 the hops that remain was not measured, because sc was not routed. With the
-overflow 3.4 % higher and no routed hold figure, the change is not
-committed.
+overflow 3.4 % higher and no routed hold figure, the change was not
+committed then.
 
 After s6's release, `make groute` (three rounds, the overflow carried on,
 4 threads) ran on the repaired databases of b4 and sc, and timed both on
@@ -158,7 +158,30 @@ Ordered by gate, the chains meet hold on the global route's parasitics,
 where the committed order misses it by 0.126 ns. The worst setup path in
 both is the recovery of an aligner entry's flip-flop from the core
 reset's synchronizer (u_core_reset.second_stage), 0.3 ns worse in sc.
-The order is still not committed: it raises the overflow of a route that
-does not converge by 3.3 %, and no detailed route or sign-off timing has
-run on it. It is the candidate for the hold class once the route
-converges.
+sc's route was then carried on as the sign-off flow does (one
+detailed-route pass and finish, on 8 threads, 197,145 violations against
+s6's 196,775 on 14), and the timing group of the sign-off ran on it
+(`signoff run --only timing`, run scr).
+
+=============================  ================  ================
+Sign-off timing                s7 (s6 layout)    scr
+=============================  ================  ================
+Hold at ff_n40C_1v95, func     -0.080 ns, 50     -0.065 ns, 3
+Hold at ff_n40C_1v95, shift    -0.080 ns, 53     -0.065 ns, 3
+Hold at tt_025C_1v80, func     -0.070 ns, 11     -0.002 ns, 1
+Setup at ss (func)             -2.052 ns, 1,438  -2.349 ns, 1,091
+ch\_ outputs (base budget)     -1.223 ns, 9      -1.212 ns, 9
+Slew misses at ss              11,807            12,033
+=============================  ================  ================
+
+The hold misses at write-buffer scan hops are gone; the three that
+remain are one hop from a write-buffer entry of bank 5 to the register
+bank's drop_count[31], a hop between units and gates that the order
+still makes where a gate's flip-flops run out. The worst setup path is
+the same aligner member search as in s7, through the carried-on route,
+whose detours differ between the two layouts.
+
+The order is committed after release 1.3, because it removes the cause of
+the hold class (scan hops across clock gates) and its cost in overflow
+(3.3 %) is within the spread of close netlists. No whole run has been
+made with it.
