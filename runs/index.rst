@@ -293,3 +293,7 @@ Commit 6140848, with the records of dp, g15d, sc, nw1 and b4, passed in
 ECO's buffers beside slow drivers, passed in 11 minutes 7 seconds on an
 idle machine: function 299 s, model 5 s, xcheck 2 s, place 272 s, early
 80 s and targets 8 s.
+Commit 50f7854, with the scan chains ordered by clock gate, passed in 15
+minutes 14 seconds beside sc's sign-off timing at its end: function 378 s,
+model 8 s, xcheck 3 s, place 393 s (the chains stitched in the new order),
+early 121 s and targets 10 s (nine chains, every flip-flop on one).

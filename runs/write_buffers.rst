@@ -101,6 +101,12 @@ aligner's own from 629 to 897 and the clock's from 479 to 558, while the
 extractor moved to the north-west of the context SRAM and its pin nets
 doubled. The demand fell by half a point, and the overflow rose by 12 %.
 
+An earlier trial, o3 (runs/route_o1.rst), had held the flip-flops of all
+eight buffers in strips of rows in front of their banks, on the netlist
+and floorplan of o1; its half-perimeter wire rose from 4.65 to 5.19 m and
+it was stopped before the route. wb and wb2 hold only the buffers of the
+far banks, whole and in boxes, and took them through the bounded route.
+
 4  Decision
 ===========
 
