@@ -98,42 +98,14 @@ proc split_region {flops parts} {
     [split_region [lrange $sorted $cut end] [expr {$parts - $half}]]]
 }
 
-# The clock gate that a flip-flop's clock passes last, or the root's name for
-# an ungated flip-flop. Flip-flops behind different gates are clocked by
-# branches that the tree balances only coarsely, so a scan hop between them
-# carries the skew of two branches into its hold check.
-proc clock_gate_of {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set name [[[$driver getInst] getMaster] getName]
-    if {[string match *dlclkp* $name]} {
-      return [[$driver getInst] getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
-
-# A hop to a flip-flop behind another clock gate counts as this much longer
-# (in database units, 30 um) than it is, so that the chain takes the near
-# flip-flops of one gate before it moves on to the next gate.
-set gate_change_cost [expr {30 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-
 # Nearest neighbour from the flip-flop closest to the scan ports (north-west)
 proc order_chain {flops} {
   set die [[ord::get_db_block] getDieArea]
   set x [$die xMin]
   set y [$die yMax]
-  set gate ""
   set left {}
   foreach inst $flops {
-    lappend left [list $inst {*}[$inst getLocation] [clock_gate_of [[$inst findITerm CLK] getNet]]]
+    lappend left [list $inst {*}[$inst getLocation]]
   }
   set chain {}
   while {[llength $left] > 0} {
@@ -141,18 +113,15 @@ proc order_chain {flops} {
     set best_distance -1
     set index 0
     foreach entry $left {
-      lassign $entry - ix iy igate
+      lassign $entry - ix iy
       set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-      if {$igate ne $gate} {
-        incr distance $::gate_change_cost
-      }
       if {$best_distance < 0 || $distance < $best_distance} {
         set best_distance $distance
         set best_index $index
       }
       incr index
     }
-    lassign [lindex $left $best_index] next x y gate
+    lassign [lindex $left $best_index] next x y
     lappend chain $next
     set left [lreplace $left $best_index $best_index]
   }
@@ -297,7 +266,6 @@ if {![info exists scan_report]} {
   set scan_report $build/place/scan_chains.txt
 }
 set report [open $scan_report w]
-set ::scan_gate_changes 0
 for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   set chain [order_chain [lindex $chains $chain_index]]
   set scan_in  [$block findBTerm scan_in\[$chain_index\]]
@@ -320,16 +288,6 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
   $scan_out connect $previous
 
   set domain [expr {$chain_index == $chain_ring ? "ring_clk" : "clk"}]
-  set gate_changes 0
-  set gate ""
-  foreach inst $chain {
-    set next_gate [clock_gate_of [[$inst findITerm CLK] getNet]]
-    if {$gate ne "" && $next_gate ne $gate} {
-      incr gate_changes
-    }
-    set gate $next_gate
-  }
-  incr ::scan_gate_changes $gate_changes
   puts $report "chain $chain_index $domain [llength $chain]"
   foreach inst $chain {
     puts $report "  [$inst getName]"
@@ -338,4 +296,4 @@ for {set chain_index 0} {$chain_index < [llength $chains]} {incr chain_index} {
 close $report
 
 set lengths [lmap chain $chains {llength $chain}]
-utl::info FLW 32 "Scan chains stitched, lengths $lengths, $::scan_gate_changes hops between clock gates"
+utl::info FLW 32 "Scan chains stitched, lengths $lengths"

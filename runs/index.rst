@@ -142,7 +142,7 @@ scg   04:28  sc, make groute (three rounds)       global route  -1.354    -210.6
 s7    03:41  make signoff, clean clone, a3f3576   sign-off      -2.052    -999.7    -0.080  31,073    37,383   OPEN, 23 passed, 6 open
 s7e   04:51  s7's base, ECO, a3f3576              sign-off      -2.049    -1002.0   -0.080  --        39,726   OPEN, 24 passed, 6 open
 an1   04:44  s6's repaired base, antenna repair   global route  --        --        --      GRT-0115  --       3,881 diodes, stopped at 50 min
-scr   05:07  scg, detailed route, finish, timing  sign-off      -2.349    -973.7    -0.065  32,089    197,145  hold misses 3 (s7: 50), 8 thr
+scr   05:07  scg, detailed route, finish, timing  sign-off      -2.349    -973.7    -0.065  32,089    197,145  3 hold misses, slew 155.43 ps
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -294,6 +294,6 @@ ECO's buffers beside slow drivers, passed in 11 minutes 7 seconds on an
 idle machine: function 299 s, model 5 s, xcheck 2 s, place 272 s, early
 80 s and targets 8 s.
 Commit 50f7854, with the scan chains ordered by clock gate, passed in 15
-minutes 14 seconds beside sc's sign-off timing at its end: function 378 s,
+minutes 14 seconds on an otherwise idle machine: function 378 s,
 model 8 s, xcheck 3 s, place 393 s (the chains stitched in the new order),
 early 121 s and targets 10 s (nine chains, every flip-flop on one).

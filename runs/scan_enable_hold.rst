@@ -181,7 +181,17 @@ still makes where a gate's flip-flops run out. The worst setup path is
 the same aligner member search as in s7, through the carried-on route,
 whose detours differ between the two layouts.
 
-The order is committed after release 1.3, because it removes the cause of
-the hold class (scan hops across clock gates) and its cost in overflow
-(3.3 %) is within the spread of close netlists. No whole run has been
-made with it.
+The same timing group failed the clocks check on scr's layout: the clock
+slew at tt_025C_1v80 reached 155.43 ps at 20 pins (limit 150 ps; s7 148.54
+ps, no pin over), the worst at u_aligner.g_bank[4].u_buffer.fill[3]. Its
+leaf, clock_leaf_167, drives 16 sinks over 154 by 251 um already on the
+tree's database, where the corresponding leaf of s6 drove 8 sinks over 17
+by 55 um, so the sinks beside the context SRAM and in channel B above it
+share one leaf. Why the tree script grouped them so, against its 150 um
+leaf span, was not traced.
+
+The order was committed after release 1.3 (commit 50f7854) and is taken
+out again, because the one routed layout made with it fails the clock
+slew, which s7 passes with 1.5 ps to spare. It stays the
+candidate for the hold class, together with more margin in the tree's
+leaf slew.

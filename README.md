@@ -35,11 +35,7 @@ unit; the ECO's figures are new. Every figure of this README comes from s7
 (s6 for the stage figures of the layout) unless a row names another run.
 Releases 1.2 (e2bc0e9, s6), 1.1 (cc06a4a, s5) and 1.0 (ce4a0ba, s4) are
 recorded in runs/. The commits after a3f3576 add records of trials and
-this run's figures, and order the scan chains by clock gate
-(flow/scan_stitch.tcl), which on a routed trial took the hold misses at
-sign-off from 50 endpoints to 3 (-0.065 ns at ff, run scr,
-runs/scan_enable_hold.rst); no whole run has been made with that order
-yet. The RTL is unchanged.
+of this run; the RTL and the flow are as in release 1.3.
 
 The base read SIGNOFF OPEN: 23 checks passed, and routing, antenna, DRC,
 LVS, slack and electrical stay open, each with its row in signoff/pending.
@@ -104,8 +100,10 @@ build (GPL-0307). Scan chains ordered by clock gate (sc) left a quarter
 of the scan hops between gates and a third fewer hold buffers, and met
 hold on the global route's parasitics (+0.011 ns against -0.126 ns), and
 on their own routed layout left 3 hold misses at sign-off where s7 has 50
-(-0.065 ns at ff), for 3.3 % more overflow, so they are committed after
-release 1.3 (runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
+(-0.065 ns at ff), for 3.3 % more overflow. That layout failed the clock
+slew at tt (155.43 ps at 20 pins, on a leaf that spans 251 um), which s7
+passes with 1.5 ps to spare, so the order is not taken
+(runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
 3,881 diodes and did not finish within 50 minutes (an1,
 runs/antenna_repair.rst). The next steps are fewer wired selects over the
 member table and a shorter write path across the context SRAM, with
