@@ -116,15 +116,43 @@ proc span {group} {
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
 }
 
-# A point on a macro moves to the centre line of the nearer channel
-proc off_macros {x y} {
+# A point on a macro moves 10 um outside the macro's nearest edge, beside
+# the loads that put it there, and to the centre line of the nearer channel
+# only where that spot lies on another macro or outside the core. A centre
+# line alone put a leaf driver up to 300 um from sinks round a corner of the
+# context SRAM, and that leaf set the clock slew (runs/clock_slew.rst).
+set edge_clearance [expr {10 * $dbu}]
+
+proc inside_macro {x y} {
   foreach box $::macro_boxes {
     lassign $box x1 y1 x2 y2
     if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
-      set y [expr {abs($y - $::channel_a_y) < abs($y - $::channel_b_y) ? $::channel_a_y : $::channel_b_y}]
-      break
+      return $box
     }
   }
+  return {}
+}
+
+proc off_macros {x y} {
+  set box [inside_macro $x $y]
+  if {$box eq {}} {
+    return [list $x $y]
+  }
+  lassign $box x1 y1 x2 y2
+  set gap $::edge_clearance
+  # Nearest edge first: west, east, south, north
+  set moves [lsort -real -index 0 [list \
+    [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] \
+    [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
+    [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] \
+    [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]]
+  lassign [lindex $moves 0] distance mx my
+  if {$mx > [$::core xMin] && $mx < [$::core xMax] &&
+      $my > [$::core yMin] && $my < [$::core yMax] &&
+      [inside_macro $mx $my] eq {}} {
+    return [list $mx $my]
+  }
+  set y [expr {abs($y - $::channel_a_y) < abs($y - $::channel_b_y) ? $::channel_a_y : $::channel_b_y}]
   return [list $x $y]
 }
 

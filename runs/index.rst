@@ -297,3 +297,6 @@ Commit 50f7854, with the scan chains ordered by clock gate, passed in 15
 minutes 14 seconds on an otherwise idle machine: function 378 s,
 model 8 s, xcheck 3 s, place 393 s (the chains stitched in the new order),
 early 121 s and targets 10 s (nine chains, every flip-flop on one).
+Commit 2a628f4, with the order taken out again, passed in 17 minutes 39
+seconds beside trial lf's tree and repair: function 447 s, model 12 s,
+xcheck 2 s, place 455 s, early 129 s and targets 13 s.
