@@ -143,6 +143,9 @@ s7    03:41  make signoff, clean clone, a3f3576   sign-off      -2.052    -999.7
 s7e   04:51  s7's base, ECO, a3f3576              sign-off      -2.049    -1002.0   -0.080  --        39,726   OPEN, 24 passed, 6 open
 an1   04:44  s6's repaired base, antenna repair   global route  --        --        --      GRT-0115  --       3,881 diodes, stopped at 50 min
 scr   05:07  scg, detailed route, finish, timing  sign-off      -2.349    -973.7    -0.065  32,089    197,145  3 hold misses, slew 155.43 ps
+lf    06:40  s6's placement, leaf drivers fixed   sign-off      -1.900    --        -0.058  31,768    196,163  clocks pass, 114 hold misses
+s8    11:38  make signoff, clean clone, ac65122   sign-off      -1.900    -863.9    -0.058  31,768    38,882   OPEN, 23 passed, 6 open
+s8e   12:31  s8's base, ECO, ac65122              sign-off      -1.897    -864.1    -0.058  --        41,682   OPEN, 24 passed, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -203,6 +206,8 @@ The records behind the table:
   held beside their banks, on 4 threads.
 - signoff_s7.rst: s7 and s7e, the whole make signoff of both revisions
   on 14 threads with the ECO's slow-driver step, release 1.3.
+- signoff_s8.rst: s8 and s8e, the whole make signoff of release 1.4.
+- clock_slew.rst: lf and s8, leaf drivers beside the macros.
 - antenna_repair.rst: an1, antenna repair on the carried-on route, on 2
   threads.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,

@@ -23,27 +23,34 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.3 is commit
-a3f3576: `make signoff` ran both configurations end to end on it, in a
-clean clone on 14 threads with the locked limits compared (whole run s7,
-03:41 to 05:48 UTC on 2026-12-22, runs/signoff_s7.rst). Its flow stages,
-whose inputs had not changed since release 1.2 (commit e2bc0e9, run s6,
-runs/signoff_s6.rst), kept s6's databases by their input hashes, and the
-ECO, whose script had changed, and both sign-off runs ran again. So the
-base's figures are s6's layout checked again, and they repeat s6's to the
-unit; the ECO's figures are new. Every figure of this README comes from s7
-(s6 for the stage figures of the layout) unless a row names another run.
-Releases 1.2 (e2bc0e9, s6), 1.1 (cc06a4a, s5) and 1.0 (ce4a0ba, s4) are
-recorded in runs/. The commits after a3f3576 add records of trials and
-of this run; the RTL and the flow are as in release 1.3.
+vcat_rx is **not signed off**, in either revision. Release 1.4 is commit
+ac65122: `make signoff` ran both configurations end to end on it, in a
+clean clone with an empty build folder on 14 threads with the locked
+limits compared (whole run s8, 11:38 to 13:05 UTC on 2026-12-22,
+runs/signoff_s8.rst). Every figure of this section and of signoff/pending
+comes from s8 unless it names another run; the picture above and the
+tables further down that name s6 or s7 are release 1.3's (a3f3576, run
+s7, runs/signoff_s7.rst), whose layout differs from s8's only in the
+clock tree's leaf drivers. Releases 1.3, 1.2 (e2bc0e9), 1.1 (cc06a4a) and
+1.0 (ce4a0ba) are recorded in runs/. The commits after ac65122 add the
+records of s8 only.
+
+Release 1.4 puts a clock buffer whose loads centre on a macro 10 um
+outside the macro's nearest edge instead of on a channel centre line up
+to 300 um away (runs/clock_slew.rst). The longest leaf fell from 428 to
+295 um, the clock slew at tt from 148.54 to 143.62 ps, setup at sign-off
+from -2.052 ns at 1,438 endpoints to -1.900 ns at 1,056, and the ch\_
+outputs of the base from -1.223 to -0.927 ns; hold misses at ff went from
+-0.080 ns at 50 endpoints to -0.058 ns at 114.
 
 The base read SIGNOFF OPEN: 23 checks passed, and routing, antenna, DRC,
-LVS, slack and electrical stay open, each with its row in signoff/pending.
-The ECO revision read SIGNOFF OPEN with 24 checks passed, the frozen check
-among them, and is open in the same six classes. With the ECO step that
-buffers the slow drivers of failing ch\_ paths, its ch\_ outputs miss
-their 6.6 ns budget by 0.737 ns at 61 endpoints (1.203 ns at 53 in s6), on
-the base's detoured wires.
+LVS, slack and electrical stay open, each with its row in signoff/pending
+(31,768 overflow carried on, 36,303 checker markers and 63,081 shorts,
+980 antenna nets, 38,882 DRC markers, 1,303 LVS shorts). The ECO revision
+read SIGNOFF OPEN with 24 checks passed, the frozen check among them, 545
+changed cells (0.742 %), clock cells and macros equal, and is open in
+the same six classes; its ch\_ outputs miss the 6.6 ns budget by 0.877 ns
+at 52 endpoints (s7: 0.737 ns at 61), on the base's detoured wires.
 
 Every open class rests on one cause. The global route of the block does
 not converge on met1 to met4: s6's bounded route leaves 31,073 overflow
