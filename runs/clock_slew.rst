@@ -61,7 +61,7 @@ Setup at global route              -1.054 ns (s6)       -0.977 ns
 Hold at global route               -0.126 ns (s6)       -0.067 ns
 Sign-off clocks items              16 of 16, 148.54 ps  16 of 16
 Sign-off setup (func)              -2.052 ns at 1,438   -1.900 ns at 1,056
-Sign-off ch_ outputs               -1.223 ns at 9       -0.927 ns at 10
+Sign-off ch\_ outputs              -1.223 ns at 9       -0.927 ns at 10
 Sign-off hold at ff (func)         -0.080 ns at 50      -0.058 ns at 114
 Sign-off hold at tt (func)         -0.070 ns            -0.021 ns at 5
 Slew misses at ss                  11,807               11,612
