@@ -694,7 +694,19 @@ keeps in a channel of 78 um. With cells in them, met1 went to their pins
 and the route overflowed at the channels' mouths. The wire-only channels
 take 65,500 um2 from the placeable area (runs/end_channels.rst). The end
 channels beside bank 7 keep their cells, because the same change there
-moved the overflow into the west part of the opening. Of the unused port 1 of both upright banks, clk1 and
+moved the overflow into the west part of the opening.
+
+The north-west corner beside bank 4 carries wires only as well. Its one
+way out is the upper end channel above bank 7, about 80 um high. With the
+ring and scan pins at the west end of the north edge, the placer put the
+ring node and about 16,000 um2 of the register bank's counters, response
+and held registers in that corner, and some 640 nets joined it to the
+rest of the block. They overflowed the end channel and crossed banks 4
+and 7, which held 27 % of the bounded route's overflow. The ring and scan
+pins now stand over the gap between banks 5 and 6, and the corner is
+empty (runs/placement_flow.rst).
+
+Of the unused port 1 of both upright banks, clk1 and
 addr1[1:0] face the core edge, where their tie cells reach them through
 the margin between core and die, and csb1 faces an end channel.
 
@@ -729,7 +741,7 @@ west       beside A        mbr\_                                       17
 west       lower end       gfp\_ (base revision)                       27
 south      west end        gfp\_ (ECO revision)                        27
 east       beside A and B  ch\_ (0 to 3 north, 4 to 7 south)           272
-north      west end        ring_clk, ring_rst_n, ring\_, scan\_        40
+north      row N east gap  ring_clk, ring_rst_n, ring\_, scan\_        40
 north      middle          clk, rst_n                                  2
 north      east end        lcas\_                                      64 + GROUPS
 =========  ==============  ==========================================  ======
@@ -788,8 +800,9 @@ figures cover only the registers of one level and the whole core. The
 insertion delay and skew at SRAM clock pins rest on the typical-only
 Liberty and are estimates.
 
-ring_clk enters beside the ring pins at the west end of the north edge and
-drives only the ring node, a small tree of its own.
+ring_clk enters with the ring pins over the gap between banks 5 and 6, and
+its pin buffer at the foot of the gap drives only the ring node, a small
+tree of its own.
 
 
 9  Power grid and IR drop

@@ -55,16 +55,19 @@ repair: cts
 # ----------------------------------------------------------------------------
 # Three rip-up rounds on the repaired database, where the clock nets are
 # already buffered, with a picture of the overflowing tiles and their
-# overflow by unit
+# overflow by unit and by floorplan region
 route_trial: repair
 	@$(STAGE) route_trial $(FLOW_BUILD)/route_trial \
 	  $(FLOW_BUILD)/repair/vcat_rx.odb flow/setup.tcl flow/route_trial.tcl flow/congestion_image.py \
-	  flow/overflow_units.tcl -- \
+	  flow/overflow_units.tcl flow/overflow_regions.py -- \
 	  sh -c '$(RUN_OPENROAD) flow/route_trial.tcl && $(KLAYOUT_PYTHON) flow/congestion_image.py \
 	    --def $(FLOW_BUILD)/place/vcat_rx.def --lef $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef)) \
 	    --report $(FLOW_BUILD)/route_trial/congestion.rpt --out $(FLOW_BUILD)/route_trial/congestion.png && \
 	    OVERFLOW_DB=$(FLOW_BUILD)/repair/vcat_rx.odb OVERFLOW_REPORT=$(FLOW_BUILD)/route_trial/congestion.rpt \
-	    OVERFLOW_TABLE=$(FLOW_BUILD)/route_trial/overflow_units.txt $(RUN_OPENROAD) flow/overflow_units.tcl'
+	    OVERFLOW_TABLE=$(FLOW_BUILD)/route_trial/overflow_units.txt $(RUN_OPENROAD) flow/overflow_units.tcl && \
+	    python3 flow/overflow_regions.py --def $(FLOW_BUILD)/place/vcat_rx.def \
+	    --lef $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef)) --report $(FLOW_BUILD)/route_trial/congestion.rpt \
+	    --out $(FLOW_BUILD)/route_trial/overflow_regions.txt'
 	@cat $(FLOW_BUILD)/route_trial/route_trial.txt $(FLOW_BUILD)/route_trial/overflow_units.txt
 
 # ----------------------------------------------------------------------------

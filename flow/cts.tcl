@@ -19,7 +19,7 @@ foreach corner {slow fast} {
 # Each clock port is driven by a small cell in its budget, so a buffer sits
 # at the first free site under each pin and takes every load of the port:
 # for clk in the pocket of rows left at the top of the west gap of row N,
-# for ring_clk in the west strip.
+# for ring_clk in channel B at the foot of the east gap, under its pin.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set row_height 2720
@@ -108,15 +108,16 @@ set clock_port [[$block findBTerm clk] getNet]
 [$block findInst clk_pin] setPlacementStatus FIRM
 
 set ring_pin [lindex [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBoxes] 0]
-set ring_x [expr {max([$ring_pin xMin], [$core xMin] + 2000)}]
-set ring_root [pin_buffer ring_clk $ring_x [expr {[$core yMax] - 2 * $row_height}]]
+set ring_x [$ring_pin xMin]
+set ring_y [expr {[[bank_box 6] yMin] - 2 * $row_height}]
+set ring_root [pin_buffer ring_clk $ring_x $ring_y]
 
 # ----------------------------------------------------------------------------
 # Trees
 # ----------------------------------------------------------------------------
 source flow/clock_trunk.tcl
 
-# ring_clk has 92 sinks in the west strip, so its pin buffer drives the
+# ring_clk has 92 sinks around the ring node, so its pin buffer drives the
 # leaves directly.
 set ring_sinks {}
 foreach iterm [$ring_root getITerms] {

@@ -77,11 +77,18 @@ spread_pins [lrange $channel_pins 0 [expr {$half - 1}]] east [expr {$die_h - 5}]
 spread_pins [lrange $channel_pins $half end] east [expr {$upright_y - 8}] 5
 
 # ----------------------------------------------------------------------------
-# North edge: ring and scan at the west end, clock in the middle, LCAS east
+# North edge: clock in the middle, ring and scan over the east gap, LCAS east
 # ----------------------------------------------------------------------------
+# The ring and scan pins stand over the gap between banks 5 and 6, so their
+# wires come down the gap into channel B beside the register bank. At the
+# west end they drew the bank into the corner beside bank 4, whose only way
+# out is the upper end channel, and its nets crossed banks 4 and 7
+# (runs/placement_flow.rst).
+set ring_gap_west [expr {[lindex $slot_x 1] + $bank_w}]
+set ring_gap_east [lindex $slot_x 2]
 set ring_side [concat ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matching ring_out_*] \
   [ports_matching scan_*]]
-spread_pins $ring_side north 4 [expr {$west_strip_end - 4}]
+spread_pins $ring_side north [expr {$ring_gap_west + 3}] [expr {$ring_gap_east - 3}]
 
 set middle [expr {$die_w / 2}]
 spread_pins {clk rst_n} north [expr {$middle - 2}] [expr {$middle + 2}]

@@ -275,6 +275,9 @@ if {[catch {
   set bank3 [dict get $banks 3]
   lappend gaps [list [west $bank3] [high [dict get $banks 2]] [$core xMax] [low $bank3]]
   lappend gaps [list [west $bank3] [high $bank3] [$core xMax] [low [dict get $banks 6]]]
+  # So does the north-west corner beside bank 4
+  set bank4 [dict get $banks 4]
+  lappend gaps [list [$core xMin] [low $bank4] [west $bank4] [$core yMax]]
 
   foreach gap $gaps {
     set covered 0
@@ -317,7 +320,7 @@ if {[catch {
     lappend problems "[llength $intruders] cells in halos or gaps, e.g. [lindex $intruders 0]"
   }
   result [expr {[llength $problems] == 0}] halos_and_gaps [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : \
-    "[llength $macros] halos, [expr {[llength $gaps] - 2}] gap and 2 end channel blockages, no cell or row inside"}]
+    "[llength $macros] halos, [expr {[llength $gaps] - 3}] gap, 2 end channel and 1 corner blockages, no cell or row inside"}]
 
   # --------------------------------------------------------------------------
   # Starting utilization
@@ -401,8 +404,8 @@ if {[catch {
     gfp_*      west  0.0  0.25
     ch_*       east  0.0  1.0
     lcas_*     north 0.75 1.0
-    ring_*     north 0.0  0.25
-    scan_*     north 0.0  0.25
+    ring_*     north 0.63 0.66
+    scan_*     north 0.63 0.66
     clk        north 0.4  0.6
     rst_n      north 0.4  0.6
   }
