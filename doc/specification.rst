@@ -699,9 +699,9 @@ moved the overflow into the west part of the opening.
 The north-west corner beside bank 4 carries wires only as well. Its one
 way out is the upper end channel above bank 7, about 80 um high. With the
 ring and scan pins at the west end of the north edge, the placer put the
-ring node and about 16,000 um2 of the register bank's counters, response
-and held registers in that corner, and some 640 nets joined it to the
-rest of the block. They overflowed the end channel and crossed banks 4
+ring node and the register bank's counters, response and held registers
+in that corner, 37,900 um2 of cells in all, and some 200 nets joined it to
+the rest of the block. They overflowed the end channel and crossed banks 4
 and 7, which held 27 % of the bounded route's overflow. The ring and scan
 pins now stand over the gap between banks 5 and 6, and the corner is
 empty (runs/placement_flow.rst).

@@ -215,9 +215,9 @@ foreach {x1 y1 x2 y2} $end_channels {
 }
 
 # The north-west corner beside bank 4 carries wires only. Its one way out
-# is the upper end channel above bank 7, about 80 um high, while the cells
-# that gathered there had some 640 nets to the rest of the block
-# (runs/placement_flow.rst).
+# is the upper end channel above bank 7, about 80 um high, while the ring
+# node and register bank cells that gathered there had some 200 nets to the
+# rest of the block (runs/placement_flow.rst).
 keep_wires_only $core_x $row_n [lindex $slot_x 0] [expr {$core_y + $core_h}]
 
 # Every wire through a gap turns into the channel at the gap's mouth, so a

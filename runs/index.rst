@@ -146,6 +146,16 @@ scr   05:07  scg, detailed route, finish, timing  sign-off      -2.349    -973.7
 lf    06:40  s6's placement, leaf drivers fixed   sign-off      -1.900    --        -0.058  31,768    196,163  clocks pass, 114 hold misses
 s8    11:38  make signoff, clean clone, ac65122   sign-off      -1.900    -863.9    -0.058  31,768    38,882   OPEN, 23 passed, 6 open
 s8e   12:31  s8's base, ECO, ac65122              sign-off      -1.897    -864.1    -0.058  --        41,682   OPEN, 24 passed, 6 open
+b8    17:32  commit 6978458, make route_trial     global route  -0.293    -2.2      +0.087  30,976    --       65.9 %, at placement 19,793
+p1    17:36  b8, no pre-placement repair, no TD   global route  -2.934    -55.6     +0.094  37,537    --       62.7 %, at placement 18,781
+p2    17:51  b8, no timing-driven placement       placement     -0.576    -50.06    +0.068  35,457    --       69.1 %, at placement
+p3    17:36  b8, no pre-placement repair          global route  -0.238    -1.2      +0.089  36,040    --       63.2 %, at placement 22,241
+q1    18:36  b8, one site of padding              global route  -0.000    -0.0      +0.090  45,099    --       68.0 % of capacity
+q2    18:36  b8, padding each side, density 0.70  global route  -0.396    -1.9      +0.092  40,432    --       67.9 % of capacity
+r1    18:54  ring pins over row N west gap        repair        --        --        --      --        --       DPL-0036 in repair
+r2    18:54  ring pins over row N east gap        repair        --        --        --      --        --       DPL-0036 in repair
+r3    18:54  r2, north-west corner wire-only      global route  -0.319    -2.4      +0.093  29,078    --       64.3 %, same on 5, 7, 8 threads
+c1    19:47  r3 as committed (1658f6b)            global route  -0.319    -2.4      +0.093  29,078    --       64.3 % of capacity, 14 threads
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -199,6 +209,10 @@ The records behind the table:
   (scr).
 - eco_slow_drivers.rst: ecw, ecd and ecdr, the ch\_ outputs of the
   ECO on s6's base with long wires split and with slow drivers buffered.
+- placement_flow.rst: b8 and p1 to p3, the placement flow without the
+  fanout trees or the timing-driven placement, q1 and q2, cell padding, and
+  r1 to r3 and c1, the ring pins over a gap of row N and the north-west
+  corner wire-only, on 3 to 14 threads.
 - route_passes.rst: dp and g15d, detailed-route passes on s6's route and
   after fifteen global-route rounds, the nets across the SRAMs by unit,
   and nw1, the north-west corner wire-only.
