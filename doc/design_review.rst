@@ -595,3 +595,82 @@ following table.
        sinks).
      - clock report
      - passed
+
+
+7  Review of the ring pins and the north-west corner
+====================================================
+
+Moving the ring and scan pins over the gap between banks 5 and 6 and
+making the north-west corner wire-only (specification sections 7.2, 7.3
+and 8, integration notes sections 3 and 5) was read like the plan, with
+only the requirements and the changed sections, against the trial
+databases of b8 and c1. Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - N1
+     - The cells that left the north-west corner went to the south-west
+       corner, 41,177 um2 with 245 nets to the block (16,229 um2 and 103
+       in b8), whose one way out is the lower end channel, 75.6 um high,
+       which also carries the mbr\_ pins and bank 7's port-0 controls.
+       The overflow over banks 0 and 3 and that channel rose from 1,651
+       to 4,867. The GFP input registers stand in the same corner.
+     - medium
+     - Stated in specification section 7.2. The corner keeps its cells,
+       because the gfp\_ pins of both revisions enter there. A region
+       for the register bank was not tried.
+     - bounded route, gfp\_ slack of both revisions in the sign-off run
+     - open
+   * - N2
+     - doc/interface.rst still gave the west end of the north edge for
+       the 40 ring and scan ports.
+     - medium
+     - Changed to the gap between banks 5 and 6.
+     - --
+     - fixed
+   * - N3
+     - The floorplan drawing of specification section 7.1 still showed
+       ring\_ and scan\_ at the west end.
+     - low
+     - Changed.
+     - --
+     - fixed
+   * - N4
+     - scan_stitch.tcl starts each chain at the flip-flop nearest the
+       north-west corner, which was the corner nearest the scan ports. In
+       c1 the nine first flip-flops are 12.5 mm of wire from their pins,
+       chain 0's 2.81 mm.
+     - low
+     - None yet. The 20 ns shift budget holds, so it costs wire and not
+       timing. Starting each chain at the flip-flop nearest its scan_in
+       pin is left for the next placement change.
+     - shift-mode timing of the sign-off run
+     - open
+   * - N5
+     - The floorplan check took the ring and scan pins anywhere from 0.63
+       to 0.66 of the die width, which reaches 17.7 um over bank 5 and
+       29.8 um over bank 6.
+     - low
+     - The window is now taken from bank 5's east edge and bank 6's west
+       edge. The check fails the old floorplan's pins.
+     - floorplan check
+     - fixed
+
+The reading also worked these cases without a fault: 59 nets down the
+gap at its worst cut against about 67 met2 and met4 tracks after the
+adjustment, with no overflow in the gap in c1; bank 4's port-0 controls,
+driven from the upper end channel with at most 230 um of wire; bank 7's
+port-1 ties in the upper end channel, below the corner; the ring_clk pin
+buffer at the gap's foot, clear of bank 6's halo, with 1.335 ns of
+insertion delay; the ring and scan ports, whose 430 um wire down the gap
+adds about 15 ps to their 20 ns budgets; and the 77,845 um2 of rows the
+corner takes, which leave the outline and its 47.99 % starting
+utilization unchanged.

@@ -38,8 +38,8 @@ Port               Width    Dir    Clock     Meaning                            
 =================  =======  =====  ========  ==========================================  =====================
 clk                1        in     clock     core clock, 83.33 MHz (12.0 ns)             north, middle
 rst_n              1        in     async     core reset, active low                      north, middle
-ring_clk           1        in     clock     ring clock, 20 MHz (50.0 ns), asynchronous  north, west end
-ring_rst_n         1        in     async     ring reset, active low                      north, west end
+ring_clk           1        in     clock     ring clock, 20 MHz (50.0 ns), asynchronous  north, row N east gap
+ring_rst_n         1        in     async     ring reset, active low                      north, row N east gap
 mbr_valid          1        in     clk       member byte present                         west
 mbr_member         6        in     clk       member number m (0..63)                     west
 mbr_data           8        in     clk       member byte                                 west
@@ -52,14 +52,14 @@ ch_data            256      out    clk       channel words, channel c in [32c+31
 ch_ready           8        in     clk       channel word taken, one bit a channel       east
 lcas_mst           64       out    clk       member status, 1 = FAIL, 0 = OK             north, east end
 lcas_rs_ack        GROUPS   out    clk       RS-Ack bit of each group                    north, east end
-ring_in_valid      1        in     ring_clk  ring byte present                           north, west end
-ring_in_data       8        in     ring_clk  ring byte                                   north, west end
-ring_out_valid     1        out    ring_clk  ring byte present                           north, west end
-ring_out_data      8        out    ring_clk  ring byte                                   north, west end
-scan_en            1        in     both      scan shift enable                           north, west end
-scan_mode          1        in     both      scan mode, reset synchronizers bypassed     north, west end
-scan_in            9        in     both      scan chain inputs                           north, west end
-scan_out           9        out    both      scan chain outputs                          north, west end
+ring_in_valid      1        in     ring_clk  ring byte present                           north, row N east gap
+ring_in_data       8        in     ring_clk  ring byte                                   north, row N east gap
+ring_out_valid     1        out    ring_clk  ring byte present                           north, row N east gap
+ring_out_data      8        out    ring_clk  ring byte                                   north, row N east gap
+scan_en            1        in     both      scan shift enable                           north, row N east gap
+scan_mode          1        in     both      scan mode, reset synchronizers bypassed     north, row N east gap
+scan_in            9        in     both      scan chain inputs                           north, row N east gap
+scan_out           9        out    both      scan chain outputs                          north, row N east gap
 =================  =======  =====  ========  ==========================================  =====================
 
 Every output except scan_out and ch_data comes from flip-flops of its own

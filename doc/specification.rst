@@ -649,7 +649,7 @@ The drawing below shows the arrangement.
 
 ::
 
-           north: ring_, scan_ (west end), clk (middle), lcas_ (east end)
+    north: clk (middle), ring_ and scan_ (east gap), lcas_ (east end)
       +--------+----------+--+----------+--+----------+--------+
       |        |  bank 4  |  |  bank 5  |  |  bank 6  |        |
       |        +----------+--+----------+--+----------+        |
@@ -704,7 +704,9 @@ in that corner, 37,900 um2 of cells in all, and some 200 nets joined it to
 the rest of the block. They overflowed the end channel and crossed banks 4
 and 7, which held 27 % of the bounded route's overflow. The ring and scan
 pins now stand over the gap between banks 5 and 6, and the corner is
-empty (runs/placement_flow.rst).
+empty. Most of the cells that left it went to the south-west corner,
+whose way out is the lower end channel, 75.6 um high, and the overflow
+there and over banks 0 and 3 rose in turn (runs/placement_flow.rst).
 
 Of the unused port 1 of both upright banks, clk1 and
 addr1[1:0] face the core edge, where their tie cells reach them through

@@ -150,7 +150,7 @@ row S), which now holds 41,177 um2 with 245 nets to the rest of the block
 through the lower end channel above bank 0 overflows in turn. The change
 is taken for the corner it clears and the 6 % less overflow, and because
 the ring pins now stand where the register bank's data flow is. It was
-reviewed as a change of the plan (design review section 8).
+reviewed as a change of the plan (design review section 7).
 
 5  Not checked
 ==============

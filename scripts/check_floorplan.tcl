@@ -399,16 +399,18 @@ if {[catch {
     }
     return [list $best $x $y]
   }
-  set rules {
-    mbr_*      west  0.0  1.0
-    gfp_*      west  0.0  0.25
-    ch_*       east  0.0  1.0
-    lcas_*     north 0.75 1.0
-    ring_*     north 0.63 0.66
-    scan_*     north 0.63 0.66
-    clk        north 0.4  0.6
-    rst_n      north 0.4  0.6
-  }
+  # Ring and scan pins over the gap between banks 5 and 6
+  set gap_from [expr {[east [dict get $banks 5]] / double($die_w)}]
+  set gap_to   [expr {[west [dict get $banks 6]] / double($die_w)}]
+  set rules [list \
+    mbr_*      west  0.0       1.0     \
+    gfp_*      west  0.0       0.25    \
+    ch_*       east  0.0       1.0     \
+    lcas_*     north 0.75      1.0     \
+    ring_*     north $gap_from $gap_to \
+    scan_*     north $gap_from $gap_to \
+    clk        north 0.4       0.6     \
+    rst_n      north 0.4       0.6]
   set problems {}
   set checked 0
   foreach bterm [$block getBTerms] {
