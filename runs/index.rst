@@ -156,6 +156,8 @@ r1    18:54  ring pins over row N west gap        repair        --        --    
 r2    18:54  ring pins over row N east gap        repair        --        --        --      --        --       DPL-0036 in repair
 r3    18:54  r2, north-west corner wire-only      global route  -0.319    -2.4      +0.093  29,078    --       64.3 %, same on 5, 7, 8 threads
 c1    19:47  r3 as committed (1658f6b)            global route  -0.319    -2.4      +0.093  29,078    --       64.3 % of capacity, 14 threads
+s9    20:09  make signoff, clean clone, 1658f6b   sign-off      -2.210    -493.7    -0.025  28,798    37,552   FAIL on clock slew, 6 open
+s9e   21:19  s9's base, ECO, 1658f6b              sign-off      -2.207    --        -0.028  --        40,006   FAIL on clock slew, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -209,6 +211,8 @@ The records behind the table:
   (scr).
 - eco_slow_drivers.rst: ecw, ecd and ecdr, the ch\_ outputs of the
   ECO on s6's base with long wires split and with slow drivers buffered.
+- signoff_s9.rst: s9 and s9e, the whole make signoff of both revisions
+  with the ring pins over row N's east gap, on 14 threads, release 1.5.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
   fanout trees or the timing-driven placement, q1 and q2, cell padding, and
   r1 to r3 and c1, the ring pins over a gap of row N and the north-west

@@ -10,12 +10,13 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Routed layout of run s6, standard cells by unit](runs/layout_units_s6.png)
+![Routed layout of run s9, standard cells by unit](runs/layout_units_s9.png)
 
-The picture shows the routed base of releases 1.2 and 1.3, made in run
-s6 and kept by s7, with its standard cells coloured by unit: LCAS sink
-red, aligner and write buffers blue, register ring and bank green, word
-switch and channel FIFOs orange, overhead extractor purple, SRAMs grey.
+The picture shows the routed base of release 1.5, made in run s9, with
+its standard cells coloured by unit: LCAS sink red, aligner and write
+buffers blue, register ring and bank green, word switch and channel FIFOs
+orange, overhead extractor purple, SRAMs grey. The north-west corner
+beside bank 4 is left for wires.
 
 The specification is doc/specification.rst, the port and register datasheet
 doc/interface.rst, the integration notes doc/integration.rst and the review
@@ -23,34 +24,46 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.4 is commit
-ac65122: `make signoff` ran both configurations end to end on it, in a
+vcat_rx is **not signed off**, in either revision. Release 1.5 is commit
+1658f6b: `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
-limits compared (whole run s8, 11:38 to 13:05 UTC on 2026-12-22,
-runs/signoff_s8.rst). Every figure of this section and of signoff/pending
-comes from s8 unless it names another run; the picture above and the
-tables further down that name s6 or s7 are release 1.3's (a3f3576, run
-s7, runs/signoff_s7.rst), whose layout differs from s8's only in the
-clock tree's leaf drivers. Releases 1.3, 1.2 (e2bc0e9), 1.1 (cc06a4a) and
-1.0 (ce4a0ba) are recorded in runs/. The commits after ac65122 add the
-records of s8 only.
+limits compared (whole run s9, 20:09 to 21:46 UTC on 2026-12-22,
+runs/signoff_s9.rst). Every figure of this section, of the picture and of
+signoff/pending comes from s9 unless it names another run; the tables
+further down that name s6 or s7 are release 1.3's (a3f3576,
+runs/signoff_s7.rst). Releases 1.4 (ac65122), 1.3, 1.2 (e2bc0e9), 1.1
+(cc06a4a) and 1.0 (ce4a0ba) are recorded in runs/. The commits after
+1658f6b add the run records, the review of the change and the fixes of
+its documents and floorplan check, and change no flow step.
 
-Release 1.4 puts a clock buffer whose loads centre on a macro 10 um
-outside the macro's nearest edge instead of on a channel centre line up
-to 300 um away (runs/clock_slew.rst). The longest leaf fell from 428 to
-295 um, the clock slew at tt from 148.54 to 143.62 ps, setup at sign-off
-from -2.052 ns at 1,438 endpoints to -1.900 ns at 1,056, and the ch\_
-outputs of the base from -1.223 to -0.927 ns; hold misses at ff went from
--0.080 ns at 50 endpoints to -0.058 ns at 114.
+Release 1.5 moves the ring and scan pins from the west end of the north
+edge to the gap between banks 5 and 6 and makes the north-west corner
+beside bank 4 wire-only (runs/placement_flow.rst, design review section
+7). The ring node and part of the register bank had gathered in that
+corner, whose one way out is the 81 um end channel above bank 7, and
+their nets crossed banks 4 and 7. The global-route overflow fell from
+31,768 to 28,798, the ch\_ outputs of the base from -0.927 ns to -0.497
+ns, and hold misses at ff from 114 endpoints (-0.058 ns) to 4 (-0.025
+ns). Worst setup went from -1.900 ns to -2.210 ns, the cells that left
+the corner crowd the south-west corner instead, and the clock pin slew
+at tt now fails (153.7 ps at 31 of 14,618 pins against 150 ps), on a
+leaf below the context SRAM whose wire detours through channel A.
 
-The base read SIGNOFF OPEN: 23 checks passed, and routing, antenna, DRC,
-LVS, slack and electrical stay open, each with its row in signoff/pending
-(31,768 overflow carried on, 36,303 checker markers and 63,081 shorts,
-980 antenna nets, 38,882 DRC markers, 1,303 LVS shorts). The ECO revision
-read SIGNOFF OPEN with 24 checks passed, the frozen check among them, 545
-changed cells (0.742 %), clock cells and macros equal, and is open in
-the same six classes; its ch\_ outputs miss the 6.6 ns budget by 0.877 ns
-at 52 endpoints (s7: 0.737 ns at 61), on the base's detoured wires.
+The base read SIGNOFF FAIL: 22 checks passed, the clocks check failed on
+that slew, and routing, antenna, DRC, LVS, slack and electrical stay
+open, each with its row in signoff/pending (28,798 overflow carried on,
+36,500 checker markers and 60,454 shorts, 1,069 antenna nets, 37,552 DRC
+markers, 1,219 LVS shorts). The ECO revision read SIGNOFF FAIL with 23
+checks passed, the frozen check among them, 513 changed cells (0.699 %),
+clock cells and macros equal, the same failed clocks check, since it
+keeps the base's tree, and the same six open classes; its ch\_ outputs
+miss the 6.6 ns budget by 0.792 ns at 64 endpoints (s8: 0.877 ns at 52),
+on the base's detoured wires.
+
+The trials of this session are in runs/placement_flow.rst. Without the
+pre-placement fanout trees the demand of the bounded route fell by 2.8
+to 3.2 points but the overflow rose by 16 to 21 %, and cell padding
+raised it by 31 to 46 %, so the placement flow is unchanged.
 
 Every open class rests on one cause. The global route of the block does
 not converge on met1 to met4: s6's bounded route leaves 31,073 overflow
@@ -154,9 +167,10 @@ Closed:
 - The planned size corrected to about 63,000 cells (specification 5.7),
   and 55,551 with the clock gates; the row synth_cells left
   signoff/pending.
-- Clock slew at tt: 148.54 ps against 150 ps at every clock pin, with
-  insertion 3.431 ns and skew 0.375 ns on the project's clock report and
-  the port-register skew 0.334 ns against 0.5 ns in the functional mode.
+- Clock insertion 3.476 ns and skew 0.417 ns on the project's clock
+  report, and the port-register skew 0.390 ns against 0.5 ns in the
+  functional mode (s9). The clock pin slew at tt, which passed in s7 and
+  s8, fails in s9 (see the open items).
 - In s7: lock, function, gate-level simulation, equivalence, RTL,
   structure, crossings, placement, macros, grid, power, IR, parasitics,
   corners, clocks, the constraint checks and the goals pass; scan shift
@@ -168,54 +182,55 @@ Closed:
   gfp\_ inputs (+0.879 ns) and ch_ready (+0.177 ns) within their budgets
   in the ECO stage.
 
-Open, each with its row in signoff/pending:
+Open, each with its row in signoff/pending (figures of s9):
 
-- Routing: 31,073 overflow after three rounds, 196,775 violations after
-  one detailed-route pass, 36,341 checker markers and 63,142 shorts.
-- On s6's layout, checked again in s7: antennas (1,027 nets; the repair
-  on the carried-on route did not finish, runs/antenna_repair.rst), DRC
-  (37,383 markers), LVS (1,245 shorts, and 66,643 wires into the SRAMs'
-  met1 where the route crosses them), setup -2.052 ns at 1,438 endpoints (-0.193 ns after repair,
-  before the route), the ch\_ outputs 1.223 ns short of the base budget at
-  9 of 358, hold -0.080 ns at ff_n40C_1v95 at 50 write-buffer scan data
-  pins (53 in the shift mode) and -0.070 ns at tt_025C_1v80, and 11,807
-  slew and 55 capacitance misses at ss_100C_1v60.
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.737 ns
-  at 61 of 358 at sign-off (-0.099 ns after the ECO's placement, -0.570 ns
-  after its route), and the base's open classes remain.
-- Review findings F2 (pins reached through the core-die margin) and F4.
+- Routing: 28,798 overflow after three rounds, 190,462 violations after
+  one detailed-route pass, 36,500 checker markers and 60,454 shorts.
+- Antennas (1,069 nets; the repair on the carried-on route did not finish,
+  runs/antenna_repair.rst), DRC (37,552 markers), LVS (1,219 shorts, and
+  58,433 wires into the SRAMs' met1 where the route crosses them).
+- Setup -2.210 ns at 972 endpoints (-0.319 ns after repair, before the
+  route), the ch\_ outputs 0.497 ns short of the base budget at 13 of 358,
+  hold -0.025 ns at ff_n40C_1v95 at 4 FIFO scan data pins in both modes,
+  and 11,444 slew and 47 capacitance misses at ss_100C_1v60.
+- Clock pin slew at tt: 153.7 ps at 31 of 14,618 pins against 150 ps.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.792 ns
+  at 64 of 358 at sign-off (-0.051 ns after the ECO's placement, -0.625 ns
+  after its route), the base's clock pin slew, and the base's open
+  classes.
+- Review findings F2 (pins reached through the core-die margin), F4, N1
+  (the south-west corner's crowding) and N4 (scan chain starts).
 
 ## Targets and results
 
 Each target of the specification is listed in the following table with
-the measured figure and the run that gave it. "s6, s7" marks a figure of
-s6's layout that s7's checks measured again with the same result.
+the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.193 ns after the tree and repair, -2.052 ns at sign-off on the layout with shorts | s6, s7 |
-| Hold, ff -40 C 1.95 V | no violation | +0.087 ns after repair; -0.080 ns at 50 endpoints at sign-off (53 in shift), -0.070 ns at tt | s6, s7 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s6, s7 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s6, s7 |
-| Clock insertion delay | under 3.5 ns | 3.431 ns (clk), 0.802 ns (ring_clk) | s6, s7 |
-| Clock skew | under 0.6 ns | 0.375 ns (clk), 0.029 ns (ring_clk); port-register skew 0.334 ns against 0.5 ns (func) | s6, s7 |
-| Clock pin slew at tt | 150 ps | 148.54 ps, no pin over | s6, s7 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -1.223 ns at 9 of 358 | s6, s7 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.319 ns after the tree and repair, -2.210 ns at 972 endpoints at sign-off on the layout with shorts | s9 |
+| Hold, ff -40 C 1.95 V | no violation | +0.093 ns after repair; -0.025 ns at 4 endpoints at sign-off (func and shift), none at tt | s9 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s9 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s9 |
+| Clock insertion delay | under 3.5 ns | 3.476 ns (clk), 1.335 ns (ring_clk) | s9 |
+| Clock skew | under 0.6 ns | 0.417 ns (clk), 0.015 ns (ring_clk); port-register skew 0.390 ns against 0.5 ns (func) | s9 |
+| Clock pin slew at tt | 150 ps | 153.7 ps, 31 of 14,618 pins over (143.62 ps in s8) | s9 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.497 ns at 13 of 358 | s9 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s6, s7 |
-| Placed utilization | about 68 % final | 54.88 % after placement | s6 |
-| Routing | met1 to met4, no overflow, no violation | 31,073 overflow; 196,775 violations after one pass | s6, s7 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s6, s7 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s6, s7 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s6, s7 |
-| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s6 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s6, s7 |
-| Bench | every run passes | 16 of 16 items | s7, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s7, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s7, CI |
-| Power | estimate of about 68 mW | 114.8 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (21.8 mW from their Liberty, 43 mW stated per macro), 19.5 mW clock tree cells, 30.6 mW other logic (an estimate) | s6, s7 |
-| Static IR drop | 3 % per rail | 0.42 % (7.49 mV, an estimate), worst at bank 7 | s6, s7 |
-| DRC and LVS | clean | 37,383 DRC markers; 1,245 shorts and 66,643 wires into SRAM met1 | s6, s7 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s9 |
+| Placed utilization | about 68 % final | 54.62 % after placement | s9 |
+| Routing | met1 to met4, no overflow, no violation | 28,798 overflow; 190,462 violations after one pass | s9 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s9 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s9 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s9 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s9 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s9 |
+| Bench | every run passes | 16 of 16 items | s9, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s9, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s9, CI |
+| Power | estimate of about 68 mW | 114.5 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 19.5 mW clock tree cells, 30.2 mW other logic (an estimate) | s9 |
+| Static IR drop | 3 % per rail | 0.42 % (7.49 mV, an estimate), worst at bank 7 | s9 |
+| DRC and LVS | clean | 37,552 DRC markers; 1,219 shorts and 58,433 wires into SRAM met1 | s9 |
 
 ## ECO revision
 
@@ -225,20 +240,21 @@ routed base, with the RTL unchanged. Besides resizing and buffering on
 failing paths, it puts a buffer beside each driver of a failing ch\_ path
 whose slew exceeds 0.5 ns and repairs again, because the repair alone had
 left an a221oi_4 driving 0.088 pF of the base's detoured wire at 1.8 ns of
-slew (runs/eco_slow_drivers.rst). In s7 `make signoff` ran it on the base
+slew (runs/eco_slow_drivers.rst). In s9 `make signoff` ran it on the base
 of the same run, with its change count, clock-cell comparison and sign-off
-run (runs/signoff_s7.rst, section 3). The ECO's sign-off run reads SIGNOFF
-OPEN, with routing, antenna, DRC, LVS, slack and electrical open as in the
-base. Its own figures are listed in the following table.
+run (runs/signoff_s9.rst, section 3). The ECO's sign-off run reads SIGNOFF
+FAIL on the base's clock pin slew, with routing, antenna, DRC, LVS, slack
+and electrical open as in the base. Its own figures are listed in the
+following table.
 
-| Figure | Limit | s7 |
+| Figure | Limit | s9 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.879 ns in the ECO stage; not separately timed in the sign-off run, whose worst setup path is internal |
-| ch_ready, setup at ss | 6.6 ns budget | +0.177 ns in the ECO stage; not separately timed in the sign-off run |
-| ch\_ outputs, setup at ss | 6.6 ns budget | -2.426 ns at 131 of 264 before the ECO, -0.099 ns at 4 after placement, -0.570 ns at 41 in the ECO stage; -0.737 ns at 61 of 358 at sign-off (s6: -1.203 ns at 53) |
-| Hold at ff, these ports | no violation | +0.255 ns (ch\_ outputs) in the ECO stage |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 572 of 73,430 (0.779 %): 109 added, 463 resized, no flip-flop |
-| Clock cells and macros | equal to the base | equal (1,987 clock cells, 9 macros) |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +0.729 ns in the ECO stage; not separately timed in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | +0.133 ns in the ECO stage; not separately timed in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -1.695 ns at 120 of 264 before the ECO, -0.051 ns at 3 after placement, -0.625 ns at 38 in the ECO stage; -0.792 ns at 64 of 358 at sign-off (s8: -0.877 ns at 52) |
+| Hold at ff, these ports | no violation | +0.202 ns (ch\_ outputs) in the ECO stage |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 513 of 73,396 (0.699 %), no flip-flop added |
+| Clock cells and macros | equal to the base | equal (2,002 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
 | Equivalence | ECO netlist equal to the RTL | passes |
 
