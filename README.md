@@ -34,7 +34,8 @@ further down that name s6 or s7 are release 1.3's (a3f3576,
 runs/signoff_s7.rst). Releases 1.4 (ac65122), 1.3, 1.2 (e2bc0e9), 1.1
 (cc06a4a) and 1.0 (ce4a0ba) are recorded in runs/. The commits after
 1658f6b add the run records, the review of the change and the fixes of
-its documents and floorplan check, and change no flow step.
+its documents and floorplan check; of the flow scripts they change one
+comment in flow/macros.tcl.
 
 Release 1.5 moves the ring and scan pins from the west end of the north
 edge to the gap between banks 5 and 6 and makes the north-west corner
@@ -60,7 +61,7 @@ keeps the base's tree, and the same six open classes; its ch\_ outputs
 miss the 6.6 ns budget by 0.792 ns at 64 endpoints (s8: 0.877 ns at 52),
 on the base's detoured wires.
 
-The trials of this session are in runs/placement_flow.rst. Without the
+The trials before s9 are in runs/placement_flow.rst. Without the
 pre-placement fanout trees the demand of the bounded route fell by 2.8
 to 3.2 points but the overflow rose by 16 to 21 %, and cell padding
 raised it by 31 to 46 %, so the placement flow is unchanged.
@@ -73,7 +74,9 @@ g15p and g40p), the route is carried on, and one detailed-route pass
 leaves 196,775 violations whose shorts the checks then see. The overflow
 lies in channel B where the register bank and the LCAS tables meet the
 aligner, and at the south-east corner of the context SRAM
-(runs/congestion_s6.png). Shared out over the nets of the overflowing
+(runs/congestion_s6.png). In s9 the largest shares lie over the context
+SRAM (21 %) and in channel B (15 %), and the north-west corner is clear
+(runs/congestion_s9.png, flow/overflow_regions.py). Shared out over the nets of the overflowing
 channel tiles (flow/overflow_units.tcl), the register bank takes part in
 about a third of it, mostly through the member configuration and the
 selects over it, and the aligner's and LCAS sink's own nets in most of
