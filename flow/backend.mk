@@ -64,11 +64,13 @@ route_trial: repair
 	    --def $(FLOW_BUILD)/place/vcat_rx.def --lef $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef)) \
 	    --report $(FLOW_BUILD)/route_trial/congestion.rpt --out $(FLOW_BUILD)/route_trial/congestion.png && \
 	    OVERFLOW_DB=$(FLOW_BUILD)/repair/vcat_rx.odb OVERFLOW_REPORT=$(FLOW_BUILD)/route_trial/congestion.rpt \
-	    OVERFLOW_TABLE=$(FLOW_BUILD)/route_trial/overflow_units.txt $(RUN_OPENROAD) flow/overflow_units.tcl && \
+	    OVERFLOW_TABLE=$(FLOW_BUILD)/route_trial/overflow_units.txt \
+	    OVERFLOW_FAMILIES=$(FLOW_BUILD)/route_trial/overflow_families.txt $(RUN_OPENROAD) flow/overflow_units.tcl && \
 	    python3 flow/overflow_regions.py --def $(FLOW_BUILD)/place/vcat_rx.def \
 	    --lef $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef)) --report $(FLOW_BUILD)/route_trial/congestion.rpt \
 	    --out $(FLOW_BUILD)/route_trial/overflow_regions.txt'
-	@cat $(FLOW_BUILD)/route_trial/route_trial.txt $(FLOW_BUILD)/route_trial/overflow_units.txt
+	@cat $(FLOW_BUILD)/route_trial/route_trial.txt $(FLOW_BUILD)/route_trial/overflow_units.txt \
+	  $(FLOW_BUILD)/route_trial/overflow_families.txt
 
 # ----------------------------------------------------------------------------
 # Global route and antenna repair

@@ -5,7 +5,9 @@
 # of its bounded route, and OVERFLOW_TABLE the file written. Each overflowing tile with capacity is shared out
 # evenly over the nets listed in it. A net is classed by the units of the
 # named registers, SRAMs and ports that it joins through buffers and logic,
-# because the flat netlist names only the registers by unit.
+# because the flat netlist names only the registers by unit. With
+# OVERFLOW_FAMILIES set, a second table shares the same overflow out by the
+# registers, SRAMs and ports that drive each net, named without bit indices.
 read_db $::env(OVERFLOW_DB)
 set block [ord::get_db_block]
 set depth_limit 12
@@ -127,8 +129,71 @@ proc net_class {net} {
   return "[join $sources +] to [join $others ,]"
 }
 
+# Driving register families of a net
+proc family_of {name} {
+  regsub {\$_.*$} $name {} name
+  regsub -all {\\?\[[0-9]+\\?\]} $name {} name
+  return $name
+}
+
+array set drivers {}
+proc driver_families {inst depth} {
+  global drivers depth_limit
+  set name [$inst getName]
+  if {[info exists drivers($name)]} {
+    return $drivers($name)
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]} {
+    return [list [family_of $name]]
+  }
+  if {$depth > $depth_limit} {
+    return {}
+  }
+  set families {}
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$pin getNet]
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      lappend families "port [family_of [$bterm getName]]"
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set families [concat $families [driver_families [$driver getInst] [expr {$depth + 1}]]]
+      }
+    }
+  }
+  set drivers($name) [lsort -unique $families]
+  return $drivers($name)
+}
+
+proc net_families {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return clock
+  }
+  set families {}
+  foreach bterm [$net getBTerms] {
+    lappend families "port [family_of [$bterm getName]]"
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set families [concat $families [driver_families [$pin getInst] 0]]
+    }
+  }
+  if {[llength $families] == 0} {
+    return [list "no register or port within the depth limit"]
+  }
+  return [lsort -unique $families]
+}
+
 # Tiles of the report
 set share_of [dict create]
+set family_share [dict create]
 set total 0.0
 set tiles 0
 set unparsed 0
@@ -160,6 +225,13 @@ foreach line [split [read $report] "\n"] {
         set class [net_class $net]
       }
       dict set share_of $class [expr {[dict exists $share_of $class] ? [dict get $share_of $class] + $share : $share}]
+      if {$net ne "NULL"} {
+        set families [net_families $net]
+        set part [expr {$share / [llength $families]}]
+        foreach family $families {
+          dict set family_share $family [expr {[dict exists $family_share $family] ? [dict get $family_share $family] + $part : $part}]
+        }
+      }
       set total [expr {$total + $share}]
     }
   }
@@ -183,3 +255,18 @@ foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 29] {
 }
 puts $table [format "%-64s %9.1f in %d tiles with capacity" "total" $total $tiles]
 close $table
+
+if {[info exists ::env(OVERFLOW_FAMILIES)]} {
+  set rows {}
+  dict for {family share} $family_share {
+    lappend rows [list $family $share]
+  }
+  set table [open $::env(OVERFLOW_FAMILIES) w]
+  puts $table [format "%-64s %9s %7s" "Driving registers" "Overflow" "Share"]
+  foreach row [lrange [lsort -real -decreasing -index 1 $rows] 0 39] {
+    lassign $row family share
+    puts $table [format "%-64s %9.1f %6.1f%%" $family $share [expr {100.0 * $share / $total}]]
+  }
+  puts $table [format "%-64s %9.1f in %d tiles with capacity" "total" $total $tiles]
+  close $table
+}
