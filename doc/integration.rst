@@ -97,7 +97,7 @@ east, beside channels     north to south          for c = 0 to 7: ch_valid[c], c
 north, row N east gap     west to east            ring_clk, ring_rst_n, ring_in_data[0:7],
                                                   ring_in_valid, ring_out_data[0:7], ring_out_valid,
                                                   scan_en, scan_in[0:8], scan_mode, scan_out[0:8]
-north, middle             west to east            clk, rst_n
+north, row N west gap     west to east            clk, rst_n
 north, east end           west to east            lcas_mst[0:63], lcas_rs_ack[0:11]
 ========================  ======================  ==================================================
 
@@ -138,7 +138,8 @@ drop on that layout is 0.42 % (7.5 mV), worst at the upright banks 3 and 7.
 5  Clocks and resets
 ====================
 
-clk is 83.33 MHz (12.0 ns) and enters at the middle of the north edge.
+clk is 83.33 MHz (12.0 ns) and enters over the gap between banks 4 and 5 on
+the north edge.
 ring_clk is 20 MHz (50.0 ns), asynchronous to clk, and enters over the
 gap between banks 5 and 6 on the north edge. The block's clock tree has an insertion delay under
 3.5 ns and a skew under 0.6 ns over all its sinks, and the top balances its

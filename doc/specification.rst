@@ -390,8 +390,11 @@ Word   Contents
 
 The SRAMs have typical-corner Liberty only. They are timed with a 10%
 derate, and their 0.04 ns input slew limit is listed as a macro pin limit
-that no cell meets. Their power is taken as 5 mW for each 512x32 macro and
-3 mW for the 256x32 macro, 43 mW in all. Every figure in this document
+that no cell meets. The constraints hold data nets to the standard cells'
+own limit of 1.5 ns and clock nets to 0.75 ns. The flow holds every SRAM
+input to 0.75 ns, because the macros' tables end at 0.04 ns and a slower
+edge is timed only by extrapolation. The SRAMs' power is taken as 5 mW for
+each 512x32 macro and 3 mW for the 256x32 macro, 43 mW in all. Every figure in this document
 that rests on the SRAM timing is marked as an estimate.
 
 
@@ -649,7 +652,7 @@ The drawing below shows the arrangement.
 
 ::
 
-    north: clk (middle), ring_ and scan_ (east gap), lcas_ (east end)
+    north: clk (west gap), ring_ and scan_ (east gap), lcas_ (east end)
       +--------+----------+--+----------+--+----------+--------+
       |        |  bank 4  |  |  bank 5  |  |  bank 6  |        |
       |        +----------+--+----------+--+----------+        |
@@ -754,7 +757,7 @@ west       lower end       gfp\_ (base revision)                       27
 south      west end        gfp\_ (ECO revision)                        27
 east       beside A and B  ch\_ (0 to 3 north, 4 to 7 south)           272
 north      row N east gap  ring_clk, ring_rst_n, ring\_, scan\_        40
-north      middle          clk, rst_n                                  2
+north      row N west gap  clk, rst_n                                  2
 north      east end        lcas\_                                      64 + GROUPS
 =========  ==============  ==========================================  ======
 
@@ -775,9 +778,12 @@ macro rows and no signal.
 8  Clock tree
 =============
 
-clk enters at the middle of the north edge, over bank 5. Its pin buffer
-stands in a pocket of three rows at the top of row N's west gap, the only
-sites near the pin. A planned tree of large clock buffers and inverters
+clk enters over row N's west gap, between banks 4 and 5. Its pin buffers
+stand in a pocket of three rows at the top of that gap, right under the
+pin. The pin stood at the middle of the edge, over bank 5, until the port's
+wire to the pocket (about 0.067 pF) slowed the assumed buf_2 driver to a
+0.74 ns edge at ss_100C_1v60, which every pin buffer then passed on
+(runs/overflow_drivers.rst). A planned tree of large clock buffers and inverters
 runs from there into channel B, through the opening of the middle row into
 channel A, and east and west along both channels, and the clock gates
 stand in for a level rather than adding one. A gate whose registers fill at

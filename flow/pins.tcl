@@ -77,7 +77,7 @@ spread_pins [lrange $channel_pins 0 [expr {$half - 1}]] east [expr {$die_h - 5}]
 spread_pins [lrange $channel_pins $half end] east [expr {$upright_y - 8}] 5
 
 # ----------------------------------------------------------------------------
-# North edge: clock in the middle, ring and scan over the east gap, LCAS east
+# North edge: clock over the west gap, ring and scan over the east gap, LCAS east
 # ----------------------------------------------------------------------------
 # The ring and scan pins stand over the gap between banks 5 and 6, so their
 # wires come down the gap into channel B beside the register bank. At the
@@ -90,8 +90,13 @@ set ring_side [concat ring_clk ring_rst_n [ports_matching ring_in_*] [ports_matc
   [ports_matching scan_*]]
 spread_pins $ring_side north [expr {$ring_gap_west + 3}] [expr {$ring_gap_east - 3}]
 
-set middle [expr {$die_w / 2}]
-spread_pins {clk rst_n} north [expr {$middle - 2}] [expr {$middle + 2}]
+# The clock pin stands over the pocket of its pin buffers. From the middle
+# of the edge its wire loaded the port's assumed buf_2 driver with 0.067 pF
+# and a 0.74 ns edge at the slow corner.
+set clock_gap_west [expr {[lindex $slot_x 0] + $bank_w}]
+set clock_gap_east [lindex $slot_x 1]
+set clock_gap_middle [expr {($clock_gap_west + $clock_gap_east) / 2}]
+spread_pins {clk rst_n} north [expr {$clock_gap_middle - 2}] [expr {$clock_gap_middle + 2}]
 
 spread_pins [ports_matching lcas_*] north [expr {$east_strip_start + 4}] [expr {$die_w - 4}]
 

@@ -23,10 +23,13 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The SRAM Liberty stops its tables and its slew limit at 0.04 ns on the
-# address and mask pins, which no cell can drive. Those pins are held to
-# this design-wide limit instead, which repair can meet.
-set_max_transition 0.75 [current_design]
+# Data nets are held to the standard cells' own limit and clock nets to
+# half of it. The SRAM Liberty stops its tables and its slew limit at
+# 0.04 ns on the address and mask pins, which no cell can drive, so those
+# pins fall under the design-wide limit here, and the flow's own view of
+# the macros holds every SRAM input to 0.75 ns.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.75 [all_clocks]
 
 # ----------------------------------------------------------------------
 # Register ring crossing
