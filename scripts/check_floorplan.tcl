@@ -415,9 +415,12 @@ if {[catch {
     }
     return [list $best $x $y]
   }
-  # Ring and scan pins over the gap between banks 5 and 6
+  # Ring and scan pins over the gap between banks 5 and 6, clock and reset
+  # over the gap between banks 4 and 5
   set gap_from [expr {[east [dict get $banks 5]] / double($die_w)}]
   set gap_to   [expr {[west [dict get $banks 6]] / double($die_w)}]
+  set clock_from [expr {[east [dict get $banks 4]] / double($die_w)}]
+  set clock_to   [expr {[west [dict get $banks 5]] / double($die_w)}]
   set rules [list \
     mbr_*      west  0.0       1.0     \
     gfp_*      west  0.0       0.25    \
@@ -425,8 +428,8 @@ if {[catch {
     lcas_*     north 0.75      1.0     \
     ring_*     north $gap_from $gap_to \
     scan_*     north $gap_from $gap_to \
-    clk        north 0.4       0.6     \
-    rst_n      north 0.4       0.6]
+    clk        north $clock_from $clock_to \
+    rst_n      north $clock_from $clock_to]
   set problems {}
   set checked 0
   foreach bterm [$block getBTerms] {
