@@ -174,6 +174,17 @@ s10   23:30  make signoff, clean clone, a0b67e5   sign-off      -2.013    -1322.
 s10e  00:26  s10's base, ECO, a0b67e5             sign-off      -2.013    -1331.0   -0.118  --        28,885   FAIL on a stale row, 6 open
 s11   01:18  make signoff, clean clone, 7b148b2   sign-off      -2.013    -1322.0   -0.116  18,469    25,998   OPEN, 23 passed, 6 open
 s11e  02:11  s11's base, ECO, 7b148b2             sign-off      -2.013    -1331.0   -0.118  --        28,885   OPEN, 24 passed, 6 open
+rd    03:24  h8c, routability-driven placement    repair        --        --        --      --        --       DPL-0036 after the tree, density 0.84
+a1    03:31  K4 word group from the byte lookup   global route  -0.061    -0.2      +0.083  17,877    --       63.6 %, clk insertion 3.524 ns
+pp    03:44  h8c, padding in h8's hot tiles       global route  -0.406    -3.1      +0.092  19,453    --       62.6 %, clk insertion 3.456 ns
+dup   03:49  a1, LCAS copy of the configuration   global route  -0.008    -0.0      +0.089  32,796    --       64.1 %, clk insertion 3.630 ns
+s1    04:04  search without tables, diagnosis     global route  +0.005    0.0       +0.090  7,210     --       56.3 %, 48,730 cells
+s2    04:04  no rank sweep, as a diagnosis        global route  +0.042    0.0       +0.093  9,059     --       56.1 %, 48,693 cells
+s3    04:04  no live OR over members, diagnosis   global route  -0.365    -2.2      +0.090  13,164    --       60.0 %, 54,687 cells
+s4    04:18  search of current table, diagnosis   global route  +0.001    0.0       +0.093  14,977    --       60.7 %, 53,671 cells
+s5    04:18  no second search, as a diagnosis     global route  -0.237    -0.9      +0.094  18,609    --       60.8 %, 53,523 cells
+sl    04:22  h8c, max transition 1.5 ns           global route  -0.026    -0.1      +0.091  15,153    --       61.0 %, clk insertion 3.560 ns
+slp   04:37  sl, clock 0.75, SRAM view, clk pin   global route  -0.199    -0.8      +0.093  15,229    --       61.2 %, clk insertion 3.059 ns
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -233,6 +244,10 @@ The records behind the table:
   the nets across the SRAMs, and h4, h8, h12 and h8c, the wire-only rows at
   the pin edges, and hs and hx at the control edges.
 - signoff_s10.rst: whole runs s10 and s11 and their ECOs (s10e, s11e).
+- overflow_drivers.rst: the overflow by driving register, a1, dup, pp and
+  rd on the patch where the register bank meets the LCAS sink, s1 to s5
+  (structures taken out as a diagnosis), and sl and slp, the slew limits
+  and the clock pin.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
