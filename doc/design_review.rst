@@ -727,3 +727,115 @@ the gap between banks 4 and 5, which the strips do not reach; the rows'
 density, which rises from 62.6 % to 68.3 % of the rows (912,883 um2 of
 cells and taps), the final density that section 7.4 names; and the ECO,
 whose buffers are legalized outside the strips like any other cell.
+
+9  Review of the slew limits and the clock pin
+==============================================
+
+The design limit of 1.5 ns with clock nets at 0.75 ns, the 0.75 ns limit
+that the flow's macro view gives every SRAM input, and the move of clk
+and rst_n over the gap between banks 4 and 5 (specification sections
+4.4, 7.3 and 8, integration notes sections 3 and 5, the common SDC,
+flow/macro_views.py, flow/pins.tcl and the macro pin entries of both
+sign-off configurations) were read like the plan, with only the
+requirements and the changed files, against the repaired trial
+databases of slp and h8. The figures come from short timer sessions on
+those databases, on placement parasitics. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - S1
+     - The line set_max_transition -clock_path 0.75 [all_clocks] holds
+       no pin. In slp at the slow corner, 283 pins of clock nets have
+       edges over 0.30 ns (worst 0.607 ns at clock_rib_1522/A). With the
+       clock-path limit lowered to 0.30 ns, report_check_types
+       -max_slew still lists only one data pin, while 0.30 ns given as a
+       data-path limit of ring_clk alone lists 16,672 pins. The timer
+       applies a clock-path limit only at pins of an ideal clock, and it
+       leaves those pins out of the slew check. The clock trees and the
+       clk and ring_clk port nets are therefore held only to the 1.5 ns
+       design limit, in repair's report and in the electrical check of
+       sign-off, which reads the same report. Before the change the
+       design limit of 0.75 ns held them. No clock pin of slp is over
+       0.75 ns yet.
+     - medium
+     - Remove the clock-path line. set_max_transition 0.75 on the clk
+       and ring_clk ports holds the port nets, because the timer checks
+       a port's own limit (a 0.10 ns port limit flagged clk at 0.74 ns
+       in h8 and 0.29 ns in slp, and ring_clk at 0.63 ns in both).
+       scripts/clock_report.tcl fails on any pin of a clock net over
+       0.75 ns at the slow corner. Specification section 4.4 and the
+       SDC comment then say where the clock limit is checked. On slp's
+       tree the new check reads 18,327 pins on 1,880 clock nets, worst
+       0.627 ns at ring_clk_pin/A, and fails with 284 pins over a
+       0.30 ns limit.
+     - clock report, electrical check of the sign-off run
+     - fixed
+   * - S2
+     - The flow's macro view limits every SRAM input to 0.75 ns, but
+       slp's repair report lists u_bank0.u_macro/addr0[4] at 0.77 ns
+       after legal placement. Sign-off reads the kit's SRAM Liberty,
+       which holds the listed address and mask pins to the 1.5 ns design
+       limit and gives din0, csb0, web0 and clk0 no limit of their own,
+       so neither stage fails on it. Specification section 4.4 states a
+       limit that no check holds.
+     - low
+     - flow/macro_views.py gives the SRAM inputs 0.70 ns, so that legal
+       placement leaves them under 0.75 ns, and the repair summary gives
+       the worst SRAM input edge. Section 4.4 says that sign-off holds
+       these pins to the 1.5 ns design limit only. No placement has been
+       run with the 0.70 ns view yet.
+     - repair stage electrical report
+     - fixed in the flow, not yet measured
+   * - S3
+     - scripts/check_floorplan.tcl still held clk and rst_n to 0.4 to
+       0.6 of the north edge. The new pins stand at 894.79 and
+       898.93 um of the 2,502 um die (0.36), so the floorplan check of
+       CI fails this change.
+     - low
+     - Commit ac04919 takes the window from bank 4's east edge and bank
+       5's west edge.
+     - floorplan check
+     - fixed
+
+The reading also worked these cases without a fault. Every setup, hold
+and clock-to-output table of the kit's SRAM Liberty holds one value
+along its slew axes (setup 0.103 ns and hold -0.056 ns on every input),
+so an input edge of 0.04, 0.75 or 1.5 ns gives the same checks in the
+flow's view and in sign-off's, and the two views differ only in the
+limit. No other sign-off check can be changed by the clock-path line,
+because set_max_transition is no exception, the limits set no
+max_slew_ns, both clocks exist before the common SDC is read in every
+mode and in the ECO, and the clocks check holds clock pins to its own
+150 ps at typical. At typical the worst register or macro clock pin
+reads 146.9 ps in slp (clk0 of bank 6) against 146.7 ps in h8, an
+estimate on the typical-only SRAM view that the pin move leaves as it
+was. The wire of the clk port net fell from 0.066 to 0.005 pF, and its
+edge at the port from 0.74 to 0.29 ns at the slow corner. Port
+registers lie within -0.167 to +0.118 ns of the mean clock arrival at
+the slow corner and -0.057 to +0.093 ns at the fast corner (-0.199 to
++0.142 and -0.069 to +0.101 ns in h8), inside the narrowest reading of
+the sign-off window, 2 % of 12 ns (240 ps). The ring_clk port still
+drives 431 um of wire down the east gap to its pin buffer, with the
+same 0.63 ns port edge as in h8. rst_n's input buffer stands in the
+pocket beside the clock's pin buffers, and its worst path, to
+u_ring.u_core_reset_hold.second_stage, takes 0.997 ns of its 12 ns
+bound (1.322 ns in h8). The ECO revision reads the common SDC and the
+flow's macro view as they are and moves only the gfp\_ pins, so S1
+applies to its configuration in the same way and nothing else changes
+for it. Hold at the fast corner is +0.093 ns after repair (+0.091 ns in
+h8). A vectorless power estimate at the slow corner falls from 152 to
+137 mW, the combinational part from 69.0 to 53.3 mW, so the slower
+edges add no load to the static IR budget. Integration notes sections 3
+and 5 match flow/pins.tcl and the pins of slp, with clk west of rst_n
+over the gap. No routed database of slp exists, so every figure here
+rests on placement parasitics, and neither sign-off nor the IR analysis
+was run.

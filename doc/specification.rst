@@ -391,9 +391,15 @@ Word   Contents
 The SRAMs have typical-corner Liberty only. They are timed with a 10%
 derate, and their 0.04 ns input slew limit is listed as a macro pin limit
 that no cell meets. The constraints hold data nets to the standard cells'
-own limit of 1.5 ns and clock nets to 0.75 ns. The flow holds every SRAM
-input to 0.75 ns, because the macros' tables end at 0.04 ns and a slower
-edge is timed only by extrapolation. The SRAMs' power is taken as 5 mW for
+own limit of 1.5 ns and the clk and ring_clk ports to 0.75 ns. The timer
+leaves the pins of a propagated clock out of its slew check, so the
+clock report (scripts/clock_report.tcl) holds every pin of a clock net
+to 0.75 ns at the slow corner. The flow's own view of the macros holds
+every SRAM input to 0.70 ns, so that legal placement leaves them under
+0.75 ns, because the macros' tables end at 0.04 ns and a slower edge is
+timed only by extrapolation; the repair summary gives the worst SRAM
+input edge. Sign-off reads the kit's SRAM Liberty and holds the listed
+address and mask pins to the 1.5 ns design limit only. The SRAMs' power is taken as 5 mW for
 each 512x32 macro and 3 mW for the 256x32 macro, 43 mW in all. Every figure in this document
 that rests on the SRAM timing is marked as an estimate.
 

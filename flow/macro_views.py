@@ -13,13 +13,14 @@ MACROS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_
 
 def liberty_copy(text):
     # The 0.04 ns limit on address and mask pins is met by no cell, so repair
-    # would stop on it, and sign-off lists the pins. Every input gets 0.75 ns
-    # instead, so that repair keeps the macros' edges near their tables while
-    # the SDC lets data nets go to the standard cells' 1.5 ns.
+    # would stop on it, and sign-off lists the pins. Every input gets 0.70 ns
+    # instead, so that repair keeps the macros' edges under 0.75 ns after the
+    # legal placement while the SDC lets data nets go to the standard cells'
+    # 1.5 ns.
     edited, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
     if count == 0:
         sys.exit("macro_views: no 0.04 ns max_transition found")
-    edited, inputs = re.subn(r"^(\s*)(direction\s*:\s*input\s*;)", r"\1\2\n\1max_transition : 0.75 ;", edited, flags=re.M)
+    edited, inputs = re.subn(r"^(\s*)(direction\s*:\s*input\s*;)", r"\1\2\n\1max_transition : 0.70 ;", edited, flags=re.M)
     if inputs == 0:
         sys.exit("macro_views: no input pin found")
     return edited

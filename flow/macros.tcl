@@ -150,9 +150,10 @@ foreach inst [concat [dict values $banks] $context] {
 }
 
 # The gaps inside rows S and N carry wires only. The one exception is a
-# pocket of three rows at the top of the west middle gap of row N, which
-# holds the clk root buffer right under the pin, because no other site lies
-# within 350 um of the middle of the north edge.
+# pocket of three rows at the top of the west middle gap of row N, between
+# banks 4 and 5, which holds the pin buffers of clk and rst_n right under
+# their pins (flow/pins.tcl), because no other site lies near the north
+# edge there.
 set pocket_rows 3
 set gaps {}
 foreach row_y [list $row_s $row_n] {

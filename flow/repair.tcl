@@ -88,10 +88,31 @@ foreach corner {slow fast} {
     -fields {slew cap fanout} -digits 3 > $build/repair/hold_$corner.txt
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/repair/electrical.txt
+
+# Worst edge at an SRAM input
+set sram_slew 0.0
+set sram_pin ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $sram_slew} {
+      set sram_slew $slew
+      set sram_pin $name
+    }
+  }
+}
+
 set summary [open $build/repair/summary.txt w]
-puts $summary [format "setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
+puts $summary [format "setup WNS %.3f ns at slow, hold WNS %.3f ns at fast, SRAM input edge %.3f ns at %s" \
   [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}] \
-  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}]]
+  [expr {[sta::worst_slack_scene [sta::find_scene fast] min] * 1e9}] $sram_slew $sram_pin]
 close $summary
 
 write_db $build/repair/$top.odb

@@ -162,6 +162,15 @@ of margin, so that placement changes no longer decide whether the clocks
 check passes. In sl, 178 of the 529 SRAM inputs had edges over 0.75 ns
 (1.48 ns at u_bank4 din0[24]), which slp's view holds back.
 
+The flow taken after slp differs from it in two lines, from the reading
+recorded in doc/design_review.rst section 9 (findings S1 and S2): the
+clock-path limit, which the timer applies to no pin of a propagated
+clock, gave way to a 0.75 ns limit on the clk and ring_clk ports and a
+clock-net edge check in scripts/clock_report.tcl, and the macro view
+holds the SRAM inputs to 0.70 ns, since slp's legal placement left
+u_bank0 addr0[4] at 0.77 ns. No bounded route was run on that flow
+alone; the next whole run gives its figures.
+
 5  Not checked
 ==============
 

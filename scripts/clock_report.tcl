@@ -2,10 +2,12 @@
 # clock_report.tcl   Clock insertion delay and skew over every sink
 # ============================================================================
 # Run as: CLOCK_DB=build/flow/cts/vcat_rx.odb openroad -no_init -exit scripts/clock_report.tcl
-# The limits default to the specification's 3.5 ns and 0.6 ns and can be set
-# by CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT.
+# The limits default to the specification's 3.5 ns and 0.6 ns and the clock
+# nets' 0.75 ns edge, and can be set by CLOCK_INSERTION_LIMIT,
+# CLOCK_SKEW_LIMIT and CLOCK_SLEW_LIMIT.
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 3.5}]
 set skew_limit      [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 0.6}]
+set slew_limit      [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 0.75}]
 set failures 0
 
 proc result {ok name detail} {
@@ -103,6 +105,42 @@ if {[catch {
     result [expr {$skew < $skew_limit}] "skew $clock" \
       [format "%.3f ns, limit %.3f ns" $skew $skew_limit]
   }
+
+  # --------------------------------------------------------------------------
+  # Edges on the clock nets, port nets included
+  # --------------------------------------------------------------------------
+  # The timer leaves the pins of a propagated clock out of its own slew
+  # check, so every pin of a clock net is held to the limit here.
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    }
+  }
+  foreach port {clk ring_clk} {
+    lappend clock_nets [[$block findBTerm $port] getNet]
+  }
+  set pins 0
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach net [lsort -unique $clock_nets] {
+    foreach iterm [$net getITerms] {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      incr pins
+      if {$slew > $slew_limit} {
+        incr over
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin $name
+      }
+    }
+  }
+  result [expr {$pins > 0 && $over == 0}] clock_net_slew \
+    [format "%d pins on %d clock nets, %d over %.2f ns, worst %.3f ns at %s" \
+      $pins [llength [lsort -unique $clock_nets]] $over $slew_limit $worst $worst_pin]
 } message]} {
   result 0 clock_report "could not run: $message"
 }

@@ -66,7 +66,7 @@ model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name   = ["*/addr0*", "*/wmask0*", "*/addr1*"]
-reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, the last point of its tables, which no sky130hd driver meets, so these pins are held to the design-wide max transition of the constraints (1.5 ns), and the flow holds every SRAM input to 0.75 ns"
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, the last point of its tables, which no sky130hd driver meets, so these pins are held to the design-wide max transition of the constraints (1.5 ns), and the flow holds every SRAM input to 0.70 ns in its own view of the macros"
 
 # ----------------------------------------------------------------------
 # Scan

@@ -23,13 +23,15 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
-# Data nets are held to the standard cells' own limit and clock nets to
-# half of it. The SRAM Liberty stops its tables and its slew limit at
-# 0.04 ns on the address and mask pins, which no cell can drive, so those
-# pins fall under the design-wide limit here, and the flow's own view of
-# the macros holds every SRAM input to 0.75 ns.
+# Data nets are held to the standard cells' own limit. The SRAM Liberty
+# stops its tables and its slew limit at 0.04 ns on the address and mask
+# pins, which no cell can drive, so those pins fall under the design-wide
+# limit here, and the flow's own view of the macros holds every SRAM input
+# tighter. The timer leaves the pins of a propagated clock out of its slew
+# check, so the clock ports get their own limit here, and the clock report
+# holds every clock net to the same 0.75 ns.
 set_max_transition 1.5 [current_design]
-set_max_transition -clock_path 0.75 [all_clocks]
+set_max_transition 0.75 [get_ports {clk ring_clk}]
 
 # ----------------------------------------------------------------------
 # Register ring crossing
