@@ -791,10 +791,11 @@ the following table.
      - flow/macro_views.py gives the SRAM inputs 0.70 ns, so that legal
        placement leaves them under 0.75 ns, and the repair summary gives
        the worst SRAM input edge. Section 4.4 says that sign-off holds
-       these pins to the 1.5 ns design limit only. No placement has been
-       run with the 0.70 ns view yet.
+       these pins to the 1.5 ns design limit only. In whole run s13 the
+       repair stage left 0.712 ns at u_bank0.u_macro/addr0[2] at worst,
+       over the view's 0.70 ns and under 0.75 ns.
      - repair stage electrical report
-     - fixed in the flow, not yet measured
+     - fixed
    * - S3
      - scripts/check_floorplan.tcl still held clk and rst_n to 0.4 to
        0.6 of the north edge. The new pins stand at 894.79 and

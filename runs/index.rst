@@ -185,6 +185,8 @@ s4    04:18  search of current table, diagnosis   global route  +0.001    0.0   
 s5    04:18  no second search, as a diagnosis     global route  -0.237    -0.9      +0.094  18,609    --       60.8 %, 53,523 cells
 sl    04:22  h8c, max transition 1.5 ns           global route  -0.026    -0.1      +0.091  15,153    --       61.0 %, clk insertion 3.560 ns
 slp   04:37  sl, clock 0.75, SRAM view, clk pin   global route  -0.199    -0.8      +0.093  15,229    --       61.2 %, clk insertion 3.059 ns
+s13   05:32  make signoff, clean clone, 67e7a22   sign-off      -2.734    -2961.0   -0.072  14,926    21,453   OPEN, 23 passed, 6 open
+s13e  06:29  s13's base, ECO, 67e7a22             sign-off      -2.734    -2942.0   -0.074  --        23,576   OPEN, 24 passed, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -248,6 +250,7 @@ The records behind the table:
   rd on the patch where the register bank meets the LCAS sink, s1 to s5
   (structures taken out as a diagnosis), and sl and slp, the slew limits
   and the clock pin.
+- signoff_s13.rst: whole run s13 and its ECO (s13e), release 1.7.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the

@@ -10,9 +10,9 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Routed layout of run s10, standard cells by unit](runs/layout_units_s10.png)
+![Routed layout of run s13, standard cells by unit](runs/layout_units_s13.png)
 
-The picture shows the routed base of release 1.6, made in run s10, with
+The picture shows the routed base of release 1.7, made in run s13, with
 its standard cells coloured by unit: LCAS sink red, aligner and write
 buffers blue, register ring and bank green, word switch and channel FIFOs
 orange, overhead extractor purple, SRAMs grey. The north-west corner
@@ -25,56 +25,61 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.6 is commit
-7b148b2. `make signoff` ran both configurations end to end on it, in a
+vcat_rx is **not signed off**, in either revision. Release 1.7 is commit
+67e7a22. `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
-limits compared (whole run s11, 01:18 to 02:54 UTC on 2026-12-23,
-runs/signoff_s10.rst section 4), and read SIGNOFF OPEN for the base (23
-passed) and for the ECO revision (24 passed), with routing, antenna, DRC,
-LVS, slack and electrical open. Its flow scripts are those of a0b67e5,
-on which whole run s10 (23:30 on 2026-12-22 to 01:03) gave the same
-figures but read FAIL on the two pending clocks rows that it found stale;
-7b148b2 removes them and renews the others. Every figure of this
-section, of the picture and of signoff/pending comes from s10 and s11
-unless it names another run; the tables further down that name s6 or s7
-are release 1.3's (a3f3576, runs/signoff_s7.rst). Releases 1.5
-(1658f6b), 1.4 (ac65122), 1.3, 1.2 (e2bc0e9), 1.1 (cc06a4a) and 1.0
-(ce4a0ba) are recorded in runs/. The commits after 7b148b2 add run
-records and documents; they change no flow script or pending row.
+limits compared (whole run s13, 05:32 to 07:08 UTC on 2026-12-23,
+runs/signoff_s13.rst), and read SIGNOFF OPEN for the base (23 passed) and
+for the ECO revision (24 passed), with routing, antenna, DRC, LVS, slack
+and electrical open. Every figure of this section, of the picture, of the
+tables below and of signoff/pending comes from s13 unless it names
+another run. Releases 1.6 (7b148b2, runs/signoff_s10.rst), 1.5
+(1658f6b), 1.4 (ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1 (cc06a4a)
+and 1.0 (ce4a0ba) are recorded in runs/. The commits after 67e7a22 add
+the run's record, its pictures and figures, and renew the pending rows;
+they change no flow script.
 
-Release 1.6 makes eight rows (21.76 um) in front of every SRAM pin edge
-wire-only: the port-0 edges of the eight banks and both edges of the
-context SRAM (specification section 7.2, design review section 8,
-runs/route_capacity.rst). Every data, mask and low address net of a bank
-ends at that edge, and repair had placed their buffers in the rows along
-it, so 378 nets left the crowded edges across the SRAMs. The bounded
-route's overflow fell from 29,045 to 18,626, and the whole run's from
-28,798 (s9) to 18,469. The clock tree now measures its delay pads again
-on the legal placement and steps down those that end past the latest
-unpadded tap (review P1), and each scan chain starts at the flip-flop
-nearest its scan_in pin, which saved 4.5 mm of scan wire (review N4,
-runs/scan_and_leaves.rst).
+Release 1.7 holds data nets to the standard cells' own 1.5 ns slew limit
+in place of 0.75 ns, the clk and ring_clk ports to 0.75 ns in the SDC,
+every pin of a clock net to 0.75 ns in the clock report (the timer leaves
+propagated clock pins out of its own slew check), and every SRAM input to
+0.70 ns in the flow's own view of the macros; clk and rst_n now stand
+over the gap between banks 4 and 5, above their pin buffers
+(specification sections 4.4, 7.3 and 8, design review section 9,
+runs/overflow_drivers.rst section 4). Repair then buffered long data
+nets for slew far less: placed area fell by 6.6 % in the trials, the
+repair stage's setup went from -0.476 to +0.002 ns, the clk insertion
+delay from 3.488 to 3.039 ns, and the whole run's overflow from 18,469
+(s10) to 14,926.
 
 The base reads SIGNOFF OPEN: 23 checks passed, the clocks check among
-them (the clock pin slew at tt now reads 143.92 ps, none of 14,618 pins
-over), and routing, antenna, DRC, LVS, slack and electrical stay open,
-each with its row in signoff/pending. Against s9 the DRC markers fell from 37,552 to 25,998 and
-the wires into the SRAMs' met1 from 58,433 to 24,290, while the checker's
-markers and shorts after one detailed-route pass stayed near 37,000 and
-57,000, so the layout is no nearer to clean. Worst setup went from
--2.210 ns at 972 endpoints to -2.013 ns at 2,268, the ch\_ outputs from
--0.497 ns to -0.434 ns, and hold at ff from -0.025 ns at 4 scan data pins
-to -0.116 ns at 61. These are direct scan hops whose capture clock
-arrives up to 0.40 ns after the launch clock, because the detailed router
-detoured the clock trunk round the overflow as well (one spine net routed
-2,565 um for a 1,770 um span, 669 um of it on met2), while the repair
-stage saw the same pair 0.011 ns apart (runs/signoff_s10.rst).
+them (clock pin slew at tt 146.5 ps, none of 14,618 pins over), and
+routing, antenna, DRC, LVS, slack and electrical stay open, each with its
+row in signoff/pending. Against s10 the router's violations after one
+pass fell from 163,106 to 148,061, the shorts from 57,337 to 51,546, the
+DRC markers from 25,998 to 21,453 and the wires into the SRAMs' met1 from
+24,290 to 15,295, while the checker's markers stayed at 37,000, so the
+layout is no nearer to clean. On that layout setup reads -2.734 ns at
+2,845 endpoints (s10 -2.013 ns at 2,268), the worst at the enable of an
+aligner clock gate whose nets carry 1.5 to 2.1 ns edges on detoured
+wires, and 500 pins miss their capacitance limit at ss (s10 71), because
+the 1.5 ns limit leaves nets that the detours then load further. Hold at
+ff improved from -0.116 ns at 61 to -0.072 ns at 40 scan data pins, a
+scan hop between two gated branches of the LCAS sink whose capture
+branch the routed tree clocks 0.35 ns late.
 
 The ECO revision reads SIGNOFF OPEN with 24 checks passed, the frozen
-check among them, and the same six open classes: 830 changed cells
-(1.136 %), clock cells and macros equal, and the ch\_ outputs 0.776 ns
-short of the 6.6 ns budget at 93 endpoints (s9: 0.792 ns at 64), on the
+check among them, and the same six open classes: 587 changed cells
+(0.884 %), clock cells and macros equal, and the ch\_ outputs 0.795 ns
+short of the 6.6 ns budget at 73 endpoints (s10: 0.776 ns at 93), on the
 base's detoured wires.
+
+Five diagnostic trials took one structure out of the RTL each
+(runs/overflow_drivers.rst section 3). Without the rank tables and the
+member search over them the bounded route left 7,210 overflow where the
+committed RTL left 18,626 on the same flow, with 11 % less placed area:
+these structures hold half to three fifths of the overflow, and no
+outline, layer or placement change reached as far.
 
 Three diagnostic trials asked whether the block lacks area or a layer
 as a whole (runs/route_capacity.rst). With the outline at 40 % and 35 %
@@ -93,18 +98,20 @@ to 3.2 points but the overflow rose by 16 to 21 %, and cell padding
 raised it by 31 to 46 %, so the placement flow is unchanged.
 
 Every open class rests on one cause. The global route of the block does
-not converge on met1 to met4: s10's leaves 18,469 overflow after three
+not converge on met1 to met4: s13's leaves 14,926 overflow after three
 rounds, more rip-up rounds did not make earlier routes converge (on s6's
 database 24,154 after 15 and 41,342 after 40, runs g15p and g40p), the
-route is carried on, and one detailed-route pass leaves 163,106
-violations whose shorts the checks then see. In s10 the overflow lies in
+route is carried on, and one detailed-route pass leaves 148,061
+violations whose shorts the checks then see. In s13 the overflow lies in
 the opening, in channel B below bank 5 where the register bank meets the
 LCAS sink, over the context SRAM and over banks 0, 5 and 7
-(runs/congestion_s10.png). Shared out over the nets of the overflowing
-channel tiles (flow/overflow_units.tcl), the register bank takes part in
-about a third of it, mostly through the member configuration and the
-selects over it, and the aligner's and LCAS sink's own nets in most of
-the rest (runs/member_config.rst, runs/route_capacity.rst).
+(runs/congestion_s13.png). Shared out over the nets of the overflowing
+channel tiles (flow/overflow_units.tcl), u_ring to u_lcas takes 14.7 %,
+nets within u_ring 14.0 % and u_lcas to u_aligner 9.9 %; by driving
+register the register bank's member configuration comes first (11.8 %),
+then the LCAS sink's current group (5.4 %) and the bank's member decode
+(5.0 %) (runs/signoff_s13.rst section 2, runs/member_config.rst,
+runs/route_capacity.rst).
 
 Releases 1.2 and 1.3 carry the clock gates in place of the load multiplexers of
 the LCAS sink's snapshot and next table, its received CTRL and SQ and the
@@ -152,13 +159,15 @@ slew at tt (155.43 ps at 20 pins, on a leaf that spans 251 um), which s7
 passes with 1.5 ps to spare, so the order is not taken
 (runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
 3,881 diodes and did not finish within 50 minutes (an1,
-runs/antenna_repair.rst). The next steps are the patch where the register bank meets the LCAS
-sink, which no outline or layer change removed and which needs fewer
-wired selects over the member table, the extractor's write path across
-the context SRAM, and the scan hops from gated to free flip-flops that
-miss hold on the routed layout, each with specification, review and
-bench first where the RTL changes, judged at the bounded global route,
-then a whole run.
+runs/antenna_repair.rst). The next steps
+are the rank tables and the member search over them, which the
+diagnostic trials s1 and s2 show to hold half to three fifths of the
+overflow (a narrower search or a rank representation that keeps the
+aligner's read order and the hitless table change, with specification,
+review and bench first), the patch where the register bank meets the
+LCAS sink, the extractor's write path across the context SRAM, and the
+scan hops between gated branches that miss hold on the routed layout,
+each judged at the bounded global route, then a whole run.
 
 Closed:
 
@@ -197,41 +206,44 @@ Closed:
 - The planned size corrected to about 63,000 cells (specification 5.7),
   and 55,551 with the clock gates; the row synth_cells left
   signoff/pending.
-- Clock insertion 3.488 ns and skew 0.385 ns on the project's clock
-  report, the port-register skew 0.370 ns against 0.5 ns in the
-  functional mode, and the clock pin slew at tt 143.92 ps against 150 ps
-  with none of 14,618 pins over (s10). It had failed in s9 at 153.7 ps.
+- Clock insertion 3.039 ns and skew 0.438 ns on the project's clock
+  report, every pin of the 1,864 clock nets under 0.75 ns at ss (worst
+  0.627 ns at ring_clk_pin/A), the port-register skew 0.394 ns against
+  0.5 ns in the functional mode, and the clock pin slew at tt 146.5 ps
+  against 150 ps with none of 14,618 pins over (s13). It had failed in s9
+  at 153.7 ps.
 - Review findings N4 (scan chains now start at the flip-flop nearest
   their scan_in pin), P1 (delay pads stepped down on the legal
-  placement) and P2 (design review sections 7 and 8).
-- In s11: lock, design, size, bench, coverage, grid, structure,
+  placement) and P2 (design review sections 7 and 8), and S1 to S3 of
+  the slew limits and the clock pin (section 9).
+- In s13: lock, design, size, bench, coverage, grid, structure,
   placement, macros, parasitics, corners, equivalence, exceptions,
   constrained, clocks, sdc, gate-level simulation, mutants, power,
   crossings, IR, RTL and the goals pass; scan shift
   through all nine chains of the final netlist, the four-state reset
   check, the floorplan and scan targets and the clock report pass.
-- The ECO revision's own targets in s10 and s11: 830 changed cells (1.136 % of
+- The ECO revision's own targets in s13: 587 changed cells (0.884 % of
   the base, limit 4 %), no flip-flop added, the clock cells and macros
   equal to the base's, equivalence and the frozen check passing, the
-  gfp\_ inputs (+1.202 ns after the ECO's route) within their budget.
+  gfp\_ inputs (+2.015 ns after the ECO's route) and ch_ready (+0.006 ns)
+  within their budgets.
 
-Open, each with its row in signoff/pending (figures of s10 and s11):
+Open, each with its row in signoff/pending (figures of s13):
 
-- Routing: 18,469 overflow after three rounds, 163,106 violations after
-  one detailed-route pass, 37,005 checker markers and 57,337 shorts.
-- Antennas (1,040 nets; the repair on the carried-on route did not finish,
-  runs/antenna_repair.rst), DRC (25,998 markers), LVS (1,336 shorts, and
-  24,290 wires into the SRAMs' met1 where the route crosses them).
-- Setup -2.013 ns at 2,268 endpoints (-0.476 ns after repair, before the
-  route), the ch\_ outputs 0.434 ns short of the base budget at 12 of 358,
-  hold -0.116 ns at ff_n40C_1v95 at 61 and -0.068 ns at tt_025C_1v80 at 9
-  scan data pins in both modes, and 12,277 slew and 71 capacitance misses
-  at ss_100C_1v60.
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.776 ns
-  at 93 of 358 at sign-off (-0.096 ns after the ECO's placement, -0.606
-  ns after its route), ch_ready missed it by 0.122 ns at 30 endpoints
-  after the ECO's route (+0.350 ns after its placement), and the base's
-  open classes remain.
+- Routing: 14,926 overflow after three rounds, 148,061 violations after
+  one detailed-route pass, 37,063 checker markers and 51,546 shorts.
+- Antennas (1,086 nets; the repair on the carried-on route did not finish,
+  runs/antenna_repair.rst), DRC (21,453 markers), LVS (1,089 shorts, and
+  15,295 wires into the SRAMs' met1 where the route crosses them).
+- Setup -2.734 ns at 2,845 endpoints (+0.002 ns after repair, before the
+  route), the ch\_ outputs 0.867 ns short of the base budget at 32 of 358,
+  hold -0.072 ns at ff_n40C_1v95 at 40 and -0.047 ns at tt_025C_1v80 at 19
+  scan data pins in both modes, and 1,891 slew misses (against 1.5 ns)
+  and 500 capacitance misses at ss_100C_1v60, 14 capacitance misses at
+  ff_n40C_1v95 on SRAM dout0 pins.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.795 ns
+  at 73 of 358 at sign-off (+0.077 ns after the ECO's placement, -0.548
+  ns at 31 of 264 after its route), and the base's open classes remain.
 - Review findings F2 (pins reached through the core-die margin), F4 and
   N1 (the south-west corner's crowding).
 
@@ -242,29 +254,30 @@ the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | -0.476 ns after the tree and repair, -2.013 ns at 2,268 endpoints at sign-off on the layout with shorts | s10, s11 |
-| Hold, ff -40 C 1.95 V | no violation | +0.091 ns after repair; -0.116 ns at 61 endpoints at sign-off (func and shift), -0.068 ns at 9 at tt, all scan data pins | s10, s11 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s10, s11 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s10, s11 |
-| Clock insertion delay | under 3.5 ns | 3.488 ns (clk), 1.323 ns (ring_clk) | s10, s11 |
-| Clock skew | under 0.6 ns | 0.385 ns (clk), 0.021 ns (ring_clk); port-register skew 0.370 ns against 0.5 ns (func) | s10, s11 |
-| Clock pin slew at tt | 150 ps | 143.92 ps, none of 14,618 pins over (153.7 ps in s9) | s10, s11 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.434 ns at 12 of 358 | s10, s11 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.002 ns after the tree and repair, -2.734 ns at 2,845 endpoints at sign-off on the layout with shorts | s13 |
+| Hold, ff -40 C 1.95 V | no violation | +0.090 ns after repair; -0.072 ns at 40 endpoints at sign-off (func and shift), -0.047 ns at 19 at tt, all scan data pins | s13 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s13 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s13 |
+| Clock insertion delay | under 3.5 ns | 3.039 ns (clk), 1.318 ns (ring_clk) | s13 |
+| Clock skew | under 0.6 ns | 0.438 ns (clk), 0.018 ns (ring_clk); port-register skew 0.394 ns against 0.5 ns (func) | s13 |
+| Clock pin slew at tt | 150 ps | 146.5 ps, none of 14,618 pins over (153.7 ps in s9) | s13 |
+| Clock net slew at ss | 0.75 ns (specification 4.4) | 0.627 ns at worst, none of 18,296 pins over, on the clock report | s13 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.867 ns at 32 of 358 | s13 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s10, s11 |
-| Placed utilization | about 68 % final | 54.4 % of the core less macros after placement, about 68 % of the rows that the wire-only areas leave | s10, s11, h8 |
-| Routing | met1 to met4, no overflow, no violation | 18,469 overflow; 163,106 violations after one pass | s10, s11 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s10, s11 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s10, s11 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s10, s11 |
-| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s10, s11 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s10, s11 |
-| Bench | every run passes | 16 of 16 items | s10, s11, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s10, s11, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s10, s11, CI |
-| Power | estimate of about 68 mW | 114.5 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 19.4 mW clock tree cells, 30.2 mW other logic (an estimate) | s10, s11 |
-| Static IR drop | 3 % per rail | 0.42 % (7.48 mV, an estimate), worst at bank 7 | s10, s11 |
-| DRC and LVS | clean | 25,998 DRC markers; 1,336 shorts and 24,290 wires into SRAM met1 | s10, s11 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s13 |
+| Placed utilization | about 68 % final | 50.8 % of the core less macros after placement (54.4 % in s10) | s13 |
+| Routing | met1 to met4, no overflow, no violation | 14,926 overflow; 148,061 violations after one pass | s13 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s13 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s13 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s13 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s13 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s13 |
+| Bench | every run passes | 16 of 16 items | s13, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s13, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s13, CI |
+| Power | estimate of about 68 mW | 114.7 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 20.1 mW clock tree cells, 29.7 mW other logic (an estimate) | s13 |
+| Static IR drop | 3 % per rail | 0.42 % (7.50 mV, an estimate), worst at bank 7 | s13 |
+| DRC and LVS | clean | 21,453 DRC markers; 1,089 shorts and 15,295 wires into SRAM met1 | s13 |
 
 ## ECO revision
 
@@ -274,21 +287,20 @@ routed base, with the RTL unchanged. Besides resizing and buffering on
 failing paths, it puts a buffer beside each driver of a failing ch\_ path
 whose slew exceeds 0.5 ns and repairs again, because the repair alone had
 left an a221oi_4 driving 0.088 pF of the base's detoured wire at 1.8 ns of
-slew (runs/eco_slow_drivers.rst). In s10 `make signoff` ran it on the base
+slew (runs/eco_slow_drivers.rst). In s13 `make signoff` ran it on the base
 of the same run, with its change count, clock-cell comparison and sign-off
-run (runs/signoff_s10.rst, section 3), and s11 repeated it with the same
-figures. The ECO's sign-off run reads SIGNOFF OPEN, with routing,
-antenna, DRC, LVS, slack and electrical open as in the base. Its own
-figures are listed in the following table.
+run (runs/signoff_s13.rst, section 3). The ECO's sign-off run reads
+SIGNOFF OPEN, with routing, antenna, DRC, LVS, slack and electrical open
+as in the base. Its own figures are listed in the following table.
 
-| Figure | Limit | s10, s11 |
+| Figure | Limit | s13 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +1.146 ns before the ECO, +1.202 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
-| ch_ready, setup at ss | 6.6 ns budget | -1.052 ns at 581 of 2,192 before the ECO, +0.350 ns after its placement, -0.122 ns at 30 after its route; not timed apart in the sign-off run |
-| ch\_ outputs, setup at ss | 6.6 ns budget | -1.633 ns at 139 of 264 before the ECO, -0.096 ns at 10 after placement, -0.606 ns at 61 after its route; -0.776 ns at 93 of 358 at sign-off (s9: -0.792 ns at 64) |
-| Hold at ff, these ports | no violation | +0.247 ns (ch\_ outputs), +0.006 ns (ch_ready) after the ECO's route |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 830 of 73,095 (1.136 %): 184 added, none a flip-flop, 646 resized |
-| Clock cells and macros | equal to the base | equal (1,927 clock cells, 9 macros) |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +1.892 ns before the ECO, +2.015 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | -1.652 ns at 728 of 2,192 before the ECO, +0.345 ns after its placement, +0.006 ns after its route; not timed apart in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -2.065 ns at 177 of 264 before the ECO, +0.077 ns after placement, -0.548 ns at 31 after its route; -0.795 ns at 73 of 358 at sign-off (s10: -0.776 ns at 93) |
+| Hold at ff, these ports | no violation | +0.303 ns (ch\_ outputs), +0.137 ns (ch_ready), +0.178 ns (gfp\_) after the ECO's route |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 587 of 66,412 (0.884 %): 165 added, none a flip-flop, 422 resized |
+| Clock cells and macros | equal to the base | equal (2,015 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
 | Equivalence | ECO netlist equal to the RTL | passes |
 
