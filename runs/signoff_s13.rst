@@ -112,6 +112,19 @@ within u_lcas 8.1 %; by driver, u_ring.u_bank.cfg_member_group 11.8 %,
 u_lcas.current_group 5.4 %, u_ring.u_bank.member_hit 5.0 % and the clock
 4.6 %.
 
+On s13's repair database, the fan-out cone of u_lcas.current_rank up to
+the next registers (2,429 cells, traced by an analysis script outside the
+repository) has its centroid at (1663, 700) um, within 2 um of the rank
+registers' own, and ends mostly at the rank registers themselves and at
+u_aligner.ahead_hit_held, whose 64 flip-flops stand at a median of
+(1676, 695) um. The member search therefore already stands beside the
+tables it reads. The LCAS sink's registers span about 1,200 to 1,970 um
+in x and 600 to 1,150 um in y (10th to 90th percentile), with the
+register bank's member configuration along its north side (median
+(1477, 1046) um) and the aligner's group entries to its south-west
+(median (1078, 540) um). Moving logic between units would not shorten
+these nets; only fewer of them would lower the demand in the patch.
+
 3  ECO revision
 ===============
 
