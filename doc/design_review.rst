@@ -840,3 +840,73 @@ and 5 match flow/pins.tcl and the pins of slp, with clk west of rst_n
 over the gap. No routed database of slp exists, so every figure here
 rests on placement parasitics, and neither sign-off nor the IR analysis
 was run.
+
+10  Review of the next-rank flags
+=================================
+
+The change that sends two flags of each member's next rank in place of
+the rank (specification sections 3.3 and 3.4, rtl/lcas_sink.sv,
+rtl/group_aligner.sv, rtl/vcat_rx.sv) was read like the plan, with only
+the requirements, the specification and the changed files. Every cursor
+write of the group table was worked through against the claim that a
+group waiting for its table change stands at rank 0, and every member
+search against the ranks at which it can read the next table.
+
+Cursor writes, each with the rank and the pending flag it leaves:
+
+- Reset and group_clear: rank 0 with pending clear, or pending clear.
+- A lookup that finds the group's count not zero: the rank steps, and
+  pending is set only by step_enters, which needs the rank wrap, and the
+  wrap sets rank 0.
+- A lookup with a zero count while a change is pending: the change is
+  made and pending clears, the rank is unchanged.
+- A lookup with a zero count and no change pending: no write.
+- START: rank 0, pending set. OVERRUN: rank 0, pending kept or set by the
+  lag entering a new multiframe. SKIP: rank 0 on both branches, pending
+  set when the lag enters a new multiframe and kept otherwise. CHANGE:
+  pending clear, rank unchanged.
+
+No write sets pending with a rank other than 0, and no write moves the
+rank while pending stays set without also setting rank 0. The next
+table is read by the first search (cursor_pending, at the cursor's rank,
+so rank 0), by the wrap search (wrap_use_next, always at rank 0) and by
+the step search (cursor_pending, at the rank after the cursor's, so rank
+1). A member that does not carry can hold rank 0 or 1 as well, as
+before, and next_live still leaves it out. At reset every next rank is 0
+and every next carrying flag is clear, so no member is found, as before.
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - N1
+     - The claim rests on the cursor writes as they stand. A later change
+       that marks a table change pending at another rank would make the
+       first and the step search read the next table at ranks 0 and 1
+       while the cursor stands elsewhere, with no failure in the tables'
+       own logic.
+     - medium
+     - An assertion in the aligner fails any simulation in which a group
+       waits for its table change at a rank other than 0. With the step
+       made to set pending on the position wrap alone (a deliberately
+       wrong cursor), 5 of the bench's 16 items fail on it (lcas with
+       k4_boundary, k4 with skip_latency, bank_burst with rank_zero,
+       backpressure with group_move, model_cases).
+     - bench, every run
+     - fixed
+
+The bench passed 16 of 16 items on the changed RTL, line and branch
+coverage stayed complete, and the mutants passed 2 of 2 items with the
+known survivor only (the arriving term of a channel FIFO's clock-gate
+enable), and the four-state reset check passed. In the bounded route
+(trial ta against t0, runs/overflow_drivers.rst section 5) the change
+took 1,462 cells out of the synthesized netlist and the overflow from
+14,955 to 12,917.

@@ -197,7 +197,13 @@ its 64 hits in flip-flops, so the decision to end a burst comes from
 registered hits instead of a live search. The look-ahead search is made
 both for rank 0 and for the rank after the cursor's, and the rank wrap,
 which comes late through the group's carrying count, only selects one of
-the two results. The OR of the selected hits decides in the same cycle
+the two results. A cursor reads the next table only when it has just
+entered a multiframe, and every cursor write that marks a table change
+pending also sets rank 0, so the next table is searched only for ranks 0
+and 1. The LCAS sink therefore sends two flags of each member's next rank
+(rank 0, rank 1) in place of the rank, and an assertion in the aligner
+fails any run in which a group waits for its table change at another
+rank. The OR of the selected hits decides in the same cycle
 whether the reads of a burst start, as described below, so it cannot wait
 for the wrap.
 
@@ -321,11 +327,12 @@ table.
      - Both member searches compare every member with the cursor's group
        and rank in the lookup cycle, and every group's live flag is
        reduced from all members.
-   * - next_carrying, next_group, next_rank
-     - 768
+   * - next_carrying, next_group, next_rank_zero, next_rank_one
+     - 512
      - lcas_sink
      - group_aligner
-     - Both member searches, when the cursor reads the next table.
+     - Both member searches, when the cursor reads the next table, at
+       rank 0 or rank 1 only (section 3.3).
    * - member_live
      - 64
      - lcas_sink

@@ -36,7 +36,8 @@ module group_aligner
   input  logic [GROUPS-1:0][6:0]            next_count,
   input  logic [MEMBERS-1:0]                next_carrying,
   input  logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
-  input  logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
+  input  logic [MEMBERS-1:0]                next_rank_zero,
+  input  logic [MEMBERS-1:0]                next_rank_one,
   input  logic [MEMBERS-1:0]                member_live,
   input  logic [GROUPS-1:0]                 next_stale,
   output logic                              table_change,
@@ -239,6 +240,26 @@ module group_aligner
     assign early_frame[g]     = early_frame_q;
     assign early_index[g]     = early_index_q;
     assign early_member[g]    = early_member_q;
+  end
+
+  // A cursor that waits for its table change stands at rank 0, since the
+  // member search reads the next table only at ranks 0 and 1. This flip-flop
+  // feeds only the assertion, so synthesis removes it.
+  logic pending_checked;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_checked <= 1'b0;
+    end
+    else begin
+      pending_checked <= 1'b1;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (pending_checked && change_pending[g]) begin
+          assert (read_rank[g] == '0)
+            else $error("group %0d waits for its table change at rank %0d", g, read_rank[g]);
+        end
+      end
+    end
   end
 
   // ==========================================================================
@@ -947,6 +968,13 @@ module group_aligner
   // cursor has just entered a new multiframe (its table change is made at
   // the end of that lookup). A member that stops qualifying is therefore
   // seen one lookup later than the search itself.
+  //
+  // A cursor that reads the next table has just entered a multiframe, and
+  // every cursor write that sets change_pending also sets rank 0 (asserted
+  // below). The next table is therefore searched only for rank 0 (the
+  // cursor's own rank, and the wrap) and rank 1 (the step), and the LCAS
+  // sink sends the two flags rank_at_next of each member in place of its
+  // next rank.
   function automatic logic [MEMBERS-1:0] member_hits(
     input logic                             use_next,
     input logic [GROUP_W-1:0]               group,
@@ -956,13 +984,13 @@ module group_aligner
     input logic [MEMBERS-1:0][MEMBER_W-1:0] rank_now,
     input logic [MEMBERS-1:0]               live_next,
     input logic [MEMBERS-1:0][GROUP_W-1:0]  group_next,
-    input logic [MEMBERS-1:0][MEMBER_W-1:0] rank_next
+    input logic [MEMBERS-1:0]               rank_at_next
   );
     for (int m = 0; m < MEMBERS; m++) begin
       logic now_hit;
       logic next_hit;
       now_hit        = live_now[m] && (group_now[m] == group) && (rank_now[m] == rank);
-      next_hit       = live_next[m] && (group_next[m] == group) && (rank_next[m] == rank);
+      next_hit       = live_next[m] && (group_next[m] == group) && rank_at_next[m];
       member_hits[m] = use_next ? next_hit : now_hit;
     end
   endfunction
@@ -998,7 +1026,7 @@ module group_aligner
 
   assign search_hit = member_hits(cursor_pending, lookup_group_id, cursor_rank,
                                   current_live, current_group, current_rank,
-                                  next_live, next_group, next_rank);
+                                  next_live, next_group, next_rank_zero);
 
   assign search_live = |search_hit;
 
@@ -1010,10 +1038,10 @@ module group_aligner
 
   assign wrap_hit = member_hits(wrap_use_next, lookup_group_id, '0,
                                 current_live, current_group, current_rank,
-                                next_live, next_group, next_rank);
+                                next_live, next_group, next_rank_zero);
   assign step_hit = member_hits(cursor_pending, lookup_group_id, lookup_rank_step,
                                 current_live, current_group, current_rank,
-                                next_live, next_group, next_rank);
+                                next_live, next_group, next_rank_one);
 
   assign ahead_hit   = rank_wrap ? wrap_hit : step_hit;
   assign ahead_found = rank_wrap ? (|wrap_hit) : (|step_hit);

@@ -33,7 +33,8 @@ module lcas_sink
   output logic [GROUPS-1:0][6:0]            next_count,
   output logic [MEMBERS-1:0]                next_carrying,
   output logic [MEMBERS-1:0][GROUP_W-1:0]   next_group,
-  output logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank,
+  output logic [MEMBERS-1:0]                next_rank_zero,
+  output logic [MEMBERS-1:0]                next_rank_one,
   output logic [MEMBERS-1:0]                member_live,
   output logic [GROUPS-1:0]                 next_stale,
 
@@ -199,6 +200,7 @@ module lcas_sink
 
   logic [MEMBERS-1:0][5:0]          next_sq;
   logic [MEMBERS-1:0][1:0]          next_code;
+  logic [MEMBERS-1:0][MEMBER_W-1:0] next_rank;
 
   assign sweep_fetch   = (sweep_step < STEP_W'(MEMBERS));
   assign sweep_publish = (sweep_step == PUBLISH_STEP);
@@ -313,6 +315,12 @@ module lcas_sink
       assign next_sq[m]       = next_sq_q;
       assign next_code[m]     = next_code_q;
       assign next_rank[m]     = next_rank_q;
+
+      // The aligner reads the next table only at ranks 0 and 1 (a cursor
+      // that has just entered a multiframe stands at rank 0), so only these
+      // two flags of the rank leave the unit.
+      assign next_rank_zero[m] = (next_rank_q == MEMBER_W'(0));
+      assign next_rank_one[m]  = (next_rank_q == MEMBER_W'(1));
     end
   end
 

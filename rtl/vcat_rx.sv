@@ -146,7 +146,8 @@ module vcat_rx
   logic [GROUPS-1:0]                 next_stale;
   logic [MEMBERS-1:0]                next_carrying;
   logic [MEMBERS-1:0][GROUP_W-1:0]   next_group;
-  logic [MEMBERS-1:0][MEMBER_W-1:0]  next_rank;
+  logic [MEMBERS-1:0]                next_rank_zero;
+  logic [MEMBERS-1:0]                next_rank_one;
   logic [MEMBERS-1:0]                member_live;
   logic                              table_change;
   logic [GROUP_W-1:0]                table_change_group;
@@ -383,7 +384,8 @@ module vcat_rx
     .next_count          (next_count),
     .next_carrying       (next_carrying),
     .next_group          (next_group),
-    .next_rank           (next_rank),
+    .next_rank_zero      (next_rank_zero),
+    .next_rank_one       (next_rank_one),
     .member_live         (member_live),
     .next_stale          (next_stale),
     .table_change        (table_change),
@@ -426,7 +428,8 @@ module vcat_rx
     .next_count            (next_count),
     .next_carrying         (next_carrying),
     .next_group            (next_group),
-    .next_rank             (next_rank),
+    .next_rank_zero        (next_rank_zero),
+    .next_rank_one         (next_rank_one),
     .member_live           (member_live),
     .next_stale            (next_stale),
     .status_index          (status_index),

@@ -171,10 +171,54 @@ holds the SRAM inputs to 0.70 ns, since slp's legal placement left
 u_bank0 addr0[4] at 0.77 ns. No bounded route was run on that flow
 alone; the next whole run gives its figures.
 
-5  Not checked
+5  Next-rank flags
+==================
+
+A cursor reads the next table only when it has just entered a
+multiframe, and every cursor write that marks a table change pending
+also sets rank 0 (doc/design_review.rst section 10). The next table is
+therefore searched at ranks 0 and 1 only, and the LCAS sink now sends
+two flags of each member's next rank in place of the six-bit rank, so
+the two searches that compared the next rank with the cursor's rank
+and the rank after it read one flag instead. The change keeps every
+cycle of the read order and the hitless table change; an assertion in
+the aligner holds the claim in every simulation. Both trials ran
+``make route_trial`` and ``make clock_report`` on 4 threads in
+worktrees of 37fa7cd at 07:41 to 07:53 on 2026-12-23: t0 on the
+committed RTL, ta with the flags.
+
+=============================  ===========  ===========
+Figure                         t0           ta
+=============================  ===========  ===========
+Synthesized cells              55,551       54,089
+Starting utilization           45.58 %      44.91 %
+Placed utilization             50.8 %       49.8 %
+Setup after placement (slow)   -0.444 ns    -0.183 ns
+Setup after repair (slow)      +0.002 ns    +0.006 ns
+Hold after repair (fast)       +0.090 ns    +0.092 ns
+clk insertion delay            3.039 ns     2.931 ns
+clk skew                       0.438 ns     0.411 ns
+Bounded route demand           61.29 %      59.80 %
+Overflow                       14,955       12,917
+Overflow on met1               5,117        4,774
+Overflow on met2               3,550        2,974
+Overflow on met3               4,440        3,930
+Overflow on met4               1,848        1,239
+=============================  ===========  ===========
+
+t0 repeats whole run s13's stages to the figure (the whole run's own
+global route left 14,926). The flags take 1,462 cells out and the
+overflow falls by 13.6 %, more than the spread of close netlists (a1,
+section 2). By unit, within u_ring fell from 997 to 659 and u_ring to
+u_lcas from 1,052 to 920; cfg_member_group still drives the largest
+share of what is left (12.1 %), then current_group (5.6 %) and the
+register bank's member_hit (4.9 %).
+
+6  Not checked
 ==============
 
-The trials measured the bounded route only. Whether the narrower search
-and rank logic that section 3 points to can keep the aligner's read order
-and the hitless table change was not studied. pp's padding was taken from
-h8's own congestion report, so it was never a flow that stands alone.
+The trials measured the bounded route only. Whether the current table's
+search and the rank sweep can be narrowed further without changing the
+aligner's read order and the hitless table change was not studied beyond
+section 5. pp's padding was taken from h8's own congestion report, so it
+was never a flow that stands alone.
