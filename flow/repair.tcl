@@ -65,7 +65,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+# The legalizer's default search (500 sites, 100 rows) left two buffers of
+# the clk and rst_n pin pocket without a site in trial tc (DPL-0036); the
+# placement stage's 1,000 sites give them room. Cells that legalize within
+# the default search take the same sites (trial ta gave the same figures
+# and bounded route with either setting).
+detailed_placement -max_displacement 1000
 optimize_mirroring
 check_placement -verbose
 foreach inst $clock_cells {
