@@ -187,6 +187,15 @@ sl    04:22  h8c, max transition 1.5 ns           global route  -0.026    -0.1  
 slp   04:37  sl, clock 0.75, SRAM view, clk pin   global route  -0.199    -0.8      +0.093  15,229    --       61.2 %, clk insertion 3.059 ns
 s13   05:32  make signoff, clean clone, 67e7a22   sign-off      -2.734    -2961.0   -0.072  14,926    21,453   OPEN, 23 passed, 6 open
 s13e  06:29  s13's base, ECO, 67e7a22             sign-off      -2.734    -2942.0   -0.074  --        23,576   OPEN, 24 passed, 6 open
+t0    07:41  37fa7cd as committed                 global route  +0.002    0.0       +0.090  14,955    --       61.3 %, 55,551 cells
+ta    07:41  t0 with the next-rank flags          global route  +0.006    0.0       +0.092  12,917    --       59.8 %, 54,089 cells
+tx    07:45  ta with a wrong cursor, bench        bench         --        --        --      --        --       5 of 16 items fail the assertion
+tb    07:56  ta, current table behind gates       global route  -0.137    -0.3      +0.089  15,009    --       60.4 %, 53,160 cells
+tc    08:09  ta, group bits copied per member     repair        --        --        --      --        --       DPL-0036 in repair
+tc    08:20  tc, legal search of 1,000 sites      global route  -0.143    -0.1      +0.091  17,162    --       60.7 %, 54,310 cells
+td    08:09  ta, one shared CRC incrementer       global route  -0.167    -0.6      +0.090  19,002    --       61.2 %, 54,198 cells
+ta2   08:23  ta, legal search of 1,000 sites      global route  +0.006    0.0       +0.092  12,917    --       59.8 %, same as ta
+tn    08:24  ta with one signal renamed           global route  +0.006    0.0       +0.092  12,917    --       59.8 %, same as ta
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -248,8 +257,9 @@ The records behind the table:
 - signoff_s10.rst: whole runs s10 and s11 and their ECOs (s10e, s11e).
 - overflow_drivers.rst: the overflow by driving register, a1, dup, pp and
   rd on the patch where the register bank meets the LCAS sink, s1 to s5
-  (structures taken out as a diagnosis), and sl and slp, the slew limits
-  and the clock pin.
+  (structures taken out as a diagnosis), sl and slp, the slew limits
+  and the clock pin, and t0, ta, tx, tb, tc, td, ta2 and tn, the next-rank
+  flags and three further exact changes, on 3 to 4 threads.
 - signoff_s13.rst: whole run s13 and its ECO (s13e), release 1.7.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.

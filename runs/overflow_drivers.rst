@@ -214,6 +214,50 @@ u_lcas from 1,052 to 920; cfg_member_group still drives the largest
 share of what is left (12.1 %), then current_group (5.6 %) and the
 register bank's member_hit (4.9 %).
 
+Three further exact changes, each on top of the flags and each with the
+bench at 16 of 16 items, complete coverage and the mutants' two items
+passed, were judged the same way, at 07:56 to 08:22:
+
+- tb: the current table's group, rank and SQ load behind a clock gate
+  of each member in place of their hold multiplexers (64 gates). The
+  mutants gave two new survivors on the gates (an inverted gate clock, and
+  table_change stuck at 1 in one member's gate enable), which the bench
+  would need a new test to kill.
+- tc: the register bank keeps each member's copy of its group's enable and
+  LCAS bits, written with the member's group and with every write of the
+  group, so the LCAS sink drops its two 12-way group selects for each
+  member (128 flip-flops more). Its repair stage first failed to legalize
+  two cells of the clk pin pocket (DPL-0036); the figures below come from
+  the rerun with the placement stage's search of 1,000 sites, which
+  flow/repair.tcl now uses.
+- td: the 64 CRC counters share one incrementer, read and written back in
+  the cycle of the event.
+
+=============================  ===========  ===========  ===========  ===========
+Figure                         ta           tb           tc           td
+=============================  ===========  ===========  ===========  ===========
+Synthesized cells              54,089       53,160       54,310       54,198
+Starting utilization           44.91 %      44.31 %      44.81 %      44.95 %
+Setup after placement (slow)   -0.183 ns    -0.490 ns    -1.093 ns    -0.925 ns
+Setup after repair (slow)      +0.006 ns    -0.137 ns    -0.143 ns    -0.167 ns
+Bounded route demand           59.80 %      60.36 %      60.68 %      61.22 %
+Overflow                       12,917       15,009       17,162       19,002
+Within u_ring                  659          769          1,402        1,513
+Within u_lcas                  522          757          749          800
+=============================  ===========  ===========  ===========  ===========
+
+None is taken. Each moved the overflow into the logic it changed: the
+gates raised the LCAS sink's own share and the clock's (276 to 377), and
+both changes in the register bank doubled its own share, tc with the
+copies' write logic beside the configuration registers and td with the
+shared incrementer's 64-way select and its broadcast back to every
+counter. Trial tn, the flags with one aligner signal renamed, placed and
+routed exactly as ta did (12,917), so a rename does not perturb the flow,
+and the spread of close netlists was not measured in this round.
+
+The repair stage's wider search was checked on ta: with either setting
+the stage gave the same figures and the bounded route the same 12,917.
+
 6  Not checked
 ==============
 
