@@ -86,6 +86,7 @@ signoff:
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \
 	  "signoff" "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	  "eco"         "$(MAKE) --no-print-directory eco $(SIGNOFF_ROUTE)" \
+	  "eco_views"   "$(MAKE) --no-print-directory eco_views $(SIGNOFF_ROUTE)" \
 	  "eco_count"   "$(MAKE) --no-print-directory eco_count $(SIGNOFF_ROUTE)" \
 	  "clock_cells" "$(MAKE) --no-print-directory clock_cells $(SIGNOFF_ROUTE)" \
 	  "eco_signoff" "signoff run signoff/vcat_rx_eco.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/vcat_rx_eco" \

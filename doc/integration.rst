@@ -20,7 +20,10 @@ the deframers farther out. Its RTL is the same, and the two are proven
 equivalent. The chip uses the revision that matches the floorplan it
 adopts.
 
-The views of each revision are listed in the following table.
+The views of each revision are listed in the following table. ``make
+views`` writes the base's into build/flow/views and ``make eco_views`` the
+ECO revision's into build/eco/views, both from the same script, and
+``make signoff`` builds both.
 
 ============  ==================================================================
 View          Contents
@@ -30,8 +33,9 @@ LEF           outline, pins, met1 to met4 obstruction, met5 power straps
 Liberty       timing model at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, one
               corner a file, each written in a session of its own
 Netlist       final Verilog netlist with scan inserted
-SPEF          parasitics of the platform's extraction rules, one file for every
-              corner
+SPEF          parasitics of the kit's extraction rules for each corner (maximum
+              RC at ss, nominal at tt, minimum at ff, the rules that sign-off
+              reads), one file a corner
 SDC           constraints of the func mode and of the shift mode
 ============  ==================================================================
 
@@ -39,8 +43,8 @@ The slow corner is ss at 1.60 V and 100 C, with 5% OCV. The SRAMs have
 typical-corner Liberty only, so every figure at the SRAM pins, and the
 macro part of the block's Liberty, is an estimate. Each timing model holds
 the block's arcs from its ports to its port registers and from them to its
-ports, with the propagated clock tree, the constraints of the func mode and
-the extracted parasitics. It is written with no driving cell on the inputs,
+ports, with the propagated clock tree, the constraints of the func mode
+(the ECO revision's own for its views) and the parasitics of its corner. It is written with no driving cell on the inputs,
 so its tables take the input slew that the top gives. The shift mode has no
 model: the top times scan from the netlist and SPEF.
 

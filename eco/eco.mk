@@ -13,7 +13,7 @@ ECO_BASE     ?= $(FLOW_BUILD)/final
 ECO_SPEF_DIR ?= build/signoff/vcat_rx/parasitics
 ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco_shift.sdc
 
-.PHONY: eco eco_count clock_cells
+.PHONY: eco eco_views eco_count clock_cells
 
 # ----------------------------------------------------------------------------
 # Pin move, repair, incremental route and views
@@ -22,7 +22,7 @@ ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco
 # folder for that alone, so that the base's folder is only read.
 eco:
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco $(ECO_BUILD) \
-	  $(ECO_BASE)/vcat_rx.odb flow/setup.tcl eco/eco.tcl flow/gds_merge.py \
+	  $(ECO_BASE)/vcat_rx.odb flow/setup.tcl flow/extract.tcl eco/eco.tcl flow/gds_merge.py \
 	  $(ECO_SDC_FILES) eco/constraints/vcat_rx_eco_flow.sdc flow/constraints/vcat_rx_common.sdc -- \
 	  sh -c 'env FLOW_BUILD=$(FLOW_BUILD) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	      $(DROUTE_SETTINGS) $(RUN_OPENROAD) eco/eco.tcl \
@@ -30,6 +30,23 @@ eco:
 	      --tech $(PLATFORM_DIR)/sky130hd.lyt --lef $(LEF_FILES) --gds $(GDS_FILES) --out $(ECO_BUILD)/vcat_rx.gds \
 	    && cp $(ECO_SDC_FILES) $(ECO_BUILD)/'
 	@cat $(ECO_BUILD)/eco.txt
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO revision
+# ----------------------------------------------------------------------------
+# The base's view script on the ECO database, with the ECO's func SDC: one
+# session a corner for the timing views, then the abstract, the netlist,
+# the parasitics, the GDS and the constraints side by side in views/.
+eco_views: eco
+	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco_views $(ECO_BUILD)/views \
+	  $(ECO_BUILD)/vcat_rx.odb $(addprefix $(ECO_BUILD)/,$(CORNER_SPEF)) flow/views.tcl $(ECO_SDC_FILES) -- \
+	  sh -c 'for corner in slow typ fast; do \
+	      env FLOW_BUILD=$(FLOW_BUILD) VIEW_CORNER=$$corner VIEW_SOURCE=$(ECO_BUILD) VIEW_OUT=$(ECO_BUILD)/views \
+	        FUNC_SDC=eco/constraints/vcat_rx_eco_func.sdc $(RUN_OPENROAD) flow/views.tcl || exit 1; \
+	    done \
+	    && cp $(ECO_BUILD)/vcat_rx.v $(addprefix $(ECO_BUILD)/,$(CORNER_SPEF)) $(ECO_BUILD)/vcat_rx.gds \
+	      $(ECO_SDC_FILES) $(ECO_BUILD)/views/'
+	@ls $(ECO_BUILD)/views
 
 # ----------------------------------------------------------------------------
 # Change count and clock cells against the base

@@ -27,18 +27,17 @@ set stage_start [clock seconds]
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/vcat_rx/parasitics"}]
 set spef_files [dict create slow $spef_dir/ss_100C_1v60.spef fast $spef_dir/ff_n40C_1v95.spef]
 estimate_parasitics -placement
+source flow/extract.tcl
 define_process_corner -ext_model_index 0 X
 if {[file readable [dict get $spef_files slow]] && [file readable [dict get $spef_files fast]]} {
   line "parasitics: sign-off SPEF of the base from $spef_dir"
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/base.spef
-  set spef_files [dict create slow $out/base.spef fast $out/base.spef]
+  set spef_files [extract_corners $out/base]
   line "parasitics: no sign-off SPEF in $spef_dir, the base is extracted again"
 }
 proc read_parasitics {} {
-  dict for {corner file} $::spef_files {
-    read_spef -corner $corner $file
+  foreach corner {slow fast} {
+    read_spef -corner $corner [dict get $::spef_files $corner]
   }
 }
 
@@ -427,9 +426,7 @@ write_db $out/$top.odb
 write_def $out/$top.def
 write_verilog $out/$top.v
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/$top.spef
-set spef_files [dict create slow $out/$top.spef fast $out/$top.spef]
+set spef_files [extract_corners $out/$top]
 read_parasitics
 port_figures routed
 foreach corner {slow fast} {

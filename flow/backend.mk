@@ -96,7 +96,7 @@ droute: groute
 # ----------------------------------------------------------------------------
 finish: droute
 	@$(STAGE) finish $(FLOW_BUILD)/final \
-	  $(FLOW_BUILD)/droute/vcat_rx.odb flow/setup.tcl flow/finish.tcl flow/gds_merge.py flow/unit_image.py \
+	  $(FLOW_BUILD)/droute/vcat_rx.odb flow/setup.tcl flow/finish.tcl flow/extract.tcl flow/gds_merge.py flow/unit_image.py \
 	  $(SDC_FILES) $(GDS_FILES) -- \
 	  sh -c '$(RUN_OPENROAD) flow/finish.tcl && $(KLAYOUT_PYTHON) flow/gds_merge.py \
 	    --def $(FLOW_BUILD)/final/vcat_rx.def --top vcat_rx --tech $(PLATFORM_DIR)/sky130hd.lyt \
@@ -109,11 +109,13 @@ finish: droute
 # ----------------------------------------------------------------------------
 # One session a corner for the timing views, then the abstract, the netlist,
 # the parasitics, the GDS and the constraints side by side in views/
+CORNER_SPEF = vcat_rx_ss_100C_1v60.spef vcat_rx_tt_025C_1v80.spef vcat_rx_ff_n40C_1v95.spef
+
 views: finish
 	@$(STAGE) views $(FLOW_BUILD)/views \
-	  $(FLOW_BUILD)/final/vcat_rx.odb $(FLOW_BUILD)/final/vcat_rx.spef flow/views.tcl $(SDC_FILES) -- \
+	  $(FLOW_BUILD)/final/vcat_rx.odb $(addprefix $(FLOW_BUILD)/final/,$(CORNER_SPEF)) flow/views.tcl $(SDC_FILES) -- \
 	  sh -c 'VIEW_CORNER=slow $(RUN_OPENROAD) flow/views.tcl && VIEW_CORNER=typ $(RUN_OPENROAD) flow/views.tcl \
 	    && VIEW_CORNER=fast $(RUN_OPENROAD) flow/views.tcl \
-	    && cp $(FLOW_BUILD)/final/vcat_rx.v $(FLOW_BUILD)/final/vcat_rx.spef $(FLOW_BUILD)/final/vcat_rx.gds \
+	    && cp $(FLOW_BUILD)/final/vcat_rx.v $(addprefix $(FLOW_BUILD)/final/,$(CORNER_SPEF)) $(FLOW_BUILD)/final/vcat_rx.gds \
 	      $(SDC_FILES) $(FLOW_BUILD)/views/'
 	@ls $(FLOW_BUILD)/views

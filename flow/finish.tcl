@@ -69,16 +69,16 @@ write_verilog $build/final/$top.v
 # ----------------------------------------------------------------------------
 # The constraints are read between two reads of the parasitics: the port
 # budgets need the clock arrivals, and the output loads need the second read.
+source flow/extract.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final/$top.spef
+set spef_files [extract_corners $build/final/$top]
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final/$top.spef
+  read_spef -corner $corner [dict get $spef_files $corner]
 }
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/final/$top.spef
+  read_spef -corner $corner [dict get $spef_files $corner]
 }
 
 set timing [open $build/final/timing.txt w]
