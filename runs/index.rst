@@ -196,6 +196,10 @@ tc    08:20  tc, legal search of 1,000 sites      global route  -0.143    -0.1  
 td    08:09  ta, one shared CRC incrementer       global route  -0.167    -0.6      +0.090  19,002    --       61.2 %, 54,198 cells
 ta2   08:23  ta, legal search of 1,000 sites      global route  +0.006    0.0       +0.092  12,917    --       59.8 %, same as ta
 tn    08:24  ta with one signal renamed           global route  +0.006    0.0       +0.092  12,917    --       59.8 %, same as ta
+s14   08:28  make signoff, clean clone, 866a9d3   sign-off      -2.628    -1165.0   -0.069  12,605    21,373   OPEN, 23 passed, 6 open
+s14e  09:14  s14's base, ECO, 866a9d3             sign-off      -2.629    -1166.0   -0.074  --        23,666   OPEN, 24 passed, 6 open
+s15   09:10  make signoff, clean clone, 643c235   sign-off      -2.628    -1165.0   -0.069  12,605    21,373   OPEN, 23 passed, as s14
+s15e  10:04  s15's base, ECO, 643c235             sign-off      -2.629    -1165.0   -0.074  --        23,796   OPEN, 24 passed, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -261,6 +265,8 @@ The records behind the table:
   and the clock pin, and t0, ta, tx, tb, tc, td, ta2 and tn, the next-rank
   flags and three further exact changes, on 3 to 4 threads.
 - signoff_s13.rst: whole run s13 and its ECO (s13e), release 1.7.
+- signoff_s15.rst: whole runs s14 and s15 and their ECOs (s14e, s15e),
+  release 1.8, and the ECO stage's figures against sign-off's.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the

@@ -10,9 +10,9 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Routed layout of run s13, standard cells by unit](runs/layout_units_s13.png)
+![Routed layout of run s15, standard cells by unit](runs/layout_units_s15.png)
 
-The picture shows the routed base of release 1.7, made in run s13, with
+The picture shows the routed base of release 1.8, made in run s15, with
 its standard cells coloured by unit: LCAS sink red, aligner and write
 buffers blue, register ring and bank green, word switch and channel FIFOs
 orange, overhead extractor purple, SRAMs grey. The north-west corner
@@ -25,54 +25,67 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.7 is commit
-67e7a22. `make signoff` ran both configurations end to end on it, in a
+vcat_rx is **not signed off**, in either revision. Release 1.8 is commit
+643c235. `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
-limits compared (whole run s13, 05:32 to 07:08 UTC on 2026-12-23,
-runs/signoff_s13.rst), and read SIGNOFF OPEN for the base (23 passed) and
-for the ECO revision (24 passed), with routing, antenna, DRC, LVS, slack
-and electrical open. Every figure of this section, of the picture, of the
-tables below and of signoff/pending comes from s13 unless it names
-another run. Releases 1.6 (7b148b2, runs/signoff_s10.rst), 1.5
-(1658f6b), 1.4 (ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1 (cc06a4a)
-and 1.0 (ce4a0ba) are recorded in runs/. The commits after 67e7a22 add
-the run's record, its pictures and figures, and renew the pending rows;
-they change no flow script.
+limits compared (whole run s15, 09:10 to 10:36 UTC on 2026-12-23,
+runs/signoff_s15.rst), and read SIGNOFF OPEN for the base (23 passed) and
+for the ECO revision (24 passed), with routing, antenna, DRC,
+LVS, slack and electrical open. Every figure of this section, of the
+picture, of the tables below and of signoff/pending comes from s15 unless
+it names another run. Whole run s14 on commit 866a9d3, with the same RTL
+and the earlier extraction, gave the same base figures at every stage up
+to the detailed route and in the base's sign-off run. Releases 1.7
+(67e7a22, runs/signoff_s13.rst), 1.6 (7b148b2), 1.5 (1658f6b), 1.4
+(ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1 (cc06a4a) and 1.0 (ce4a0ba)
+are recorded in runs/. The commits after 643c235 add the run's record,
+its pictures and figures, and renew the pending rows; they change no
+flow script or RTL.
 
-Release 1.7 holds data nets to the standard cells' own 1.5 ns slew limit
-in place of 0.75 ns, the clk and ring_clk ports to 0.75 ns in the SDC,
-every pin of a clock net to 0.75 ns in the clock report (the timer leaves
-propagated clock pins out of its own slew check), and every SRAM input to
-0.70 ns in the flow's own view of the macros; clk and rst_n now stand
-over the gap between banks 4 and 5, above their pin buffers
-(specification sections 4.4, 7.3 and 8, design review section 9,
-runs/overflow_drivers.rst section 4). Repair then buffered long data
-nets for slew far less: placed area fell by 6.6 % in the trials, the
-repair stage's setup went from -0.476 to +0.002 ns, the clk insertion
-delay from 3.488 to 3.039 ns, and the whole run's overflow from 18,469
-(s10) to 14,926.
+Release 1.8 sends two flags of each member's next rank (rank 0, rank 1)
+from the LCAS sink to the aligner in place of the six-bit rank: a cursor
+reads the next table only when it has just entered a multiframe, and
+every cursor write that marks a table change pending also sets rank 0,
+which an assertion in the aligner holds in every simulation and which
+fails 5 of the bench's 16 items on a deliberately wrong cursor
+(specification sections 3.3 and 3.4, design review section 10). The
+read order and the hitless table change keep every cycle. The netlist
+lost 1,462 cells, the bounded route's overflow fell from 14,955 to 12,917
+in trials t0 and ta (runs/overflow_drivers.rst section 5), and the whole
+run's from 14,926 (s13) to 12,605. Three further exact
+changes on top of it (the current table behind clock gates, each
+member's copy of its group's bits, one shared CRC incrementer) each
+raised the overflow (15,009 to 19,002) and were not taken. The release
+also extracts each corner with the kit's rules that sign-off reads, in
+the finish stage, the ECO and the hand-off views, which until now all
+took one nominal file: the finish stage's slow setup now reads -2.627 ns
+against sign-off's -2.628 ns (s13: -2.316 against -2.734), and the
+timing models of each corner come from that corner's SPEF. The ECO
+revision gets its own hand-off views (`make eco_views`).
 
 The base reads SIGNOFF OPEN: 23 checks passed, the clocks check among
-them (clock pin slew at tt 146.5 ps, none of 14,618 pins over), and
+them (clock pin slew at tt 143.5 ps, none of 14,618 pins over), and
 routing, antenna, DRC, LVS, slack and electrical stay open, each with its
-row in signoff/pending. Against s10 the router's violations after one
-pass fell from 163,106 to 148,061, the shorts from 57,337 to 51,546, the
-DRC markers from 25,998 to 21,453 and the wires into the SRAMs' met1 from
-24,290 to 15,295, while the checker's markers stayed at 37,000, so the
-layout is no nearer to clean. On that layout setup reads -2.734 ns at
-2,845 endpoints (s10 -2.013 ns at 2,268), the worst at the enable of an
-aligner clock gate whose nets carry 1.5 to 2.1 ns edges on detoured
-wires, and 500 pins miss their capacitance limit at ss (s10 71), because
-the 1.5 ns limit leaves nets that the detours then load further. Hold at
-ff improved from -0.116 ns at 61 to -0.072 ns at 40 scan data pins, a
-scan hop between two gated branches of the LCAS sink whose capture
-branch the routed tree clocks 0.35 ns late.
+row in signoff/pending. Against s13 the router's violations after one
+pass fell from 148,061 to 132,651, the shorts from 51,546 to 46,161 and
+the failing setup endpoints from 2,845 to 1,472, while the checker's
+markers stayed at 37,000, the DRC markers at 21,400 and the wires into
+the SRAMs' met1 rose from 15,295 to 17,758, so the layout is no nearer to
+clean. On that layout setup reads -2.628 ns (from u_extractor.s2_member[0]
+to u_gather.line_data[8]), the ch\_ outputs miss the base budget by
+0.822 ns at 15 of 358, 435 pins miss their capacitance limit at ss, and
+hold at ff reads -0.069 ns at 64 endpoints, from the LCAS sink's word
+registers, behind their word clock gates, to its snapshot, behind a
+publish gate.
 
 The ECO revision reads SIGNOFF OPEN with 24 checks passed, the frozen
-check among them, and the same six open classes: 587 changed cells
-(0.884 %), clock cells and macros equal, and the ch\_ outputs 0.795 ns
-short of the 6.6 ns budget at 73 endpoints (s10: 0.776 ns at 93), on the
-base's detoured wires.
+check among them, and the same six open classes: 755 changed cells
+(1.172 %), clock cells and macros equal, and the ch\_ outputs 0.619 ns
+short of the 6.6 ns budget at 77 endpoints (s13: 0.795 ns at 73), on the
+base's detoured wires. The ECO stage's own figure after its route now
+reads -0.613 ns, within 6 ps of sign-off, where s13's read -0.548 ns on
+the nominal extraction (runs/signoff_s15.rst section 4). Its hand-off
+views build beside the base's.
 
 Five diagnostic trials took one structure out of the RTL each
 (runs/overflow_drivers.rst section 3). Without the rank tables and the
@@ -98,19 +111,19 @@ to 3.2 points but the overflow rose by 16 to 21 %, and cell padding
 raised it by 31 to 46 %, so the placement flow is unchanged.
 
 Every open class rests on one cause. The global route of the block does
-not converge on met1 to met4: s13's leaves 14,926 overflow after three
+not converge on met1 to met4: s15's leaves 12,605 overflow after three
 rounds, more rip-up rounds did not make earlier routes converge (on s6's
 database 24,154 after 15 and 41,342 after 40, runs g15p and g40p), the
-route is carried on, and one detailed-route pass leaves 148,061
-violations whose shorts the checks then see. In s13 the overflow lies in
+route is carried on, and one detailed-route pass leaves 132,651
+violations whose shorts the checks then see. In s15 the overflow lies in
 the opening, in channel B below bank 5 where the register bank meets the
 LCAS sink, over the context SRAM and over banks 0, 5 and 7
-(runs/congestion_s13.png). Shared out over the nets of the overflowing
-channel tiles (flow/overflow_units.tcl), u_ring to u_lcas takes 14.7 %,
-nets within u_ring 14.0 % and u_lcas to u_aligner 9.9 %; by driving
-register the register bank's member configuration comes first (11.8 %),
-then the LCAS sink's current group (5.4 %) and the bank's member decode
-(5.0 %) (runs/signoff_s13.rst section 2, runs/member_config.rst,
+(runs/congestion_s15.png). Shared out over the nets of the overflowing
+channel tiles (flow/overflow_units.tcl), u_ring to u_lcas takes 15.8 %,
+nets within u_ring 11.6 % and u_lcas to u_aligner 10.7 %; by driving
+register the register bank's member configuration comes first (12.1 %),
+then the LCAS sink's current group (5.3 %) and the bank's member decode
+(4.8 %) (runs/signoff_s15.rst section 2, runs/member_config.rst,
 runs/route_capacity.rst).
 
 Releases 1.2 and 1.3 carry the clock gates in place of the load multiplexers of
@@ -159,15 +172,17 @@ slew at tt (155.43 ps at 20 pins, on a leaf that spans 251 um), which s7
 passes with 1.5 ps to spare, so the order is not taken
 (runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
 3,881 diodes and did not finish within 50 minutes (an1,
-runs/antenna_repair.rst). The next steps
-are the rank tables and the member search over them, which the
-diagnostic trials s1 and s2 show to hold half to three fifths of the
-overflow (a narrower search or a rank representation that keeps the
-aligner's read order and the hitless table change, with specification,
-review and bench first), the patch where the register bank meets the
-LCAS sink, the extractor's write path across the context SRAM, and the
-scan hops between gated branches that miss hold on the routed layout,
-each judged at the bounded global route, then a whole run.
+runs/antenna_repair.rst). The next-rank flags of release 1.8 took
+the first exact step on the rank tables and the member search, which
+the diagnostic trials s1 and s2 show to hold half to three fifths of the
+overflow. The next steps are the current table's search and the rank
+sweep (each further change must keep the aligner's read order and the
+hitless table change, with specification, review and bench first; the
+three tried in this round moved the overflow into the logic they
+changed), the patch where the register bank meets the LCAS sink, the
+extractor's write path across the context SRAM, and the hold misses
+between the LCAS sink's gated branches on the routed layout, each judged
+at the bounded global route, then a whole run.
 
 Closed:
 
@@ -204,46 +219,51 @@ Closed:
   disabled_code and the read-back, the bench, coverage and mutants give
   the same counts (trial t, runs/member_config.rst).
 - The planned size corrected to about 63,000 cells (specification 5.7),
-  and 55,551 with the clock gates; the row synth_cells left
+  55,551 with the clock gates and 54,089 with the next-rank flags; the row synth_cells left
   signoff/pending.
-- Clock insertion 3.039 ns and skew 0.438 ns on the project's clock
-  report, every pin of the 1,864 clock nets under 0.75 ns at ss (worst
-  0.627 ns at ring_clk_pin/A), the port-register skew 0.394 ns against
-  0.5 ns in the functional mode, and the clock pin slew at tt 146.5 ps
-  against 150 ps with none of 14,618 pins over (s13). It had failed in s9
+- Clock insertion 2.931 ns and skew 0.411 ns on the project's clock
+  report, every pin of the 1,756 clock nets under 0.75 ns at ss (worst
+  0.627 ns at ring_clk_pin/A), the port-register skew 0.296 ns against
+  0.5 ns in the functional mode, and the clock pin slew at tt 143.5 ps
+  against 150 ps with none of 14,618 pins over (s15). It had failed in s9
   at 153.7 ps.
 - Review findings N4 (scan chains now start at the flip-flop nearest
   their scan_in pin), P1 (delay pads stepped down on the legal
   placement) and P2 (design review sections 7 and 8), and S1 to S3 of
-  the slew limits and the clock pin (section 9).
-- In s13: lock, design, size, bench, coverage, grid, structure,
+  the slew limits and the clock pin (section 9), and N1 of the
+  next-rank flags (section 10).
+- The hand-off views of both revisions, each timing model and SPEF from
+  its own corner's extraction (s15; before, one nominal file for every
+  corner, and no timing models or abstract for the ECO revision).
+- In s15: lock, design, size, bench, coverage, grid, structure,
   placement, macros, parasitics, corners, equivalence, exceptions,
   constrained, clocks, sdc, gate-level simulation, mutants, power,
   crossings, IR, RTL and the goals pass; scan shift
   through all nine chains of the final netlist, the four-state reset
   check, the floorplan and scan targets and the clock report pass.
-- The ECO revision's own targets in s13: 587 changed cells (0.884 % of
+- The ECO revision's own targets in s15: 755 changed cells (1.172 % of
   the base, limit 4 %), no flip-flop added, the clock cells and macros
   equal to the base's, equivalence and the frozen check passing, the
-  gfp\_ inputs (+2.015 ns after the ECO's route) and ch_ready (+0.006 ns)
+  gfp\_ inputs (+2.150 ns after the ECO's route) and ch_ready (+0.000 ns)
   within their budgets.
 
-Open, each with its row in signoff/pending (figures of s13):
+Open, each with its row in signoff/pending (figures of s15):
 
-- Routing: 14,926 overflow after three rounds, 148,061 violations after
-  one detailed-route pass, 37,063 checker markers and 51,546 shorts.
-- Antennas (1,086 nets; the repair on the carried-on route did not finish,
-  runs/antenna_repair.rst), DRC (21,453 markers), LVS (1,089 shorts, and
-  15,295 wires into the SRAMs' met1 where the route crosses them).
-- Setup -2.734 ns at 2,845 endpoints (+0.002 ns after repair, before the
-  route), the ch\_ outputs 0.867 ns short of the base budget at 32 of 358,
-  hold -0.072 ns at ff_n40C_1v95 at 40 and -0.047 ns at tt_025C_1v80 at 19
-  scan data pins in both modes, and 1,891 slew misses (against 1.5 ns)
-  and 500 capacitance misses at ss_100C_1v60, 14 capacitance misses at
-  ff_n40C_1v95 on SRAM dout0 pins.
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.795 ns
-  at 73 of 358 at sign-off (+0.077 ns after the ECO's placement, -0.548
-  ns at 31 of 264 after its route), and the base's open classes remain.
+- Routing: 12,605 overflow after three rounds, 132,651 violations after
+  one detailed-route pass, 37,003 checker markers and 46,161 shorts.
+- Antennas (1,045 nets; the repair on the carried-on route did not finish,
+  runs/antenna_repair.rst), DRC (21,373 markers), LVS (1,086 shorts, and
+  17,758 wires into the SRAMs' met1 where the route crosses them).
+- Setup -2.628 ns at 1,472 endpoints (+0.006 ns after repair, before the
+  route), the ch\_ outputs 0.822 ns short of the base budget at 15 of 358,
+  hold -0.069 ns at ff_n40C_1v95 at 64 and -0.035 ns at tt_025C_1v80 at 6
+  endpoints in both modes (the LCAS sink's word registers to its
+  snapshot), and 1,488 slew misses (against 1.5 ns) and 435 capacitance
+  misses at ss_100C_1v60, 14 capacitance misses at ff_n40C_1v95 on SRAM
+  dout0 pins.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.619 ns
+  at 77 of 358 at sign-off (+0.021 ns after the ECO's placement, -0.613
+  ns at 74 of 264 after its route), and the base's open classes remain.
 - Review findings F2 (pins reached through the core-die margin), F4 and
   N1 (the south-west corner's crowding).
 
@@ -254,30 +274,30 @@ the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.002 ns after the tree and repair, -2.734 ns at 2,845 endpoints at sign-off on the layout with shorts | s13 |
-| Hold, ff -40 C 1.95 V | no violation | +0.090 ns after repair; -0.072 ns at 40 endpoints at sign-off (func and shift), -0.047 ns at 19 at tt, all scan data pins | s13 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s13 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s13 |
-| Clock insertion delay | under 3.5 ns | 3.039 ns (clk), 1.318 ns (ring_clk) | s13 |
-| Clock skew | under 0.6 ns | 0.438 ns (clk), 0.018 ns (ring_clk); port-register skew 0.394 ns against 0.5 ns (func) | s13 |
-| Clock pin slew at tt | 150 ps | 146.5 ps, none of 14,618 pins over (153.7 ps in s9) | s13 |
-| Clock net slew at ss | 0.75 ns (specification 4.4) | 0.627 ns at worst, none of 18,296 pins over, on the clock report | s13 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.867 ns at 32 of 358 | s13 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.006 ns after the tree and repair, -2.628 ns at 1,472 endpoints at sign-off on the layout with shorts | s15 |
+| Hold, ff -40 C 1.95 V | no violation | +0.092 ns after repair; -0.069 ns at 64 endpoints at sign-off (func and shift), -0.035 ns at 6 at tt | s15 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s15 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s15 |
+| Clock insertion delay | under 3.5 ns | 2.931 ns (clk), 1.334 ns (ring_clk) | s15 |
+| Clock skew | under 0.6 ns | 0.411 ns (clk), 0.049 ns (ring_clk); port-register skew 0.296 ns against 0.5 ns (func) | s15 |
+| Clock pin slew at tt | 150 ps | 143.5 ps, none of 14,618 pins over (153.7 ps in s9) | s15 |
+| Clock net slew at ss | 0.75 ns (specification 4.4) | 0.627 ns at worst, none of 18,041 pins over, on the clock report | s15 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.822 ns at 15 of 358 | s15 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s13 |
-| Placed utilization | about 68 % final | 50.8 % of the core less macros after placement (54.4 % in s10) | s13 |
-| Routing | met1 to met4, no overflow, no violation | 14,926 overflow; 148,061 violations after one pass | s13 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s13 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s13 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s13 |
-| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 55,551 synthesized | s13 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s13 |
-| Bench | every run passes | 16 of 16 items | s13, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s13, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s13, CI |
-| Power | estimate of about 68 mW | 114.7 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 20.1 mW clock tree cells, 29.7 mW other logic (an estimate) | s13 |
-| Static IR drop | 3 % per rail | 0.42 % (7.50 mV, an estimate), worst at bank 7 | s13 |
-| DRC and LVS | clean | 21,453 DRC markers; 1,089 shorts and 15,295 wires into SRAM met1 | s13 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s15 |
+| Placed utilization | about 68 % final | 49.8 % of the core less macros after placement (50.8 % in s13) | s15 |
+| Routing | met1 to met4, no overflow, no violation | 12,605 overflow; 132,651 violations after one pass | s15 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s15 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s15 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s15 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 54,089 synthesized | s15 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s15 |
+| Bench | every run passes | 16 of 16 items | s15, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s15, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s15, CI |
+| Power | estimate of about 68 mW | 113.5 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 19.5 mW clock tree cells, 29.2 mW other logic (an estimate) | s15 |
+| Static IR drop | 3 % per rail | 0.42 % (7.50 mV, an estimate), worst at bank 7 | s15 |
+| DRC and LVS | clean | 21,373 DRC markers; 1,086 shorts and 17,758 wires into SRAM met1 | s15 |
 
 ## ECO revision
 
@@ -287,22 +307,22 @@ routed base, with the RTL unchanged. Besides resizing and buffering on
 failing paths, it puts a buffer beside each driver of a failing ch\_ path
 whose slew exceeds 0.5 ns and repairs again, because the repair alone had
 left an a221oi_4 driving 0.088 pF of the base's detoured wire at 1.8 ns of
-slew (runs/eco_slow_drivers.rst). In s13 `make signoff` ran it on the base
-of the same run, with its change count, clock-cell comparison and sign-off
-run (runs/signoff_s13.rst, section 3). The ECO's sign-off run reads
+slew (runs/eco_slow_drivers.rst). In s15 `make signoff` ran it on the base
+of the same run, with its views, change count, clock-cell comparison and
+sign-off run (runs/signoff_s15.rst, section 3). The ECO's sign-off run reads
 SIGNOFF OPEN, with routing, antenna, DRC, LVS, slack and electrical open
 as in the base. Its own figures are listed in the following table.
 
-| Figure | Limit | s13 |
+| Figure | Limit | s15 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +1.892 ns before the ECO, +2.015 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
-| ch_ready, setup at ss | 6.6 ns budget | -1.652 ns at 728 of 2,192 before the ECO, +0.345 ns after its placement, +0.006 ns after its route; not timed apart in the sign-off run |
-| ch\_ outputs, setup at ss | 6.6 ns budget | -2.065 ns at 177 of 264 before the ECO, +0.077 ns after placement, -0.548 ns at 31 after its route; -0.795 ns at 73 of 358 at sign-off (s10: -0.776 ns at 93) |
-| Hold at ff, these ports | no violation | +0.303 ns (ch\_ outputs), +0.137 ns (ch_ready), +0.178 ns (gfp\_) after the ECO's route |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 587 of 66,412 (0.884 %): 165 added, none a flip-flop, 422 resized |
-| Clock cells and macros | equal to the base | equal (2,015 clock cells, 9 macros) |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +2.209 ns before the ECO, +2.150 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | -0.771 ns at 324 of 2,192 before the ECO, +0.323 ns after its placement, +0.000 ns after its route; not timed apart in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -2.023 ns at 191 of 264 before the ECO, +0.021 ns after placement, -0.613 ns at 74 after its route; -0.619 ns at 77 of 358 at sign-off (s13: -0.795 ns at 73) |
+| Hold at ff, these ports | no violation | +0.232 ns (ch\_ outputs), +0.185 ns (ch_ready), +0.139 ns (gfp\_) after the ECO's route |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 755 of 64,423 (1.172 %): 256 added, none a flip-flop, 499 resized |
+| Clock cells and macros | equal to the base | equal (1,907 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
-| Equivalence | ECO netlist equal to the RTL | passes |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s15 |
 
 The ch\_ misses that remain run through the base's chains of wire buffers
 across the detoured channel; the ECO's moves do not shorten those wires,
