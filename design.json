@@ -64,7 +64,7 @@
       "+test=bank_burst,rank_zero",
       "+test=unmapped,group_range",
       "+test=backpressure,group_move",
-      "+test=core_reset",
+      "+test=core_reset,stray_mframe,read_limit",
       "+test=ring_reset,rs_ack_groups",
       "+test=registers,disabled_code",
       "+test=model_cases",

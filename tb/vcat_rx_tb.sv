@@ -191,11 +191,13 @@ module vcat_rx_tb;
   bit  word_bad_crc    [MEMBERS][KMAX];
   bit  word_missing    [MEMBERS][KMAX];
   bit  align_bad       [MEMBERS][KMAX];
+  bit  stray_mframe    [MEMBERS];
   bit  group_lcas      [GROUPS];
   int  table_count     [GROUPS][KMAX];
   int  table_cum       [GROUPS][KMAX];
   int  table_rank      [MEMBERS][KMAX];
   int  mfi_base = 20;
+  int  align_bad_position = 5;
 
   // member orders of one group with some members left out, by multiframe
   int          masked_group = -1;
@@ -211,6 +213,7 @@ module vcat_rx_tb;
       member_group_of[m] = -1;
       member_used[m]     = 1'b0;
       member_refused[m]  = 1'b0;
+      stray_mframe[m]    = 1'b0;
       /*verilator unroll_disable*/
       for (int k = 0; k < KMAX; k++) begin
         word_ctrl[m][k]    = int'(CTRL_FIXED);
@@ -302,7 +305,7 @@ module vcat_rx_tb;
     bit1  = (p >= 1 && p <= 9);
     if (p >= 12 && p <= 19) bit1 = label[19 - p];
     if (k < KMAX) begin
-      if (align_bad[m][k] && p == 5) bit1 = ~bit1;
+      if (align_bad[m][k] && p == align_bad_position) bit1 = ~bit1;
       word = k4_word((k + mfi_base) & 31, word_sq[m][k], word_ctrl[m][k], word_bad_crc[m][k]);
     end else begin
       word = k4_word((k + mfi_base) & 31, 0, int'(CTRL_IDLE), 1'b0);
@@ -322,6 +325,7 @@ module vcat_rx_tb;
     k = f >> 7;
     frame  = (b == 0);
     mframe = (b == 0) && ((f & 3) == 0);
+    if (stray_mframe[m] && b == 17) mframe = 1'b1;
     if (b == 0) begin
       data = ((f & 3) == 3) ? k4_byte(m, k, (f >> 2) & 31) : 8'h3C ^ 8'(f);
     end else begin
@@ -541,6 +545,13 @@ module vcat_rx_tb;
   int  sb_position [CHANNELS];
   int  sb_slot     [CHANNELS];
   int  sb_resync_position [CHANNELS];
+  int  sb_reach    [CHANNELS];
+  bit  sb_clean    [CHANNELS];
+  int  sb_found    [CHANNELS];
+  bit  sb_full_first    [CHANNELS];
+  int  sb_switch_at     [CHANNELS];
+  int  sb_switch_source [CHANNELS];
+  int  sb_switch_start  [CHANNELS];
   bit  hold_pending [CHANNELS];
   logic [31:0] hold_word [CHANNELS];
   bit  monitor_on  = 1'b0;
@@ -562,6 +573,11 @@ module vcat_rx_tb;
     sb_masked[c]  = 1'b0;
     sb_exclude[c] = '0;
     sb_resync_position[c] = -1;
+    sb_reach[c]      = SEARCH_BYTES;
+    sb_clean[c]      = 1'b0;
+    sb_found[c]      = -1;
+    sb_full_first[c] = 1'b0;
+    sb_switch_at[c]  = -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -673,7 +689,8 @@ module vcat_rx_tb;
         end
       end
     end
-    if (sb_strict[c]) fail($sformatf("channel %0d word %0d (%08h) is not in its masked order", c, sb_words[c], word));
+    if (sb_strict[c] || sb_clean[c])
+      fail($sformatf("channel %0d word %0d (%08h) is not in its masked order", c, sb_words[c], word));
     sb_garbage[c]++;
   endfunction
 
@@ -694,7 +711,7 @@ module vcat_rx_tb;
     int count;
     source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
     low    = sb_next[c];
-    high   = sb_next[c] + SEARCH_BYTES;
+    high   = sb_next[c] + sb_reach[c];
     case (sb_rule[c])
       RULE_EXACT: begin
         if (sb_candidate(source, low, word)) return low;
@@ -736,6 +753,9 @@ module vcat_rx_tb;
   function automatic void sb_word(input int c, input logic [31:0] word);
     int source;
     int found;
+    // group takeover after a word count
+    if (sb_switch_at[c] >= 0 && sb_words[c] == sb_switch_at[c])
+      sb_setup(c, KIND_GROUP, sb_switch_source[c], 1'b1, RULE_WORD, sb_switch_start[c]);
     sb_words[c]++;
     sb_bytes[c] += 4;
     if (sb_kind[c] == KIND_UNCHECKED) return;
@@ -743,11 +763,21 @@ module vcat_rx_tb;
       fail($sformatf("channel %0d delivered %08h but has no source", c, word));
       return;
     end
+    source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
     if (sb_masked[c]) begin
+      // The full order holds until the first word of the masked order.
+      if (sb_full_first[c]) begin
+        if (word == stream_word(source, sb_next[c])) begin
+          sb_next[c]    += 4;
+          sb_position[c] = position_of(source, sb_next[c]);
+          sb_run[c]++;
+          return;
+        end
+        sb_full_first[c] = 1'b0;
+      end
       sb_masked_word(c, word);
       return;
     end
-    source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
     if (sb_synced[c]) begin
       if (word == stream_word(source, sb_next[c])) begin
         if (sb_first[c] < 0) sb_first[c] = sb_next[c];
@@ -761,6 +791,7 @@ module vcat_rx_tb;
     end
     found = sb_search(c, word);
     if (found >= 0) begin
+      sb_found[c] = found;
       if (sb_first[c] < 0) begin
         sb_first[c] = found;
       end else begin
@@ -771,8 +802,9 @@ module vcat_rx_tb;
       sb_next[c]   = found + 4;
       sb_run[c]    = 1;
     end else begin
-      if (sb_strict[c] && !sb_synced[c])
-        fail($sformatf("channel %0d word %0d (%08h) is not in its stream", c, sb_words[c], word));
+      if ((sb_strict[c] && !sb_synced[c]) || sb_clean[c])
+        fail($sformatf("channel %0d word %0d (%08h) is not in its stream within %0d bytes after byte %0d",
+                       c, sb_words[c], word, sb_reach[c], sb_next[c]));
       sb_synced[c] = 1'b0;
       sb_garbage[c]++;
     end
@@ -1055,6 +1087,7 @@ module vcat_rx_tb;
     traffic_on   = 1'b0;
     gfp_mark_cycle = -1;
     mst_watch_mask = '0;
+    align_bad_position = 5;
     /*verilator unroll_disable*/
     for (int m = 0; m < MEMBERS; m++) begin
       stream_on[m] = 1'b0;
@@ -2970,6 +3003,128 @@ module vcat_rx_tb;
     check_member(LATE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
   endtask
 
+  // ==========================================================================
+  // stray_mframe: mbr_mframe without mbr_frame on a payload byte, which the
+  // framing must ignore
+  // ==========================================================================
+  task automatic test_stray_mframe();
+    localparam int G = 8;
+    localparam int A = 13, B = 14;
+    // Byte 17 of every frame of A comes with mbr_mframe alone. B is clean
+    // and shares the group, so A's bytes must fall in order among B's.
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    stray_mframe[A] = 1'b1;
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 600;
+    traffic_on = 1'b1;
+
+    // hunting until the K4 of position 10, then locked without MFI
+    wait_member(A, 0, 9);
+    check_member(A, 0, 0, 0, 0, 1, -1, -1, -1, 0);
+    wait_member(A, 0, 12);
+    check_member(A, 1, 0, 0, 0, 1, -1, -1, -1, 0);
+
+    // MFI valid from the first word, carrying from multiframe 1
+    wait_member(A, 1, 2);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, mfi_of(1), 0);
+    if (lcas_mst[A] !== 1'b0 || lcas_mst[B] !== 1'b0)
+      fail($sformatf("lcas_mst of A and B = %b%b in multiframe 1", lcas_mst[A], lcas_mst[B]));
+    check_group(G, 1, 2);
+
+    wait_member(A, 1, 12);
+    expect_delivered(0, 200);
+    if (sb_first[0] != 0) fail($sformatf("group %0d started at byte %0d, expected 0", G, sb_first[0]));
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+  endtask
+
+  // ==========================================================================
+  // read_limit: groups that the aligner cannot keep up with are realigned
+  // and never read a position that a member has written again
+  // ==========================================================================
+  // Realignments skip some 30 positions. A word from a bank row that its
+  // member has already written again holds bytes of 256 positions later,
+  // which a search of 64 positions does not reach.
+  task automatic read_limit_channel(input int c, input int g, input int members);
+    sb_setup(c, KIND_GROUP, g, 1'b0, RULE_POSITION, 0);
+    sb_clean[c] = 1'b1;
+    sb_reach[c] = 64 * members;
+    config_channel(c, 1'b1, 1'b0, g);
+    config_group(g, 1'b1, 1'b0);
+  endtask
+
+  task automatic read_limit_check(input int c, input int g);
+    logic [31:0] v;
+    int          seen;
+    seen = sb_resyncs[c];
+    reg_read(ADDR_GRP_OVERRUN + 16'(g), v);
+    $display("GRP_OVERRUN[%0d] %0d, realignments seen on channel %0d: %0d", g, v, c, seen);
+    if (seen == 0) fail($sformatf("group %0d words continued without a realignment", g));
+    if (v[31:16] != 0 || v[15:0] < 16'(seen))
+      fail($sformatf("GRP_OVERRUN[%0d] = %08h after %0d realignments", g, v, seen));
+    if (sb_first[c] != 0) fail($sformatf("group %0d started at byte %0d, expected 0", g, sb_first[c]));
+    expect_delivered(c, 300);
+  endtask
+
+  task automatic test_read_limit();
+    localparam int G = 3, M = 5;
+    localparam int H = 7, A = 11, B = 19;
+    localparam int S = 9, C = 40;
+
+    // one member at one byte a cycle
+    add_member(M, G, 0, 0);
+    build_tables();
+    read_limit_channel(0, G, 1);
+    config_member(M, G, 1'b1);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    wait_member(M, 1, 24);
+    read_limit_check(0, G);
+
+    // two members of bank 3 at 0.9 bytes a cycle
+    stream_on[M] = 1'b0;
+    config_member(M, G, 1'b0);
+    add_member(A, H, 0, 0);
+    add_member(B, H, 1, 0);
+    build_tables();
+    read_limit_channel(1, H, 2);
+    config_member(A, H, 1'b1);
+    config_member(B, H, 1'b1);
+    sched_rate = 900;
+    wait_member(A, 1, 24);
+    read_limit_check(1, H);
+
+    // One member at 0.6 bytes a cycle, which the aligner keeps up with,
+    // while its channel stops for 40 to 133 cycles at a time. Some stops
+    // end just as the group reaches the limit.
+    stream_on[A] = 1'b0;
+    stream_on[B] = 1'b0;
+    config_member(A, H, 1'b0);
+    config_member(B, H, 1'b0);
+    add_member(C, S, 0, 0);
+    build_tables();
+    read_limit_channel(2, S, 1);
+    config_member(C, S, 1'b1);
+    sched_rate = 600;
+    wait_words(2, 50);
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 32; i++) begin
+      ready_permille[2] = 0;
+      wait_cycles(40 + 3 * i);
+      ready_permille[2] = 1000;
+      wait_cycles(150);
+    end
+    read_limit_check(2, S);
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -3065,6 +3220,8 @@ module vcat_rx_tb;
       else if (test_name == "group_move")   test_group_move();
       else if (test_name == "rs_ack_groups") test_rs_ack_groups();
       else if (test_name == "disabled_code") test_disabled_code();
+      else if (test_name == "stray_mframe")  test_stray_mframe();
+      else if (test_name == "read_limit")    test_read_limit();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
