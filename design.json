@@ -68,7 +68,7 @@
       "+test=ring_reset,rs_ack_groups",
       "+test=registers,disabled_code",
       "+test=model_cases",
-      "+test=reconfig"
+      "+test=reconfig,group_outage,silent_member,map_move"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3125,6 +3125,249 @@ module vcat_rx_tb;
     read_limit_check(2, S);
   endtask
 
+  // ==========================================================================
+  // group_outage: every member of a group loses its lock at once, and the
+  // group takes its members back by itself
+  // ==========================================================================
+  task automatic test_group_outage();
+    localparam int G = 9, SINGLE = 10;
+    localparam int A = 17, B = 26, C = 35;
+    // All three members see a wrong alignment bit at position 6 in
+    // multiframes 1 and 2, as in an outage of their line port. Each loses
+    // its lock at the K4 of position 10 in multiframe 2, locks again at the
+    // same K4 of multiframe 3 and is MFI valid from its word of multiframe
+    // 3, so both groups start again at multiframe 4. C is alone in its group.
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    add_member(C, SINGLE, 0, 0);
+    align_bad_position = 6;
+    /*verilator unroll_disable*/
+    for (int k = 1; k <= 2; k++) begin
+      align_bad[A][k] = 1'b1;
+      align_bad[B][k] = 1'b1;
+      align_bad[C][k] = 1'b1;
+    end
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+    sb_setup(1, KIND_GROUP, SINGLE, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, G);
+    config_channel(1, 1'b1, 1'b0, SINGLE);
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_member(C, SINGLE, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    config_group(SINGLE, 1'b1, 1'b0);
+    sched_rate = 620;
+    traffic_on = 1'b1;
+
+    // both groups carry in multiframe 1
+    wait_member(A, 2, 0);
+    expect_delivered(0, 300);
+    expect_delivered(1, 150);
+    check_group(G, 1, 2);
+    check_group(SINGLE, 1, 1);
+
+    // The members lose their locks one after the other, and B may carry
+    // alone in between, so the order is not enforced from the first loss.
+    // Each group must then start again at the first byte of a 16 ms
+    // multiframe.
+    wait_member(A, 2, 10);
+    /*verilator unroll_disable*/
+    for (int c = 0; c < 2; c++) begin
+      sb_strict[c] = 1'b0;
+      sb_rule[c]   = RULE_MULTIFRAME;
+    end
+
+    // in the outage both groups lose their read positions
+    wait_member(A, 2, 14);
+    check_member(A, 0, 0, -1, 0, 1, -1, -1, -1, 0);
+    check_member(B, 0, 0, -1, 0, 1, -1, -1, -1, 0);
+    check_member(C, 0, 0, -1, 0, 1, -1, -1, -1, 0);
+    check_group(G, 0, -1);
+    check_group(SINGLE, 0, -1);
+
+    // locked and MFI valid again in multiframe 3, carrying in multiframe 4
+    wait_member(A, 4, 2);
+    if (lcas_mst[A] !== 1'b0 || lcas_mst[B] !== 1'b0 || lcas_mst[C] !== 1'b0)
+      fail($sformatf("lcas_mst of A, B, C = %b%b%b after the relock", lcas_mst[A], lcas_mst[B], lcas_mst[C]));
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(4), 0);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, mfi_of(4), 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(4), 0);
+    check_group(G, 1, 2);
+    check_group(SINGLE, 1, 1);
+
+    wait_member(A, 4, 12);
+    if (!sb_synced[0] || sb_found[0] != table_cum[G][4] || sb_run[0] < 200)
+      fail($sformatf("group %0d not in order from byte %0d, the start of multiframe 4 (last resync at %0d, %0d words since)",
+                     G, table_cum[G][4], sb_found[0], sb_run[0]));
+    if (!sb_synced[1] || sb_found[1] != table_cum[SINGLE][4] || sb_run[1] < 100)
+      fail($sformatf("group %0d not in order from byte %0d, the start of multiframe 4 (last resync at %0d, %0d words since)",
+                     SINGLE, table_cum[SINGLE][4], sb_found[1], sb_run[1]));
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_OVERRUN + 16'(SINGLE), 0);
+  endtask
+
+  // ==========================================================================
+  // silent_member: a carrying member that stops sending is refused before
+  // the read position reaches bytes that it has not sent
+  // ==========================================================================
+  function automatic int next_position(input int m);
+    return stream_frame[m] * PAYLOAD_BYTES + ((stream_index[m] == 0) ? 0 : stream_index[m] - 1);
+  endfunction
+
+  task automatic test_silent_member();
+    localparam int G = 2, A = 36, B = 45;
+    int sent;
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 600;
+    traffic_on = 1'b1;
+    wait_words(0, 100);
+    sched_rate = 300;
+    wait_cycles(300);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+
+    // B stops while A runs 236 positions on. The words follow the order of
+    // both members up to the refusal of B, and A's order alone after it,
+    // so a byte read from B's bank past its last one fails both.
+    sb_mask(0, 64'(1) << B, 1'b0);
+    sb_full_first[0] = 1'b1;
+    sb_clean[0]      = 1'b1;
+    stream_on[B]     = 1'b0;
+    while (next_position(A) - next_position(B) < 236) @(posedge clk);
+    wait_cycles(8);
+    if (lcas_mst[B] !== 1'b1) fail($sformatf("lcas_mst of B is OK with B %0d positions behind A", next_position(A) - next_position(B)));
+    check_member(B, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, -1, -1, -1, 0);
+    mst_watch_value = 64'(1) << B;
+    mst_watch_mask  = 64'(1) << A | 64'(1) << B;
+
+    // B goes on more than 204 positions behind R and stays refused
+    stream_on[B] = 1'b1;
+    sent = stream_sent[B];
+    while (stream_sent[B] < sent + 2 * FRAME_BYTES) @(posedge clk);
+    check_member(B, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    wait_run(0, 40);
+    sb_strict[0] = 1'b1;
+    wait_words(0, sb_words[0] + 40);
+    if (sb_full_first[0] || sb_resyncs[0] != 1)
+      fail($sformatf("group %0d did not change once from both members to A alone (%0d changes)", G, sb_resyncs[0]));
+    check_member(B, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_group(G, 1, 2);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+    mst_watch_mask = '0;
+  endtask
+
+  // ==========================================================================
+  // map_move: map changes that move a group between channels while its
+  // bursts run
+  // ==========================================================================
+  // GFP stream s stops after its current word, which the driver takes in
+  // the next rising edge at the latest.
+  task automatic stop_gfp_at_word(input int s, input int bytes);
+    do begin
+      @(posedge clk);
+      #1;
+    end while (gfp_sent[s] % 4 != 0 || gfp_sent[s] < bytes);
+    gfp_on[s] = 1'b0;
+  endtask
+
+  task automatic test_map_move();
+    localparam int G = 6, M = 41, S = 0;
+    localparam int HIGH = 3, LOW = 1;
+    int from;
+    int to;
+    int handover;
+    int words;
+    int quiet;
+    add_member(M, G, 0, 0);
+    build_tables();
+    sb_setup(HIGH, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+    sb_setup(LOW, KIND_GFP, S, 1'b1, RULE_EXACT, 0);
+
+    config_channel(HIGH, 1'b1, 1'b0, G);
+    config_channel(LOW, 1'b1, 1'b1, S);
+    config_member(M, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    start_gfp(S, 300);
+    sched_rate = 600;
+    traffic_on = 1'b1;
+    wait_words(HIGH, 20);
+    stop_gfp_at_word(S, 0);
+    wait_cycles(20);
+    expect_delivered(LOW, 50);
+    sb_setup(LOW, KIND_IDLE, 0, 1'b1, RULE_EXACT, 0);
+
+    // The group moves to the lower channel and back twelve times, each
+    // write a cycle later against the bursts. Every word must arrive on one
+    // channel or the other, in order.
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 24; trial++) begin
+      wait_cycles(20 + trial);
+      from = (trial % 2 == 0) ? HIGH : LOW;
+      to   = (trial % 2 == 0) ? LOW : HIGH;
+      sb_setup(to, KIND_GROUP, G, 1'b1, RULE_WORD, sb_next[from]);
+      if (to == LOW) config_channel(LOW, 1'b1, 1'b0, G);
+      else           config_channel(LOW, 1'b1, 1'b1, S);
+      wait_cycles(20);
+      handover = sb_next[from];
+      wait_words(to, sb_words[to] + 8);
+      if (sb_first[to] != handover)
+        fail($sformatf("move %0d: channel %0d took group %0d over at byte %0d, channel %0d stopped at %0d",
+                       trial, to, G, sb_first[to], from, handover));
+      sb_setup(from, KIND_IDLE, 0, 1'b1, RULE_EXACT, 0);
+    end
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+
+    // Eight GFP words fill the lower channel while it is stopped, and the
+    // group moves onto it. Words that find it full are discarded and
+    // counted, and the channel starts again once the group has stopped.
+    sb_setup(LOW, KIND_GFP, S, 1'b1, RULE_EXACT, gfp_sent[S]);
+    ready_permille[LOW] = 0;
+    start_gfp(S, 500);
+    stop_gfp_at_word(S, gfp_sent[S] + 32);
+    wait_cycles(10);
+    sb_switch_at[LOW]     = sb_words[LOW] + CHANNEL_FIFO_DEPTH;
+    sb_switch_source[LOW] = G;
+    sb_switch_start[LOW]  = sb_next[HIGH];
+    fork
+      config_channel(LOW, 1'b1, 1'b0, G);
+      begin
+        quiet = 0;
+        words = sb_words[HIGH];
+        while (quiet < 12) begin
+          @(posedge clk);
+          if (sb_words[HIGH] != words) begin
+            words = sb_words[HIGH];
+            quiet = 0;
+          end else begin
+            quiet++;
+          end
+        end
+        ready_permille[LOW] = 1000;
+      end
+    join
+    wait_words(LOW, sb_switch_at[LOW] + 20);
+    handover = sb_next[HIGH];
+    sb_setup(HIGH, KIND_IDLE, 0, 1'b1, RULE_EXACT, 0);
+    if (sb_kind[LOW] != KIND_GROUP || sb_first[LOW] < handover)
+      fail($sformatf("channel %0d took group %0d over at byte %0d, channel %0d stopped at %0d",
+                     LOW, G, sb_first[LOW], HIGH, handover));
+    $display("group %0d words discarded at the move onto a full channel: %0d", G, (sb_first[LOW] - handover) / 4);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), (sb_first[LOW] - handover) / 4);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    expect_delivered(LOW, sb_switch_at[LOW] + 20);
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -3164,6 +3407,7 @@ module vcat_rx_tb;
     if (name == "bank_burst") return 90000;
     if (name == "rank_zero")  return 90000;
     if (name == "rs_ack_groups" || name == "disabled_code") return 90000;
+    if (name == "group_outage") return 150000;
     return 70000;
   endfunction
 
@@ -3222,6 +3466,9 @@ module vcat_rx_tb;
       else if (test_name == "disabled_code") test_disabled_code();
       else if (test_name == "stray_mframe")  test_stray_mframe();
       else if (test_name == "read_limit")    test_read_limit();
+      else if (test_name == "group_outage")  test_group_outage();
+      else if (test_name == "silent_member") test_silent_member();
+      else if (test_name == "map_move")      test_map_move();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
