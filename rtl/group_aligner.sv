@@ -40,6 +40,7 @@ module group_aligner
   input  logic [MEMBERS-1:0]                next_rank_one,
   input  logic [MEMBERS-1:0]                member_live,
   input  logic [GROUPS-1:0]                 next_stale,
+  input  logic [GROUPS-1:0]                 group_vacant,
   output logic                              table_change,
   output logic [GROUP_W-1:0]                table_change_group,
 
@@ -47,6 +48,7 @@ module group_aligner
   output logic                              aligner_word_valid,
   output logic [GROUP_W-1:0]                aligner_word_group,
   output logic [31:0]                       aligner_word_data,
+  output logic                              aligner_word_drop,
 
   output logic [MEMBERS-1:0]                member_delay_alarm,
 
@@ -102,6 +104,7 @@ module group_aligner
   logic [GROUPS-1:0]                cursor_write;
   logic [GROUPS-1:0]                group_clear;
   logic [GROUPS-1:0]                group_update;
+  logic [GROUPS-1:0]                realign_due;
 
   logic                             window_write;
   logic                             window_early_write;
@@ -144,13 +147,16 @@ module group_aligner
     end
   end
 
+  // A group that the LCAS sink finds without an accepted member for a whole
+  // sweep is cleared as if disabled, because no member could reach its kept
+  // R again, and the next byte of a member that takes part sets R afresh.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       ref_write[g]    = window_write && (check_group == SELECT_W'(g));
       early_write[g]  = window_early_write && (check_group == SELECT_W'(g));
       early_drop[g]   = early_valid[g] && (!member_live[early_member[g]] || early_moved[g]);
       cursor_write[g] = engine_write && lookup_select[g];
-      group_clear[g]  = !cfg_group_enable[g] && (ref_valid[g] || running[g] || change_pending[g]);
+      group_clear[g]  = (!cfg_group_enable[g] || group_vacant[g]) && (ref_valid[g] || running[g] || change_pending[g]);
       group_update[g] = ref_write[g] || early_write[g] || early_drop[g] || cursor_write[g] || group_clear[g] || gate_reset;
     end
   end
@@ -433,15 +439,40 @@ module group_aligner
   assign window_index       = b_index;
   assign window_member      = b_member;
 
+  logic                refuse_valid;
+  logic [MEMBER_W-1:0] refuse_member;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_alarm <= '0;
     end
-    else if (b_valid) begin
-      delay_alarm[b_member] <= !b_accept;
+    else begin
+      if (b_valid) begin
+        delay_alarm[b_member] <= !b_accept;
+      end
+      else if (b_idle) begin
+        delay_alarm[b_member] <= 1'b0;
+      end
+      if (refuse_valid) begin
+        delay_alarm[refuse_member] <= 1'b1;
+      end
     end
-    else if (b_idle) begin
-      delay_alarm[b_member] <= 1'b0;
+  end
+
+  // Words completed by each member
+  // The count of words that a member has completed is kept modulo 128, over
+  // 512 byte positions, so that a reader at most 256 positions behind the
+  // member and one ahead of it fall in separate halves of the range.
+  logic [MEMBERS-1:0][6:0] member_words;
+  logic [8:0]              b_position;
+  logic [8:0]              b_position_next;
+
+  assign b_position      = {b_frame[3:0], 5'b0} + {b_frame[7:0], 1'b0} + {3'b0, b_index};
+  assign b_position_next = b_position + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (b_valid) begin
+      member_words[b_member] <= b_position_next[8:2];
     end
   end
 
@@ -592,10 +623,10 @@ module group_aligner
       logic [FRAME_W-1:0]  frame;
       frame      = read_frame[g];
       active     = cfg_group_enable[g] && !recent[g];
-      settled    = running[g] && lag_ready[g] && !lag_over[g];
+      settled    = running[g] && lag_ready[g] && !lag_over[g] && !realign_due[g];
       table_wait = next_stale[g] && (change_pending[g] || ((frame[6:0] == 7'h7F) && (read_index[g] >= CHANGE_REACH)));
       request_start[g]   = active && ref_valid[g] && !running[g];
-      request_overrun[g] = active && running[g] && lag_over[g];
+      request_overrun[g] = active && running[g] && (lag_over[g] || realign_due[g]);
       request_change[g]  = active && settled && change_pending[g] && !table_wait;
       request_skip[g]    = active && settled && !change_pending[g] && ((current_count[g] == '0) || !group_live[g]);
       request_burst[g]   = active && settled && !change_pending[g] && (current_count[g] != '0) && group_live[g] && group_ready[g] && !table_wait;
@@ -1066,7 +1097,7 @@ module group_aligner
   assign lookup_bank   = lookup_first ? member_bank(search_hit) : ahead_bank;
 
   logic                   match_valid;
-  logic [6:0]             match_frame;
+  logic [7:0]             match_frame;
   logic [5:0]             match_index;
   logic [1:0]             match_slot;
   logic [MEMBER_W-1:3]    match_member;
@@ -1084,7 +1115,7 @@ module group_aligner
     end
     else begin
       match_valid  <= lookup_valid && lookup_hit && lookup_live && !burst_stuck;
-      match_frame  <= cursor_frame[6:0];
+      match_frame  <= cursor_frame[7:0];
       match_index  <= cursor_index;
       match_slot   <= engine_slot;
       match_member <= lookup_member;
@@ -1094,6 +1125,48 @@ module group_aligner
 
   // A = F[6:0] * 34 + b, modulo 256
   assign match_address = {match_frame[6:0], 1'b0} + {match_frame[2:0], 5'b0} + {2'b0, match_index};
+
+  // Bytes not yet written
+  // A member whose word at the read position is not complete has fallen
+  // behind R without sending. It is refused, and the word that needs its
+  // byte is dropped.
+  function automatic logic [2:0] bank_number(input logic [BANKS-1:0] banks);
+    bank_number = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (banks[b]) begin
+        bank_number = bank_number | 3'(b);
+      end
+    end
+  endfunction
+
+  logic [6:0] match_words;
+  logic [8:0] match_position;
+  logic [6:0] match_lead;
+  logic       match_unwritten;
+
+  always_comb begin
+    match_words = '0;
+    for (int m = 0; m < MEMBERS; m++) begin
+      if (match_bank[m % BANKS] && (match_member == (MEMBER_W-3)'(m >> 3))) begin
+        match_words = match_words | member_words[m];
+      end
+    end
+  end
+
+  assign match_position  = {match_frame[3:0], 5'b0} + {match_frame[7:0], 1'b0} + {3'b0, match_index};
+  assign match_lead      = match_words - match_position[8:2];
+  assign match_unwritten = (match_lead == 7'd0) || (match_lead > 7'd64);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refuse_valid  <= 1'b0;
+      refuse_member <= '0;
+    end
+    else begin
+      refuse_valid  <= match_valid && match_unwritten;
+      refuse_member <= {match_member, bank_number(match_bank)};
+    end
+  end
 
   // ==========================================================================
   // Read stage: bank ports and write buffers
@@ -1114,6 +1187,8 @@ module group_aligner
   logic [3:0][BANKS-1:0]       hold_bank;
   logic [3:0][BANK_ADDR_W-1:0] hold_row;
   logic [3:0][1:0]             hold_lane;
+  logic [3:0]                  hold_unwritten;
+  logic                        read_unwritten;
   logic                        issue_start;
   logic                        issue_busy;
   logic [1:0]                  issue_slot;
@@ -1125,6 +1200,7 @@ module group_aligner
       hold_bank[match_slot] <= match_bank;
       hold_row[match_slot]  <= {match_member[5:3], match_address[7:2]};
       hold_lane[match_slot] <= match_address[1:0];
+      hold_unwritten[match_slot] <= match_unwritten;
     end
   end
 
@@ -1138,6 +1214,7 @@ module group_aligner
       read_lane  <= '0;
       read_slot  <= '0;
       read_group <= '0;
+      read_unwritten <= 1'b0;
     end
     else begin
       issue_busy <= (issue_start || issue_busy) && (issue_slot != 2'd3);
@@ -1147,6 +1224,7 @@ module group_aligner
       read_row   <= hold_row[issue_slot];
       read_lane  <= hold_lane[issue_slot];
       read_slot  <= issue_slot;
+      read_unwritten <= hold_unwritten[issue_slot];
       if (issue_start) begin
         read_group <= lookup_group;
       end
@@ -1154,6 +1232,31 @@ module group_aligner
   end
 
   assign burst_first_read = read_valid && (read_slot == 2'd0);
+
+  // Read limit at the first read
+  // R moves on while a burst waits for the write buffers and steps through
+  // its lookups, so the limit is checked again at the first read, with the
+  // R of that cycle, from the position where the burst began.
+  logic [FRAME_W-1:0] burst_frame;
+  logic [5:0]         burst_index;
+  logic               read_late;
+
+  always_ff @(posedge clk) begin
+    if (burst_begin) begin
+      burst_frame <= cursor_frame;
+      burst_index <= cursor_index;
+    end
+  end
+
+  always_comb begin
+    logic [FRAME_W-1:0] frame_lead;
+    logic signed [6:0]  index_lead;
+    logic signed [10:0] lead;
+    frame_lead = ref_frame[read_group] - burst_frame;
+    index_lead = $signed({1'b0, ref_index[read_group]}) - $signed({1'b0, burst_index});
+    lead       = $signed({1'b0, frame_lead[3:0]}) * 11'sd34 + 11'(index_lead);
+    read_late  = !frame_lead[FRAME_W-1] && ((frame_lead[FRAME_W-2:4] != '0) || (lead > LIMIT_LEAD));
+  end
   assign burst_group      = GROUP_W'(read_group);
 
   logic [BANKS-1:0]                  bank_read;
@@ -1207,6 +1310,10 @@ module group_aligner
   logic [BANKS*4-1:0]        data_select;
   logic [1:0]                data_slot;
   logic [SELECT_W-1:0]       data_group;
+  logic                      data_unwritten;
+  logic                      data_late;
+  logic                      data_spoil;
+  logic                      word_spoiled;
   logic [7:0]                data_byte;
   logic [3:0][7:0]           pack;
 
@@ -1216,9 +1323,13 @@ module group_aligner
       data_select <= '0;
       data_slot   <= '0;
       data_group  <= '0;
+      data_unwritten <= 1'b0;
+      data_late      <= 1'b0;
     end
     else begin
       data_valid <= read_valid;
+      data_unwritten <= read_valid && read_unwritten;
+      data_late      <= read_valid && (read_slot == 2'd0) && read_late;
       for (int b = 0; b < BANKS; b++) begin
         for (int l = 0; l < 4; l++) begin
           data_select[4*b+l] <= read_valid && read_bank[b] && (read_lane == 2'(l));
@@ -1264,7 +1375,38 @@ module group_aligner
     end
   end
 
-  assign aligner_word_valid = data_valid && (data_slot == 2'd3);
+  // A word with a byte not yet written, or whose burst began beyond the
+  // read limit, is not delivered.
+  assign data_spoil = data_unwritten || data_late || ((data_slot != 2'd0) && word_spoiled);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_spoiled <= 1'b0;
+    end
+    else if (data_valid) begin
+      word_spoiled <= data_spoil;
+    end
+  end
+
+  // A burst that began beyond the read limit realigns its group
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_due <= '0;
+    end
+    else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_clear[g] || (do_action && (pick_action == ACTION_OVERRUN) && (pick_group == SELECT_W'(g)))) begin
+          realign_due[g] <= 1'b0;
+        end
+        else if (data_late && (data_group == SELECT_W'(g))) begin
+          realign_due[g] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign aligner_word_valid = data_valid && (data_slot == 2'd3) && !data_spoil;
+  assign aligner_word_drop  = data_valid && (data_slot == 2'd3) && data_spoil;
   assign aligner_word_group = GROUP_W'(data_group);
   assign aligner_word_data  = {pack[0], pack[1], pack[2], pack[3]};
 

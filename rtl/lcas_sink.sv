@@ -37,6 +37,7 @@ module lcas_sink
   output logic [MEMBERS-1:0]                next_rank_one,
   output logic [MEMBERS-1:0]                member_live,
   output logic [GROUPS-1:0]                 next_stale,
+  output logic [GROUPS-1:0]                 group_vacant,
 
   input  logic [MEMBER_W-1:0]               status_index,
   output logic                              status_carrying,
@@ -188,11 +189,14 @@ module lcas_sink
   logic                             fetch_valid;
   logic [MEMBER_W-1:0]              fetch_member;
   logic                             fetch_carrying;
+  logic                             fetch_accepted;
   logic [GROUP_W-1:0]               fetch_group;
   logic [5:0]                       fetch_sq;
 
   logic [MEMBERS-1:0]               rank_add;
   logic [GROUPS-1:0]                count_add;
+  logic [GROUPS-1:0]                seen_add;
+  logic [GROUPS-1:0]                group_seen;
   logic [MEMBERS-1:0][MEMBER_W-1:0] rank_count;
   logic [GROUPS-1:0][6:0]           group_count;
   logic [MEMBERS-1:0][MEMBER_W-1:0] rank_sum;
@@ -212,6 +216,7 @@ module lcas_sink
       fetch_valid    <= 1'b0;
       fetch_member   <= '0;
       fetch_carrying <= 1'b0;
+      fetch_accepted <= 1'b0;
       fetch_group    <= '0;
       fetch_sq       <= '0;
     end
@@ -220,6 +225,7 @@ module lcas_sink
       fetch_valid    <= sweep_fetch;
       fetch_member   <= sweep_step[MEMBER_W-1:0];
       fetch_carrying <= snap_carrying[sweep_step[MEMBER_W-1:0]];
+      fetch_accepted <= accepted[sweep_step[MEMBER_W-1:0]];
       fetch_group    <= snap_group[sweep_step[MEMBER_W-1:0]];
       fetch_sq       <= snap_sq[sweep_step[MEMBER_W-1:0]];
     end
@@ -230,6 +236,7 @@ module lcas_sink
     if (!rst_n) begin
       rank_add  <= '0;
       count_add <= '0;
+      seen_add  <= '0;
     end
     else begin
       for (int m = 0; m < MEMBERS; m++) begin
@@ -237,6 +244,7 @@ module lcas_sink
       end
       for (int g = 0; g < GROUPS; g++) begin
         count_add[g] <= fetch_valid && fetch_carrying && (fetch_group == GROUP_W'(g));
+        seen_add[g]  <= fetch_valid && fetch_accepted && (fetch_group == GROUP_W'(g));
       end
     end
   end
@@ -338,6 +346,27 @@ module lcas_sink
     else begin
       rank_count  <= rank_sum;
       group_count <= count_sum;
+    end
+  end
+
+  // ==========================================================================
+  // Groups without an accepted member
+  // ==========================================================================
+  // A group none of whose members was accepted when the sweep passed it is
+  // flagged for one cycle at the publish, and the aligner clears its
+  // reference.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_seen   <= '0;
+      group_vacant <= '0;
+    end
+    else if (sweep_publish) begin
+      group_seen   <= '0;
+      group_vacant <= ~(group_seen | seen_add);
+    end
+    else begin
+      group_seen   <= group_seen | seen_add;
+      group_vacant <= '0;
     end
   end
 

@@ -83,6 +83,7 @@ module overhead_extractor
   logic                in_frame;
   logic                in_mframe;
 
+  // mbr_mframe counts only on a byte with mbr_frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid  <= 1'b0;
@@ -96,7 +97,7 @@ module overhead_extractor
       in_member <= mbr_member;
       in_data   <= mbr_data;
       in_frame  <= mbr_frame;
-      in_mframe <= mbr_mframe;
+      in_mframe <= mbr_mframe && mbr_frame;
     end
   end
 

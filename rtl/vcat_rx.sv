@@ -144,6 +144,7 @@ module vcat_rx
   logic [GROUPS-1:0][6:0]            current_count;
   logic [GROUPS-1:0][6:0]            next_count;
   logic [GROUPS-1:0]                 next_stale;
+  logic [GROUPS-1:0]                 group_vacant;
   logic [MEMBERS-1:0]                next_carrying;
   logic [MEMBERS-1:0][GROUP_W-1:0]   next_group;
   logic [MEMBERS-1:0]                next_rank_zero;
@@ -155,6 +156,7 @@ module vcat_rx
   // words toward the channels
   logic [GROUPS-1:0]                 group_ready;
   logic                              aligner_word_valid;
+  logic                              aligner_word_drop;
   logic [GROUP_W-1:0]                aligner_word_group;
   logic [31:0]                       aligner_word_data;
   logic [GFP_STREAMS-1:0]            gfp_word_valid;
@@ -388,12 +390,14 @@ module vcat_rx
     .next_rank_one       (next_rank_one),
     .member_live         (member_live),
     .next_stale          (next_stale),
+    .group_vacant        (group_vacant),
     .table_change        (table_change),
     .table_change_group  (table_change_group),
     .group_ready         (group_ready),
     .aligner_word_valid  (aligner_word_valid),
     .aligner_word_group  (aligner_word_group),
     .aligner_word_data   (aligner_word_data),
+    .aligner_word_drop   (aligner_word_drop),
     .member_delay_alarm  (member_delay_alarm),
     .status_index        (status_index),
     .status_delay_alarm  (status_delay_alarm),
@@ -432,6 +436,7 @@ module vcat_rx
     .next_rank_one         (next_rank_one),
     .member_live           (member_live),
     .next_stale            (next_stale),
+    .group_vacant          (group_vacant),
     .status_index          (status_index),
     .status_carrying       (status_carrying),
     .status_ctrl           (status_ctrl),
@@ -481,14 +486,20 @@ module vcat_rx
   // ==========================================================================
   // A burst whose group owns a channel with an empty FIFO, and whose ready
   // stays high, must show its word on that channel five cycles after the
-  // burst's first bank read. These flip-flops feed only the assertion, so
-  // synthesis removes them.
-  localparam int LATENCY = 5;
+  // burst's first bank read. The word switch counts the word in with the
+  // map of three cycles after the first read, so a burst is followed only
+  // while the channel of its group stays the same up to then, and not when
+  // the aligner drops its word. These flip-flops feed only the assertion,
+  // so synthesis removes them.
+  localparam int LATENCY    = 5;
+  localparam int MAP_STAGES = LATENCY - 2;
 
   logic                              burst_channel_found;
   logic [CHANNEL_W-1:0]              burst_channel;
   logic [LATENCY:1]                  track_valid;
+  logic [LATENCY:1][GROUP_W-1:0]     track_group;
   logic [LATENCY:1][CHANNEL_W-1:0]   track_channel;
+  logic [LATENCY:1]                  track_same;
 
   always_comb begin
     burst_channel_found = 1'b0;
@@ -501,16 +512,35 @@ module vcat_rx
     end
   end
 
+  always_comb begin
+    for (int k = 1; k <= LATENCY; k++) begin
+      logic                 found;
+      logic [CHANNEL_W-1:0] channel;
+      found   = 1'b0;
+      channel = '0;
+      for (int c = CHANNELS - 1; c >= 0; c--) begin
+        if (cfg_channel_enable[c] && !cfg_channel_gfp[c] && (cfg_channel_index[c] == track_group[k])) begin
+          found   = 1'b1;
+          channel = CHANNEL_W'(c);
+        end
+      end
+      track_same[k] = (k > MAP_STAGES) || (found && (channel == track_channel[k]));
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       track_valid   <= '0;
+      track_group   <= '0;
       track_channel <= '0;
     end
     else begin
       track_valid[1]   <= burst_first_read && burst_channel_found && !ch_valid[burst_channel] && ch_ready[burst_channel];
+      track_group[1]   <= burst_group;
       track_channel[1] <= burst_channel;
       for (int k = 2; k <= LATENCY; k++) begin
-        track_valid[k]   <= track_valid[k-1] && ch_ready[track_channel[k-1]];
+        track_valid[k]   <= track_valid[k-1] && track_same[k-1] && ch_ready[track_channel[k-1]] && !((k == LATENCY) && aligner_word_drop);
+        track_group[k]   <= track_group[k-1];
         track_channel[k] <= track_channel[k-1];
       end
       if (track_valid[LATENCY]) begin
