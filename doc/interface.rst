@@ -128,10 +128,10 @@ first bit in ITU-T numbering) and K4 bit 2 is mbr_data[6]. The position p
 ---------------------
 
 Every K4 byte of a hunting member shifts bit 1 into an 11-bit history,
-oldest first. A hunting member becomes locked when the last eleven bit-1 values,
-in order of arrival, are ``0 1 1 1 1 1 1 1 1 1 0`` (the multiframe
-alignment signal). The member is then locked with p = 10 for the current
-multiframe, and its bit-2 history already holds positions 0 to 10.
+oldest first. A hunting member becomes locked when its history reads
+``0 1 1 1 1 1 1 1 1 1 0`` (the multiframe alignment signal). The member is
+then locked with p = 10 for the current multiframe, and its bit-2 history
+already holds positions 0 to 10.
 
 A locked member advances p by one, modulo 32, at each of its V5 bytes.
 Every K4 byte shifts bit 2 into a 32-bit word, position 0 first. At
@@ -262,8 +262,9 @@ beyond the window:
   member is the one that set E. E is therefore the latest accepted byte of
   the most-delayed member.
 - When the member that set E stops taking part or its MST goes to FAIL, E
-  is cleared and the next accepted byte sets it again, so the spread
-  shrinks as members leave. A member moved to another group clears E in
+  is cleared by the fourth cycle after that member's refused byte or the
+  change that removes it, and the next accepted byte sets it again, so the
+  spread shrinks as members leave. A member moved to another group clears E in
   the old one with its first byte in the new one. R is never lowered. When the member that set R
   leaves, reading pauses until a remaining member passes R.
 
@@ -292,7 +293,10 @@ A running group with no carrying member delivers nothing. Its Q follows R
 at R - 224 without counting overruns, and the table change is made whenever
 Q enters a new 16 ms multiframe.
 
-If R - Q > 252 (READ_LIMIT_BYTES), the group is realigned. Q is set to
+The aligner keeps pace with every group whose channel has room while the
+member stream carries up to 0.62 payload bytes a cycle. Under a heavier
+load, or without room, a group can fall behind. If R - Q > 252
+(READ_LIMIT_BYTES), the group is realigned. Q is set to
 R - 224 (READ_LAG_BYTES) at the first carrying member in sequence order,
 and the group's overrun count increments. A realignment that enters a new
 16 ms multiframe makes the table change. The margins behind these figures
@@ -310,7 +314,11 @@ group with GRP_CFG.lcas = 0 (fixed group) a member carries when its CTRL is
 FIXED. In an LCAS group a member carries when its CTRL is NORM or EOS. IDLE,
 ADD and DNU members do not carry, and a DNU member keeps its SQ but is
 skipped. A member that is not accepted, not locked or not MFI valid never
-carries.
+carries, and the current table holds a member as carrying only if it was
+also accepted when the next table was formed (section 6.3). A member whose
+frame count is set anew is therefore read at once if its current entry
+holds it as carrying, and otherwise from its group's next table change on.
+MBR_STAT.carrying shows whether it is read.
 
 6.2  Words
 ----------
@@ -350,18 +358,20 @@ cover.
 
 lcas_mst[m] is 0 (OK) when member m is enabled, its group is enabled, and
 the member is locked, MFI valid and without a differential-delay alarm.
-Otherwise it is 1 (FAIL). lcas_mst changes no more than eight clk cycles
-after the byte that changes its condition, or after a register write takes
-effect in the clk domain.
+Otherwise it is 1 (FAIL). lcas_mst shows the new value by cycle n + 8 for a
+byte presented in cycle n that changes its condition, and within eight
+cycles after a register write that changes it takes effect in the clk
+domain.
 
 lcas_rs_ack[g] toggles once for each table change of group g in which a
 member that is NORM, EOS or DNU before or after the change changes its
 CTRL or SQ. The decision uses the tables alone, so acceptance, lock and MFI
 valid do not count, and neither do steps between IDLE and ADD or SQ changes
-of ADD members. A fixed group has no such member, so its RS-Ack stays at
-0. It starts at 0 after reset, and it toggles at the second rising edge of
-clk after the cycle of the table change. Section 3 of the model-checking
-notes gives the two cases that rule out a rule based on carrying members.
+of ADD members. The rule applies to fixed groups as well, so the RS-Ack of
+a fixed group whose members send FIXED stays at 0. RS-Ack starts at 0 after
+reset, and it toggles at the second rising edge of clk after the cycle of
+the table change. Section 3 of the model-checking notes gives the two cases
+that rule out a rule based on carrying members.
 
 Neither the RS-Ack nor the MST received in the K4 word is used, because
 they belong to the transmit direction.
@@ -374,8 +384,8 @@ Stream s presents a byte on gfp_data[8s+7:8s] with gfp_valid[s] at 1. Each
 stream carries at most one byte a cycle and cannot be stalled. Four bytes of
 a stream, counted from reset, form a word with the first byte in
 bits [31:24]. If the fourth byte is presented in cycle n, the word is
-written into the FIFO of the channel that maps stream s no later than the
-end of cycle n + 3.
+counted into the FIFO of the channel that maps stream s at the end of cycle
+n + 2, so it is on an empty channel in cycle n + 3.
 
 A GFP word whose channel FIFO holds eight words, or that no enabled channel
 maps, is dropped and increments GFP_DROP[s].
@@ -394,6 +404,11 @@ no source. A disabled channel selects no source. If several enabled
 channels select one source, only the lowest-numbered receives its words. A
 map change takes effect from the next word written into a FIFO, and words
 already in a FIFO are delivered whatever the map says.
+
+When a group is disabled, a burst of the group whose reads (section 8.2)
+start no later than the cycle after the disable takes effect still delivers
+its word, and the bytes that it reads after the disable are undefined. The
+group's other bursts deliver nothing.
 
 A group that no enabled channel maps is still aligned and runs LCAS. Its
 bursts still run, so it keeps pace, and each of its words is discarded and
@@ -523,7 +538,9 @@ Bits     Field        Meaning
 0        locked       K4 multiframe found (section 3.2)
 1        mfi_valid    a good K4 word has been received since lock
 2        alarm        differential-delay alarm
-3        carrying     carrying in the current table and accepted now
+3        carrying     carrying in the current table and accepted now,
+                      not defined before the group's first table change
+                      after it is enabled
 4        mst          same as lcas_mst[m]
 8:5      ctrl         CTRL of the last good word
 14:9     sq           SQ of the last good word
@@ -540,6 +557,10 @@ answer with status 11. A write to a read-only register other than a counter
 is ignored and answers with status 01. A write of any data to a counter
 clears it, and a write to MBR_STAT clears only its CRC error count. A
 configuration change takes effect for the next byte or word that uses it.
+A member moved to another group leaves the old group's read order at that
+group's first table change after the move has reached the next table
+(section 6.3), and enters the new group's at the new group's first such
+change.
 
 
 11  Resets
@@ -566,9 +587,11 @@ The context SRAM and the banks are not cleared. Each context word in use
 (words 0 and 1 of every member) has its own valid flag in flip-flops,
 which rst_n clears and the byte that writes the word sets. A word whose
 flag is clear reads as zero. The first byte a member presents after rst_n
-is taken only with mbr_mframe and writes word 0 afresh, and its first K4
-byte starts both K4 histories from zero, so the member is hunting, has no
-MFI and must receive the multiframe alignment signal in full again.
+is taken only with mbr_mframe and writes word 0 afresh, and the member is
+hunting and has no MFI. Its first K4 byte starts both K4 histories filled
+with zeros, so the leading 0 of the alignment signal may come from the
+fill, and a first word that began before that byte may count as a CRC
+error.
 
 rst_n alone leaves the ring domain running, and the ring side sees rst_n
 through a two-stage synchronizer on ring_clk. A frame for this node whose
@@ -629,7 +652,7 @@ following table with their outcome.
      - Up to two updates of one member are in flight and bypassed, so
        every byte counts.
    * - Two bytes of one group in consecutive cycles
-     - The second sees the reference and window updated by the first.
+     - The second sees R and E as written by the first.
    * - A byte passing R from a member other than the one that set R
      - Refused with the alarm when it lies more than 204 bytes ahead of
        E. R, E and the members in service are unchanged (section 5.2).
@@ -639,7 +662,7 @@ following table with their outcome.
    * - Ring access against ring_rst_n
      - No answer. A write already passed to the clk domain may or may not
        take effect (section 11.2).
-   * - A channel FIFO without two free entries
+   * - A channel FIFO without three free entries
      - The aligner starts no burst for that group. The group uses its
        spare buffer and is realigned past 252 bytes (GRP_OVERRUN).
    * - A GFP word against a full FIFO
