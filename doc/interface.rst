@@ -100,13 +100,14 @@ mbr_frame is 1.
 ------------
 
 Each member keeps a frame index fi (0 to 3, counted modulo 4) and a byte
-index. A byte with mbr_mframe sets fi to 0 and the byte index to 0. A byte
-with mbr_frame alone increments fi and sets the byte index to 0. Any other
-byte increments the byte index. The overhead byte of fi = 0, 1, 2 and 3 is
+index. A byte with mbr_frame and mbr_mframe sets fi to 0 and the byte
+index to 0. A byte with mbr_frame alone increments fi and sets the byte
+index to 0. Any other byte increments the byte index, whatever its
+mbr_mframe. The overhead byte of fi = 0, 1, 2 and 3 is
 V5, J2, N2 and K4, and only K4 is used.
 
-The bytes of a member are ignored until its first byte with mbr_mframe after
-reset, or after its context became fresh (section 11.1). A byte whose index
+The bytes of a member are ignored until its first byte with mbr_frame and
+mbr_mframe after reset, or after its context became fresh (section 11.1). A byte whose index
 would exceed 34 is ignored, and the index stays at 34 until the next frame
 marker. The payload index of a payload byte is b = byte index - 1 (0 to 33).
 
@@ -264,9 +265,27 @@ beyond the window:
 - When the member that set E stops taking part or its MST goes to FAIL, E
   is cleared by the fourth cycle after that member's refused byte or the
   change that removes it, and the next accepted byte sets it again, so the
-  spread shrinks as members leave. A member moved to another group clears E in
-  the old one with its first byte in the new one. R is never lowered. When the member that set R
-  leaves, reading pauses until a remaining member passes R.
+  spread shrinks as members leave. A member moved to another group clears
+  E in the old one with its first byte in the new one.
+
+R is not lowered while the group has an accepted member. When the member
+that set R leaves, reading pauses until a remaining member passes R.
+
+Two rules act without a byte of the member:
+
+- A carrying member whose word at the read position Q is not yet complete
+  in its bank has sent nothing while R moved on by more than the read lag.
+  When the reader comes to that position, the member's alarm is set as for
+  a byte outside the window, so it is no longer accepted and its MST goes
+  to FAIL. No word that needs one of its bytes from that position on is
+  delivered, and nothing is counted. A member that does not carry is judged
+  by its bytes alone.
+- The LCAS sink passes every member once in 66 cycles. A group none of
+  whose members is accepted when the sink passes it loses its reference, E
+  and read position at the end of that sweep, and the next byte of a
+  member that takes part sets R again. A group whose members all lose
+  their lock, or are all refused, therefore takes them again once they are
+  back and within the window of each other.
 
 A byte behind R is compared with the latest byte of a member ahead of it,
 and a byte ahead of R or E with the latest byte of a member behind it,
@@ -275,7 +294,8 @@ takes the smaller difference, R - P, P - R - 1 or P - E - 1, so a member
 exactly at the window is never refused, and one less than a byte beyond
 it may be accepted, depending on the order of the two members' bytes. A
 group loses its reference, E, read position and tables when it is
-disabled or reset.
+disabled or reset, and its reference, E and read position when it has no
+accepted member as above.
 
 5.3  Read position
 ------------------
@@ -296,7 +316,10 @@ Q enters a new 16 ms multiframe.
 The aligner keeps pace with every group whose channel has room while the
 member stream carries up to 0.62 payload bytes a cycle. Under a heavier
 load, or without room, a group can fall behind. If R - Q > 252
-(READ_LIMIT_BYTES), the group is realigned. Q is set to
+(READ_LIMIT_BYTES), the group is realigned. The limit is also checked at
+the first bank read of every burst, with the R of that cycle and the Q at
+which the burst began, and a burst beyond it delivers no word and
+realigns its group. In a realignment Q is set to
 R - 224 (READ_LAG_BYTES) at the first carrying member in sequence order,
 and the group's overrun count increments. A realignment that enters a new
 16 ms multiframe makes the table change. The margins behind these figures
@@ -433,8 +456,12 @@ entries. The aligner reads a word's four bytes in cycles 0 to 3 of a burst
 and counts the word into the FIFO at the end of cycle 4, so without
 backpressure the word is on the channel in cycle 5. The reads start only
 once the burst's fourth byte has been found, so a rank whose member no
-longer carries never stretches them. This latency is asserted inside the
-design for every burst, so a violation fails any run. A group word that
+longer carries never stretches them. The word switch takes the channel
+from the map of cycle 3. This latency is asserted inside the design for
+every burst whose word is delivered and whose group the map gives the
+same channel from cycle 0 to cycle 3, so a violation fails any run. A
+burst that a map change moves to another channel in that time is not
+checked. A group word that
 finds its FIFO full, which can happen only after a map change, is discarded
 and counted in GRP_DISCARD.
 
@@ -587,7 +614,7 @@ The context SRAM and the banks are not cleared. Each context word in use
 (words 0 and 1 of every member) has its own valid flag in flip-flops,
 which rst_n clears and the byte that writes the word sets. A word whose
 flag is clear reads as zero. The first byte a member presents after rst_n
-is taken only with mbr_mframe and writes word 0 afresh, and the member is
+is taken only with mbr_frame and mbr_mframe and writes word 0 afresh, and the member is
 hunting and has no MFI. Its first K4 byte starts both K4 histories filled
 with zeros, so the leading 0 of the alignment signal may come from the
 fill, and a first word that began before that byte may count as a CRC

@@ -146,9 +146,9 @@ overhead_extractor  registers the member stream, tracks each member's frame     
                     word
 write_gather        packs payload bytes into 32-bit words and writes them to    partial words in the context
                     the member's bank at an address from its frame count        SRAM, a write buffer per bank
-group_aligner       keeps one reference per group, checks each byte against     group table and pack registers
-                    the window, reads members in sequence order and emits at    in flip-flops
-                    most one word a cycle with its group number
+group_aligner       keeps one reference per group, checks each byte against     group table, each member's
+                    the window, reads members in sequence order and emits at    count of completed words and
+                    most one word a cycle with its group number                 pack registers in flip-flops
 lcas_sink           per-member LCAS state, MST, RS-Ack, the sequence order of   flip-flops
                     each group and the frame at which a change takes effect
 gfp_ingress         registers the three GFP byte streams and packs each into    flip-flops
@@ -232,8 +232,9 @@ is the cycle of that lookup, and the bytes found before it wait in a hold
 entry for each slot. During a burst the aligner owns the bank port and line
 writes wait in the bank's write buffer. A burst starts only when every
 write buffer is empty, so a waiting write is always granted before the
-next burst. The latency is asserted inside the top level for every burst,
-so any run that breaks it fails.
+next burst. The latency is asserted inside the top level for every burst
+whose word is delivered and whose group keeps its channel until the word
+switch decodes the map in cycle 3, so any run that breaks it fails.
 
 3.4  Read ports of the member and group tables
 ----------------------------------------------
@@ -477,6 +478,20 @@ Of the 52 spare bytes, 20 therefore go to the read lag, 4 to the overwrite
 margin, and 28 lie between the lag and the limit. From the ready point a
 group can wait 252 - 228 = 24 bytes, about 88 us, for its channel before it
 is realigned and its overrun is counted.
+
+R moves on by up to one position a cycle while a burst waits for the write
+buffers and steps through its lookups, so the limit is checked again at
+the burst's first bank read, with the R of that cycle. A burst beyond it
+delivers no word and realigns its group. Bytes read later in the burst lie
+at or after the first and at most three cycles later, so they are still
+intact.
+
+The aligner also counts, for each member, the words that the member has
+completed, modulo 128 (512 positions). A carrying member read at a
+position whose word it has not completed has sent nothing while R moved
+on by more than the read lag. The count tells that case apart from a
+member up to 256 positions ahead of the reader, so the member is refused
+when the reader comes to it and the word that needs its byte is dropped.
 
 A byte ahead of R or E is measured to the position after the other
 member's latest byte, so when a newcomer passes R, the latest byte of the

@@ -1395,7 +1395,7 @@ module group_aligner
     end
     else begin
       for (int g = 0; g < GROUPS; g++) begin
-        if (group_clear[g] || (do_action && (pick_action == ACTION_OVERRUN) && (pick_group == SELECT_W'(g)))) begin
+        if (group_clear[g] || !running[g] || (do_action && (pick_action == ACTION_OVERRUN) && (pick_group == SELECT_W'(g)))) begin
           realign_due[g] <= 1'b0;
         end
         else if (data_late && (data_group == SELECT_W'(g))) begin
