@@ -470,10 +470,22 @@ module group_aligner
   assign b_position      = {b_frame[3:0], 5'b0} + {b_frame[7:0], 1'b0} + {3'b0, b_index};
   assign b_position_next = b_position + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (b_valid) begin
-      member_words[b_member] <= b_position_next[8:2];
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_words
+    logic       words_clock;
+    logic [6:0] words_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (b_valid && (b_member == MEMBER_W'(m))),
+      .test_enable (scan_en),
+      .gclk        (words_clock)
+    );
+
+    always_ff @(posedge words_clock) begin
+      words_q <= b_position_next[8:2];
     end
+
+    assign member_words[m] = words_q;
   end
 
   assign member_delay_alarm = delay_alarm;
