@@ -3003,6 +3003,14 @@ module vcat_rx_tb;
     check_member(LATE, 1, 1, 0, -1, 0, -1, -1, -1, 0);
   endtask
 
+  // No group reads before the first K4 word, so the members send at one
+  // byte a cycle until m reaches the last position of multiframe 0, and at
+  // the given rate from then on.
+  task automatic wait_first_word(input int m, input int rate);
+    wait_member(m, 0, 31);
+    sched_rate = rate;
+  endtask
+
   // ==========================================================================
   // stray_mframe: mbr_mframe without mbr_frame on a payload byte, which the
   // framing must ignore
@@ -3022,7 +3030,7 @@ module vcat_rx_tb;
     config_member(A, G, 1'b1);
     config_member(B, G, 1'b1);
     config_group(G, 1'b1, 1'b0);
-    sched_rate = 600;
+    sched_rate = 1000;
     traffic_on = 1'b1;
 
     // hunting until the K4 of position 10, then locked without MFI
@@ -3030,6 +3038,7 @@ module vcat_rx_tb;
     check_member(A, 0, 0, 0, 0, 1, -1, -1, -1, 0);
     wait_member(A, 0, 12);
     check_member(A, 1, 0, 0, 0, 1, -1, -1, -1, 0);
+    wait_first_word(B, 600);
 
     // MFI valid from the first word, carrying from multiframe 1
     wait_member(A, 1, 2);
@@ -3050,13 +3059,14 @@ module vcat_rx_tb;
   // read_limit: groups that the aligner cannot keep up with are realigned
   // and never read a position that a member has written again
   // ==========================================================================
-  // Realignments skip some 30 positions. A word from a bank row that its
-  // member has already written again holds bytes of 256 positions later,
-  // which a search of 64 positions does not reach.
+  // A realignment skips some 30 positions, and a long channel stop can
+  // bring up to three. A word from a bank row that its member has already
+  // written again holds bytes of 256 positions later, which a search of 128
+  // positions does not reach.
   task automatic read_limit_channel(input int c, input int g, input int members);
     sb_setup(c, KIND_GROUP, g, 1'b0, RULE_POSITION, 0);
     sb_clean[c] = 1'b1;
-    sb_reach[c] = 64 * members;
+    sb_reach[c] = 128 * members;
     config_channel(c, 1'b1, 1'b0, g);
     config_group(g, 1'b1, 1'b0);
   endtask
@@ -3102,8 +3112,8 @@ module vcat_rx_tb;
     wait_member(A, 1, 24);
     read_limit_check(1, H);
 
-    // One member at 0.6 bytes a cycle, which the aligner keeps up with,
-    // while its channel stops for 40 to 133 cycles at a time. Some stops
+    // One member at 0.62 bytes a cycle, which the aligner keeps up with,
+    // while its channel stops for 40 to 134 cycles at a time. Some stops
     // end just as the group reaches the limit.
     stream_on[A] = 1'b0;
     stream_on[B] = 1'b0;
@@ -3113,14 +3123,15 @@ module vcat_rx_tb;
     build_tables();
     read_limit_channel(2, S, 1);
     config_member(C, S, 1'b1);
-    sched_rate = 600;
+    sched_rate = 1000;
+    wait_first_word(C, 620);
     wait_words(2, 50);
     /*verilator unroll_disable*/
-    for (int i = 0; i < 32; i++) begin
+    for (int i = 0; i < 48; i++) begin
       ready_permille[2] = 0;
-      wait_cycles(40 + 3 * i);
+      wait_cycles(40 + 2 * i);
       ready_permille[2] = 1000;
-      wait_cycles(150);
+      wait_cycles(110);
     end
     read_limit_check(2, S);
   endtask
@@ -3158,8 +3169,9 @@ module vcat_rx_tb;
     config_member(C, SINGLE, 1'b1);
     config_group(G, 1'b1, 1'b0);
     config_group(SINGLE, 1'b1, 1'b0);
-    sched_rate = 620;
+    sched_rate = 1000;
     traffic_on = 1'b1;
+    wait_first_word(C, 620);
 
     // both groups carry in multiframe 1
     wait_member(A, 2, 0);
@@ -3187,7 +3199,11 @@ module vcat_rx_tb;
     check_group(G, 0, -1);
     check_group(SINGLE, 0, -1);
 
-    // locked and MFI valid again in multiframe 3, carrying in multiframe 4
+    // Locked and MFI valid again in multiframe 3, carrying in multiframe 4.
+    // No group reads until then.
+    sched_rate = 1000;
+    wait_member(C, 3, 31);
+    sched_rate = 620;
     wait_member(A, 4, 2);
     if (lcas_mst[A] !== 1'b0 || lcas_mst[B] !== 1'b0 || lcas_mst[C] !== 1'b0)
       fail($sformatf("lcas_mst of A, B, C = %b%b%b after the relock", lcas_mst[A], lcas_mst[B], lcas_mst[C]));
@@ -3228,8 +3244,9 @@ module vcat_rx_tb;
     config_member(A, G, 1'b1);
     config_member(B, G, 1'b1);
     config_group(G, 1'b1, 1'b0);
-    sched_rate = 600;
+    sched_rate = 1000;
     traffic_on = 1'b1;
+    wait_first_word(B, 600);
     wait_words(0, 100);
     sched_rate = 300;
     wait_cycles(300);
@@ -3299,8 +3316,9 @@ module vcat_rx_tb;
     config_member(M, G, 1'b1);
     config_group(G, 1'b1, 1'b0);
     start_gfp(S, 300);
-    sched_rate = 600;
+    sched_rate = 1000;
     traffic_on = 1'b1;
+    wait_first_word(M, 600);
     wait_words(HIGH, 20);
     stop_gfp_at_word(S, 0);
     wait_cycles(20);
