@@ -3141,13 +3141,14 @@ module vcat_rx_tb;
   // group takes its members back by itself
   // ==========================================================================
   task automatic test_group_outage();
-    localparam int G = 9, SINGLE = 10;
-    localparam int A = 17, B = 26, C = 35;
+    localparam int G = 9, SINGLE = 7;
+    localparam int A = 17, B = 26, C = 63;
     // All three members see a wrong alignment bit at position 6 in
     // multiframes 1 and 2, as in an outage of their line port. Each loses
     // its lock at the K4 of position 10 in multiframe 2, locks again at the
     // same K4 of multiframe 3 and is MFI valid from its word of multiframe
-    // 3, so both groups start again at multiframe 4. C is alone in its group.
+    // 3, so both groups start again at multiframe 4. C is alone in its group
+    // and is the member that the LCAS sink's sweep passes last.
     add_member(A, G, 0, 0);
     add_member(B, G, 1, 0);
     add_member(C, SINGLE, 0, 0);
