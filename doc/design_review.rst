@@ -910,3 +910,99 @@ enable), and the four-state reset check passed. In the bounded route
 (trial ta against t0, runs/overflow_drivers.rst section 5) the change
 took 1,462 cells out of the synthesized netlist and the overflow from
 14,955 to 12,917.
+
+
+11  Review of the receive faults found after layout
+===================================================
+
+Five faults of the laid-out RTL were found by working concrete inputs
+through the interface document, and each was reproduced by a bench test
+before the change. The changes (rtl/overhead_extractor.sv,
+rtl/group_aligner.sv, rtl/lcas_sink.sv, rtl/vcat_rx.sv) were read against
+interface sections 2.2, 5.2, 5.3 and 8.2 and specification section 5.4,
+and the cases below were worked through against the changed code. The
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L1
+     - A payload byte with mbr_mframe and without mbr_frame restarted the
+       member's framing, so a member with such a byte in every frame never
+       locked.
+     - high
+     - mbr_mframe is registered only together with mbr_frame.
+     - stray_mframe
+     - fixed
+   * - L2
+     - A burst picked in the last lookup of the one before it waited for
+       the write buffers while R moved on, and began with R - Q up to 257.
+       Its word held bytes of a bank row already written again.
+     - high
+     - The limit is checked again at the first bank read, with the R of
+       that cycle and the position at which the burst began. A burst
+       beyond it drops its word and realigns its group.
+     - read_limit
+     - fixed
+   * - L3
+     - A group whose members all lost their lock kept its R, and every
+       byte after the relock lay beyond the window of it, so the group
+       never carried again until it was disabled.
+     - high
+     - The LCAS sink flags a group with no accepted member at the end of
+       its sweep, and the aligner clears the group's R, E and read
+       position.
+     - group_outage
+     - fixed
+   * - L4
+     - A carrying member that stopped sending was never refused, and the
+       reader took its bank bytes of 256 positions earlier.
+     - high
+     - The aligner counts each member's completed words. A carrying member
+       read at a word it has not completed is refused, and the word is
+       dropped.
+     - silent_member
+     - fixed
+   * - L5
+     - A legal map change that moved a group to another channel during its
+       burst failed the read-to-channel assertion.
+     - low
+     - The assertion follows a burst only while the map gives its group
+       the same channel up to cycle 3, and skips a dropped word.
+     - map_move
+     - fixed
+   * - L6
+     - A member that does not carry and sends nothing keeps MST OK until
+       its next byte, and a table change can make it carrying later.
+     - low
+     - None. It is refused by the reader at its first unwritten word. The
+       word count is compared modulo 128, so a member made carrying when
+       more than 64 words behind the reader is not seen as unwritten.
+     - none
+     - open
+   * - L7
+     - A group's last member that leaves is seen by the sweep up to 133
+       cycles later, and a member that returns in that time is judged
+       against the old R until then.
+     - low
+     - None. The member's bytes are refused for that time and the group
+       restarts at the sweep's end.
+     - group_outage (no return within the sweep)
+     - open
+
+On the changed RTL the bench passed 16 of 16 items on commit 74776e3, line
+and branch coverage stayed complete, the mutants passed with the known
+survivor only (the arriving term of a channel FIFO's clock-gate enable),
+and the four-state reset check passed. A mutant of the vacancy flag of
+group 7 survived the first mutant run and is caught since the
+group_outage test puts member 63, the last of the sweep, alone in group 7.
+The stalled-channel part of read_limit meets the old fault by timing, in
+about 2 of its 48 channel stops. Synthesis gave 56,185 cells against
+54,089 before the change.

@@ -963,12 +963,14 @@ following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
 with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
 ``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
-``group_range``, ``backpressure`` with ``group_move``, ``ring_reset``
-with ``rs_ack_groups`` and ``registers`` with ``disabled_code``. The
-bench's budget is 40 s for all runs together. They took about 42 s alone
-on commit e2bc0e9 and 63 s with disabled_code beside a whole run (function
-check of trial t, runs/member_config.rst), which signoff notes as slowing
-gatesim and mutants.
+``group_range``, ``backpressure`` with ``group_move``, ``core_reset``
+with ``stray_mframe`` and ``read_limit``, ``ring_reset`` with
+``rs_ack_groups``, ``registers`` with ``disabled_code``, and ``reconfig``
+with ``group_outage``, ``silent_member`` and ``map_move``. The bench's
+budget is 40 s for all runs together. The new tests send at one byte a
+cycle until the first K4 word of their members, since no group reads
+before it. The runs took 37.0 s in all, with four threads, on commit
+74776e3, and 41 s inside a mutant run, which signoff notes.
 
 ===================  ==============================================================
 Test                 Purpose
@@ -985,6 +987,8 @@ Test                 Purpose
 ``registers``        register map, access types, reset values, unmapped addresses
                      and read-only writes that leave every configuration register
 ``model_cases``      the counterexamples of the Murphi models
+``reconfig``         an LCAS group disabled and enabled again, a GFP stream moved
+                     and a stalled channel
 ``spread_edge``      newcomers exactly at and beyond the window of the most-delayed
                      member
 ``k4_boundary``      LCAS changes whose last K4 word arrives just before the 16 ms
@@ -1002,6 +1006,20 @@ Test                 Purpose
                      removal
 ``disabled_code``    a disabled member of an LCAS group stepping from IDLE to NORM,
                      which must not toggle RS-Ack
+``stray_mframe``     mbr_mframe without mbr_frame on a payload byte of every frame,
+                     which must not disturb the member's framing
+``read_limit``       groups the aligner cannot keep up with (one member at one byte
+                     a cycle, two members of one bank at 0.9, channel stops at
+                     0.62), which are realigned and never deliver a byte from a
+                     bank row written again
+``group_outage``     every member of a group, and a group of one member, losing
+                     lock at once and taken again after the relock with no
+                     register write
+``silent_member``    a carrying member that sends nothing while the other runs
+                     236 positions on, which is refused before a stale byte of it
+                     is delivered
+``map_move``         a group moved to a lower channel and back while its bursts
+                     run, at 24 timings, and onto a full channel
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,
