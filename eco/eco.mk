@@ -11,7 +11,11 @@
 ECO_BUILD    ?= build/eco
 ECO_BASE     ?= $(FLOW_BUILD)/final
 ECO_SPEF_DIR ?= build/signoff/vcat_rx/parasitics
-ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco_shift.sdc
+
+# Both modes source the common file from their own folder, where it stands
+# as a link to the base's, so all three are copied side by side.
+ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco_shift.sdc \
+  eco/constraints/vcat_rx_common.sdc
 
 .PHONY: eco eco_views eco_count clock_cells
 
@@ -23,7 +27,7 @@ ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco
 eco:
 	@FLOW_BUILD=$(ECO_BUILD) $(STAGE) eco $(ECO_BUILD) \
 	  $(ECO_BASE)/vcat_rx.odb flow/setup.tcl flow/extract.tcl eco/eco.tcl flow/gds_merge.py \
-	  $(ECO_SDC_FILES) eco/constraints/vcat_rx_eco_flow.sdc flow/constraints/vcat_rx_common.sdc -- \
+	  $(ECO_SDC_FILES) eco/constraints/vcat_rx_eco_flow.sdc -- \
 	  sh -c 'env FLOW_BUILD=$(FLOW_BUILD) ECO_BASE=$(ECO_BASE) ECO_DIR=$(ECO_BUILD) ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	      $(DROUTE_SETTINGS) $(RUN_OPENROAD) eco/eco.tcl \
 	    && $(KLAYOUT_PYTHON) flow/gds_merge.py --def $(ECO_BUILD)/vcat_rx.def --top vcat_rx \

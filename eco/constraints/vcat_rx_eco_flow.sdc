@@ -22,10 +22,16 @@ set_input_delay {*}$core_clock -max 20.0 $scan_enable
 set_input_delay {*}$core_clock -min 0.0  $scan_enable
 set_input_delay {*}$ring_clock -max 20.0 -add_delay $scan_enable
 set_input_delay {*}$ring_clock -min 0.0  -add_delay $scan_enable
-set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks clk]
-set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks clk]
+set_multicycle_path -setup 4 -from [get_clocks clk] -through $scan_enable -to [get_clocks clk]
+set_multicycle_path -hold  3 -from [get_clocks clk] -through $scan_enable -to [get_clocks clk]
 
-# scan_en reaches the registers of both domains. Against either clock it
-# is timed only to the registers of that clock's own domain.
-set_false_path -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+# scan_en reaches the registers of both domains. Setup is timed only
+# against the clock of each register's own domain, because the functional
+# clocks here differ from the shift mode's equal 50 ns clocks. Hold is
+# timed against both, as in the shift mode, so that an enable that changes
+# just after ring_clk cannot reach the later clk registers too early. The
+# multicycles above name the launching clock for that reason, since from
+# the port alone they also moved the ring_clk check to a far edge, and
+# hold repair never saw it (runs/scan_enable_hold.rst).
+set_false_path -setup -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+set_false_path -setup -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]

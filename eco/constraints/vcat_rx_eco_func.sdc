@@ -26,7 +26,9 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The environment, crossings and resets are those of the base revision.
-source flow/constraints/vcat_rx_common.sdc
+# Its file is linked beside this one here and copied beside it in the
+# ECO's folders, so the mode reads whole from wherever it is read.
+source [file join [file dirname [info script]] vcat_rx_common.sdc]
 
 # ----------------------------------------------------------------------
 # Port budgets

@@ -24,7 +24,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_mode]
 
 # The environment, crossings and resets are those of the base revision.
-source flow/constraints/vcat_rx_common.sdc
+# Its file is linked beside this one here and copied beside it in the
+# ECO's folders, so the mode reads whole from wherever it is read.
+source [file join [file dirname [info script]] vcat_rx_common.sdc]
 
 # ----------------------------------------------------------------------
 # Port budgets

@@ -1,0 +1,1 @@
+../../flow/constraints/vcat_rx_common.sdc
