@@ -65,7 +65,7 @@ proc port_figures {stage} {
       set slacks [lmap {match slack} [regexp -all -inline -line {(-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] {set slack}]
       set misses [llength [lsearch -all -regexp $slacks {^-}]]
       set worst  [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
-      line [format "%-6s %-11s %-5s %-4s worst %7s ns, %3d of %3d endpoints miss" \
+      line [format "%-8s %-11s %-5s %-4s worst %7s ns, %3d of %3d endpoints miss" \
         $stage $label [expr {$check eq "max" ? "setup" : "hold"}] $corner $worst $misses [llength $slacks]]
     }
   }
@@ -77,6 +77,53 @@ foreach corner {slow fast} {
   report_checks -from [concat $gfp_inputs $ready_inputs] -path_delay max -corner $corner \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/before_inputs_$corner.txt
 }
+
+# ----------------------------------------------------------------------------
+# Internal paths of the base
+# ----------------------------------------------------------------------------
+# The repair below is kept to the changed ports, so the paths from registers
+# to registers and to clock gates are compared with the base's instead.
+# Every endpoint under the limit is kept with its slack, for each check and
+# corner, and the worst slack and misses are written for each group.
+set clock_gates   [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
+set internal_ends [list registers [all_registers] "clock gates" $clock_gates]
+set slack_limit   0.1
+proc endpoint_slacks {check corner limit args} {
+  sta::redirect_string_begin
+  report_checks {*}$args -path_delay $check -corner $corner -format end \
+    -group_path_count 100000 -slack_max $limit -digits 3
+  set text [sta::redirect_string_end]
+  set slacks [dict create]
+  foreach {match pin slack} [regexp -all -inline -line {^(\S+)[ \t].*[ \t](-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {![dict exists $slacks $pin] || $slack < [dict get $slacks $pin]} {
+      dict set slacks $pin $slack
+    }
+  }
+  return $slacks
+}
+proc internal_slacks {stage} {
+  set found [dict create]
+  foreach {group ends} $::internal_ends {
+    foreach {check corner} {max slow max fast min slow min fast} {
+      set slacks [endpoint_slacks $check $corner $::slack_limit -from [all_registers] -to $ends]
+      dict set found [list $group $check $corner] $slacks
+      set values [dict values $slacks]
+      set worst [expr {[llength $values] ? [format %.3f [tcl::mathfunc::min {*}$values]] : ">$::slack_limit"}]
+      line [format "%-8s %-11s %-5s %-4s worst %7s ns, %4d endpoints miss" $stage $group \
+        [expr {$check eq "max" ? "setup" : "hold"}] $corner $worst [llength [lsearch -all -regexp $values {^-}]]]
+    }
+  }
+  return $found
+}
+proc endpoint_objects {names} {
+  set objects {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    lappend objects {*}[expr {[llength $pin] ? $pin : [get_ports $name]}]
+  }
+  return $objects
+}
+set base_internal [internal_slacks base]
 
 # ----------------------------------------------------------------------------
 # Snapshots
@@ -254,15 +301,49 @@ foreach port [all_outputs] {
     lappend other_outputs $port
   }
 }
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
-set scope [list \
-  [list -from $other_inputs] \
-  [list -to $other_outputs] \
-  [list -from [all_registers] -to [all_registers]] \
-  [list -from [all_registers] -to $clock_gates]]
-foreach exception $scope {
+foreach exception [list [list -from $other_inputs] [list -to $other_outputs]] {
   set_false_path {*}$exception
 }
+
+# The setup margin covers the change from placement estimates to the
+# routed wires of new buffers, the hold margin that of the base repair.
+# Sign-off extracts the slow corner at maximum RC, which the estimates do
+# not: on s3's base the ch_ outputs read -0.342 ns at sign-off against
+# -0.117 ns in this stage after a repair with 0.1 ns (trial eco5), so the
+# setup margin is 0.1 ns plus that gap of 0.225 ns, rounded up.
+set setup_margin 0.35
+set hold_margin  0.1
+
+# Paths from registers to registers and to clock gates are left out by
+# their endpoints. Each one under the margin is a false path for that check,
+# unless a changed input also reaches it under the margin. Exceptions from
+# every register to every register did the same, but lifting them again
+# ran the session out of memory at 47 GB.
+set focus_inputs [concat $gfp_inputs $ready_inputs]
+proc held_endpoints {check margin} {
+  set internal {}
+  set focus [dict create]
+  foreach corner {slow fast} {
+    foreach {group ends} $::internal_ends {
+      lappend internal {*}[dict keys [endpoint_slacks $check $corner $margin -from [all_registers] -to $ends]]
+    }
+    foreach pin [dict keys [endpoint_slacks $check $corner $margin -from $::focus_inputs]] {
+      dict set focus $pin 1
+    }
+  }
+  set internal [lsort -unique $internal]
+  set held [lmap pin $internal {expr {[dict exists $focus $pin] ? [continue] : $pin}}]
+  set ::shared_endpoints($check) [expr {[llength $internal] - [llength $held]}]
+  return [endpoint_objects $held]
+}
+set held [dict create -setup [held_endpoints max $setup_margin] -hold [held_endpoints min $hold_margin]]
+dict for {option pins} $held {
+  if {[llength $pins]} {
+    set_false_path $option -to $pins
+  }
+}
+line [format "scope: %d setup and %d hold endpoints of internal paths held, %d and %d left free for the changed inputs" \
+  [llength [dict get $held -setup]] [llength [dict get $held -hold]] $shared_endpoints(max) $shared_endpoints(min)]
 
 # Clock cells, the drivers of clock nets, keep their masters and places.
 set clock_cells {}
@@ -281,16 +362,8 @@ foreach net [$block getNets] {
 line [format "scope: %d clock cells held, setup WNS %.3f ns TNS %.1f ns in scope before repair" \
   [llength $clock_cells] [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
-# The setup margin covers the change from placement estimates to the
-# routed wires of new buffers, the hold margin that of the base repair.
-# Sign-off extracts the slow corner at maximum RC, which the estimates do
-# not: on s3's base the ch_ outputs read -0.342 ns at sign-off against
-# -0.117 ns in this stage after a repair with 0.1 ns (trial eco5), so the
-# setup margin is 0.1 ns plus that gap of 0.225 ns, rounded up.
 # Buffer removal is skipped because its slew estimate crashed on the
 # routed base (signal 11 in stitchTrees).
-set setup_margin 0.35
-set hold_margin  0.1
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
@@ -328,9 +401,81 @@ line "drivers: $index buffers beside slow drivers of failing ch_ paths"
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp
 port_figures placed
 
-# The scope stays for the rest of the session, because removing the
-# register to register exception exhausts memory. It leaves every path
-# through the changed ports timed as before.
+# ----------------------------------------------------------------------------
+# Internal paths made worse
+# ----------------------------------------------------------------------------
+# With the held endpoints free again, an internal endpoint under the margin
+# counts as made worse when it is new there or lost more than the tolerance
+# against the base. Only those are repaired. Every other endpoint under the
+# margin, the base's own misses among them, is a false path for that repair,
+# and flip-flops and clock cells are held.
+dict for {option pins} $held {
+  if {[llength $pins]} {
+    unset_path_exceptions $option -to $pins
+  }
+}
+set internal_margin 0.02
+set tolerance       0.005
+proc worse_endpoints {stage slacks} {
+  set worse {}
+  dict for {key ends} $slacks {
+    set base [dict get $::base_internal $key]
+    dict for {pin slack} $ends {
+      if {$slack < $::internal_margin
+          && (![dict exists $base $pin] || $slack < [dict get $base $pin] - $::tolerance)} {
+        lappend worse [list {*}$key $pin [expr {[dict exists $base $pin] ? [dict get $base $pin] : "none"}] $slack]
+      }
+    }
+  }
+  set listing [open $::out/internal_$stage.txt w]
+  puts $listing [format "%-11s %-5s %-4s %9s %9s  %s" group check corner base ECO endpoint]
+  foreach end [lsort -real -index 5 $worse] {
+    lassign $end group check corner pin base slack
+    puts $listing [format "%-11s %-5s %-4s %9s %9s  %s" $group [expr {$check eq "max" ? "setup" : "hold"}] \
+      $corner $base $slack $pin]
+  }
+  close $listing
+  line "$stage: [llength $worse] internal endpoints made worse, listed in internal_$stage.txt"
+  return $worse
+}
+set worse [worse_endpoints placed [internal_slacks placed]]
+
+# Flip-flops are held by making every register master unusable, because
+# holding the instances stops hold repair at their pins (RSZ-3009).
+set register_cells [get_lib_cells {*/sky130_fd_sc_hd__*df* */sky130_fd_sc_hd__dlx* */sky130_fd_sc_hd__dlr*}]
+set registers [lmap cell [all_registers] {sta::sta_to_db_inst $cell}]
+set register_masters [lmap inst $registers {$inst getMaster}]
+set_dont_use $register_cells
+foreach {check option} {max -setup min -hold} {
+  set repaired [lsort -unique [lmap end $worse {expr {[lindex $end 1] eq $check ? [lindex $end 3] : [continue]}}]]
+  if {[llength $repaired] == 0} {
+    continue
+  }
+  set others {}
+  foreach corner {slow fast} {
+    lappend others {*}[dict keys [endpoint_slacks $check $corner $internal_margin]]
+  }
+  set others [endpoint_objects [lmap pin [lsort -unique $others] {expr {$pin in $repaired ? [continue] : $pin}}]]
+  if {[llength $others]} {
+    set_false_path $option -to $others
+  }
+  if {$check eq "max"} {
+    repair_timing -setup -setup_margin $internal_margin -skip_buffer_removal -skip_last_gasp
+  } else {
+    repair_timing -hold -hold_margin $internal_margin
+  }
+  if {[llength $others]} {
+    unset_path_exceptions $option -to $others
+  }
+}
+unset_dont_use $register_cells
+set_dont_use $::env(DONT_USE_CELLS)
+set resized_registers [llength [lsearch -all -exact -not \
+  [lmap inst $registers master $register_masters {expr {[$inst getMaster] eq $master}}] 1]]
+line "internal repair: $resized_registers flip-flops resized"
+worse_endpoints repaired [internal_slacks repaired]
+port_figures repaired
+
 foreach inst $clock_cells {
   $inst setDoNotTouch 0
 }
@@ -429,6 +574,7 @@ write_verilog $out/$top.v
 set spef_files [extract_corners $out/$top]
 read_parasitics
 port_figures routed
+worse_endpoints routed [internal_slacks routed]
 foreach corner {slow fast} {
   report_checks -to $channel_outputs -path_delay max -corner $corner -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $out/after_ch_$corner.txt
