@@ -80,7 +80,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; scripts/run_checks.sh \
 	  "finish"  "$(MAKE) --no-print-directory finish $(SIGNOFF_ROUTE)" \
 	  "views"   "$(MAKE) --no-print-directory views $(SIGNOFF_ROUTE)" \
-	  "clocks"  "$(MAKE) --no-print-directory clock_report" \
+	  "clocks"  "$(MAKE) --no-print-directory clock_report $(SIGNOFF_ROUTE)" \
 	  "targets" "CHECK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl" \
 	  "scan"    "$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final/vcat_rx.v" \
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \

@@ -146,8 +146,10 @@ clk is 83.33 MHz (12.0 ns) and enters over the gap between banks 4 and 5 on
 the north edge.
 ring_clk is 20 MHz (50.0 ns), asynchronous to clk, and enters over the
 gap between banks 5 and 6 on the north edge. The block's clock tree has an insertion delay under
-3.5 ns and a skew under 0.6 ns over all its sinks, and the top balances its
-own tree against that insertion.
+3.5 ns and a skew under 0.6 ns over all its sinks. The top balances its own
+tree against the insertion delay that the clock report of the whole run
+measures on the routed database, with its extracted slow-corner parasitics
+and the derates of the constraints.
 
 rst_n and ring_rst_n are asynchronous, active low, and may be asserted at
 any time. rst_n must be held low for at least three clk cycles (36 ns) and

@@ -26,7 +26,7 @@ GDS_FILES    = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 LEF_FILES    = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef))
 
-.PHONY: cts clock_report repair route_trial groute droute finish views
+.PHONY: cts clock_estimate repair route_trial groute droute finish clock_report views
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -36,9 +36,11 @@ cts: place
 	  $(FLOW_BUILD)/place/vcat_rx.odb flow/setup.tcl flow/cts.tcl flow/clock_trunk.tcl $(SDC_FILES) -- \
 	  $(RUN_OPENROAD) flow/cts.tcl
 
-# Insertion delay and skew against the specification's limits
-clock_report: cts
-	@bash -o pipefail -c 'CLOCK_DB=$(FLOW_BUILD)/cts/vcat_rx.odb $(RUN_OPENROAD) scripts/clock_report.tcl \
+# An estimate of insertion delay and skew on the tree as built, ahead of
+# routing. The figures against the limits come from clock_report below.
+clock_estimate: cts
+	@bash -o pipefail -c 'CLOCK_DB=$(FLOW_BUILD)/cts/vcat_rx.odb CLOCK_PARASITICS=estimated \
+	  $(RUN_OPENROAD) scripts/clock_report.tcl \
 	  | grep -E "^(PASS|FAIL|INFO)|clock_report" | tee $(FLOW_BUILD)/cts/clock_report.txt'
 
 # ----------------------------------------------------------------------------
@@ -103,6 +105,12 @@ finish: droute
 	    --lef $(LEF_FILES) --gds $(GDS_FILES) --out $(FLOW_BUILD)/final/vcat_rx.gds \
 	    && $(KLAYOUT_PYTHON) flow/unit_image.py $(FLOW_BUILD)/final'
 	@cat $(FLOW_BUILD)/final/checks.txt $(FLOW_BUILD)/final/timing.txt
+
+# Insertion delay and skew against the specification's limits, on the
+# routed database with its extracted slow-corner parasitics
+clock_report: finish
+	@bash -o pipefail -c 'CLOCK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/clock_report.tcl \
+	  | grep -E "^(PASS|FAIL|INFO)|clock_report" | tee $(FLOW_BUILD)/final/clock_report.txt'
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -1,7 +1,10 @@
 # ============================================================================
 # clock_report.tcl   Clock insertion delay and skew over every sink
 # ============================================================================
-# Run as: CLOCK_DB=build/flow/cts/vcat_rx.odb openroad -no_init -exit scripts/clock_report.tcl
+# Run as: CLOCK_DB=build/flow/final/vcat_rx.odb openroad -no_init -exit scripts/clock_report.tcl
+# A routed database is timed on the slow-corner SPEF that the finish stage
+# writes beside it. CLOCK_PARASITICS=estimated times a placed database, such
+# as the clock tree stage's, on placement estimates instead.
 # The limits default to the specification's 3.5 ns and 0.6 ns and the clock
 # nets' 0.75 ns edge, and can be set by CLOCK_INSERTION_LIMIT,
 # CLOCK_SKEW_LIMIT and CLOCK_SLEW_LIMIT.
@@ -22,20 +25,36 @@ if {[catch {
     error "no readable database in CLOCK_DB"
   }
   source flow/setup.tcl
+  source flow/extract.tcl
   read_db $::env(CLOCK_DB)
   design_setup
-  set ::clock_tree_built 1
-  read_sdc $::env(FUNC_SDC)
 
-  # Arrivals are taken at the slow corner without derates, so they measure
-  # the tree itself rather than the margin the sign-off adds on top. Clock
-  # wires are estimated on met3 across and met4 up and down, as routed.
-  unset_timing_derate
-  set_propagated_clock [all_clocks]
-  foreach corner {slow fast} {
-    set_wire_rc -clock -layers {met3 met4} -corner $corner
+  # Arrivals are taken at the slow corner with the constraints' derates,
+  # where the specification sets both limits. Estimated clock wires run on
+  # met3 across and met4 up and down, as routed.
+  set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "extracted"}]
+  if {$parasitics eq "extracted"} {
+    set spef [file rootname $::env(CLOCK_DB)]_[dict get $rcx_names slow].spef
+    if {![file readable $spef]} {
+      error "no readable slow-corner SPEF $spef"
+    }
+    read_spef -corner slow $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    read_spef -corner slow $spef
+    set source "extracted parasitics $spef"
+  } elseif {$parasitics eq "estimated"} {
+    foreach corner {slow fast} {
+      set_wire_rc -clock -layers {met3 met4} -corner $corner
+    }
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set source "parasitics estimated from the placement"
+  } else {
+    error "CLOCK_PARASITICS is $parasitics, expected extracted or estimated"
   }
-  estimate_parasitics -placement
+  puts "INFO database $::env(CLOCK_DB), $source, constraints $::env(FUNC_SDC) with their derates, slow corner"
 
   # --------------------------------------------------------------------------
   # Sinks: flip-flop clock pins and SRAM clock pins
