@@ -82,9 +82,10 @@ foreach corner {slow fast} {
 # Internal paths of the base
 # ----------------------------------------------------------------------------
 # The repair below is kept to the changed ports, so the paths from registers
-# to registers and to clock gates are compared with the base's instead.
-# Every endpoint under the limit is kept with its slack, for each check and
-# corner, and the worst slack and misses are written for each group.
+# to registers and to clock gates are compared with the base's instead. The
+# timer counts the SRAMs among the registers. Every endpoint under the limit
+# is kept with its slack, for each check and corner, and the worst slack and
+# misses are written for each group.
 set clock_gates   [get_cells -hierarchical -filter "ref_name =~ *sdlclkp*"]
 set internal_ends [list registers [all_registers] "clock gates" $clock_gates]
 set slack_limit   0.1
