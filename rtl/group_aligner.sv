@@ -1141,7 +1141,9 @@ module group_aligner
   // Bytes not yet written
   // A member whose word at the read position is not complete has fallen
   // behind R without sending. It is refused, and the word that needs its
-  // byte is dropped.
+  // byte is dropped. The member's count is selected here and compared in
+  // the read stage, because the select and the compare do not fit one
+  // cycle together.
   function automatic logic [2:0] bank_number(input logic [BANKS-1:0] banks);
     bank_number = '0;
     for (int b = 0; b < BANKS; b++) begin
@@ -1153,8 +1155,6 @@ module group_aligner
 
   logic [6:0] match_words;
   logic [8:0] match_position;
-  logic [6:0] match_lead;
-  logic       match_unwritten;
 
   always_comb begin
     match_words = '0;
@@ -1165,20 +1165,7 @@ module group_aligner
     end
   end
 
-  assign match_position  = {match_frame[3:0], 5'b0} + {match_frame[7:0], 1'b0} + {3'b0, match_index};
-  assign match_lead      = match_words - match_position[8:2];
-  assign match_unwritten = (match_lead == 7'd0) || (match_lead > 7'd64);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      refuse_valid  <= 1'b0;
-      refuse_member <= '0;
-    end
-    else begin
-      refuse_valid  <= match_valid && match_unwritten;
-      refuse_member <= {match_member, bank_number(match_bank)};
-    end
-  end
+  assign match_position = {match_frame[3:0], 5'b0} + {match_frame[7:0], 1'b0} + {3'b0, match_index};
 
   // ==========================================================================
   // Read stage: bank ports and write buffers
@@ -1199,7 +1186,11 @@ module group_aligner
   logic [3:0][BANKS-1:0]       hold_bank;
   logic [3:0][BANK_ADDR_W-1:0] hold_row;
   logic [3:0][1:0]             hold_lane;
-  logic [3:0]                  hold_unwritten;
+  logic [3:0][6:0]             hold_words;
+  logic [3:0][6:0]             hold_target;
+  logic [6:0]                  read_words;
+  logic [6:0]                  read_target;
+  logic [6:0]                  read_lead;
   logic                        read_unwritten;
   logic                        issue_start;
   logic                        issue_busy;
@@ -1212,7 +1203,8 @@ module group_aligner
       hold_bank[match_slot] <= match_bank;
       hold_row[match_slot]  <= {match_member[5:3], match_address[7:2]};
       hold_lane[match_slot] <= match_address[1:0];
-      hold_unwritten[match_slot] <= match_unwritten;
+      hold_words[match_slot]  <= match_words;
+      hold_target[match_slot] <= match_position[8:2];
     end
   end
 
@@ -1226,7 +1218,8 @@ module group_aligner
       read_lane  <= '0;
       read_slot  <= '0;
       read_group <= '0;
-      read_unwritten <= 1'b0;
+      read_words  <= '0;
+      read_target <= '0;
     end
     else begin
       issue_busy <= (issue_start || issue_busy) && (issue_slot != 2'd3);
@@ -1236,7 +1229,8 @@ module group_aligner
       read_row   <= hold_row[issue_slot];
       read_lane  <= hold_lane[issue_slot];
       read_slot  <= issue_slot;
-      read_unwritten <= hold_unwritten[issue_slot];
+      read_words  <= hold_words[issue_slot];
+      read_target <= hold_target[issue_slot];
       if (issue_start) begin
         read_group <= lookup_group;
       end
@@ -1244,6 +1238,20 @@ module group_aligner
   end
 
   assign burst_first_read = read_valid && (read_slot == 2'd0);
+
+  assign read_lead      = read_words - read_target;
+  assign read_unwritten = read_valid && ((read_lead == 7'd0) || (read_lead > 7'd64));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refuse_valid  <= 1'b0;
+      refuse_member <= '0;
+    end
+    else begin
+      refuse_valid  <= read_unwritten;
+      refuse_member <= {read_row[BANK_ADDR_W-1:6], bank_number(read_bank)};
+    end
+  end
 
   // Read limit at the first read
   // R moves on while a burst waits for the write buffers and steps through
@@ -1340,7 +1348,7 @@ module group_aligner
     end
     else begin
       data_valid <= read_valid;
-      data_unwritten <= read_valid && read_unwritten;
+      data_unwritten <= read_unwritten;
       data_late      <= read_valid && (read_slot == 2'd0) && read_late;
       for (int b = 0; b < BANKS; b++) begin
         for (int l = 0; l < 4; l++) begin
