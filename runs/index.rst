@@ -8,7 +8,7 @@ Flow runs
 ===========
 
 Every run of the flow that decided something is listed in the following
-table, failed ones too. Times are of 2026-12-19 to 2026-12-23 (UTC), on 8
+table, failed ones too. Times are of 2026-12-19 to 2026-12-24 (UTC), on 8
 threads unless a record gives another count. Slack is at ss_100C_1v60 in
 func, with ideal clocks and placement parasitics, except that rows after a
 clock tree give propagated clocks and the groute rows global-route
@@ -200,6 +200,9 @@ s14   08:28  make signoff, clean clone, 866a9d3   sign-off      -2.628    -1165.
 s14e  09:14  s14's base, ECO, 866a9d3             sign-off      -2.629    -1166.0   -0.074  --        23,666   OPEN, 24 passed, 6 open
 s15   09:10  make signoff, clean clone, 643c235   sign-off      -2.628    -1165.0   -0.069  12,605    21,373   OPEN, 23 passed, as s14
 s15e  10:04  s15's base, ECO, 643c235             sign-off      -2.629    -1165.0   -0.074  --        23,796   OPEN, 24 passed, 6 open
+pr    22:53  3292323 to finish, 8 threads         finish        -2.627    -1167.8   -0.043  12,605    --       as s15 at every stage
+s18a  00:22  make signoff, clean clone, 33eaaea   global route  -1.090    -218.5    +0.092  30,323    --       stopped, 56,176 cells
+rs    00:42  7c98d39, read-stage compare          global route  +0.046    0.0       +0.089  34,043    --       63.5 %, 56,101 cells
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
