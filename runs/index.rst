@@ -201,8 +201,13 @@ s14e  09:14  s14's base, ECO, 866a9d3             sign-off      -2.629    -1166.
 s15   09:10  make signoff, clean clone, 643c235   sign-off      -2.628    -1165.0   -0.069  12,605    21,373   OPEN, 23 passed, as s14
 s15e  10:04  s15's base, ECO, 643c235             sign-off      -2.629    -1165.0   -0.074  --        23,796   OPEN, 24 passed, 6 open
 pr    22:53  3292323 to finish, 8 threads         finish        -2.627    -1167.8   -0.043  12,605    --       as s15 at every stage
+fix   23:00  d80d209, word counts with enables    synthesis     --        --        --      --        --       56,893 cells
 s18a  00:22  make signoff, clean clone, 33eaaea   global route  -1.090    -218.5    +0.092  30,323    --       stopped, 56,176 cells
 rs    00:42  7c98d39, read-stage compare          global route  +0.046    0.0       +0.089  34,043    --       63.5 %, 56,101 cells
+s18   00:55  make signoff, clean clone, 7c98d39   sign-off      -2.180    -821.3    -0.216  34,323    36,601   FAIL on clocks, 6 open
+s18e  02:01  s18's base, ECO, 7c98d39             sign-off      -2.150    -788.3    -0.217  --        38,957   FAIL on clocks, 6 open
+s18r  02:47  s18 sign-off, pending of c30e0a8     sign-off      -2.180    -821.3    -0.216  34,323    36,601   OPEN, 22 passed, 7 open
+s18s  02:47  s18e sign-off, pending of c30e0a8   sign-off      -2.150    -788.3    -0.217  --        38,957   OPEN, 23 passed, 7 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -270,6 +275,9 @@ The records behind the table:
 - signoff_s13.rst: whole run s13 and its ECO (s13e), release 1.7.
 - signoff_s15.rst: whole runs s14 and s15 and their ECOs (s14e, s15e),
   release 1.8, and the ECO stage's figures against sign-off's.
+- signoff_s18.rst: pr, fix, s18a, rs and whole run s18 with its ECO
+  (s18e) and the repeated sign-off runs (s18r, s18s), release 1.9, with
+  the clock tree on the routed database.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the

@@ -10,9 +10,9 @@ a word switch places the groups and three VC-3 GFP streams onto eight 32-bit
 valid/ready channels. Configuration is reached over a daisy-chained register
 ring on its own 20 MHz clock.
 
-![Routed layout of run s15, standard cells by unit](runs/layout_units_s15.png)
+![Routed layout of run s18, standard cells by unit](runs/layout_units_s18.png)
 
-The picture shows the routed base of release 1.8, made in run s15, with
+The picture shows the routed base of release 1.9, made in run s18, with
 its standard cells coloured by unit: LCAS sink red, aligner and write
 buffers blue, register ring and bank green, word switch and channel FIFOs
 orange, overhead extractor purple, SRAMs grey. The north-west corner
@@ -25,247 +25,127 @@ findings doc/design_review.rst.
 
 ## Status
 
-vcat_rx is **not signed off**, in either revision. Release 1.8 is commit
-643c235. `make signoff` ran both configurations end to end on it, in a
+vcat_rx is **not signed off**, in either revision. Release 1.9 is commit
+7c98d39. `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
-limits compared (whole run s15, 09:10 to 10:36 UTC on 2026-12-23,
-runs/signoff_s15.rst), and read SIGNOFF OPEN for the base (23 passed) and
-for the ECO revision (24 passed), with routing, antenna, DRC,
-LVS, slack and electrical open. Every figure of this section, of the
-picture, of the tables below and of signoff/pending comes from s15 unless
-it names another run. Whole run s14 on commit 866a9d3, with the same RTL
-and the earlier extraction, gave the same base figures at every stage up
-to the detailed route and in the base's sign-off run. Releases 1.7
-(67e7a22, runs/signoff_s13.rst), 1.6 (7b148b2), 1.5 (1658f6b), 1.4
-(ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1 (cc06a4a) and 1.0 (ce4a0ba)
-are recorded in runs/. The commits after 643c235 add the run's record,
-its pictures and figures, and renew the pending rows; they change no
-flow script or RTL.
+limits compared (whole run s18, 00:55 to 02:46 UTC on 2026-12-24,
+runs/signoff_s18.rst). Both sign-off runs of the make read SIGNOFF FAIL on
+the clocks check, which had no pending row. The rows were renewed from
+those reports (commit c30e0a8, no RTL, flow or constraint change) and the
+two `signoff run` commands repeated on the same build read SIGNOFF
+OPEN for the base (22 passed) and for the ECO revision (23 passed), with
+routing, antenna, DRC, LVS, slack, clocks and electrical open, and the
+same figures. Every figure of this section, of the picture, of the tables
+below and of signoff/pending comes from s18 unless it names another run.
+Releases 1.8 (643c235, runs/signoff_s15.rst), 1.7 (67e7a22), 1.6
+(7b148b2), 1.5 (1658f6b), 1.4 (ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1
+(cc06a4a) and 1.0 (ce4a0ba) are recorded in runs/. The commits after
+7c98d39 add the run's record, pictures and figures and renew the pending
+rows.
 
-Release 1.8 sends two flags of each member's next rank (rank 0, rank 1)
-from the LCAS sink to the aligner in place of the six-bit rank: a cursor
-reads the next table only when it has just entered a multiframe, and
-every cursor write that marks a table change pending also sets rank 0,
-which an assertion in the aligner holds in every simulation and which
-fails 5 of the bench's 16 items on a deliberately wrong cursor
-(specification sections 3.3 and 3.4, design review section 10). The
-read order and the hitless table change keep every cycle. The netlist
-lost 1,462 cells, the bounded route's overflow fell from 14,955 to 12,917
-in trials t0 and ta (runs/overflow_drivers.rst section 5), and the whole
-run's from 14,926 (s13) to 12,605. Three further exact
-changes on top of it (the current table behind clock gates, each
-member's copy of its group's bits, one shared CRC incrementer) each
-raised the overflow (15,009 to 19,002) and were not taken. The release
-also extracts each corner with the kit's rules that sign-off reads, in
-the finish stage, the ECO and the hand-off views, which until now all
-took one nominal file: the finish stage's slow setup now reads -2.627 ns
-against sign-off's -2.628 ns (s13: -2.316 against -2.734), and the
-timing models of each corner come from that corner's SPEF. The ECO
-revision gets its own hand-off views (`make eco_views`).
+Release 1.9 mends five receive faults found after layout, each with a
+bench test that failed before the mend (design review section 11,
+interface sections 2.2, 5.2, 5.3 and 8.2): a byte with mbr_mframe and
+without mbr_frame no longer restarts a member's framing (stray_mframe),
+the read limit is checked again at a burst's first bank read with the R of
+that cycle (read_limit), a group left without an accepted member drops
+its reference and takes its members again after a common loss of lock
+(group_outage), a carrying member whose word at the read position is not
+yet written is refused and the word dropped (silent_member), and the
+read-to-channel assertion follows a burst only while its group keeps its
+channel (map_move). The interface document also closes eleven points that
+a verifier had to guess at. The flow now measures the clock tree on the
+routed database with its extracted parasitics and the constraints'
+derates, the ECO revision's SDC reads whole from its own folder, and the
+ECO stage compares its internal endpoints with the base's and repairs
+those its placement made worse.
 
-The base reads SIGNOFF OPEN: 23 checks passed, the clocks check among
-them (clock pin slew at tt 143.5 ps, none of 14,618 pins over), and
-routing, antenna, DRC, LVS, slack and electrical stay open, each with its
-row in signoff/pending. Against s13 the router's violations after one
-pass fell from 148,061 to 132,651, the shorts from 51,546 to 46,161 and
-the failing setup endpoints from 2,845 to 1,472, while the checker's
-markers stayed at 37,000, the DRC markers at 21,400 and the wires into
-the SRAMs' met1 rose from 15,295 to 17,758, so the layout is no nearer to
-clean. On that layout setup reads -2.628 ns (from u_extractor.s2_member[0]
-to u_gather.line_data[8]), the ch\_ outputs miss the base budget by
-0.822 ns at 15 of 358, 435 pins miss their capacitance limit at ss, and
-hold at ff reads -0.069 ns at 64 endpoints, from the LCAS sink's word
-registers, behind their word clock gates, to its snapshot, behind a
-publish gate.
-
-The ECO revision reads SIGNOFF OPEN with 24 checks passed, the frozen
-check among them, and the same six open classes: 755 changed cells
-(1.172 %), clock cells and macros equal, and the ch\_ outputs 0.619 ns
-short of the 6.6 ns budget at 77 endpoints (s13: 0.795 ns at 73), on the
-base's detoured wires. The ECO stage's own figure after its route now
-reads -0.613 ns, within 6 ps of sign-off, where s13's read -0.548 ns on
-the nominal extraction (runs/signoff_s15.rst section 4). Its hand-off
-views build beside the base's.
-
-Five diagnostic trials took one structure out of the RTL each
-(runs/overflow_drivers.rst section 3). Without the rank tables and the
-member search over them the bounded route left 7,210 overflow where the
-committed RTL left 18,626 on the same flow, with 11 % less placed area:
-these structures hold half to three fifths of the overflow, and no
-outline, layer or placement change reached as far.
-
-Three diagnostic trials asked whether the block lacks area or a layer
-as a whole (runs/route_capacity.rst). With the outline at 40 % and 35 %
-starting utilization the bounded route still leaves 12,267 and 11,983
-overflow, nearly all in one patch where the register bank meets the LCAS
-sink in channel B below bank 5, and met5 for signals on the committed
-outline leaves 18,876. Neither more area nor a fifth layer closes the
-route, and the requirements fix both. Two more strips, at the control
-edges of banks 7 and 0 and at the context SRAM's sides (hs, hx), raised
-the overflow and the insertion delay and were not taken, and clock
-leaves of 12 sinks left 1 ps of insertion margin (lf12).
-
-The trials before s9 are in runs/placement_flow.rst. Without the
-pre-placement fanout trees the demand of the bounded route fell by 2.8
-to 3.2 points but the overflow rose by 16 to 21 %, and cell padding
-raised it by 31 to 46 %, so the placement flow is unchanged.
+The mends cost 2,012 cells (56,101 against 54,089), and the global
+route's overflow rose from 12,605 (s15) to 34,323, mostly over the
+context SRAM, in the opening and in channel B, with the match stage's
+member select among the new drivers. On that layout the router's
+violations after one pass rose from 132,651 to 218,303, the shorts from
+46,161 to 65,578 and the DRC markers from 21,373 to 36,601, so the layout
+is further from clean than release 1.8's. Setup reads -2.180 ns at 1,842
+endpoints (from u_aligner.lookup_group_held[0] to u_aligner.issue_busy),
+the ch\_ outputs miss the base budget by 0.623 ns at 14 of 358, and hold
+misses by 0.216 ns at 533 endpoints at ff and 0.240 ns at 275 at tt, from
+the channel FIFOs' storage to the scan data pins of their pointers, on a
+routed clock skew of 1.375 ns. The clock report on the routed database
+reads 4.388 ns of insertion and 1.393 ns of skew, both over the limits,
+where the same tree on placement estimates reads 3.362 and 0.523 ns. The
+clocks check fails on the port-register skew (0.770 ns against 0.5 ns)
+and the clock pin slew at tt (160.65 ps against 150 ps).
 
 Every open class rests on one cause. The global route of the block does
-not converge on met1 to met4: s15's leaves 12,605 overflow after three
-rounds, more rip-up rounds did not make earlier routes converge (on s6's
-database 24,154 after 15 and 41,342 after 40, runs g15p and g40p), the
-route is carried on, and one detailed-route pass leaves 132,651
-violations whose shorts the checks then see. In s15 the overflow lies in
-the opening, in channel B below bank 5 where the register bank meets the
-LCAS sink, over the context SRAM and over banks 0, 5 and 7
-(runs/congestion_s15.png). Shared out over the nets of the overflowing
-channel tiles (flow/overflow_units.tcl), u_ring to u_lcas takes 15.8 %,
-nets within u_ring 11.6 % and u_lcas to u_aligner 10.7 %; by driving
-register the register bank's member configuration comes first (12.1 %),
-then the LCAS sink's current group (5.3 %) and the bank's member decode
-(4.8 %) (runs/signoff_s15.rst section 2, runs/member_config.rst,
-runs/route_capacity.rst).
-
-Releases 1.2 and 1.3 carry the clock gates in place of the load multiplexers of
-the LCAS sink's snapshot and next table, its received CTRL and SQ and the
-write buffers' entries (specification sections 8 and 10, design review
-section 6, runs/clock_gates.rst), and the scan_en hold in repair
-(runs/scan_enable_hold.rst). Against s5 they took the netlist from 64,383
-to 55,551 cells, the starting utilization from 48.82 to 45.78 %, the
-overflow from 37,286 to 31,073, the DRC markers from 53,118 to 37,383 and
-the power of the sustained run from 143.7 to 114.8 mW, and the clock slew
-now passes. Setup after repair reads -0.193 ns on one of the aligner's
-member searches (+0.005 ns in s5), and hold after repair +0.087 ns, below
-the 0.1 ns margin, while the sign-off run finds hold misses of up to
-0.080 ns on the routed layout.
-
-After release 1.2, moving the member configuration from the register bank
-into the LCAS sink (trials r and r2) lowered the demand by 1.4 and 2.9
-points but left the overflow within the spread of close netlists, and
-both clock trees missed the 3.5 ns insertion limit (3.589 and 3.726 ns),
-so it was not taken. Its review led to a read-back of every configuration
-register after the read-only and unmapped writes, and a mutant of its
-draw to the test disabled_code. A hold margin of 0.2 ns everywhere added
-4,707 hold buffers and 7 % overflow (trial hm2,
-runs/scan_enable_hold.rst), so the margin stays at 0.1 ns.
-
-Letting the detailed router go on past its first pass on s6's route
-(run dp) left 102,011 violations after four passes and 2 hours 11
-minutes, 81,553 of them shorts, and fifteen global-route rounds ahead of
-it (g15d, 24,232 overflow) changed the first pass by 2 % (192,810). The
-route therefore has to converge in the global router. Nearly two thirds
-of the overflow in s6's congestion report lies over the SRAMs, on a few
-hundred nets that cut through them: the extractor's write path across the context SRAM, the
-aligner's path to bank 3 and the register bank's own nets between the
-north-west corner and channel B (runs/route_passes.rst). Making that
-corner wire-only (nw1) raised the overflow by 16 %. Holding the write
-buffers of the five banks east of the context SRAM beside their banks
-(wb2) shortened the SRAMs' pin nets from 231 to 140 mm but took their
-room in the opening and channel B, and the overflow rose by 12 % (34,710,
-runs/write_buffers.rst); the global placer's own regions diverged in this
-build (GPL-0307). Scan chains ordered by clock gate (sc) left a quarter
-of the scan hops between gates and a third fewer hold buffers, and met
-hold on the global route's parasitics (+0.011 ns against -0.126 ns), and
-on their own routed layout left 3 hold misses at sign-off where s7 has 50
-(-0.065 ns at ff), for 3.3 % more overflow. That layout failed the clock
-slew at tt (155.43 ps at 20 pins, on a leaf that spans 251 um), which s7
-passes with 1.5 ps to spare, so the order is not taken
-(runs/scan_enable_hold.rst). Antenna repair on the carried-on route put
-3,881 diodes and did not finish within 50 minutes (an1,
-runs/antenna_repair.rst). The next-rank flags of release 1.8 took
-the first exact step on the rank tables and the member search, which
-the diagnostic trials s1 and s2 show to hold half to three fifths of the
-overflow. The next steps are the current table's search and the rank
-sweep (each further change must keep the aligner's read order and the
-hitless table change, with specification, review and bench first; the
-three tried in this round moved the overflow into the logic they
-changed), the patch where the register bank meets the LCAS sink, the
-extractor's write path across the context SRAM, and the hold misses
-between the LCAS sink's gated branches on the routed layout, each judged
-at the bounded global route, then a whole run.
+not converge on met1 to met4: the route is carried on after three rounds,
+more rip-up rounds did not make earlier routes converge (runs g15p and
+g40p), and one detailed-route pass leaves violations whose shorts the
+checks then see. Five diagnostic trials took one structure out of the
+RTL each (runs/overflow_drivers.rst section 3). Without the rank tables
+and the member search over them the bounded route left 7,210 overflow on
+s13's flow, and neither an outline at 35 or 40 % utilization nor met5 for
+signals closed it (runs/route_capacity.rst). The register bank's member
+configuration and the LCAS sink's tables lead the drivers of the overflow
+in s18 as in s15 (trial rs). The next steps are the rank sweep and the current table's
+search, a cheaper form of the members' completed-word counts, a hold
+repair after the route, and the patch where the register bank meets the
+LCAS sink, each judged at the bounded global route with specification,
+review and bench first. Earlier trials and their outcomes are listed in
+runs/index.rst and the records it names.
 
 Closed:
 
-- The outline restated on the scan-mapped netlist of the frozen RTL: core
-  2,478.02 x 1,672.80 um, die 2,501.94 x 1,688.44 um (4.2244 mm2, goal
-  4.24 mm2), 47.99 % starting utilization (specification section 6.1). The
-  floorplan check binds 47.5 to 48.5 % on the frozen netlist and fails the
-  old outline at 54.08 %. The netlist of releases 1.2 and 1.3 starts at
-  45.78 %.
-- The status reads through indexed, registered ports beside each table,
-  with their review (design review section 4, G1 to G11), and the banks'
-  unused port-1 clock held low. Together with the outline they took the
-  bounded route's overflow from 107,224 to 57,916 (run o1).
-- The upright middle row and its met5 strips (design review section 5,
-  U1 to U6). The end channels beside bank 3 carry wires only, which closed
-  finding U2 (runs/end_channels.rst).
-- The four functional misses, each with a directed test and a fix at its
-  cause: latency on every burst (skip_latency), a K4 word at the 16 ms
-  boundary (k4_boundary), the spread at the window's edge (spread_edge), and
-  ring_node's unreachable branch, removed with its reason. A further test
-  (rank_zero) catches the two mutants that the fixes left alive, and
-  group_range shows that members configured beyond the last group take
-  part in no group (review G1). group_move found that a group kept the
-  earliest position of a member that had moved to another group, which
-  the aligner now clears (review G2). rs_ack_groups checks the RS-Ack of
-  all twelve groups, and disabled_code that a disabled member's CTRL is
-  no part of the RS-Ack decision.
+- The five receive faults of design review section 11, each with its
+  test, and the eleven points of the interface document.
 - Bench 16 of 16 items (12 runs), coverage 100 % of lines and branches,
-  mutants 29 of 30 and 20 of 20, gate-level simulation 24 of 24 on the
-  synthesized and final netlists, model tests 67 of 67. The surviving
-  mutant inverts arriving in a channel FIFO's clock-gate enable. Every
-  arriving word is already counted in head_valid, so the mutant only opens
-  the gate in more cycles, and no test can see it. On HEAD, with
-  disabled_code and the read-back, the bench, coverage and mutants give
-  the same counts (trial t, runs/member_config.rst).
-- The planned size corrected to about 63,000 cells (specification 5.7),
-  55,551 with the clock gates and 54,089 with the next-rank flags; the row synth_cells left
-  signoff/pending.
-- Clock insertion 2.931 ns and skew 0.411 ns on the project's clock
-  report, every pin of the 1,756 clock nets under 0.75 ns at ss (worst
-  0.627 ns at ring_clk_pin/A), the port-register skew 0.296 ns against
-  0.5 ns in the functional mode, and the clock pin slew at tt 143.5 ps
-  against 150 ps with none of 14,618 pins over (s15). It had failed in s9
-  at 153.7 ps.
-- Review findings N4 (scan chains now start at the flip-flop nearest
-  their scan_in pin), P1 (delay pads stepped down on the legal
-  placement) and P2 (design review sections 7 and 8), and S1 to S3 of
-  the slew limits and the clock pin (section 9), and N1 of the
-  next-rank flags (section 10).
+  mutants 29 of 30 and 20 of 20, gate-level simulation on the synthesized
+  and final netlists (s18). The surviving mutant inverts arriving in a
+  channel FIFO's clock-gate enable. Every arriving word is already counted
+  in head_valid, so the mutant only opens the gate in more cycles, and no
+  test can see it.
+- The outline of the frozen RTL: core 2,478.02 x 1,672.80 um, die
+  2,501.94 x 1,688.44 um (4.2244 mm2), 47.99 % starting utilization on the
+  frozen netlist (specification section 6.1); the netlist of release 1.9
+  starts at 46.45 %.
 - The hand-off views of both revisions, each timing model and SPEF from
-  its own corner's extraction (s15; before, one nominal file for every
-  corner, and no timing models or abstract for the ECO revision).
-- In s15: lock, design, size, bench, coverage, grid, structure,
+  its own corner's extraction, and the ECO revision's SDC read whole from
+  its views folder.
+- In s18: lock, design, size, bench, coverage, grid, structure,
   placement, macros, parasitics, corners, equivalence, exceptions,
-  constrained, clocks, sdc, gate-level simulation, mutants, power,
-  crossings, IR, RTL and the goals pass; scan shift
-  through all nine chains of the final netlist, the four-state reset
-  check, the floorplan and scan targets and the clock report pass.
-- The ECO revision's own targets in s15: 755 changed cells (1.172 % of
+  constrained, sdc, gate-level simulation, mutants, power, crossings, IR,
+  RTL and the goals pass; scan shift through all nine chains of the final
+  netlist, the four-state reset check and the floorplan and scan targets
+  pass.
+- The ECO revision's own targets in s18: 534 changed cells (0.791 % of
   the base, limit 4 %), no flip-flop added, the clock cells and macros
   equal to the base's, equivalence and the frozen check passing, the
-  gfp\_ inputs (+2.150 ns after the ECO's route) and ch_ready (+0.000 ns)
+  gfp\_ inputs (+2.030 ns after the ECO's route) and ch_ready (+0.019 ns)
   within their budgets.
 
-Open, each with its row in signoff/pending (figures of s15):
+Open, each with its rows in signoff/pending (figures of s18):
 
-- Routing: 12,605 overflow after three rounds, 132,651 violations after
-  one detailed-route pass, 37,003 checker markers and 46,161 shorts.
-- Antennas (1,045 nets; the repair on the carried-on route did not finish,
-  runs/antenna_repair.rst), DRC (21,373 markers), LVS (1,086 shorts, and
-  17,758 wires into the SRAMs' met1 where the route crosses them).
-- Setup -2.628 ns at 1,472 endpoints (+0.006 ns after repair, before the
-  route), the ch\_ outputs 0.822 ns short of the base budget at 15 of 358,
-  hold -0.069 ns at ff_n40C_1v95 at 64 and -0.035 ns at tt_025C_1v80 at 6
-  endpoints in both modes (the LCAS sink's word registers to its
-  snapshot), and 1,488 slew misses (against 1.5 ns) and 435 capacitance
-  misses at ss_100C_1v60, 14 capacitance misses at ff_n40C_1v95 on SRAM
-  dout0 pins.
-- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.619 ns
-  at 77 of 358 at sign-off (+0.021 ns after the ECO's placement, -0.613
-  ns at 74 of 264 after its route), and the base's open classes remain.
-- Review findings F2 (pins reached through the core-die margin), F4 and
-  N1 (the south-west corner's crowding).
+- Routing: 34,323 overflow after three rounds, 218,303 violations after
+  one detailed-route pass, 37,948 checker markers and 65,578 shorts.
+- Antennas (1,141 nets), DRC (36,601 markers), LVS (1,028 shorts, and
+  49,165 wires into the SRAMs' met1 where the route crosses them).
+- Setup -2.180 ns at 1,842 endpoints (+0.046 ns after repair, before the
+  route), the ch\_ outputs 0.623 ns short of the base budget at 14 of 358,
+  hold -0.216 ns at ff_n40C_1v95 at 533 endpoints, -0.240 ns at
+  tt_025C_1v80 at 275 and -0.048 ns at ss_100C_1v60 at 7, in both modes,
+  and 1,609 slew and 427 capacitance misses at ss_100C_1v60.
+- Clocks: port-register skew 0.770 ns against 0.5 ns, clock pin slew at
+  tt 160.65 ps against 150 ps, and on the project's clock report the
+  routed insertion (4.388 ns) and skew (1.393 ns) and 16 clock-net pins
+  over 0.75 ns.
+- The ECO revision: the ch\_ outputs miss their 6.6 ns budget by 0.679 ns
+  at 36 of 358 at sign-off (+0.057 ns after the ECO's placement, -0.675
+  ns at 36 of 264 after its route), its route left 206 internal endpoints
+  worse than the base's with no repair after it, and the base's open
+  classes remain.
+- Design review findings L6 and L7 (a silent member that does not carry,
+  the vacancy seen up to one sweep late), F2 (pins reached through the
+  core-die margin), F4 and N1 (the south-west corner's crowding).
 
 ## Targets and results
 
@@ -274,30 +154,30 @@ the measured figure and the run that gave it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.006 ns after the tree and repair, -2.628 ns at 1,472 endpoints at sign-off on the layout with shorts | s15 |
-| Hold, ff -40 C 1.95 V | no violation | +0.092 ns after repair; -0.069 ns at 64 endpoints at sign-off (func and shift), -0.035 ns at 6 at tt | s15 |
-| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s15 |
-| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s15 |
-| Clock insertion delay | under 3.5 ns | 2.931 ns (clk), 1.334 ns (ring_clk) | s15 |
-| Clock skew | under 0.6 ns | 0.411 ns (clk), 0.049 ns (ring_clk); port-register skew 0.296 ns against 0.5 ns (func) | s15 |
-| Clock pin slew at tt | 150 ps | 143.5 ps, none of 14,618 pins over (153.7 ps in s9) | s15 |
-| Clock net slew at ss | 0.75 ns (specification 4.4) | 0.627 ns at worst, none of 18,041 pins over, on the clock report | s15 |
-| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.822 ns at 15 of 358 | s15 |
+| Core clock, ss 1.60 V 100 C with 5 % OCV | 12.0 ns (83.33 MHz) | +0.046 ns after the tree and repair, -2.180 ns at 1,842 endpoints at sign-off on the layout with shorts | s18 |
+| Hold, ff -40 C 1.95 V | no violation | +0.089 ns after repair; -0.216 ns at 533 endpoints at sign-off (func and shift), -0.240 ns at 275 at tt | s18 |
+| Ring clock | 50.0 ns, asynchronous | constrained, crossings check passes | s18 |
+| Modes | func and shift | both timed at three corners; sdc, constrained and exceptions pass | s18 |
+| Clock insertion delay | under 3.5 ns | 4.388 ns (clk) and 2.157 ns (ring_clk) on the routed database build/flow/final/vcat_rx.odb with its maximum-RC SPEF and the derates (`make clock_report`); 3.362 ns (clk) on the clock tree stage's database with placement estimates (`make clock_estimate`) | s18 |
+| Clock skew | under 0.6 ns | 1.393 ns (clk), 0.090 ns (ring_clk) on the routed database; 0.523 ns (clk) on placement estimates; port-register skew 0.770 ns against 0.5 ns (func, ss) at sign-off | s18 |
+| Clock pin slew at tt | 150 ps | 160.65 ps, 36 of 15,183 pins over (143.5 ps in s15) | s18 |
+| Clock net slew at ss | 0.75 ns (specification 4.4) | 1.652 ns at worst, 16 pins over, on the routed clock report; 0.627 ns on placement estimates | s18 |
+| Port budgets | mbr 5.4, gfp 4.8, ch 5.4, lcas 4.8, ring 20 ns | in the SDC, held by the sdc and constrained checks; ch\_ outputs -0.623 ns at 14 of 358 | s18 |
 | Outline | 3:2, 48 % of the scan-mapped frozen netlist | core 2,478.02 x 1,672.80 um (1.481:1), 47.99 % | o0 |
-| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s15 |
-| Placed utilization | about 68 % final | 49.8 % of the core less macros after placement (50.8 % in s13) | s15 |
-| Routing | met1 to met4, no overflow, no violation | 12,605 overflow; 132,651 violations after one pass | s15 |
-| Signal layers | met1 to met4 | no signal wire above met4 | s15 |
-| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | chains of 1,816 (six), 1,815 (two) and 92; shift simulation of the final netlist passes | s15 |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s15 |
-| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 54,089 synthesized | s15 |
-| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s15 |
-| Bench | every run passes | 16 of 16 items | s15, CI |
-| Coverage | 90 % of lines and branches | 100 % and 100 % | s15, CI |
-| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s15, CI |
-| Power | estimate of about 68 mW | 113.5 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 19.5 mW clock tree cells, 29.2 mW other logic (an estimate) | s15 |
-| Static IR drop | 3 % per rail | 0.42 % (7.50 mV, an estimate), worst at bank 7 | s15 |
-| DRC and LVS | clean | 21,373 DRC markers; 1,086 shorts and 17,758 wires into SRAM met1 | s15 |
+| Die | under 4.24 mm2 | 2,501.94 x 1,688.44 um, 4.2244 mm2 | s18 |
+| Placed utilization | about 68 % final | 51.4 % of the core less macros after placement | s18 |
+| Routing | met1 to met4, no overflow, no violation | 34,323 overflow; 218,303 violations after one pass | s18 |
+| Signal layers | met1 to met4 | no signal wire above met4 | s18 |
+| Scan | every flip-flop, 8 clk chains and 1 ring_clk chain | nine chains, every flip-flop on one; shift simulation of the final netlist passes | s18 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) | s18 |
+| Cells | about 63,000 (planned 36,000), ceiling 72,000 | 56,101 synthesized | s18 |
+| Throughput | at least 400 payload bytes a kilocycle | 1,269 | s18 |
+| Bench | every run passes | 16 of 16 items | s18, CI |
+| Coverage | 90 % of lines and branches | 100 % and 100 % | s18, CI |
+| Mutants | 85 % of 30, 70 % of 20 in control | 29 of 30 (the survivor cannot be seen at the ports), 20 of 20 | s18, CI |
+| Power | estimate of about 68 mW | 115.9 mW in the sustained run at tt_025C_1v80: 64.8 mW SRAMs (from their Liberty and the stated per-macro figure), 21.0 mW clock tree cells, the rest other logic (an estimate) | s18 |
+| Static IR drop | 3 % per rail | 0.42 % (7.5 mV, an estimate) | s18 |
+| DRC and LVS | clean | 36,601 DRC markers; 1,028 shorts and 49,165 wires into SRAM met1 | s18 |
 
 ## ECO revision
 
@@ -305,24 +185,25 @@ The timing ECO moves the gfp\_ pins to the west end of the south edge and
 repairs the block at the ECO budgets (gfp\_ 6.0 ns, ch\_ 6.6 ns) on the
 routed base, with the RTL unchanged. Besides resizing and buffering on
 failing paths, it puts a buffer beside each driver of a failing ch\_ path
-whose slew exceeds 0.5 ns and repairs again, because the repair alone had
-left an a221oi_4 driving 0.088 pF of the base's detoured wire at 1.8 ns of
-slew (runs/eco_slow_drivers.rst). In s15 `make signoff` ran it on the base
-of the same run, with its views, change count, clock-cell comparison and
-sign-off run (runs/signoff_s15.rst, section 3). The ECO's sign-off run reads
-SIGNOFF OPEN, with routing, antenna, DRC, LVS, slack and electrical open
-as in the base. Its own figures are listed in the following table.
+whose slew exceeds 0.5 ns and repairs again (runs/eco_slow_drivers.rst).
+It then compares the register-to-register and register-to-clock-gate
+endpoints of both corners with the base's and repairs those its placement
+made worse, with no flop or clock cell touched. In s18 `make signoff` ran
+it on the base of the same run, with its views, change count, clock-cell
+comparison and sign-off run (runs/signoff_s18.rst, section 4). Its own
+figures are listed in the following table.
 
-| Figure | Limit | s15 |
+| Figure | Limit | s18 |
 |---|---|---|
-| gfp\_ inputs, setup at ss | 6.0 ns budget | +2.209 ns before the ECO, +2.150 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
-| ch_ready, setup at ss | 6.6 ns budget | -0.771 ns at 324 of 2,192 before the ECO, +0.323 ns after its placement, +0.000 ns after its route; not timed apart in the sign-off run |
-| ch\_ outputs, setup at ss | 6.6 ns budget | -2.023 ns at 191 of 264 before the ECO, +0.021 ns after placement, -0.613 ns at 74 after its route; -0.619 ns at 77 of 358 at sign-off (s13: -0.795 ns at 73) |
-| Hold at ff, these ports | no violation | +0.232 ns (ch\_ outputs), +0.185 ns (ch_ready), +0.139 ns (gfp\_) after the ECO's route |
-| Changed cells | 4 % of the base's cells less taps, fill and decap | 755 of 64,423 (1.172 %): 256 added, none a flip-flop, 499 resized |
-| Clock cells and macros | equal to the base | equal (1,907 clock cells, 9 macros) |
+| gfp\_ inputs, setup at ss | 6.0 ns budget | +2.154 ns before the ECO, +2.030 ns after its route; not timed apart in the sign-off run, whose worst setup path is internal |
+| ch_ready, setup at ss | 6.6 ns budget | -1.692 ns at 525 of 2,192 before the ECO, +0.353 ns after its placement, +0.019 ns after its route; not timed apart in the sign-off run |
+| ch\_ outputs, setup at ss | 6.6 ns budget | -1.820 ns at 167 of 264 before the ECO, +0.057 ns after placement, -0.675 ns at 36 after its route; -0.679 ns at 36 of 358 at sign-off |
+| Internal endpoints against the base | none made worse | 9 after placement, 0 after the internal repair, 206 after the route (not repaired) |
+| Hold at ff, these ports | no violation | +0.253 ns (ch\_ outputs), +0.114 ns (ch_ready), +0.283 ns (gfp\_) after the ECO's route |
+| Changed cells | 4 % of the base's cells less taps, fill and decap | 534 of 67,541 (0.791 %): 138 added, none a flip-flop, 396 resized |
+| Clock cells and macros | equal to the base | equal (2,327 clock cells, 9 macros) |
 | Frozen logic, clock tree, outline | kept | frozen check passes (ports, logic, clock tree, outline) |
-| Equivalence | final netlist equal to the RTL | passes (scan held off) | s15 |
+| Equivalence | final netlist equal to the RTL | passes (scan held off) |
 
 The ch\_ misses that remain run through the base's chains of wire buffers
 across the detoured channel; the ECO's moves do not shorten those wires,
@@ -347,7 +228,7 @@ The test command is `make check`, which .ci/run calls.
 |---|---|
 | `make check` | The test command, run by CI: sign-off of lock, design, bench, coverage and mutants, the model tests, the four-state reset check, the flow through global placement and scan stitching, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each keeps its database under build/flow/ and reruns only when the content of its inputs changed |
-| `make cts`, `make clock_report`, `make repair`, `make route_trial`, `make groute`, `make droute`, `make finish`, `make views` | The clock tree with its insertion and skew report, repair at both corners, a bounded global route with a congestion picture, global and detailed routing, fill and the GDS, and the hand-off views in build/flow/views (timing model for each corner, abstract LEF, netlist, SPEF for each corner, GDS, constraints) |
+| `make cts`, `make clock_estimate`, `make repair`, `make route_trial`, `make groute`, `make droute`, `make finish`, `make clock_report`, `make views` | The clock tree with an estimate of its insertion and skew on placement parasitics, repair at both corners, a bounded global route with a congestion picture, global and detailed routing, fill and the GDS, the insertion and skew report on the routed database with its slow-corner SPEF and the constraints' derates, and the hand-off views in build/flow/views (timing model for each corner, abstract LEF, netlist, SPEF for each corner, GDS, constraints) |
 | `make signoff` | Every stage down to the GDS and the views, with the route carried on while it overflows, the scan shift simulation of the final netlist, the four-state check, the target check and the whole `signoff run` of the base, then the ECO, its views, its two checks and `signoff run signoff/vcat_rx_eco.toml`, with a summary in build/signoff/summary.txt (hours, outside CI) |
 | `make eco`, `make eco_views`, `make eco_count`, `make clock_cells` | The timing ECO on the routed base (gfp_ pins to the south edge, repair by resizing and buffering, incremental route, netlist, SPEF for each corner, GDS and SDC in build/eco), the ECO revision's hand-off views in build/eco/views from the base's view script, its change count against 4 % of the base's standard cells, and the comparison of both databases' clock cells and macros |
 | `make scan_shift`, `make reset_xcheck` | The scan shift simulation of a stitched netlist and the four-state reset check |
