@@ -965,9 +965,9 @@ findings are listed in the following table.
      - A carrying member that stopped sending was never refused, and the
        reader took its bank bytes of 256 positions earlier.
      - high
-     - The aligner counts each member's completed words. A carrying member
-       read at a word it has not completed is refused, and the word is
-       dropped.
+     - The aligner counts each member's completed 16-byte blocks. A
+       carrying member read in a block it has not completed is refused,
+       and the word is dropped.
      - silent_member
      - fixed
    * - L5
@@ -982,9 +982,9 @@ findings are listed in the following table.
      - A member that does not carry and sends nothing keeps MST OK until
        its next byte, and a table change can make it carrying later.
      - low
-     - None. It is refused by the reader at its first unwritten word. The
-       word count is compared modulo 128, so a member made carrying when
-       more than 64 words behind the reader is not seen as unwritten.
+     - None. It is refused by the reader at its first incomplete block.
+       The block count is compared modulo 32, so a member made carrying
+       when more than 256 positions behind the reader is not seen there.
      - none
      - open
    * - L7

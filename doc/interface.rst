@@ -273,9 +273,10 @@ that set R leaves, reading pauses until a remaining member passes R.
 
 Two rules act without a byte of the member:
 
-- A carrying member whose word at the read position Q is not yet complete
-  in its bank has sent nothing while R moved on by more than the read lag.
-  When the reader comes to that position, the member's alarm is set as for
+- A carrying member that has not yet completed the 16-byte block holding
+  the read position Q (positions 16k to 16k + 15, counted modulo 512) has
+  fallen behind the window without sending. When the reader comes to that
+  position, the member's alarm is set as for
   a byte outside the window, so it is no longer accepted and its MST goes
   to FAIL. No word that needs one of its bytes from that position on is
   delivered, and nothing is counted. A member that does not carry is judged

@@ -147,7 +147,7 @@ overhead_extractor  registers the member stream, tracks each member's frame     
 write_gather        packs payload bytes into 32-bit words and writes them to    partial words in the context
                     the member's bank at an address from its frame count        SRAM, a write buffer per bank
 group_aligner       keeps one reference per group, checks each byte against     group table, each member's
-                    the window, reads members in sequence order and emits at    count of completed words and
+                    the window, reads members in sequence order and emits at    count of completed blocks and
                     most one word a cycle with its group number                 pack registers in flip-flops
 lcas_sink           per-member LCAS state, MST, RS-Ack, the sequence order of   flip-flops
                     each group and the frame at which a change takes effect
@@ -486,12 +486,17 @@ delivers no word and realigns its group. Bytes read later in the burst lie
 at or after the first and at most three cycles later, so they are still
 intact.
 
-The aligner also counts, for each member, the words that the member has
-completed, modulo 128 (512 positions). A carrying member read at a
-position whose word it has not completed has sent nothing while R moved
-on by more than the read lag. The count tells that case apart from a
-member up to 256 positions ahead of the reader, so the member is refused
-when the reader comes to it and the word that needs its byte is dropped.
+The aligner also counts, for each member, the 16-byte blocks that the
+member has completed, modulo 32 (512 positions). Every bank read lies at
+least 225 positions behind R, because a burst starts at R - Q >= 228 and
+reads up to three positions past its start, and an accepted member lies
+at most 205 positions behind R. The block holding a read is therefore
+complete for every accepted member, with 5 positions to spare. A carrying
+member read in a block that it has not completed has fallen behind the
+window without sending. The count tells that case apart from a member up
+to 256 positions ahead of the reader, so the member is refused when the
+reader comes to it and the word that needs its byte is dropped. Blocks
+need 5 bits a member where whole words would need 7.
 
 A byte ahead of R or E is measured to the position after the other
 member's latest byte, so when a newcomer passes R, the latest byte of the

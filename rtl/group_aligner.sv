@@ -459,33 +459,35 @@ module group_aligner
     end
   end
 
-  // Words completed by each member
-  // The count of words that a member has completed is kept modulo 128, over
+  // Blocks completed by each member
+  // A member's count of completed 16-byte blocks is kept modulo 32, over
   // 512 byte positions, so that a reader at most 256 positions behind the
-  // member and one ahead of it fall in separate halves of the range.
-  logic [MEMBERS-1:0][6:0] member_words;
+  // member and one ahead of it fall in separate halves of the range. An
+  // accepted member lies at least 20 positions ahead of every read, so the
+  // block containing the read is always complete for it.
+  logic [MEMBERS-1:0][4:0] member_blocks;
   logic [8:0]              b_position;
   logic [8:0]              b_position_next;
 
   assign b_position      = {b_frame[3:0], 5'b0} + {b_frame[7:0], 1'b0} + {3'b0, b_index};
   assign b_position_next = b_position + 1'b1;
 
-  for (genvar m = 0; m < MEMBERS; m++) begin : g_words
-    logic       words_clock;
-    logic [6:0] words_q;
+  for (genvar m = 0; m < MEMBERS; m++) begin : g_blocks
+    logic       blocks_clock;
+    logic [4:0] blocks_q;
 
     clock_gate u_gate (
       .clk         (clk),
       .enable      (b_valid && (b_member == MEMBER_W'(m))),
       .test_enable (scan_en),
-      .gclk        (words_clock)
+      .gclk        (blocks_clock)
     );
 
-    always_ff @(posedge words_clock) begin
-      words_q <= b_position_next[8:2];
+    always_ff @(posedge blocks_clock) begin
+      blocks_q <= b_position_next[8:4];
     end
 
-    assign member_words[m] = words_q;
+    assign member_blocks[m] = blocks_q;
   end
 
   assign member_delay_alarm = delay_alarm;
@@ -1139,7 +1141,7 @@ module group_aligner
   assign match_address = {match_frame[6:0], 1'b0} + {match_frame[2:0], 5'b0} + {2'b0, match_index};
 
   // Bytes not yet written
-  // A member whose word at the read position is not complete has fallen
+  // A member whose block at the read position is not complete has fallen
   // behind R without sending. It is refused, and the word that needs its
   // byte is dropped. The member's count is selected here and compared in
   // the read stage, because the select and the compare do not fit one
@@ -1153,14 +1155,14 @@ module group_aligner
     end
   endfunction
 
-  logic [6:0] match_words;
+  logic [4:0] match_blocks;
   logic [8:0] match_position;
 
   always_comb begin
-    match_words = '0;
+    match_blocks = '0;
     for (int m = 0; m < MEMBERS; m++) begin
       if (match_bank[m % BANKS] && (match_member == (MEMBER_W-3)'(m >> 3))) begin
-        match_words = match_words | member_words[m];
+        match_blocks = match_blocks | member_blocks[m];
       end
     end
   end
@@ -1186,11 +1188,11 @@ module group_aligner
   logic [3:0][BANKS-1:0]       hold_bank;
   logic [3:0][BANK_ADDR_W-1:0] hold_row;
   logic [3:0][1:0]             hold_lane;
-  logic [3:0][6:0]             hold_words;
-  logic [3:0][6:0]             hold_target;
-  logic [6:0]                  read_words;
-  logic [6:0]                  read_target;
-  logic [6:0]                  read_lead;
+  logic [3:0][4:0]             hold_blocks;
+  logic [3:0][4:0]             hold_target;
+  logic [4:0]                  read_blocks;
+  logic [4:0]                  read_target;
+  logic [4:0]                  read_lead;
   logic                        read_unwritten;
   logic                        issue_start;
   logic                        issue_busy;
@@ -1203,8 +1205,8 @@ module group_aligner
       hold_bank[match_slot] <= match_bank;
       hold_row[match_slot]  <= {match_member[5:3], match_address[7:2]};
       hold_lane[match_slot] <= match_address[1:0];
-      hold_words[match_slot]  <= match_words;
-      hold_target[match_slot] <= match_position[8:2];
+      hold_blocks[match_slot] <= match_blocks;
+      hold_target[match_slot] <= match_position[8:4];
     end
   end
 
@@ -1218,7 +1220,7 @@ module group_aligner
       read_lane  <= '0;
       read_slot  <= '0;
       read_group <= '0;
-      read_words  <= '0;
+      read_blocks <= '0;
       read_target <= '0;
     end
     else begin
@@ -1229,7 +1231,7 @@ module group_aligner
       read_row   <= hold_row[issue_slot];
       read_lane  <= hold_lane[issue_slot];
       read_slot  <= issue_slot;
-      read_words  <= hold_words[issue_slot];
+      read_blocks <= hold_blocks[issue_slot];
       read_target <= hold_target[issue_slot];
       if (issue_start) begin
         read_group <= lookup_group;
@@ -1239,8 +1241,8 @@ module group_aligner
 
   assign burst_first_read = read_valid && (read_slot == 2'd0);
 
-  assign read_lead      = read_words - read_target;
-  assign read_unwritten = read_valid && ((read_lead == 7'd0) || (read_lead > 7'd64));
+  assign read_lead      = read_blocks - read_target;
+  assign read_unwritten = read_valid && ((read_lead == 5'd0) || (read_lead > 5'd16));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
