@@ -350,6 +350,13 @@ one member for each of the GROUPS groups. That select stays in the aligner
 because the whole bus is there for the member searches, and a registered
 port would drop a stale earliest position one cycle later.
 
+The LCAS sink's rank sweep fetches one member's snapshot entry (carrying
+flag, group and SQ) in each step. Each octet of members registers the
+entry of the next step one cycle ahead, and the fetch selects among the
+eight octet registers, so the 704 snapshot bits that the sweep reads never
+meet at one select. The entry of step 0 is taken from the values that the
+snapshot loads at the publish.
+
 
 4  Memories
 ===========

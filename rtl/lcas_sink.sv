@@ -209,6 +209,42 @@ module lcas_sink
   assign sweep_fetch   = (sweep_step < STEP_W'(MEMBERS));
   assign sweep_publish = (sweep_step == PUBLISH_STEP);
 
+  // Octet prefetch
+  // Each octet of members registers the entry of the next step one cycle
+  // ahead, so that the fetch selects among eight registers and not among all
+  // 64 entries, whose wires otherwise meet at one place. Step 0 follows the
+  // publish, so its entry is taken from the values that the snapshot loads.
+  localparam int OCTETS = MEMBERS / 8;
+
+  logic [2:0]                      prefetch_slot;
+  logic [OCTETS-1:0]               octet_carrying;
+  logic [OCTETS-1:0][GROUP_W-1:0]  octet_group;
+  logic [OCTETS-1:0][5:0]          octet_sq;
+
+  assign prefetch_slot = sweep_step[2:0] + 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      octet_carrying <= '0;
+      octet_group    <= '0;
+      octet_sq       <= '0;
+    end
+    else begin
+      for (int o = 0; o < OCTETS; o++) begin
+        if (sweep_publish) begin
+          octet_carrying[o] <= live_carrying[o * 8];
+          octet_group[o]    <= cfg_member_group[o * 8];
+          octet_sq[o]       <= sq[o * 8];
+        end
+        else begin
+          octet_carrying[o] <= snap_carrying[o * 8 + int'(prefetch_slot)];
+          octet_group[o]    <= snap_group[o * 8 + int'(prefetch_slot)];
+          octet_sq[o]       <= snap_sq[o * 8 + int'(prefetch_slot)];
+        end
+      end
+    end
+  end
+
   // step fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,10 +260,10 @@ module lcas_sink
       sweep_step     <= sweep_publish ? '0 : sweep_step + 1'b1;
       fetch_valid    <= sweep_fetch;
       fetch_member   <= sweep_step[MEMBER_W-1:0];
-      fetch_carrying <= snap_carrying[sweep_step[MEMBER_W-1:0]];
+      fetch_carrying <= octet_carrying[sweep_step[MEMBER_W-1:3]];
       fetch_accepted <= accepted[sweep_step[MEMBER_W-1:0]];
-      fetch_group    <= snap_group[sweep_step[MEMBER_W-1:0]];
-      fetch_sq       <= snap_sq[sweep_step[MEMBER_W-1:0]];
+      fetch_group    <= octet_group[sweep_step[MEMBER_W-1:3]];
+      fetch_sq       <= octet_sq[sweep_step[MEMBER_W-1:3]];
     end
   end
 
