@@ -1006,3 +1006,45 @@ group_outage test puts member 63, the last of the sweep, alone in group 7.
 The stalled-channel part of read_limit meets the old fault by timing, in
 about 2 of its 48 channel stops. Synthesis gave 56,185 cells against
 54,089 before the change.
+
+12  Review of the block counts and the sweep prefetch
+=====================================================
+
+Two changes of release 2.0 were reviewed by working cases through the
+RTL: each member's count of completed 16-byte blocks in the aligner
+(specification section 5.4) and the octet prefetch of the LCAS sink's
+rank sweep (specification section 3.5). For the block counts the cases
+were realignment, the first-read limit check, a group restarted after
+vacancy, a newcomer passing R, a member's position jumping at relock, a
+table change that makes a member carrying, the count selected two cycles
+before its compare, and positions modulo 512. For the prefetch, the old
+and new LCAS sink were simulated side by side with Verilator for 200,000
+cycles of random inputs, with resets in mid-sweep and a K4 word in the
+first cycle after each, comparing the fetch registers and every output
+in each cycle. That simulation ran outside the repository with scan_en
+held low, found no difference, and found 9 and 15,088 differences with
+two deliberate faults of the prefetch. The finding is listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - B1
+     - A group picked again in the last lookup of its own burst uses lag
+       flags two positions old, so its next burst can start at R - Q =
+       226 and read at R - 223. The documents gave every read at least
+       225 positions behind R and 5 positions to spare for the block
+       counts, and Q at least 224 behind R after a burst.
+     - low
+     - Documents corrected: the margin is 3 positions, and the word of
+       every read was completed at least 15 cycles earlier, which covers
+       the 12-cycle write wait. No refusal of an accepted member follows.
+     - reading only
+     - fixed

@@ -472,14 +472,20 @@ READ_LAG_BYTES    224    204 + 4 + 16. The most-delayed accepted member lies up 
                          seven older writes and its own), while R moves at most one
                          byte a cycle, and 16 bytes cover that wait in whole words.
 READ_READY_BYTES  228    224 + 4. One burst moves Q by at most 4 positions (a group
-                         with one carrying member), so after a burst Q is still at
-                         least 224 behind R.
+                         with one carrying member).
 READ_LIMIT_BYTES  252    256 - 4. The least-delayed member's word that holds R is
                          written when its fourth byte arrives, and covers up to 3
                          positions past R. Those positions share their bank addresses
                          with R - 256 to R - 253, so data at R - 252 and later is never
                          overwritten before it is read.
 ================  =====  =============================================================
+
+A group can be picked again in the last lookup of its own burst, on lag
+flags formed two positions earlier, so its next burst can start with
+R - Q = 226 and read up to R - 223, and Q can stand at R - 222 after it. The
+most-delayed accepted member, at most 205 behind R, then completed the
+word of every read at least 15 positions and so at least 15 cycles
+earlier, which still covers the 12-cycle write wait.
 
 Of the 52 spare bytes, 20 therefore go to the read lag, 4 to the overwrite
 margin, and 28 lie between the lag and the limit. From the ready point a
@@ -495,10 +501,9 @@ intact.
 
 The aligner also counts, for each member, the 16-byte blocks that the
 member has completed, modulo 32 (512 positions). Every bank read lies at
-least 225 positions behind R, because a burst starts at R - Q >= 228 and
-reads up to three positions past its start, and an accepted member lies
-at most 205 positions behind R. The block holding a read is therefore
-complete for every accepted member, with 5 positions to spare. A carrying
+least 223 positions behind R, as derived above, and an accepted member
+lies at most 205 positions behind R. The block holding a read is
+therefore complete for every accepted member, with 3 positions to spare. A carrying
 member read in a block that it has not completed has fallen behind the
 window without sending. The count tells that case apart from a member up
 to 256 positions ahead of the reader, so the member is refused when the

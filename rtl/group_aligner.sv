@@ -463,7 +463,7 @@ module group_aligner
   // A member's count of completed 16-byte blocks is kept modulo 32, over
   // 512 byte positions, so that a reader at most 256 positions behind the
   // member and one ahead of it fall in separate halves of the range. An
-  // accepted member lies at least 20 positions ahead of every read, so the
+  // accepted member lies at least 18 positions ahead of every read, so the
   // block containing the read is always complete for it.
   logic [MEMBERS-1:0][4:0] member_blocks;
   logic [8:0]              b_position;
