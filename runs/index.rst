@@ -207,7 +207,15 @@ rs    00:42  7c98d39, read-stage compare          global route  +0.046    0.0   
 s18   00:55  make signoff, clean clone, 7c98d39   sign-off      -2.180    -821.3    -0.216  34,323    36,601   FAIL on clocks, 6 open
 s18e  02:01  s18's base, ECO, 7c98d39             sign-off      -2.150    -788.3    -0.217  --        38,957   FAIL on clocks, 6 open
 s18r  02:47  s18 sign-off, pending of c30e0a8     sign-off      -2.180    -821.3    -0.216  34,323    36,601   OPEN, 22 passed, 7 open
-s18s  02:47  s18e sign-off, pending of c30e0a8   sign-off      -2.150    -788.3    -0.217  --        38,957   OPEN, 23 passed, 7 open
+s18s  02:47  s18e sign-off, pending of c30e0a8    sign-off      -2.150    -788.3    -0.217  --        38,957   OPEN, 23 passed, 7 open
+bc    03:54  fc5125b, completed-block counts      global route  +0.019    0.0       +0.087  25,981    --       62.3 %, 55,845 cells, 7 threads
+of    04:28  84e8884, octet prefetch of sweep     global route  -0.343    -0.7      +0.096  19,286    --       62.4 %, 56,126 cells, 7 threads
+la    03:54  s18, adjustments .45 .35 .1 .1       detailed      -1.337    -166.7    -0.040  60,927    232,039  one pass, clk 4.654 ns, 7 threads
+nd    03:58  s18, wide rule on the clock trunk    detailed      -1.462    -138.2    -0.069  36,499    224,873  one pass, clk 4.838 ns, 7 threads
+s19   05:02  make signoff, clean clone, 84e8884   sign-off      -2.976    -2621.0   -0.028  19,584    24,756   FAIL on stale rows, 5 open
+s19e  06:31  s19's base, ECO, 84e8884             sign-off      -2.992    -2023.0   -0.046  --        27,796   FAIL on stale rows, 5 open
+s19r  06:40  s19 sign-off, pending of f8a613d     sign-off      -2.976    -2621.0   -0.028  19,584    24,756   OPEN, 23 passed, 6 open
+s19s  07:28  s19e sign-off, pending of 221b84c    sign-off      -2.992    -2023.0   -0.046  --        27,796   OPEN, 24 passed, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -278,6 +286,11 @@ The records behind the table:
 - signoff_s18.rst: pr, fix, s18a, rs and whole run s18 with its ECO
   (s18e) and the repeated sign-off runs (s18r, s18s), release 1.9, with
   the clock tree on the routed database.
+- sweep_fetch.rst: bc and of, the completed-block counts and the octet
+  prefetch of the LCAS sink's rank sweep, and la and nd, layer adjustments
+  and a wide clock-trunk rule on s18's route, on 7 threads.
+- signoff_s19.rst: whole run s19 with its ECO (s19e) and the repeated
+  sign-off runs (s19r, s19s), release 2.0.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
