@@ -13,7 +13,7 @@ include flow/flow.mk
 include flow/backend.mk
 include eco/eco.mk
 
-.PHONY: check function test-model early check_targets model reset_xcheck prove scan_shift signoff
+.PHONY: check function test-model early check_targets model reset_xcheck scan_shift signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -27,7 +27,6 @@ check:
 	  "function" "$(MAKE) --no-print-directory function" \
 	  "model"    "$(MAKE) --no-print-directory test-model" \
   "xcheck"   "$(MAKE) --no-print-directory reset_xcheck" \
-	  "prove"    "$(MAKE) --no-print-directory prove" \
 	  "place"    "$(MAKE) --no-print-directory global_place" \
 	  "early"    "$(MAKE) --no-print-directory early" \
 	  "targets"  "$(MAKE) --no-print-directory check_targets"
@@ -46,13 +45,6 @@ check_targets: global_place
 
 reset_xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --build build/reset_xcheck
-
-# Induction proof that the extractor's registered member state equals the
-# state registers of its stage-2 member (tests/formal/extractor_state.sv)
-prove:
-	rm -rf build/formal/extractor_state
-	mkdir -p build/formal
-	cd tests/formal && sby -f extractor_state.sby -d ../../build/formal/extractor_state
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation of a stitched netlist
@@ -92,7 +84,6 @@ signoff:
 	  "targets" "CHECK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl" \
 	  "scan"    "$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final/vcat_rx.v" \
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \
-	  "prove"   "$(MAKE) --no-print-directory prove" \
 	  "signoff" "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(THREADS) --out $(SIGNOFF_OUT)" \
 	  "eco"         "$(MAKE) --no-print-directory eco $(SIGNOFF_ROUTE)" \
 	  "eco_views"   "$(MAKE) --no-print-directory eco_views $(SIGNOFF_ROUTE)" \

@@ -260,10 +260,7 @@ member, which are configuration registers of the bank. The overhead
 extractor gives its stage-2 member on byte_lookup_member, and the bank
 returns byte_group and byte_enable from flip-flops loaded on the same edge
 as byte_member. Both are taken from the configuration of the cycle in
-which the byte leaves stage 2. A K4 word leaves stage 2 on the same edge
-as a byte event, so the LCAS sink takes the group that it marks stale for
-the word (section 5.4) from byte_group as well, and has no select of its
-own over the member configuration.
+which the byte leaves stage 2.
 
 The ports are listed in the following table. Each is an output of the
 unit named and comes straight from a flip-flop on clk. The status

@@ -16,7 +16,6 @@ module lcas_sink
 
   input  logic                              word_valid,
   input  logic [MEMBER_W-1:0]               word_member,
-  input  logic [GROUP_W-1:0]                word_group,
   input  logic [5:0]                        word_sq,
   input  logic [3:0]                        word_ctrl,
 
@@ -413,15 +412,13 @@ module lcas_sink
   // A word enters the snapshot at the next publish and the next table at the
   // one after, up to 133 cycles after it arrives. Its group is marked stale
   // until then, and the aligner holds the group's table change meanwhile.
-  // word_group is the member's configured group that the register bank
-  // looked up with the word's byte event, one cycle before the word.
   logic [GROUPS-1:0] word_arrives;
   logic [GROUPS-1:0] word_waiting;
   logic [GROUPS-1:0] word_sweeping;
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      word_arrives[g] = word_valid && (word_group == GROUP_W'(g));
+      word_arrives[g] = word_valid && (cfg_member_group[word_member] == GROUP_W'(g));
     end
   end
 

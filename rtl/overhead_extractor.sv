@@ -257,40 +257,10 @@ module overhead_extractor
   logic [4:0]              s2_mfi;
   logic [4:0]              s2_position;
 
-  logic                    next_locked;
-  logic                    next_mfi_valid;
-  logic [4:0]              next_mfi;
-  logic [4:0]              next_position;
-
-  // The member's state is selected in stage 1 and registered, so the
-  // 64-way select stays off the paths of stage 2 into the context write
-  // and the state registers. An update that stage 2 makes to the same
-  // member in the same cycle is taken from the update itself, so the
-  // registered state always equals the state registers of s2_member.
-  logic                    s1_state_bypass;
-
-  assign s1_state_bypass = s2_valid && (s2_member == s1_member);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_locked    <= 1'b0;
-      s2_mfi_valid <= 1'b0;
-      s2_mfi       <= '0;
-      s2_position  <= '0;
-    end
-    else if (s1_state_bypass) begin
-      s2_locked    <= next_locked;
-      s2_mfi_valid <= next_mfi_valid;
-      s2_mfi       <= next_mfi;
-      s2_position  <= next_position;
-    end
-    else begin
-      s2_locked    <= locked[s1_member];
-      s2_mfi_valid <= mfi_valid[s1_member];
-      s2_mfi       <= mfi[s1_member];
-      s2_position  <= position[s1_member];
-    end
-  end
+  assign s2_locked    = locked[s2_member];
+  assign s2_mfi_valid = mfi_valid[s2_member];
+  assign s2_mfi       = mfi[s2_member];
+  assign s2_position  = position[s2_member];
 
   // payload byte
   logic [5:0]  byte_number;
@@ -334,6 +304,10 @@ module overhead_extractor
   logic        word_good;
   logic [31:0] k4_context;
 
+  logic        next_locked;
+  logic        next_mfi_valid;
+  logic [4:0]  next_mfi;
+  logic [4:0]  next_position;
   logic        next_bad;
   logic [2:0]  next_crc;
   logic        word_event;

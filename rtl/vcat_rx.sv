@@ -418,7 +418,6 @@ module vcat_rx
     .cfg_group_lcas        (cfg_group_lcas),
     .word_valid            (word_valid),
     .word_member           (word_member),
-    .word_group            (byte_group),
     .word_sq               (word_sq),
     .word_ctrl             (word_ctrl),
     .member_locked         (member_locked),

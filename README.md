@@ -210,7 +210,7 @@ so a base whose route converges is their likely cure.
 The sign-off tool `signoff` (version 1.6d) is required: the project's
 sign-off is its verdict on signoff/vcat_rx.toml, and only SIGNOFF PASS is
 signed off. The flow uses Yosys with read_slang, OpenROAD, OpenSTA, KLayout,
-Verilator, SymbiYosys with yices, and Icarus Verilog (Debian package iverilog, which .ci/run
+Verilator and Icarus Verilog (Debian package iverilog, which .ci/run
 installs where it is missing) as installed on the machine, the sky130A kit in $PDK_ROOT
 (sky130_fd_sc_hd and sky130_sram_macros) and $FLOW_HOME for the platform's
 technology files. `make model` needs rumur (Debian package rumur), and the
@@ -222,12 +222,12 @@ The test command is `make check`, which .ci/run calls.
 
 | Command | What it does |
 |---|---|
-| `make check` | The test command, run by CI: sign-off of lock, design, bench, coverage and mutants, the model tests, the four-state reset check, the extractor's induction proof, the flow through global placement and scan stitching, `signoff run --early` on the placed database and the floorplan and scan target check |
+| `make check` | The test command, run by CI: sign-off of lock, design, bench, coverage and mutants, the model tests, the four-state reset check, the flow through global placement and scan stitching, `signoff run --early` on the placed database and the floorplan and scan target check |
 | `make synth`, `make floorplan`, `make place` | Flow stages; each keeps its database under build/flow/ and reruns only when the content of its inputs changed |
 | `make cts`, `make clock_estimate`, `make repair`, `make route_trial`, `make groute`, `make droute`, `make finish`, `make clock_report`, `make views` | The clock tree with an estimate of its insertion and skew on placement parasitics, repair at both corners, a bounded global route with a congestion picture, global and detailed routing, fill and the GDS, the insertion and skew report on the routed database with its slow-corner SPEF and the constraints' derates, and the hand-off views in build/flow/views (timing model for each corner, abstract LEF, netlist, SPEF for each corner, GDS, constraints) |
-| `make signoff` | Every stage down to the GDS and the views, with the route carried on while it overflows, the scan shift simulation of the final netlist, the four-state check, the induction proof, the target check and the whole `signoff run` of the base, then the ECO, its views, its two checks and `signoff run signoff/vcat_rx_eco.toml`, with a summary in build/signoff/summary.txt (hours, outside CI) |
+| `make signoff` | Every stage down to the GDS and the views, with the route carried on while it overflows, the scan shift simulation of the final netlist, the four-state check, the target check and the whole `signoff run` of the base, then the ECO, its views, its two checks and `signoff run signoff/vcat_rx_eco.toml`, with a summary in build/signoff/summary.txt (hours, outside CI) |
 | `make eco`, `make eco_views`, `make eco_count`, `make clock_cells` | The timing ECO on the routed base (gfp_ pins to the south edge, repair by resizing and buffering, incremental route, netlist, SPEF for each corner, GDS and SDC in build/eco), the ECO revision's hand-off views in build/eco/views from the base's view script, its change count against 4 % of the base's standard cells, and the comparison of both databases' clock cells and macros |
-| `make scan_shift`, `make reset_xcheck`, `make prove` | The scan shift simulation of a stitched netlist, the four-state reset check, and the induction proof (SymbiYosys with yices) that the overhead extractor's registered member state equals the state registers of its stage-2 member |
+| `make scan_shift`, `make reset_xcheck` | The scan shift simulation of a stitched netlist and the four-state reset check |
 | `make global_place` | Global placement and scan stitching with the macro and supply checks |
 | `make model` | The two Murphi models (outside CI) |
 
