@@ -216,6 +216,16 @@ s19   05:02  make signoff, clean clone, 84e8884   sign-off      -2.976    -2621.
 s19e  06:31  s19's base, ECO, 84e8884             sign-off      -2.992    -2023.0   -0.046  --        27,796   FAIL on stale rows, 5 open
 s19r  06:40  s19 sign-off, pending of f8a613d     sign-off      -2.976    -2621.0   -0.028  19,584    24,756   OPEN, 23 passed, 6 open
 s19s  07:28  s19e sign-off, pending of 221b84c    sign-off      -2.992    -2023.0   -0.046  --        27,796   OPEN, 24 passed, 6 open
+n30   15:28  2580939, member state in stage 1     global route  -0.011    -0.0      +0.092  21,909    --       61.6 %, 55,921 cells, 7 threads
+b30   15:40  c920d7e, release 2.0 repeated        global route  -0.343    -0.7      +0.096  19,286    --       62.4 %, 56,135 cells, 7 threads
+ne    15:52  2580939, extractor change only       global route  +0.041    0.0       +0.090  24,096    --       61.5 %, 55,974 cells, 7 threads
+nl    15:52  2580939, LCAS word group only        global route  +0.037    0.0       +0.089  28,443    --       61.9 %, 55,897 cells, 7 threads
+rg2   16:07  c920d7e, register bank region        placement     --        --        --      --        --       GPL-0305, region density -0.5
+n5t   16:08  2580939 on 5 threads                 global route  -0.011    -0.0      +0.092  22,094    --       61.5 %, placement as n30
+b25   16:19  c920d7e, reweight at 25 %            global route  -0.011    -0.0      +0.091  19,788    --       62.4 %, 5 threads
+b35   16:19  c920d7e, reweight at 35 %            global route  -0.006    -0.0      +0.092  18,477    --       62.5 %, 5 threads
+n25   16:19  2580939, reweight at 25 %            global route  -0.014    -0.0      +0.090  22,260    --       61.2 %, 5 threads
+ws    16:35  c920d7e, write buffers at banks      global route  -0.752    -3.4      +0.069  97,884    --       75.3 %, 5 threads
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -291,6 +301,11 @@ The records behind the table:
   and a wide clock-trunk rule on s18's route, on 7 threads.
 - signoff_s19.rst: whole run s19 with its ECO (s19e) and the repeated
   sign-off runs (s19r, s19s), release 2.0.
+- placement_balance.rst: b30, b25 and b35, release 2.0's placement and
+  its spread, n30, n5t, n25, ne and nl, the member state registered in
+  stage 1 and the LCAS sink's word group (taken back), rg2, a placement
+  region for the register bank, and ws, the write buffers seated at their
+  banks, on 5 and 7 threads.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the

@@ -45,6 +45,9 @@ runs/signoff_s18.rst), 1.8 (643c235), 1.7 (67e7a22), 1.6 (7b148b2), 1.5
 run's record, pictures and figures, renew the pending rows, and correct
 the read margin in the specification and one comment of
 rtl/group_aligner.sv (design review section 12), which changes no logic.
+They also hold a trial change of the RTL and its proof (2580939, b9cb546),
+which 7994bb6 takes back, so the RTL of the last commit is release 2.0's
+(runs/placement_balance.rst).
 
 Release 2.0 keeps the receive mends of release 1.9 (design review
 section 11) in a cheaper form and removes the select that crowded the
@@ -80,12 +83,19 @@ met1 and met2 for pin access and a wide rule on the clock trunk were both
 worse at the first detailed-route pass on s18's route (runs/sweep_fetch.rst
 section 3). By driving register the register bank's member configuration
 leads the remaining overflow, then the clock and the LCAS sink's current
-group. The next steps are the other 64-wide selects of one member
-(the extractor's member state, the K4 word's group, the status reads), the
-member search over the rank tables, and a hold repair after the route,
-each judged at the bounded global route with specification, review and
-bench first. Earlier trials and their outcomes are listed in
-runs/index.rst and the records it names.
+group. Registering the extractor's member state in stage 1 and taking the
+K4 word's group from the register bank's byte lookup passed the bench and
+an induction proof, but left 21,909 to 28,443 overflow in four trial
+placements against 18,477 to 19,788 in three of release 2.0's RTL, because
+the register bank then spread south of the context SRAM. They were taken
+back. A placement region for the bank stopped the placer (GPL-0305), and
+seating the write buffers in front of their banks raised the overflow to
+97,884 (runs/placement_balance.rst). Placements of one RTL spread by
+about 7 % and those of slightly changed RTL by 30 %, so the next steps are
+a way to hold the register bank in one place and to judge each change on
+several placements, then the member search over the rank tables and a
+hold repair after the route. Earlier trials and their outcomes are listed
+in runs/index.rst and the records it names.
 
 Closed:
 
