@@ -1048,3 +1048,33 @@ following table.
        the 12-cycle write wait. No refusal of an accepted member follows.
      - reading only
      - fixed
+
+13  Review of the member configuration in the LCAS sink
+=======================================================
+
+The member configuration (MBR_CFG, 384 flip-flops) moved from the register
+bank into the LCAS sink, which reads every member of it in every cycle,
+together with the byte lookup that returns byte_group and byte_enable
+(specification sections 3.4 and 3.5). The changed RTL (rtl/lcas_sink.sv,
+rtl/register_bank.sv, rtl/register_ring.sv, rtl/vcat_rx.sv) was read
+against interface section 9 and specification section 3.4, and the
+following cases were worked through it.
+
+- A write of MBR_CFG[m] loads the sink's registers on the edge that ends
+  EXECUTE, as the bank's did, with the member taken from status_index,
+  which equals the held address bits that the bank's member decode used.
+- A read of MBR_CFG[m] in the next access takes the sink's status
+  registers, loaded from status_index on the edge that enters EXECUTE. No
+  write of MBR_CFG can fall between that edge and the response, because
+  the bank serves one access at a time.
+- A byte of member m in stage 2 in the cycle of a write of MBR_CFG[m]
+  gets the old group and enable, as before the change.
+- An access to another register range with the same low address bits
+  does not write, because member_config_write needs the MBR_CFG range.
+- Reset clears the registers through their own clock gate, which runs
+  while rst_n is low, like the bank's configuration gate.
+- A write of MBR_STAT[m] still clears the member's CRC count in the bank.
+
+No fault was found. On the changed RTL the bench passed 16 of 16 items,
+coverage 3 of 3, the mutants with the known channel FIFO survivor only,
+and the four-state reset check passed.

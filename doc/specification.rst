@@ -255,22 +255,37 @@ own on its own events, so a read can show a new MFI together with the SQ
 and CTRL of the previous K4 word, or an MST that has not yet followed its
 condition. The units' status registers are clocked by the ungated clk.
 
+The member configuration (MBR_CFG) is kept in the LCAS sink, because the
+sink forms every member's MST condition and sequence code from it in
+every cycle and its rank sweep copies every member's group at once. The
+bank writes it with member_config_write in the EXECUTE state of a write
+access, with the enable and group from the held data and the member
+from status_index, and reads it back through the sink's status port like
+the status fields. A write and a read of MBR_CFG therefore behave as if
+the registers were in the bank.
+
 The aligner's check of a byte needs the enable and group of the byte's
-member, which are configuration registers of the bank. The overhead
-extractor gives its stage-2 member on byte_lookup_member, and the bank
-returns byte_group and byte_enable from flip-flops loaded on the same edge
-as byte_member. Both are taken from the configuration of the cycle in
-which the byte leaves stage 2.
+member. The overhead extractor gives its stage-2 member on
+byte_lookup_member, and the LCAS sink returns byte_group and byte_enable
+from flip-flops loaded on the same edge as byte_member. Both are taken
+from the configuration of the cycle in which the byte leaves stage 2.
 
 The ports are listed in the following table. Each is an output of the
-unit named and comes straight from a flip-flop on clk. The status
-fields are loaded on every edge and have no reset, like the bank's held
-address that selects them. byte_group and byte_enable are reset by rst_n.
+unit named and comes straight from a flip-flop on clk, except the three
+member configuration write ports, which the bank decodes from its state
+and held registers. The status fields are loaded on every edge and have
+no reset, like the bank's held address that selects them. byte_group and
+byte_enable are reset by rst_n.
 
 ==================  =====================  ====  =============================================
 Unit                Port                   Bits  Contents
 ==================  =====================  ====  =============================================
 register_bank       status_index           6     held address [5:0], member or group number
+register_bank       member_config_write    1     MBR_CFG write in EXECUTE, member in status_index
+register_bank       member_config_enable   1     held data [31], the member's enable
+register_bank       member_config_group    5     held data [4:0], the member's group
+lcas_sink           status_member_enable   1     MBR_CFG enable of the member
+lcas_sink           status_member_group    5     MBR_CFG group of the member
 overhead_extractor  status_locked          1     lock flag of the member
 overhead_extractor  status_mfi_valid       1     MFI valid flag of the member
 overhead_extractor  status_mfi             5     current MFI of the member
@@ -283,8 +298,8 @@ lcas_sink           status_sq              6     SQ of the member's last good wo
 lcas_sink           status_rs_ack          1     RS-Ack of the group
 lcas_sink           status_carrying_count  7     carrying members in the group's current table
 overhead_extractor  byte_lookup_member     6     member in stage 2
-register_bank       byte_group             5     group of byte_lookup_member
-register_bank       byte_enable            1     enable of byte_lookup_member
+lcas_sink           byte_group             5     group of byte_lookup_member
+lcas_sink           byte_enable            1     enable of byte_lookup_member
 ==================  =====================  ====  =============================================
 
 3.5  Member-wide buses
@@ -305,12 +320,6 @@ table.
      - From
      - To
      - Use of every member in one cycle
-   * - cfg_member_enable, cfg_member_group
-     - 384
-     - register_bank
-     - lcas_sink
-     - Each member's MST condition and sequence code are formed every
-       cycle, and the rank sweep copies every member's group at once.
    * - member_locked, member_mfi_valid
      - 128
      - overhead_extractor

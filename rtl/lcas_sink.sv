@@ -9,10 +9,15 @@ module lcas_sink
   input  logic                              rst_n,
   input  logic                              scan_en,
 
-  input  logic [MEMBERS-1:0]                cfg_member_enable,
-  input  logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group,
+  input  logic                              member_config_write,
+  input  logic                              member_config_enable,
+  input  logic [GROUP_W-1:0]                member_config_group,
   input  logic [GROUPS-1:0]                 cfg_group_enable,
   input  logic [GROUPS-1:0]                 cfg_group_lcas,
+
+  input  logic [MEMBER_W-1:0]               byte_lookup_member,
+  output logic [GROUP_W-1:0]                byte_group,
+  output logic                              byte_enable,
 
   input  logic                              word_valid,
   input  logic [MEMBER_W-1:0]               word_member,
@@ -40,6 +45,8 @@ module lcas_sink
   output logic [GROUPS-1:0]                 group_vacant,
 
   input  logic [MEMBER_W-1:0]               status_index,
+  output logic                              status_member_enable,
+  output logic [GROUP_W-1:0]                status_member_group,
   output logic                              status_carrying,
   output logic [3:0]                        status_ctrl,
   output logic [5:0]                        status_sq,
@@ -123,6 +130,52 @@ module lcas_sink
 
     assign ctrl[m] = ctrl_q;
     assign sq[m]   = sq_q;
+  end
+
+  // ==========================================================================
+  // Member configuration
+  // ==========================================================================
+  // MBR_CFG is kept here, beside the per-member logic that reads all of it.
+  // The register bank writes it through member_config_write with the
+  // member in status_index, and reads it back through the status port.
+  // The gate runs during reset, so the registers also see a reset that is
+  // low from time zero in an event-driven simulation.
+  logic [MEMBERS-1:0]               cfg_member_enable;
+  logic [MEMBERS-1:0][GROUP_W-1:0]  cfg_member_group;
+  logic                             member_config_clock;
+
+  clock_gate u_member_config_gate (
+    .clk         (clk),
+    .enable      (member_config_write || !rst_n),
+    .test_enable (scan_en),
+    .gclk        (member_config_clock)
+  );
+
+  always_ff @(posedge member_config_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_member_enable <= '0;
+      cfg_member_group  <= '0;
+    end
+    else begin
+      for (int m = 0; m < MEMBERS; m++) begin
+        if (member_config_write && (status_index == MEMBER_W'(m))) begin
+          cfg_member_enable[m] <= member_config_enable;
+          cfg_member_group[m]  <= member_config_group;
+        end
+      end
+    end
+  end
+
+  // member configuration of each byte event, for the aligner
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      byte_group  <= '0;
+      byte_enable <= 1'b0;
+    end
+    else begin
+      byte_group  <= cfg_member_group[byte_lookup_member];
+      byte_enable <= cfg_member_enable[byte_lookup_member];
+    end
   end
 
   // ==========================================================================
@@ -611,6 +664,8 @@ module lcas_sink
   end
 
   always_ff @(posedge clk) begin
+    status_member_enable  <= cfg_member_enable[status_index];
+    status_member_group   <= cfg_member_group[status_index];
     status_carrying       <= current_carrying[status_index] && accepted[status_index];
     status_ctrl           <= ctrl[status_index];
     status_sq             <= sq[status_index];

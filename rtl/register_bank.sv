@@ -20,21 +20,19 @@ module register_bank
   output logic [31:0]                       response_data,
 
   // configuration
-  output logic [MEMBERS-1:0]                cfg_member_enable,
-  output logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group,
+  output logic                              member_config_write,
+  output logic                              member_config_enable,
+  output logic [GROUP_W-1:0]                member_config_group,
   output logic [GROUPS-1:0]                 cfg_group_enable,
   output logic [GROUPS-1:0]                 cfg_group_lcas,
   output logic [CHANNELS-1:0]               cfg_channel_enable,
   output logic [CHANNELS-1:0]               cfg_channel_gfp,
   output logic [CHANNELS-1:0][GROUP_W-1:0]  cfg_channel_index,
 
-  // member configuration of each byte event
-  input  logic [MEMBER_W-1:0]               byte_lookup_member,
-  output logic [GROUP_W-1:0]                byte_group,
-  output logic                              byte_enable,
-
   // status read ports of the units
   output logic [MEMBER_W-1:0]               status_index,
+  input  logic                              status_member_enable,
+  input  logic [GROUP_W-1:0]                status_member_group,
   input  logic                              status_locked,
   input  logic                              status_mfi_valid,
   input  logic                              status_delay_alarm,
@@ -218,7 +216,13 @@ module register_bank
   assign mapped = select_id || select_sizes || select_ch_map || select_mbr_cfg || select_grp_cfg || select_mbr_stat || select_grp_stat || select_discard || select_overrun || select_gfp_drop;
 
   assign execute_write = (state == EXECUTE) && held_write;
-  assign config_write  = execute_write && (select_ch_map || select_mbr_cfg || select_grp_cfg);
+  assign config_write  = execute_write && (select_ch_map || select_grp_cfg);
+
+  // The member configuration is kept in the LCAS sink, which decodes the
+  // member from status_index.
+  assign member_config_write  = execute_write && select_mbr_cfg;
+  assign member_config_enable = held_data[31];
+  assign member_config_group  = held_data[GROUP_W-1:0];
 
   // ------------------------------------------------------------------------
   // Configuration registers
@@ -239,8 +243,6 @@ module register_bank
       cfg_channel_enable <= '0;
       cfg_channel_gfp    <= '0;
       cfg_channel_index  <= '0;
-      cfg_member_enable  <= '0;
-      cfg_member_group   <= '0;
       cfg_group_enable   <= '0;
       cfg_group_lcas     <= '0;
     end
@@ -252,32 +254,12 @@ module register_bank
           cfg_channel_index[c]  <= held_data[4:0];
         end
       end
-      for (int m = 0; m < MEMBERS; m++) begin
-        if (config_write && select_mbr_cfg && member_hit[m]) begin
-          cfg_member_enable[m] <= held_data[31];
-          cfg_member_group[m]  <= held_data[4:0];
-        end
-      end
       for (int g = 0; g < GROUPS; g++) begin
         if (config_write && select_grp_cfg && group_hit[g]) begin
           cfg_group_enable[g] <= held_data[31];
           cfg_group_lcas[g]   <= held_data[0];
         end
       end
-    end
-  end
-
-  // ------------------------------------------------------------------------
-  // Member configuration of each byte event
-  // ------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      byte_group  <= '0;
-      byte_enable <= 1'b0;
-    end
-    else begin
-      byte_group  <= cfg_member_group[byte_lookup_member];
-      byte_enable <= cfg_member_enable[byte_lookup_member];
     end
   end
 
@@ -354,7 +336,6 @@ module register_bank
   // AND-OR over each range and no address bit fans out to every register.
   always_comb begin
     channel_value       = '0;
-    member_config_value = '0;
     crc_value           = '0;
     group_config_value  = '0;
     discard_value       = '0;
@@ -364,8 +345,7 @@ module register_bank
       channel_value = channel_value | ({32{channel_hit[c]}} & {cfg_channel_enable[c], 22'd0, cfg_channel_gfp[c], 3'd0, cfg_channel_index[c]});
     end
     for (int m = 0; m < MEMBERS; m++) begin
-      member_config_value = member_config_value | ({32{member_hit[m]}} & {cfg_member_enable[m], 26'd0, cfg_member_group[m]});
-      crc_value           = crc_value | ({8{member_hit[m]}} & crc_count[m]);
+      crc_value = crc_value | ({8{member_hit[m]}} & crc_count[m]);
     end
     for (int g = 0; g < GROUPS; g++) begin
       group_config_value = group_config_value | ({32{group_hit[g]}} & {cfg_group_enable[g], 30'd0, cfg_group_lcas[g]});
@@ -377,6 +357,7 @@ module register_bank
     end
   end
 
+  assign member_config_value = {status_member_enable, 26'd0, status_member_group};
   assign member_status_value = {crc_value, 4'd0, status_mfi, status_sq, status_ctrl, status_mst, status_carrying, status_delay_alarm, status_mfi_valid, status_locked};
   assign group_status_value  = {23'd0, status_carrying_count, status_rs_ack, status_running};
 

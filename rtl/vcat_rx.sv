@@ -60,8 +60,9 @@ module vcat_rx
   // Interconnect
   // ==========================================================================
   // configuration
-  logic [MEMBERS-1:0]                cfg_member_enable;
-  logic [MEMBERS-1:0][GROUP_W-1:0]   cfg_member_group;
+  logic                              member_config_write;
+  logic                              member_config_enable;
+  logic [GROUP_W-1:0]                member_config_group;
   logic [GROUPS-1:0]                 cfg_group_enable;
   logic [GROUPS-1:0]                 cfg_group_lcas;
   logic [CHANNELS-1:0]               cfg_channel_enable;
@@ -75,6 +76,8 @@ module vcat_rx
 
   // status read ports
   logic [MEMBER_W-1:0]               status_index;
+  logic                              status_member_enable;
+  logic [GROUP_W-1:0]                status_member_group;
   logic                              status_locked;
   logic                              status_mfi_valid;
   logic [4:0]                        status_mfi;
@@ -181,17 +184,17 @@ module vcat_rx
     .ring_in_data          (ring_in_data),
     .ring_out_valid        (ring_out_valid),
     .ring_out_data         (ring_out_data),
-    .cfg_member_enable     (cfg_member_enable),
-    .cfg_member_group      (cfg_member_group),
+    .member_config_write   (member_config_write),
+    .member_config_enable  (member_config_enable),
+    .member_config_group   (member_config_group),
     .cfg_group_enable      (cfg_group_enable),
     .cfg_group_lcas        (cfg_group_lcas),
     .cfg_channel_enable    (cfg_channel_enable),
     .cfg_channel_gfp       (cfg_channel_gfp),
     .cfg_channel_index     (cfg_channel_index),
-    .byte_lookup_member    (byte_lookup_member),
-    .byte_group            (byte_group),
-    .byte_enable           (byte_enable),
     .status_index          (status_index),
+    .status_member_enable  (status_member_enable),
+    .status_member_group   (status_member_group),
     .status_locked         (status_locked),
     .status_mfi_valid      (status_mfi_valid),
     .status_delay_alarm    (status_delay_alarm),
@@ -412,10 +415,14 @@ module vcat_rx
     .clk                   (clk),
     .rst_n                 (core_rst_n),
     .scan_en               (scan_en),
-    .cfg_member_enable     (cfg_member_enable),
-    .cfg_member_group      (cfg_member_group),
+    .member_config_write   (member_config_write),
+    .member_config_enable  (member_config_enable),
+    .member_config_group   (member_config_group),
     .cfg_group_enable      (cfg_group_enable),
     .cfg_group_lcas        (cfg_group_lcas),
+    .byte_lookup_member    (byte_lookup_member),
+    .byte_group            (byte_group),
+    .byte_enable           (byte_enable),
     .word_valid            (word_valid),
     .word_member           (word_member),
     .word_sq               (word_sq),
@@ -438,6 +445,8 @@ module vcat_rx
     .next_stale            (next_stale),
     .group_vacant          (group_vacant),
     .status_index          (status_index),
+    .status_member_enable  (status_member_enable),
+    .status_member_group   (status_member_group),
     .status_carrying       (status_carrying),
     .status_ctrl           (status_ctrl),
     .status_sq             (status_sq),
