@@ -108,6 +108,6 @@ model:
 
 global_place: floorplan
 	@$(STAGE) global_place $(FLOW_BUILD)/global \
-	  $(FLOW_BUILD)/floorplan/vcat_rx.odb flow/setup.tcl flow/global_place.tcl \
+	  $(FLOW_BUILD)/floorplan/vcat_rx.odb flow/setup.tcl flow/global_place.tcl flow/seeds.tcl flow/seeds/release_2_0_registers.txt \
 	  flow/scan_stitch.tcl $(SDC_FILES) -- \
 	  $(RUN_OPENROAD) flow/global_place.tcl

@@ -56,7 +56,7 @@ floorplan: synth
 # ----------------------------------------------------------------------------
 place: floorplan
 	@$(STAGE) place $(FLOW_BUILD)/place \
-	  $(FLOW_BUILD)/floorplan/vcat_rx.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl \
+	  $(FLOW_BUILD)/floorplan/vcat_rx.odb flow/setup.tcl flow/place.tcl flow/seeds.tcl flow/seeds/release_2_0_registers.txt flow/scan_stitch.tcl \
 	  flow/place_report.tcl flow/layout_image.py flow/unit_image.py flow/wire_report.py flow/def_units.py \
 	  $(SDC_FILES) -- \
 	  sh -c '$(RUN_OPENROAD) flow/place.tcl && $(RUN_OPENROAD) flow/place_report.tcl \

@@ -60,7 +60,9 @@ if {[llength $boxes] != 9} {
 # ----------------------------------------------------------------------------
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
-global_placement -density $::env(PLACE_DENSITY)
+source flow/seeds.tcl
+load_seeds flow/seeds/release_2_0_registers.txt
+global_placement -skip_initial_place -density $::env(PLACE_DENSITY)
 set scan_report $build/global/scan_chains.txt
 source flow/scan_stitch.tcl
 

@@ -26,7 +26,9 @@ set step_start [clock seconds]
 repair_design -pre_placement
 step_done "pre-placement repair"
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+source flow/seeds.tcl
+load_seeds flow/seeds/release_2_0_registers.txt
+global_placement -skip_initial_place -timing_driven -density $::env(PLACE_DENSITY) \
   -timing_driven_net_reweight_overflow {30}
 write_db $build/place/global.odb
 step_done "global placement"
