@@ -226,6 +226,19 @@ b25   16:19  c920d7e, reweight at 25 %            global route  -0.011    -0.0  
 b35   16:19  c920d7e, reweight at 35 %            global route  -0.006    -0.0      +0.092  18,477    --       62.5 %, 5 threads
 n25   16:19  2580939, reweight at 25 %            global route  -0.014    -0.0      +0.090  22,260    --       61.2 %, 5 threads
 ws    16:35  c920d7e, write buffers at banks      global route  -0.752    -3.4      +0.069  97,884    --       75.3 %, 5 threads
+mc    16:56  03bed8e, MBR_CFG in the LCAS sink    global route  -0.040    -0.1      +0.088  32,507    --       64.0 %, 56,119 cells, 7 threads
+sd    17:10  2580939 LCAS part, seeded from b30   global route  +0.018    0.0       +0.094  21,880    --       62.5 %, 7 threads
+sb    17:19  c920d7e, seeded from b30             global route  +0.001    0.0       +0.095  30,128    --       64.2 %, 7 threads
+sm    17:19  03bed8e, seeded from b30             global route  +0.008    0.0       +0.089  13,052    --       60.0 %, 56,119 cells, 7 threads
+mc25  17:30  03bed8e, reweight at 25 %            global route  +0.004    0.0       +0.093  33,890    --       63.8 %, 3 threads
+mc35  17:30  03bed8e, reweight at 35 %            global route  +0.002    0.0       +0.089  33,660    --       63.9 %, 3 threads
+sm25  17:30  03bed8e, seeded, reweight at 25 %    global route  +0.019    0.0       +0.090  13,588    --       59.8 %, 3 threads
+sm35  17:30  03bed8e, seeded, reweight at 35 %    global route  +0.006    0.0       +0.088  13,681    --       60.1 %, 3 threads
+v1    17:40  af01b69, committed flow              global route  +0.008    0.0       +0.089  13,052    --       60.0 %, as sm, 7 threads
+s20   17:58  make signoff, clean clone, af01b69   sign-off      -3.286    -2379.0   -0.019  12,893    23,112   FAIL on stale rows, 5 open
+s20e  19:03  s20's base, ECO, af01b69             sign-off      -3.279    -2485.0   -0.018  --        27,799   FAIL on stale rows, 5 open
+s20r  19:05  s20 sign-off, renewed base rows      sign-off      -3.286    -2379.0   -0.019  12,893    23,112   OPEN, 23 passed, 6 open
+s20s  20:03  s20e sign-off, renewed ECO rows      sign-off      -3.279    -2485.0   -0.018  --        27,799   OPEN, 24 passed, 6 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -304,8 +317,12 @@ The records behind the table:
 - placement_balance.rst: b30, b25 and b35, release 2.0's placement and
   its spread, n30, n5t, n25, ne and nl, the member state registered in
   stage 1 and the LCAS sink's word group (taken back), rg2, a placement
-  region for the register bank, and ws, the write buffers seated at their
-  banks, on 5 and 7 threads.
+  region for the register bank, ws, the write buffers seated at their
+  banks, mc, mc25 and mc35, MBR_CFG in the LCAS sink, and sd, sb, sm,
+  sm25, sm35 and v1, global placement seeded with release 2.0's register
+  positions, on 3 to 7 threads.
+- signoff_s20.rst: whole run s20 with its ECO (s20e) and the repeated
+  sign-off runs (s20r, s20s), release 2.1.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
