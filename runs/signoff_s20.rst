@@ -12,7 +12,7 @@ Whole run s20 (commit af01b69)
 
 s20 is ``make signoff THREADS=14 SIGNOFF_ARGS=--record`` in a clean clone
 of commit af01b69, with an empty build folder and the locked limits beside
-the clone, started at 17:58 UTC on 2026-12-24. Against release 2.0 (s19,
+the clone, from 17:58 to 20:02 UTC on 2026-12-24. Against release 2.0 (s19,
 runs/signoff_s19.rst) the member configuration (MBR_CFG) and its byte
 lookup sit in the LCAS sink instead of the register bank, and global
 placement starts every register where release 2.0's global placement put

@@ -28,7 +28,7 @@ findings doc/design_review.rst.
 vcat_rx is **not signed off**, in either revision. Release 2.1 is commit
 af01b69. `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
-limits compared (whole run s20, from 17:58 UTC on 2026-12-24,
+limits compared (whole run s20, 17:58 to 20:02 UTC on 2026-12-24,
 runs/signoff_s20.rst). Both sign-off runs of the make read SIGNOFF FAIL,
 only because pending rows still named hold at tt, which s20 passes. The
 rows were renewed from those reports, and the `signoff run` of the base
