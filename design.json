@@ -59,12 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=lcas,k4_boundary",
-      "+test=window,spread_edge",
+      "+test=window,spread_edge,mfi_jump",
       "+test=k4,skip_latency",
       "+test=bank_burst,rank_zero",
       "+test=unmapped,group_range",
       "+test=backpressure,group_move",
-      "+test=core_reset,stray_mframe,read_limit",
+      "+test=core_reset,stray_mframe,read_limit,burst_pause",
       "+test=ring_reset,rs_ack_groups",
       "+test=registers,disabled_code",
       "+test=model_cases",

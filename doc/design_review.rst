@@ -1078,3 +1078,75 @@ following cases were worked through it.
 No fault was found. On the changed RTL the bench passed 16 of 16 items,
 coverage 3 of 3, the mutants with the known channel FIFO survivor only,
 and the four-state reset check passed.
+
+14  Review of the block counts after a late burst or a refused byte
+===================================================================
+
+Two more faults of the block counts of section 12 were found by working
+concrete inputs through the interface document, and each was reproduced
+by a bench test before the change. The changed RTL (rtl/group_aligner.sv)
+was read against interface section 5.2 and specification section 5.4,
+and the cases below were worked through it. The findings are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L8
+     - A burst that began beyond the read limit, and the burst picked in
+       its last lookup, read more than 256 positions behind the member
+       that set R. Its block count then showed a lead of 17 blocks, and
+       the member was refused with MST FAIL although no byte of it lay
+       outside the window.
+     - high
+     - The reads of a burst whose first read lies beyond the limit judge
+       no member. Its word is dropped and the group realigned as before.
+     - burst_pause
+     - fixed
+   * - L9
+     - A refused byte loaded its member's block count. After a K4 word
+       moved a carrying member's MFI one 16 ms multiframe ahead, its first
+       refused byte set the count 256 positions off, and a read of that
+       member's bank looked up before the refusal reached the reader took
+       the block as not written and dropped the word of the group.
+     - high
+     - Only accepted bytes load a member's block count, so the count never
+       lies ahead of R.
+     - mfi_jump
+     - fixed
+
+The following cases were worked through the changed aligner.
+
+- A read of a burst whose first read lies within the limit lies at most
+  255 positions behind R, because the later reads are at or after the
+  first and R moves at most three positions in the three cycles between
+  them. The block count of every accepted member lies at or behind R, so
+  such a read is never judged more than 256 positions behind a member.
+- The late flag of slot 0 is that cycle's read limit check, and slots 1
+  to 3 take the flag registered at slot 0, so all four reads of a late
+  burst are left unjudged and the word is still dropped by the late flag.
+- A byte refused behind the window leaves its member's count at the last
+  accepted byte, which lies behind the read, so the member is still
+  refused by the reader if it carries.
+- A refused byte is still written to its member's bank. Frame counts jump
+  only by whole 16 ms multiframes (4,352 positions, a multiple of the 256
+  bank addresses of a member), so a refused byte lands in the address of
+  its own position, which holds that member's byte of 256 positions
+  earlier, already read, and never a byte that the reader has still to
+  take.
+- A member refused by its bytes and back inside the window loads its count
+  again with its first accepted byte, which lies at most 205 positions
+  behind R and so ahead of every read.
+
+On the changed RTL the bench passed 16 of 16 items, each new test having
+failed on the RTL without its change (burst_pause with lcas_mst of the
+member at FAIL, mfi_jump with a lost word of the group), coverage 3 of 3,
+the mutants with the known channel FIFO survivor only, and the four-state
+reset check passed.

@@ -274,13 +274,15 @@ that set R leaves, reading pauses until a remaining member passes R.
 Two rules act without a byte of the member:
 
 - A carrying member that has not yet completed the 16-byte block holding
-  the read position Q (positions 16k to 16k + 15, counted modulo 512) has
-  fallen behind the window without sending. When the reader comes to that
-  position, the member's alarm is set as for
+  the read position Q (positions 16k to 16k + 15, counted modulo 512) with
+  accepted bytes has fallen behind the window without sending. A byte
+  outside the window does not complete a block. When the reader comes to
+  that position, the member's alarm is set as for
   a byte outside the window, so it is no longer accepted and its MST goes
   to FAIL. No word that needs one of its bytes from that position on is
   delivered, and nothing is counted. A member that does not carry is judged
-  by its bytes alone.
+  by its bytes alone, and the reads of a burst that begins beyond the read
+  limit (section 5.3) judge no member.
 - The LCAS sink passes every member once in 66 cycles. A group none of
   whose members is accepted when the sink passes it loses its reference, E
   and read position at the end of that sweep, and the next byte of a

@@ -509,15 +509,21 @@ at or after the first and at most three cycles later, so they are still
 intact.
 
 The aligner also counts, for each member, the 16-byte blocks that the
-member has completed, modulo 32 (512 positions). Every bank read lies at
-least 223 positions behind R, as derived above, and an accepted member
-lies at most 205 positions behind R. The block holding a read is
-therefore complete for every accepted member, with 3 positions to spare. A carrying
-member read in a block that it has not completed has fallen behind the
-window without sending. The count tells that case apart from a member up
-to 256 positions ahead of the reader, so the member is refused when the
-reader comes to it and the word that needs its byte is dropped. Blocks
-need 5 bits a member where whole words would need 7.
+member has completed with accepted bytes, modulo 32 (512 positions). A
+byte outside the window leaves the count as it is, so the count never
+lies ahead of R. Every bank read lies at least 223 positions behind R, as
+derived above, and an accepted member lies at most 205 positions behind
+R. The block holding a read is therefore complete for every accepted
+member, with 3 positions to spare. A carrying member read in a block that
+it has not completed has fallen behind the window without sending. The
+count tells that case apart from a member up to 256 positions ahead of
+the reader, so the member is refused when the reader comes to it and the
+word that needs its byte is dropped. The reads of a burst whose first read
+lies within the limit lie at most 255 positions behind R, since R moves
+at most three positions in the three cycles that follow. A burst beyond
+the limit drops its word, and its reads, which can lie more than 256
+positions behind a member, judge no member. Blocks need 5 bits a member
+where whole words would need 7.
 
 A byte ahead of R or E is measured to the position after the other
 member's latest byte, so when a newcomer passes R, the latest byte of the
@@ -987,16 +993,19 @@ come before the RTL. The self-checking SystemVerilog testbench is written
 from them alone, sees only the ports, and has the tests listed in the
 following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
-with ``k4_boundary``, ``window`` with ``spread_edge``, ``k4`` with
-``skip_latency``, ``bank_burst`` with ``rank_zero``, ``unmapped`` with
-``group_range``, ``backpressure`` with ``group_move``, ``core_reset``
-with ``stray_mframe`` and ``read_limit``, ``ring_reset`` with
-``rs_ack_groups``, ``registers`` with ``disabled_code``, and ``reconfig``
-with ``group_outage``, ``silent_member`` and ``map_move``. The bench's
-budget is 40 s for all runs together. The new tests send at one byte a
-cycle until the first K4 word of their members, since no group reads
-before it. The runs took 37.0 s in all, with four threads, on commit
-74776e3, and 41 s inside a mutant run, which signoff notes.
+with ``k4_boundary``, ``window`` with ``spread_edge`` and ``mfi_jump``,
+``k4`` with ``skip_latency``, ``bank_burst`` with ``rank_zero``,
+``unmapped`` with ``group_range``, ``backpressure`` with ``group_move``,
+``core_reset`` with ``stray_mframe``, ``read_limit`` and
+``burst_pause``, ``ring_reset`` with ``rs_ack_groups``, ``registers``
+with ``disabled_code``, and ``reconfig`` with ``group_outage``,
+``silent_member`` and ``map_move``. The bench's budget is 40 s for all
+runs together. The newer tests send at one byte a cycle until the first
+K4 word of their members, since no group reads before it. In the bench
+check of `signoff run --only lock,design,bench,coverage,mutants -j 8` on
+the commit that added ``burst_pause`` and ``mfi_jump``, the runs took
+40 s in all, which signoff notes as the limit for fast gate-level and
+mutant runs.
 
 ===================  ==============================================================
 Test                 Purpose
@@ -1046,6 +1055,14 @@ Test                 Purpose
                      is delivered
 ``map_move``         a group moved to a lower channel and back while its bursts
                      run, at 24 timings, and onto a full channel
+``burst_pause``      a lone member sending bursts of 300 to 600 bytes at one byte a
+                     cycle with pauses of 400 to 800 cycles, whose group's bursts
+                     begin beyond the read limit and realign it while the member
+                     keeps MST OK
+``mfi_jump``         three carrying members of a group of four whose K4 words move
+                     their MFI one 16 ms multiframe ahead, refused from their next
+                     byte on, while every other byte of the group comes in order
+                     and no word is lost
 ===================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

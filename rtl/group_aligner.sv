@@ -462,7 +462,8 @@ module group_aligner
   // Blocks completed by each member
   // A member's count of completed 16-byte blocks is kept modulo 32, over
   // 512 byte positions, so that a reader at most 256 positions behind the
-  // member and one ahead of it fall in separate halves of the range. An
+  // member and one ahead of it fall in separate halves of the range. Only
+  // the member's accepted bytes load it, so it never lies ahead of R. An
   // accepted member lies at least 18 positions ahead of every read, so the
   // block containing the read is always complete for it.
   logic [MEMBERS-1:0][4:0] member_blocks;
@@ -478,7 +479,7 @@ module group_aligner
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (b_valid && (b_member == MEMBER_W'(m))),
+      .enable      (b_valid && b_accept && (b_member == MEMBER_W'(m))),
       .test_enable (scan_en),
       .gclk        (blocks_clock)
     );
@@ -1241,9 +1242,6 @@ module group_aligner
 
   assign burst_first_read = read_valid && (read_slot == 2'd0);
 
-  assign read_lead      = read_blocks - read_target;
-  assign read_unwritten = read_valid && ((read_lead == 5'd0) || (read_lead > 5'd16));
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       refuse_valid  <= 1'b0;
@@ -1280,6 +1278,25 @@ module group_aligner
     read_late  = !frame_lead[FRAME_W-1] && ((frame_lead[FRAME_W-2:4] != '0) || (lead > LIMIT_LEAD));
   end
   assign burst_group      = GROUP_W'(read_group);
+
+  // A burst whose first read lies beyond the read limit delivers no word,
+  // and its reads may lie more than 256 positions behind a member, where
+  // the block count cannot tell behind from ahead, so they judge no member.
+  logic read_judged;
+  logic burst_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_late <= 1'b0;
+    end
+    else if (burst_first_read) begin
+      burst_late <= read_late;
+    end
+  end
+
+  assign read_judged    = read_valid && ((read_slot == 2'd0) ? !read_late : !burst_late);
+  assign read_lead      = read_blocks - read_target;
+  assign read_unwritten = read_judged && ((read_lead == 5'd0) || (read_lead > 5'd16));
 
   logic [BANKS-1:0]                  bank_read;
   logic [BANKS-1:0]                  buffer_push;

@@ -191,6 +191,7 @@ module vcat_rx_tb;
   bit  word_bad_crc    [MEMBERS][KMAX];
   bit  word_missing    [MEMBERS][KMAX];
   bit  align_bad       [MEMBERS][KMAX];
+  int  word_mfi_step   [MEMBERS][KMAX];
   bit  stray_mframe    [MEMBERS];
   bit  group_lcas      [GROUPS];
   int  table_count     [GROUPS][KMAX];
@@ -221,6 +222,7 @@ module vcat_rx_tb;
         word_bad_crc[m][k] = 1'b0;
         word_missing[m][k] = 1'b0;
         align_bad[m][k]    = 1'b0;
+        word_mfi_step[m][k] = 0;
         table_rank[m][k]   = -1;
       end
     end
@@ -306,7 +308,7 @@ module vcat_rx_tb;
     if (p >= 12 && p <= 19) bit1 = label[19 - p];
     if (k < KMAX) begin
       if (align_bad[m][k] && p == align_bad_position) bit1 = ~bit1;
-      word = k4_word((k + mfi_base) & 31, word_sq[m][k], word_ctrl[m][k], word_bad_crc[m][k]);
+      word = k4_word((k + mfi_base + word_mfi_step[m][k]) & 31, word_sq[m][k], word_ctrl[m][k], word_bad_crc[m][k]);
     end else begin
       word = k4_word((k + mfi_base) & 31, 0, int'(CTRL_IDLE), 1'b0);
     end
@@ -367,6 +369,12 @@ module vcat_rx_tb;
   int  pattern      [$];
   int  pattern_slot = 0;
   int  stream_skip  [MEMBERS];
+  // A member waits pause_cycles cycles before the byte at pause_frame and
+  // pause_index, once.
+  int  pause_frame  [MEMBERS];
+  int  pause_index  [MEMBERS];
+  int  pause_cycles [MEMBERS];
+  int  pauses_pending = 0;
 
   int  gfp_rate       [GFP_STREAMS];
   int  gfp_credit     [GFP_STREAMS];
@@ -377,9 +385,13 @@ module vcat_rx_tb;
 
   int  ready_permille [CHANNELS];
 
+  function automatic bit paused(input int m);
+    return pause_cycles[m] > 0 && stream_frame[m] == pause_frame[m] && stream_index[m] == pause_index[m];
+  endfunction
+
   function automatic bit eligible(input int m);
     return m >= 0 && stream_on[m] && sched_round >= stream_start_round[m]
-           && sched_round >= stream_hold_round[m];
+           && sched_round >= stream_hold_round[m] && (pauses_pending == 0 || !paused(m));
   endfunction
 
   function automatic int pick_member();
@@ -419,6 +431,17 @@ module vcat_rx_tb;
     logic [23:0] bytes;
 
     cycle_count++;
+
+    // pauses before a given byte
+    if (pauses_pending != 0) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < MEMBERS; p++) begin
+        if (paused(p)) begin
+          pause_cycles[p]--;
+          if (pause_cycles[p] == 0) pauses_pending--;
+        end
+      end
+    end
 
     // member stream
     send = 1'b0;
@@ -552,6 +575,8 @@ module vcat_rx_tb;
   int  sb_switch_at     [CHANNELS];
   int  sb_switch_source [CHANNELS];
   int  sb_switch_start  [CHANNELS];
+  logic [63:0] sb_leavers [CHANNELS];
+  logic [63:0] sb_left    [CHANNELS];
   bit  hold_pending [CHANNELS];
   logic [31:0] hold_word [CHANNELS];
   bit  monitor_on  = 1'b0;
@@ -578,6 +603,8 @@ module vcat_rx_tb;
     sb_found[c]      = -1;
     sb_full_first[c] = 1'b0;
     sb_switch_at[c]  = -1;
+    sb_leavers[c]    = '0;
+    sb_left[c]       = '0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -694,6 +721,56 @@ module vcat_rx_tb;
     sb_garbage[c]++;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Leave mode: the group's bytes follow the full order of the tables, except
+  // that each member in sb_leavers may stop carrying once, at any byte of its
+  // own, and its bytes are absent from then on. Every other byte must be the
+  // next one, so a lost word fails at once.
+  // --------------------------------------------------------------------------
+  function automatic int member_at(input int g, input int index);
+    int k;
+    int rank;
+    /*verilator unroll_disable*/
+    for (k = KMAX - 1; k > 0; k--)
+      if (table_count[g][k] != 0 && index >= table_cum[g][k]) break;
+    if (table_count[g][k] == 0) return -1;
+    rank = (index - table_cum[g][k]) % table_count[g][k];
+    /*verilator unroll_disable*/
+    for (int m = 0; m < MEMBERS; m++)
+      if (member_group_of[m] == g && table_rank[m][k] == rank) return m;
+    return -1;
+  endfunction
+
+  function automatic void sb_leave_word(input int c, input logic [31:0] word);
+    int g;
+    int m;
+    g = sb_source[c];
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      for (int tries = 0; tries < MEMBERS; tries++) begin
+        m = member_at(g, sb_next[c]);
+        if (m >= 0 && sb_left[c][m]) begin
+          sb_next[c]++;
+          continue;
+        end
+        if (stream_byte(g, sb_next[c]) == word[31 - 8*i -: 8]) break;
+        if (m >= 0 && sb_leavers[c][m]) begin
+          sb_left[c][m] = 1'b1;
+          sb_next[c]++;
+          continue;
+        end
+        fail($sformatf("channel %0d word %0d (%08h) lane %0d is not byte %0d of its stream (member %0d), members left %016h",
+                       c, sb_words[c], word, i, sb_next[c], m, sb_left[c]));
+        sb_leavers[c] = '0;
+        sb_kind[c]    = KIND_UNCHECKED;
+        return;
+      end
+      sb_next[c]++;
+    end
+    sb_run[c]++;
+  endfunction
+
   function automatic bit sb_candidate(input int source, input int index, input logic [31:0] word);
     if (stream_byte(source, index) != word[31:24]) return 1'b0;
     return stream_word(source, index) == word;
@@ -764,6 +841,10 @@ module vcat_rx_tb;
       return;
     end
     source = (sb_kind[c] == KIND_GROUP) ? sb_source[c] : GFP_SOURCE + sb_source[c];
+    if (sb_leavers[c] != '0) begin
+      sb_leave_word(c, word);
+      return;
+    end
     if (sb_masked[c]) begin
       // The full order holds until the first word of the masked order.
       if (sb_full_first[c]) begin
@@ -1097,9 +1178,11 @@ module vcat_rx_tb;
       stream_start_round[m] = 0;
       stream_hold_round[m] = 0;
       stream_skip[m] = 0;
+      pause_cycles[m] = 0;
     end
     pattern.delete();
     pattern_slot = 0;
+    pauses_pending = 0;
     /*verilator unroll_disable*/
     for (int s = 0; s < GFP_STREAMS; s++) begin
       gfp_on[s] = 1'b0;
@@ -3387,6 +3470,112 @@ module vcat_rx_tb;
     expect_delivered(LOW, sb_switch_at[LOW] + 20);
   endtask
 
+  // ==========================================================================
+  // burst_pause: a lone member sends bursts at one byte a cycle with pauses
+  // between them, so bursts of its group begin beyond the read limit and
+  // realign it, and the member is never refused
+  // ==========================================================================
+  task automatic test_burst_pause();
+    localparam int G = 8, M = 57;
+    int          sent;
+    int          burst;
+    logic [31:0] v;
+    add_member(M, G, 0, 0);
+    build_tables();
+    read_limit_channel(0, G, 1);
+    config_member(M, G, 1'b1);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    wait_member(M, 1, 1);
+    wait_words(0, 20);
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, mfi_of(1), 0);
+    mst_watch_value = '0;
+    mst_watch_mask  = 64'(1) << M;
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 24; i++) begin
+      sent  = stream_sent[M];
+      burst = $urandom_range(600, 300);
+      member_hold = 1'b0;
+      while (stream_sent[M] < sent + burst) @(posedge clk);
+      member_hold = 1'b1;
+      wait_cycles($urandom_range(800, 400));
+    end
+    member_hold = 1'b0;
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    // A burst picked before the realignment may still begin inside the
+    // limit and deliver its word, so the channel can show more skips than
+    // realignments.
+    reg_read(ADDR_GRP_OVERRUN + 16'(G), v);
+    $display("GRP_OVERRUN[%0d] %0d, realignments seen on channel 0: %0d", G, v, sb_resyncs[0]);
+    if (sb_resyncs[0] == 0 || v == 0 || v[31:16] != 0)
+      fail($sformatf("GRP_OVERRUN[%0d] = %08h after %0d skips of the words", G, v, sb_resyncs[0]));
+    if (sb_first[0] != 0) fail($sformatf("group %0d started at byte %0d, expected 0", G, sb_first[0]));
+    expect_delivered(0, 1000);
+    mst_watch_mask = '0;
+  endtask
+
+  // ==========================================================================
+  // mfi_jump: a carrying member whose K4 word moves its MFI one 16 ms
+  // multiframe ahead is refused from its next byte on, and the group goes
+  // on without it and without losing a word
+  // ==========================================================================
+  task automatic test_mfi_jump();
+    localparam int G = 3, A = 27, B = 19, C = 57, D = 40;
+    logic [63:0] leavers;
+    // The words of B, C and D at the end of multiframe 1 carry the MFI of
+    // multiframe 2, so their bytes lie 4,352 positions ahead from the last
+    // frame of multiframe 1 until their next words, and A carries alone.
+    // Each of them waits 15, 20 or 25 cycles before its first byte after
+    // the word, so that byte meets the reads of the group's bank words at
+    // three different points of a burst.
+    add_member(A, G, 0, 0);
+    add_member(B, G, 1, 0);
+    add_member(C, G, 2, 0);
+    add_member(D, G, 3, 0);
+    leavers = 64'(1) << B | 64'(1) << C | 64'(1) << D;
+    foreach (order[i]) begin
+      if (leavers[order[i]]) begin
+        word_mfi_step[order[i]][1] = 1;
+        pause_frame[order[i]]      = 255;
+        pause_index[order[i]]      = 1;
+        pause_cycles[order[i]]     = 10 + 5 * i;
+        pauses_pending++;
+      end
+    end
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(B, G, 1'b1);
+    config_member(C, G, 1'b1);
+    config_member(D, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    wait_first_word(D, 600);
+
+    wait_member(B, 1, 28);
+    check_member(B, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, mfi_of(1), 0);
+    check_group(G, 1, 4);
+    expect_delivered(0, 1000);
+
+    // From here every byte of the group must come in order, with the bytes
+    // of each member that jumps left out from one byte of it on.
+    sb_leavers[0] = leavers;
+    wait_member(B, 2, 8);
+    check_member(B, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(C, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(D, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, -1, -1, -1, 0);
+    wait_words(0, sb_words[0] + 200);
+    if (sb_left[0] != leavers)
+      fail($sformatf("group %0d words still hold bytes of members %016h after their refusal", G, leavers & ~sb_left[0]));
+    check_group(G, 1, 1);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -3427,6 +3616,7 @@ module vcat_rx_tb;
     if (name == "rank_zero")  return 90000;
     if (name == "rs_ack_groups" || name == "disabled_code") return 90000;
     if (name == "group_outage") return 150000;
+    if (name == "mfi_jump")     return 90000;
     return 70000;
   endfunction
 
@@ -3488,6 +3678,8 @@ module vcat_rx_tb;
       else if (test_name == "group_outage")  test_group_outage();
       else if (test_name == "silent_member") test_silent_member();
       else if (test_name == "map_move")      test_map_move();
+      else if (test_name == "burst_pause")   test_burst_pause();
+      else if (test_name == "mfi_jump")      test_mfi_jump();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
