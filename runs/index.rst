@@ -8,7 +8,7 @@ Flow runs
 ===========
 
 Every run of the flow that decided something is listed in the following
-table, failed ones too. Times are of 2026-12-19 to 2026-12-24 (UTC), on 8
+table, failed ones too. Times are of 2026-12-19 to 2026-12-25 (UTC), on 8
 threads unless a record gives another count. Slack is at ss_100C_1v60 in
 func, with ideal clocks and placement parasitics, except that rows after a
 clock tree give propagated clocks and the groute rows global-route
@@ -239,6 +239,10 @@ s20   17:58  make signoff, clean clone, af01b69   sign-off      -3.286    -2379.
 s20e  19:03  s20's base, ECO, af01b69             sign-off      -3.279    -2485.0   -0.018  --        27,799   FAIL on stale rows, 5 open
 s20r  19:05  s20 sign-off, renewed base rows      sign-off      -3.286    -2379.0   -0.019  12,893    23,112   OPEN, 23 passed, 6 open
 s20s  20:03  s20e sign-off, renewed ECO rows      sign-off      -3.279    -2485.0   -0.018  --        27,799   OPEN, 24 passed, 6 open
+s21   22:37  make signoff, clean clone, b6417e2   sign-off      -4.507    -3653.0   +0.020  13,576    23,228   FAIL, rows to renew, 5 open
+s21e  23:38  s21's base, ECO, b6417e2             sign-off      -4.498    -3632.0   +0.025  --        25,350   FAIL, rows to renew, 5 open
+s21r  23:46  s21 sign-off, renewed base rows      sign-off      -4.507    -3653.0   +0.020  13,576    23,228   OPEN, 22 passed, 7 open
+s21s  00:30  s21e sign-off, renewed ECO rows      sign-off      -4.498    -3632.0   +0.025  --        25,350   OPEN, 23 passed, 7 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -323,6 +327,8 @@ The records behind the table:
   positions, on 3 to 7 threads.
 - signoff_s20.rst: whole run s20 with its ECO (s20e) and the repeated
   sign-off runs (s20r, s20s), release 2.1.
+- signoff_s21.rst: whole run s21 with its ECO (s21e) and the repeated
+  sign-off runs (s21r, s21s), release 2.2.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
@@ -435,3 +441,6 @@ early 121 s and targets 10 s (nine chains, every flip-flop on one).
 Commit 2a628f4, with the order taken out again, passed in 17 minutes 39
 seconds beside trial lf's tree and repair: function 447 s, model 12 s,
 xcheck 2 s, place 455 s, early 129 s and targets 13 s.
+Commit 2a91764, release 2.2 with its renewed pending rows, passed in 10
+minutes 16 seconds beside the repeated ECO sign-off run s21s: function
+346 s, model 5 s, xcheck 2 s, place 194 s, early 61 s and targets 8 s.
