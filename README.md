@@ -29,17 +29,16 @@ vcat_rx is **not signed off**, in either revision. Release 2.2 is commit
 b6417e2. `make signoff` ran both configurations end to end on it, in a
 clean clone with an empty build folder on 14 threads with the locked
 limits compared (whole run s21, 22:37 UTC on 2026-12-24 to 00:30 UTC on
-2026-12-25, runs/signoff_s21.rst). The base's sign-off run of the make read SIGNOFF
-FAIL: the pending rows of hold at ff named items that s21 passes, and the
+2026-12-25, runs/signoff_s21.rst). The base's sign-off run of the make
+read SIGNOFF FAIL: the pending rows of hold at ff named items that s21 passes, and the
 clock pin slew at tt, which passed in s20, missed with no row. The rows
 were renewed from that report, and the `signoff run` of the base repeated
 on the same build read SIGNOFF OPEN (22 passed), with routing, antenna,
 DRC, LVS, slack, clocks and electrical open. The ECO revision's run of the
 make read SIGNOFF FAIL for the same reasons, and its repeated run with
 renewed rows read SIGNOFF OPEN (23 passed) with the same open checks.
-Every figure of this
-section, of the picture, of the tables below and of signoff/pending comes
-from s21 unless it names another run. Releases 2.1 (af01b69,
+Every figure of this section, of the picture, of the tables below and of
+signoff/pending comes from s21 unless it names another run. Releases 2.1 (af01b69,
 runs/signoff_s20.rst), 2.0 (84e8884, runs/signoff_s19.rst), 1.9
 (7c98d39), 1.8 (643c235), 1.7 (67e7a22), 1.6 (7b148b2), 1.5 (1658f6b), 1.4
 (ac65122), 1.3 (a3f3576), 1.2 (e2bc0e9), 1.1 (cc06a4a) and 1.0 (ce4a0ba)
@@ -82,7 +81,7 @@ any target density to a uniform 0.68 (GPL-0302). In s21 the overflow
 lies over banks 0, 7 and 1 and the context SRAM, in the lower end channel
 west, and in a column of the LCAS sink east of the middle of the opening.
 The next steps are that south-west crossing, the member search over the
-rank tables, a hold repair after the route, and a clock tree that keeps
+rank tables, a repair round after the route, and a clock tree that keeps
 leaf buffers near their sinks, each judged on several placements, since
 one placement of changed RTL can land anywhere in a wide spread. Earlier
 trials and their outcomes are listed in runs/index.rst and the records it
