@@ -59,9 +59,10 @@ scan_shift:
 # Whole sign-off, outside CI
 # ----------------------------------------------------------------------------
 # Rebuilds every stage whose inputs changed, down to the GDS, then runs the
-# project's own checks and the whole sign-off run of the base, then the
-# timing ECO on the routed base with its change count, clock-cell comparison
-# and sign-off run, and writes the summary that the README's table is taken
+# project's own checks (the kit's rules inside the SRAMs among them) and the
+# whole sign-off run of the base, then the timing ECO on the routed base
+# with its change count, clock-cell comparison, SRAM rule check and sign-off
+# run, and writes the summary that the README's table is taken
 # from. The ECO reads the base run's parasitics. Every step runs even when
 # an earlier one fails.
 SIGNOFF_OUT ?= build/signoff/vcat_rx
@@ -81,6 +82,7 @@ signoff:
 	  "finish"  "$(MAKE) --no-print-directory finish $(SIGNOFF_ROUTE)" \
 	  "views"   "$(MAKE) --no-print-directory views $(SIGNOFF_ROUTE)" \
 	  "clocks"  "$(MAKE) --no-print-directory clock_report $(SIGNOFF_ROUTE)" \
+	  "macro_drc" "$(MAKE) --no-print-directory macro_drc $(SIGNOFF_ROUTE)" \
 	  "targets" "CHECK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/check_floorplan.tcl" \
 	  "scan"    "$(MAKE) --no-print-directory scan_shift SCAN_NETLIST=$(FLOW_BUILD)/final/vcat_rx.v" \
 	  "xcheck"  "$(MAKE) --no-print-directory reset_xcheck" \
@@ -89,6 +91,7 @@ signoff:
 	  "eco_views"   "$(MAKE) --no-print-directory eco_views $(SIGNOFF_ROUTE)" \
 	  "eco_count"   "$(MAKE) --no-print-directory eco_count $(SIGNOFF_ROUTE)" \
 	  "clock_cells" "$(MAKE) --no-print-directory clock_cells $(SIGNOFF_ROUTE)" \
+	  "eco_macro_drc" "$(MAKE) --no-print-directory eco_macro_drc $(SIGNOFF_ROUTE)" \
 	  "eco_signoff" "signoff run signoff/vcat_rx_eco.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/vcat_rx_eco" \
 	  > build/signoff/steps.log 2>&1 || status=1; cat build/signoff/steps.log; \
 	  $(PYTHON) scripts/signoff_summary.py --report $(SIGNOFF_OUT)/report.json \

@@ -17,7 +17,7 @@ ECO_SPEF_DIR ?= build/signoff/vcat_rx/parasitics
 ECO_SDC_FILES = eco/constraints/vcat_rx_eco_func.sdc eco/constraints/vcat_rx_eco_shift.sdc \
   eco/constraints/vcat_rx_common.sdc
 
-.PHONY: eco eco_views eco_count clock_cells
+.PHONY: eco eco_views eco_count clock_cells eco_macro_drc
 
 # ----------------------------------------------------------------------------
 # Pin move, repair, incremental route and views
@@ -62,3 +62,9 @@ eco_count: eco
 
 clock_cells: eco
 	$(PYTHON) scripts/clock_cells.py $(FLOW_BUILD)/final/vcat_rx.odb $(ECO_BUILD)/vcat_rx.odb --report $(ECO_BUILD)
+
+# The kit's back-end rules inside each SRAM of the ECO's GDS (macro_drc in
+# backend.mk)
+eco_macro_drc: eco
+	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(ECO_BUILD)/vcat_rx.gds --top vcat_rx \
+	  --out $(ECO_BUILD)/macro_drc --jobs $(MACRO_DRC_JOBS) --threads 1

@@ -26,7 +26,7 @@ GDS_FILES    = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
 LEF_FILES    = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
   $(sort $(wildcard $(FLOW_BUILD)/macros/*.lef))
 
-.PHONY: cts clock_estimate repair route_trial groute droute finish clock_report views
+.PHONY: cts clock_estimate repair route_trial groute droute finish clock_report macro_drc views
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -111,6 +111,15 @@ finish: droute
 clock_report: finish
 	@bash -o pipefail -c 'CLOCK_DB=$(FLOW_BUILD)/final/vcat_rx.odb $(RUN_OPENROAD) scripts/clock_report.tcl \
 	  | grep -E "^(PASS|FAIL|INFO)|clock_report" | tee $(FLOW_BUILD)/final/clock_report.txt'
+
+# The kit's back-end rules inside each SRAM of the GDS, which the sign-off
+# DRC takes as black boxes: every marker that the macro alone does not have
+# is a router wire or via over the macro's own metal (scripts/macro_drc.py)
+MACRO_DRC_JOBS ?= 4
+
+macro_drc: finish
+	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(FLOW_BUILD)/final/vcat_rx.gds --top vcat_rx \
+	  --out $(FLOW_BUILD)/final/macro_drc --jobs $(MACRO_DRC_JOBS) --threads 1
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -72,12 +72,14 @@ if {$congested} {
 # ----------------------------------------------------------------------------
 # The SRAM views carry a gate area on every input, so nets into the macros
 # are checked too. A 30 % ratio margin leaves room for the detailed route,
-# which lays the wires differently.
-# Each repair round routes again, which on a congested route did not end its
-# first round in 33 minutes, so a route carried on with overflow is only
-# checked.
+# which lays the wires differently. Each round moves wires up a layer
+# (jumpers) where it can and puts diodes on the rest, then routes the
+# changed nets again. A route carried on with overflow is repaired as well,
+# with the congestion left as it is (-allow_congestion).
 set start [clock seconds]
-if {!$congested} {
+if {$congested} {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+} else {
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
 }
 check_placement -verbose

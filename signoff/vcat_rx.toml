@@ -43,12 +43,17 @@ input_ns = [0.0, 4.8]
 # Macros
 # ----------------------------------------------------------------------
 
+# Each SRAM's LEF is the flow's run-time copy of the kit's, which gives
+# every input pin a gate area (flow/macro_views.py), so that the antenna
+# check sees the nets into the macros as the flow's repair saw them.
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["sim/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/flow/macros/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["sim/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
