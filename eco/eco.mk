@@ -66,5 +66,5 @@ clock_cells: eco
 # The kit's back-end rules inside each SRAM of the ECO's GDS (macro_drc in
 # backend.mk)
 eco_macro_drc: eco
-	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(ECO_BUILD)/vcat_rx.gds --top vcat_rx \
+	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(ECO_BUILD)/vcat_rx.gds --def $(ECO_BUILD)/vcat_rx.def --top vcat_rx \
 	  --out $(ECO_BUILD)/macro_drc --jobs $(MACRO_DRC_JOBS) --threads 1

@@ -118,7 +118,7 @@ clock_report: finish
 MACRO_DRC_JOBS ?= 4
 
 macro_drc: finish
-	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(FLOW_BUILD)/final/vcat_rx.gds --top vcat_rx \
+	$(KLAYOUT_PYTHON) scripts/macro_drc.py --gds $(FLOW_BUILD)/final/vcat_rx.gds --def $(FLOW_BUILD)/final/vcat_rx.def --top vcat_rx \
 	  --out $(FLOW_BUILD)/final/macro_drc --jobs $(MACRO_DRC_JOBS) --threads 1
 
 # ----------------------------------------------------------------------------

@@ -51,3 +51,38 @@ finish its iterations. The diodes
 would also take room in the channels that already overflow. The flow
 keeps the repair behind a route without overflow, and the antenna class
 stays open on its cause, the route (signoff/pending).
+
+4  Repair with the congestion left (an2)
+=========================================
+
+Run an2 (2026-12-25, 20:49 UTC) took the repaired database of a flow run
+of commit 4729096 in a clean clone (run b22, whose global route and
+detailed route gave s21's figures: 13,576 overflow and 136,389 violations
+after one pass), ran the global route as flow/groute.tcl does, with three
+rounds and the overflow carried on, on 4 threads, and then
+``repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+-allow_congestion``. The flag lets each round's incremental route end with
+the congestion as it is. The rounds read as follows.
+
+=====  ==========  =======  ===================  ======
+Round  Violations  Jumpers  Left after jumpers   Diodes
+=====  ==========  =======  ===================  ======
+1      1,484       355      1,246                3,561
+2      496         142      397                  1,427
+3      161         36       135                  573
+4      48          9        43                   246
+5      41          5        36                   246
+=====  ==========  =======  ===================  ======
+
+The repair took 331 s and put 6,053 diodes. check_antennas then found 14
+nets over the ratio on the global route. Setup at ss on global-route
+parasitics read -2.783 ns (b22 -2.347 ns), hold at ff +0.046 ns. One
+detailed-route pass of flow/droute.tcl on 10 threads (14 minutes) left
+152,484 violations (b22 136,389), and check_antennas on its database
+found 155 nets over the ratio (188 pins), where b22's final database had
+979.
+
+The repair is now part of flow/groute.tcl for a route carried on with
+overflow. Its diodes take room in the channels that overflow, and the
+router's violations rose by about 12 %; the route itself stays open
+(signoff/pending).

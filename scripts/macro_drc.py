@@ -10,7 +10,7 @@
 # alone, and every marker inside the macro's outline that the macro alone
 # does not have is a fault of the layout around it.
 #
-#   macro_drc.py --gds GDS --top TOP --out DIR [--macro PATTERN] [--jobs N] [--threads N]
+#   macro_drc.py --gds GDS --top TOP --out DIR [--def DEF] [--macro PATTERN] [--jobs N] [--threads N]
 #
 # Writes DIR/macro_drc.txt (a line a macro, a line a rule, and a last line
 # PASS or FAIL) and DIR/<instance>.lyrdb with the new markers. Exit 0 when no
@@ -20,6 +20,7 @@
 import argparse
 import fnmatch
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -53,6 +54,7 @@ def parse_args():
     parser.add_argument("--macro", default="sky130_sram_*", help="cell name pattern of the macros")
     parser.add_argument("--jobs", type=int, default=4, help="deck runs side by side")
     parser.add_argument("--threads", type=int, default=2, help="threads of each deck run")
+    parser.add_argument("--def", dest="def_file", help="DEF of the layout, for the macros' instance names")
     parser.add_argument("--margin", type=float, default=2.0, help="um of surroundings kept around each macro")
     return parser.parse_args()
 
@@ -142,6 +144,24 @@ def marker_keys(markers):
     return keys
 
 
+def def_names(def_file, pattern):
+    # Instance name of each macro by its master and the lower-left corner
+    # of its placement in um
+    names = []
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    units = 1000.0
+    with open(def_file) as text:
+        for line in text:
+            found = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
+            if found:
+                units = float(found.group(1))
+            found = component.match(line)
+            if found and fnmatch.fnmatch(found.group(2), pattern):
+                names.append((found.group(2), int(found.group(3)) / units, int(found.group(4)) / units,
+                              found.group(1)))
+    return names
+
+
 def main():
     args = parse_args()
     if shutil.which("klayout") is None:
@@ -164,13 +184,32 @@ def main():
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
 
+    # Each macro is named by its DEF instance where a DEF is given, else by
+    # its number from the south-west
+    names = []
+    if args.def_file:
+        if not Path(args.def_file).is_file():
+            fail(f"no DEF {args.def_file}")
+        placed = def_names(args.def_file, args.macro)
+    for number, inst in enumerate(instances):
+        master = layout.cell(inst.cell_index).name
+        name = f"macro{number}_{master}"
+        if args.def_file:
+            box = inst.dbbox()
+            near = [entry for entry in placed if entry[0] == master
+                    and abs(entry[1] - box.left) < 2 and abs(entry[2] - box.bottom) < 2]
+            if len(near) != 1:
+                fail(f"{len(near)} DEF instances of {master} at ({box.left:.3f}, {box.bottom:.3f}) um")
+            name = near[0][3]
+        names.append(name)
+
     # The windows are written first, then the deck runs on them side by side
     margin = int(round(args.margin / layout.dbu))
     jobs = []
     for number, inst in enumerate(instances):
         outline = inst.bbox()
         window = outline.enlarged(margin, margin)
-        name = f"macro{number}_{layout.cell(inst.cell_index).name}"
+        name = names[number]
         for kind, with_surroundings in (("alone", False), ("placed", True)):
             gds = out_dir / f"{name}_{kind}.gds"
             window_layout(layout, top, inst, window, with_surroundings, macro_cells).write(str(gds))
@@ -188,7 +227,7 @@ def main():
     by_rule = {}
     for number, inst in enumerate(instances):
         outline = inst.bbox()
-        name = f"macro{number}_{layout.cell(inst.cell_index).name}"
+        name = names[number]
         alone = marker_keys(results[(name, "alone")])
         placed = results[(name, "placed")]
         inside = db.DBox(outline.left * layout.dbu, outline.bottom * layout.dbu,

@@ -85,3 +85,17 @@ def test_missing_top_cell_cannot_run(tmp_path):
     code, text = run_check(tmp_path, top="nowhere")
     assert code == 2, text
     assert "no cell nowhere" in text
+
+
+def test_def_names_the_macro(tmp_path):
+    write_layout(tmp_path / "case.gds", [])
+    (tmp_path / "case.def").write_text(
+        "UNITS DISTANCE MICRONS 1000 ;\n"
+        "COMPONENTS 1 ;\n"
+        "    - u_bank.u_macro sky130_sram_test + FIXED ( 10000 10000 ) N ;\n"
+        "END COMPONENTS\n")
+    done = subprocess.run([sys.executable, str(SCRIPT), "--gds", str(tmp_path / "case.gds"), "--top", "top",
+                           "--def", str(tmp_path / "case.def"), "--out", str(tmp_path / "out")],
+                          capture_output=True, text=True)
+    assert done.returncode == 0, done.stdout + done.stderr
+    assert done.stdout.startswith("u_bank.u_macro ")
