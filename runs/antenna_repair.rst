@@ -82,6 +82,15 @@ detailed-route pass of flow/droute.tcl on 10 threads (14 minutes) left
 found 155 nets over the ratio (188 pins), where b22's final database had
 979.
 
+A scan of the platform's merged cell LEF for input pins without
+ANTENNAGATEAREA found only the DIODE pins of sky130_fd_sc_hd__diode_2 and
+sky130_ef_sc_hd__fakediode_2 and the supply pins of
+sky130_ef_sc_hd__decap_12, so the cells need no copy of their LEF. The
+SRAMs' run-time LEF copies (flow/macro_views.py) already gave each input
+pin a gate area of 0.06 um2 to the flow; both sign-off configurations now
+name those copies under their macros, so that the sign-off's antenna
+check sees the same gate areas.
+
 The repair is now part of flow/groute.tcl for a route carried on with
 overflow. Its diodes take room in the channels that overflow, and the
 router's violations rose by about 12 %; the route itself stays open

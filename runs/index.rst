@@ -243,6 +243,10 @@ s21   22:37  make signoff, clean clone, b6417e2   sign-off      -4.507    -3653.
 s21e  23:38  s21's base, ECO, b6417e2             sign-off      -4.498    -3632.0   +0.025  --        25,350   FAIL, rows to renew, 5 open
 s21r  23:46  s21 sign-off, renewed base rows      sign-off      -4.507    -3653.0   +0.020  13,576    23,228   OPEN, 22 passed, 7 open
 s21s  00:30  s21e sign-off, renewed ECO rows      sign-off      -4.498    -3632.0   +0.025  --        25,350   OPEN, 23 passed, 7 open
+b22   20:17  4729096 flow to GDS, clean clone     GDS           -4.502    -3657.3   +0.031  13,576    136,389  979 nets over antenna ratio
+an2   20:49  b22, antennas, congestion left       global route  -2.783    -1356.4   +0.046  13,576    152,484  6,053 diodes, 155 nets left
+md0   20:49  floorplan GDS of b22, macro_drc      SRAM rules    --        --        --      --        0        PASS in 9 SRAMs
+md1   20:53  b22's final GDS, macro_drc           SRAM rules    --        --        --      --        5,165    FAIL in 8 of 9 SRAMs
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -345,7 +349,10 @@ The records behind the table:
 - signoff_s8.rst: s8 and s8e, the whole make signoff of release 1.4.
 - clock_slew.rst: lf and s8, leaf drivers beside the macros.
 - antenna_repair.rst: an1, antenna repair on the carried-on route, on 2
-  threads.
+  threads, and an2, the repair with the congestion left, on b22's
+  database (b22: the flow of release 2.2's tree to the GDS).
+- macro_drc.rst: md0 and md1, the kit's rules inside the SRAMs of the
+  floorplan's and b22's GDS.
 - eco_trial.rst: the timing ECO tried in two rounds on e3's routed base,
   on 4 threads, and once by its make targets on s3's (eco5, 6 threads).
 - signoff_first.rst: s1 and e8, the first whole sign-off run and an

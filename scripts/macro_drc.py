@@ -95,6 +95,9 @@ def window_layout(layout, top, inst, window, with_surroundings, macro_cells):
 
 
 def run_deck(gds, report, threads, log):
+    # The deck takes a relative report path from the input's folder, so
+    # both are given absolute
+    gds, report = Path(gds).resolve(), Path(report).resolve()
     command = ["klayout", "-b", "-r", str(DECK), "-rd", f"input={gds}", "-rd", "topcell=window",
                "-rd", f"report={report}", "-rd", "feol=0", "-rd", "beol=1", "-rd", f"thr={threads}"]
     with open(log, "w") as stream:

@@ -46,9 +46,10 @@ def write_layout(path, top_shapes):
 
 
 def run_check(tmp_path, top="top"):
-    done = subprocess.run([sys.executable, str(SCRIPT), "--gds", str(tmp_path / "case.gds"), "--top", top,
-                           "--out", str(tmp_path / "out"), "--macro", "sky130_sram_*", "--jobs", "2"],
-                          capture_output=True, text=True)
+    # Paths relative to the case's folder, as the make targets give them
+    done = subprocess.run([sys.executable, str(SCRIPT), "--gds", "case.gds", "--top", top,
+                           "--out", "out/check", "--macro", "sky130_sram_*", "--jobs", "2"],
+                          capture_output=True, text=True, cwd=tmp_path)
     return done.returncode, done.stdout + done.stderr
 
 
