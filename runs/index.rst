@@ -247,6 +247,10 @@ b22   20:17  4729096 flow to GDS, clean clone     GDS           -4.502    -3657.
 an2   20:49  b22, antennas, congestion left       global route  -2.783    -1356.4   +0.046  13,576    152,484  6,053 diodes, 155 nets left
 md0   20:49  floorplan GDS of b22, macro_drc      SRAM rules    --        --        --      --        0        PASS in 9 SRAMs
 md1   20:53  b22's final GDS, macro_drc           SRAM rules    --        --        --      --        5,165    FAIL in 8 of 9 SRAMs
+s22   21:21  make signoff, clean clone, 090bea3   sign-off      -4.994    -3733.0   +0.045  13,576    25,516   OPEN, 22 passed, 7 open
+md2   22:08  s22's final GDS, macro_drc           SRAM rules    --        --        --      --        5,953    FAIL in 9 of 9 SRAMs
+s22e  22:27  s22's base, ECO, 595c251             sign-off      -4.982    -3161.0   +0.046  --        28,845   OPEN, 23 passed, 7 open
+md3   22:46  s22e's GDS, eco_macro_drc            SRAM rules    --        --        --      --        6,322    FAIL in 9 of 9 SRAMs
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -333,6 +337,8 @@ The records behind the table:
   sign-off runs (s20r, s20s), release 2.1.
 - signoff_s21.rst: whole run s21 with its ECO (s21e) and the repeated
   sign-off runs (s21r, s21s), release 2.2.
+- signoff_s22.rst: whole run s22 with its ECO (s22e) and the SRAM rule
+  checks of both revisions (md2, md3), release 2.3.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
