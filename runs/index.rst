@@ -457,3 +457,7 @@ xcheck 2 s, place 455 s, early 129 s and targets 13 s.
 Commit 2a91764, release 2.2 with its renewed pending rows, passed in 10
 minutes 16 seconds beside the repeated ECO sign-off run s21s: function
 346 s, model 5 s, xcheck 2 s, place 194 s, early 61 s and targets 8 s.
+Commit 824141a, release 2.3 with the records of s22, passed in 8 minutes
+34 seconds on an otherwise idle machine: function 275 s, model 16 s (72
+tests, the five of the SRAM rule check among them), xcheck 1 s, place
+165 s, early 50 s and targets 6 s.
