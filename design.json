@@ -68,7 +68,7 @@
       "+test=ring_reset,rs_ack_groups",
       "+test=registers,disabled_code",
       "+test=model_cases",
-      "+test=reconfig,group_outage,silent_member,map_move"
+      "+test=reconfig,group_outage,silent_member,map_move,member_return,member_return_lead"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1117,8 +1117,8 @@ the following table.
        member's bank looked up before the refusal reached the reader took
        the block as not written and dropped the word of the group.
      - high
-     - Only accepted bytes load a member's block count, so the count never
-       lies ahead of R.
+     - A refused byte leaves its member's block count as it is, so the
+       count of a member that takes part never lies ahead of R.
      - mfi_jump
      - fixed
 
@@ -1150,3 +1150,81 @@ failed on the RTL without its change (burst_pause with lcas_mst of the
 member at FAIL, mfi_jump with a lost word of the group), coverage 3 of 3,
 the mutants with the known channel FIFO survivor only, and the four-state
 reset check passed.
+
+15  Block counts of a member that takes part again
+==================================================
+
+A fault of the block counts of section 12 was reproduced by a bench test
+before the change. The changed RTL (rtl/group_aligner.sv) was read against
+interface sections 5.1, 5.2 and 6.1 and specification section 5.4, and the
+cases below were worked through it. The finding is listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - L10
+     - A member of a fixed group was disabled by MBR_CFG and enabled
+       again before its group's next table change, with its stream going
+       on and its bank written meanwhile. Its block count had been loaded
+       only by accepted bytes, so it still held the block after its last
+       byte before the disable. The first read after the enable took the
+       member as carrying from its current table entry, judged that block,
+       more than 16 blocks ahead of the read, as not written, set the
+       member's alarm
+       (MST FAIL) and dropped the word that needed its byte, although the
+       member lay inside the window and its bank held the positions read.
+     - high
+     - Every byte of a member that takes part in no group loads its count
+       too, compared with R of its configured group: its own block inside
+       the window at or behind R, the block after its own inside the
+       window ahead of R, and the block 256 positions past R's outside the
+       window.
+     - member_return, member_return_lead
+     - fixed
+
+The following cases were worked through the changed aligner.
+
+- A member disabled and enabled again whose stream lies inside the window
+  at or behind R loads its own block with each byte, so its count follows
+  its bank as an accepted member's does, and the first read after the
+  enable finds the block complete (member_return: no word lost, MST OK).
+- A member that comes back ahead of R has written its bank up to its own
+  position, so the bank addresses of reads 256 or more positions behind
+  that position hold its later bytes. With the block after its own, every
+  such read is taken as not written and the member is refused with its
+  word dropped, never read from a reused address (member_return_lead,
+  about 100 positions ahead of R: refused at the first read, 6 bytes of
+  one word dropped, carrying again from its next byte). Reads up to 16
+  positions nearer than that can be refused too, whose addresses still
+  hold the right bytes.
+- A member that comes back outside the window is refused by the first read
+  within the limit, and by its next byte as before.
+- A refused byte of a member that takes part still leaves the count as it
+  is (L9, mfi_jump), and a member that does not carry is judged by its
+  bytes alone, so the cases of section 14 are unchanged.
+- A member that loses its lock or MFI valid flag is not written into its
+  bank, and its count is not loaded, so it is refused if it carries again
+  over the positions it did not write.
+
+Left open: the bytes of a member that takes part in no group are compared
+with R of its configured group, so a member enabled again together with a
+change of its group is judged against the new group's R while its current
+table entry may still place it in the old one until the next table
+change. A member whose last byte lay outside the window keeps the block
+256 positions past R's until its next byte. If it sends nothing more and
+is enabled only after R has moved on by about 230 positions from that
+byte, the reads take that block as written, and the member is read from
+addresses it has not written until the reader passes the block.
+
+On the changed RTL the bench passed 16 of 16 items, member_return having
+failed on the RTL without the change with lcas_mst of the member at FAIL
+and a lost word, coverage 3 of 3 (100 % of lines and branches), the
+mutants with the known channel FIFO survivor only (29 of 30, 20 of 20).

@@ -275,11 +275,19 @@ Two rules act without a byte of the member:
 
 - A carrying member that has not yet completed the 16-byte block holding
   the read position Q (positions 16k to 16k + 15, counted modulo 512) with
-  accepted bytes has fallen behind the window without sending. A byte
-  outside the window does not complete a block. When the reader comes to
-  that position, the member's alarm is set as for
-  a byte outside the window, so it is no longer accepted and its MST goes
-  to FAIL. No word that needs one of its bytes from that position on is
+  the bytes written into its bank has fallen behind the window without
+  sending. Its accepted bytes complete blocks, and a byte outside the
+  window does not. A member that takes part in no group is written into
+  its bank all the same, so a member that takes part again and carries
+  from its current table entry is judged by those bytes, each compared
+  with R of its configured group: one inside the window at or behind R
+  completes its block; one inside the window ahead of R has completed only
+  the blocks of reads less than 255 positions behind it, since the bank
+  addresses of reads further behind may already hold its later bytes; one
+  outside the window completes none for the reads within the limit. When
+  the reader comes to that position, the member's alarm is set as for a
+  byte outside the window, so it is no longer accepted and its MST goes to
+  FAIL. No word that needs one of its bytes from that position on is
   delivered, and nothing is counted. A member that does not carry is judged
   by its bytes alone, and the reads of a burst that begins beyond the read
   limit (section 5.3) judge no member.

@@ -509,9 +509,19 @@ at or after the first and at most three cycles later, so they are still
 intact.
 
 The aligner also counts, for each member, the 16-byte blocks that the
-member has completed with accepted bytes, modulo 32 (512 positions). A
-byte outside the window leaves the count as it is, so the count never
-lies ahead of R. Every bank read lies at least 223 positions behind R, as
+member has completed with the bytes written into its bank, modulo 32 (512
+positions). An accepted byte loads the count, and a byte outside the
+window leaves it as it is, so the count of a member that takes part never
+lies ahead of R. A member that takes part in no group is written into its
+bank all the same, so each of its bytes loads the count too, compared with
+R of its configured group: inside the window at or behind R with its own
+block, inside the window ahead of R with the block after its own, so that
+a read 255 or more positions behind the byte, whose bank address the
+member may have written again, is taken as not written, and outside the
+window with the block 256 positions past R's, which every read within the
+limit takes as not written. A member that takes part again and carries
+from its current table entry is therefore judged by what its bank holds.
+Every bank read lies at least 223 positions behind R, as
 derived above, and an accepted member lies at most 205 positions behind
 R. The block holding a read is therefore complete for every accepted
 member, with 3 positions to spare. A carrying member read in a block that

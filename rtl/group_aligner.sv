@@ -324,8 +324,13 @@ module group_aligner
   logic [2:0]           a_early_class;
   logic [2:0]           a_previous_class;
 
+  logic [FRAME_W-1:0]   a_ref_frame;
+  logic [8:0]           a_ref_position;
+  logic [8:0]           a_ref_position_next;
+
   logic                 b_valid;
   logic                 b_idle;
+  logic [4:0]           b_ref_block;
   logic [MEMBER_W-1:0]  b_member;
   logic [SELECT_W-1:0]  b_group;
   logic [FRAME_W-1:0]   b_frame;
@@ -367,6 +372,12 @@ module group_aligner
   assign a_take_part    = byte_valid && a_group_exists && byte_enable && cfg_group_enable[a_group];
 
   assign a_table_class    = window_class(byte_frame, byte_index, ref_frame[a_group], ref_index[a_group]);
+
+  // R as a byte position modulo 512, for the block count of a member that
+  // does not take part
+  assign a_ref_frame         = ref_frame[a_group];
+  assign a_ref_position      = {a_ref_frame[3:0], 5'b0} + {a_ref_frame[7:0], 1'b0} + {3'b0, ref_index[a_group]};
+  assign a_ref_position_next = a_ref_position + 1'b1;
   assign a_early_class    = window_class(byte_frame, byte_index, early_frame[a_group], early_index[a_group]);
   assign a_previous_class = window_class(byte_frame, byte_index, b_frame, b_index);
 
@@ -374,6 +385,7 @@ module group_aligner
     if (!rst_n) begin
       b_valid          <= 1'b0;
       b_idle           <= 1'b0;
+      b_ref_block      <= '0;
       b_member         <= '0;
       b_group          <= '0;
       b_frame          <= '0;
@@ -393,6 +405,7 @@ module group_aligner
     else begin
       b_valid          <= a_take_part;
       b_idle           <= byte_valid && !a_take_part;
+      b_ref_block      <= a_ref_position_next[8:4];
       b_member         <= byte_member;
       b_group          <= a_group;
       b_frame          <= byte_frame;
@@ -462,16 +475,43 @@ module group_aligner
   // Blocks completed by each member
   // A member's count of completed 16-byte blocks is kept modulo 32, over
   // 512 byte positions, so that a reader at most 256 positions behind the
-  // member and one ahead of it fall in separate halves of the range. Only
-  // the member's accepted bytes load it, so it never lies ahead of R. An
-  // accepted member lies at least 18 positions ahead of every read, so the
-  // block containing the read is always complete for it.
+  // member and one ahead of it fall in separate halves of the range. An
+  // accepted byte loads it with the byte's own block, and a refused byte
+  // leaves it as it is, so the count of a member that takes part never lies
+  // ahead of R. An accepted member lies at least 18 positions ahead of every
+  // read, so the block containing the read is always complete for it.
+  //
+  // A byte of a member that takes part in no group is written into the
+  // member's bank all the same, so it loads the count too, and a member
+  // that takes part again and carries from its current table entry is
+  // judged by what its bank holds. The byte is compared with R of the
+  // member's configured group. Inside the window and not ahead of R, it
+  // loads its own block. Inside the window ahead of R, its writes may
+  // already have reused the bank addresses of reads up to 255 positions
+  // behind R, so it loads the block after its own, and every read that
+  // lies 255 or more positions behind the byte is taken as not written.
+  // Outside the window, it loads the block 256 positions past R's, which
+  // every read within the limit takes as not written. With no R, it loads
+  // its own block.
   logic [MEMBERS-1:0][4:0] member_blocks;
   logic [8:0]              b_position;
   logic [8:0]              b_position_next;
+  logic [4:0]              b_blocks_next;
 
   assign b_position      = {b_frame[3:0], 5'b0} + {b_frame[7:0], 1'b0} + {3'b0, b_index};
   assign b_position_next = b_position + 1'b1;
+
+  always_comb begin
+    b_blocks_next = b_position_next[8:4];
+    if (b_idle && b_ref_valid) begin
+      if (!b_table_class[1]) begin
+        b_blocks_next = b_ref_block + 5'd16;
+      end
+      else if (b_table_class[0]) begin
+        b_blocks_next = b_position_next[8:4] + 5'd1;
+      end
+    end
+  end
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_blocks
     logic       blocks_clock;
@@ -479,13 +519,13 @@ module group_aligner
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (b_valid && b_accept && (b_member == MEMBER_W'(m))),
+      .enable      (((b_valid && b_accept) || b_idle) && (b_member == MEMBER_W'(m))),
       .test_enable (scan_en),
       .gclk        (blocks_clock)
     );
 
     always_ff @(posedge blocks_clock) begin
-      blocks_q <= b_position_next[8:4];
+      blocks_q <= b_blocks_next;
     end
 
     assign member_blocks[m] = blocks_q;

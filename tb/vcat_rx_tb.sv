@@ -577,6 +577,9 @@ module vcat_rx_tb;
   int  sb_switch_start  [CHANNELS];
   logic [63:0] sb_leavers [CHANNELS];
   logic [63:0] sb_left    [CHANNELS];
+  // Words of one channel kept aside, unchecked, for a check of their own
+  int          capture_channel = -1;
+  logic [31:0] capture_words [$];
   bit  hold_pending [CHANNELS];
   logic [31:0] hold_word [CHANNELS];
   bit  monitor_on  = 1'b0;
@@ -835,6 +838,7 @@ module vcat_rx_tb;
       sb_setup(c, KIND_GROUP, sb_switch_source[c], 1'b1, RULE_WORD, sb_switch_start[c]);
     sb_words[c]++;
     sb_bytes[c] += 4;
+    if (c == capture_channel) capture_words.push_back(word);
     if (sb_kind[c] == KIND_UNCHECKED) return;
     if (sb_kind[c] == KIND_IDLE) begin
       fail($sformatf("channel %0d delivered %08h but has no source", c, word));
@@ -1168,6 +1172,9 @@ module vcat_rx_tb;
     traffic_on   = 1'b0;
     gfp_mark_cycle = -1;
     mst_watch_mask = '0;
+    capture_channel = -1;
+    capture_words.delete();
+    fail_seen_member = -1;
     align_bad_position = 5;
     /*verilator unroll_disable*/
     for (int m = 0; m < MEMBERS; m++) begin
@@ -3576,6 +3583,175 @@ module vcat_rx_tb;
     check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
   endtask
 
+  // ==========================================================================
+  // member_return: a member of a fixed group that MBR_CFG disables and
+  // enables again within one 16 ms multiframe, while its stream goes on and
+  // its bank is written, carries again from its current table entry at the
+  // enable, with MST OK, no alarm and no word lost, although its next byte
+  // comes 191 cycles after the write.
+  // member_return_lead: the same with the member three frames ahead of the
+  // other two, so that it sets R until it is disabled and comes back about
+  // 100 positions ahead of R. Its writes have then reused the bank
+  // addresses of the reads, so it is refused at the first read, and one
+  // word is dropped; no word holds a byte of the reused addresses. Its next
+  // byte, inside the window, makes it carry again.
+  // ==========================================================================
+  int fail_seen_member = -1;
+  bit fail_seen        = 1'b0;
+
+  always @(posedge clk)
+    if (fail_seen_member >= 0 && lcas_mst[fail_seen_member] === 1'b1) fail_seen = 1'b1;
+
+  // Compares the captured words with the bytes of group g from stream index
+  // first on, member m's bytes left out below position x and present from
+  // x on. Once, up to max_gap bytes of that order may be missing, where the
+  // next eight bytes then match. gap gives the bytes skipped, next the index
+  // after the last byte compared.
+  function automatic bit return_match(input int g, input int m, input int first, input int x,
+                                      input int max_gap, output int gap, output int next);
+    int k;
+    int x_index;
+    int index;
+    int trial;
+    int n;
+    int total;
+    bit found;
+    k = x / MF_POSITIONS;
+    if (k >= KMAX || table_count[g][k] == 0) return 1'b0;
+    x_index = table_cum[g][k] + (x % MF_POSITIONS) * table_count[g][k];
+    total   = 4 * capture_words.size();
+    index   = first;
+    gap     = 0;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < total; b++) begin
+      while (index < x_index && member_at(g, index) == m) index++;
+      if (stream_byte(g, index) == capture_words[b / 4][31 - 8*(b % 4) -: 8]) begin
+        index++;
+        continue;
+      end
+      if (gap != 0 || max_gap == 0) return 1'b0;
+      found = 1'b0;
+      /*verilator unroll_disable*/
+      for (int skip = 1; skip <= max_gap && !found; skip++) begin
+        trial = index;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < skip; s++) begin
+          trial++;
+          while (trial < x_index && member_at(g, trial) == m) trial++;
+        end
+        found = 1'b1;
+        n     = trial;
+        /*verilator unroll_disable*/
+        for (int c = b; c < total && c < b + 8 && found; c++) begin
+          while (n < x_index && member_at(g, n) == m) n++;
+          if (stream_byte(g, n) != capture_words[c / 4][31 - 8*(c % 4) -: 8]) found = 1'b0;
+          n++;
+        end
+        if (found) begin
+          gap   = skip;
+          index = trial + 1;
+        end
+      end
+      if (!found) return 1'b0;
+    end
+    next = index;
+    return 1'b1;
+  endfunction
+
+  task automatic test_member_return(input int lead);
+    localparam int G = 10, A = 13, M = 4, C = 63;
+    int first;
+    int start;
+    int next;
+    int gap;
+    int back;
+    add_member(A, G, 0, lead);
+    add_member(M, G, 1, 0);
+    add_member(C, G, 2, lead);
+    build_tables();
+    sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(0, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(M, G, 1'b1);
+    config_member(C, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 1000;
+    traffic_on = 1'b1;
+    wait_first_word(C, 600);
+
+    // The group carries from multiframe 1. M is disabled once the reads
+    // have passed that multiframe's table change, at about position 408.
+    while (stream_frame[M] < 128 + 12) @(posedge clk);
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    check_group(G, 1, 3);
+    expect_delivered(0, 100);
+    sb_leavers[0] = 64'(1) << M;
+    config_member(M, G, 1'b0);
+    wait_cycles(10);
+    check_member(M, 1, 1, 0, 0, 1, -1, -1, -1, 0);
+
+    // Its stream goes on, locked and MFI valid, for about 918 positions of
+    // the same multiframe. It then stops, so that its next byte comes 191
+    // cycles after the write that enables it again.
+    while (stream_frame[M] < 128 + 39) @(posedge clk);
+    if (sb_left[0] != (64'(1) << M))
+      fail($sformatf("group %0d words still hold bytes of member %0d after its disable", G, M));
+    stream_on[M] = 1'b0;
+
+    // From here the words are kept aside. They must be the group's bytes
+    // in order, without M's below one position and with them from it on.
+    first           = sb_next[0];
+    start           = position_of(G, first);
+    sb_kind[0]      = KIND_UNCHECKED;
+    capture_channel = 0;
+    config_member(M, G, 1'b1);
+    wait_cycles(10);
+    mst_watch_value = '0;
+    mst_watch_mask  = 64'(1) << A | 64'(1) << C;
+    if (lead == 0) begin
+      mst_watch_mask[M] = 1'b1;
+      check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    end else begin
+      fail_seen_member = M;
+      fail_seen        = 1'b0;
+    end
+    wait_cycles(181);
+    stream_on[M] = 1'b1;
+    wait_words(0, sb_words[0] + 60);
+
+    back = -1;
+    /*verilator unroll_disable*/
+    for (int x = start; x < start + 200 && back < 0; x++)
+      if (return_match(G, M, first, x, (lead == 0) ? 0 : 8, gap, next)) back = x;
+    if (back < 0) begin
+      fail($sformatf("group %0d: the %0d words after the enable of member %0d are not the group's bytes in order with it back from one position (first byte %0d, position %0d)",
+                     G, capture_words.size(), M, first, start));
+    end else begin
+      $display("member %0d carries again from position %0d, %0d positions after the enable, %0d bytes dropped",
+               M, back, back - start, gap);
+      capture_channel = -1;
+      sb_setup(0, KIND_GROUP, G, 1'b1, RULE_EXACT, next);
+      sb_first[0] = next;
+    end
+    if (lead != 0) begin
+      fail_seen_member = -1;
+      if (!fail_seen)
+        fail($sformatf("member %0d came back %0d stream bytes ahead of R and was not refused", M, lead));
+      if (gap == 0)
+        fail($sformatf("member %0d was refused, but no word was dropped", M));
+    end
+
+    wait_words(0, sb_words[0] + 200);
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 2, -1, 0);
+    check_group(G, 1, 3);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+    mst_watch_mask = '0;
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -3680,6 +3856,8 @@ module vcat_rx_tb;
       else if (test_name == "map_move")      test_map_move();
       else if (test_name == "burst_pause")   test_burst_pause();
       else if (test_name == "mfi_jump")      test_mfi_jump();
+      else if (test_name == "member_return") test_member_return(0);
+      else if (test_name == "member_return_lead") test_member_return(3 * FRAME_BYTES);
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
