@@ -71,11 +71,11 @@ SIGNOFF_OUT ?= build/signoff/vcat_rx
 # make signoff SIGNOFF_ARGS=--record, then commit the file.
 SIGNOFF_ARGS ?=
 
-# The global route still overflows, so a whole run carries it on after three
-# rip-up rounds and stops the detailed route after its first pass, on 14
-# threads, to reach a GDS for the sign-off run in about three hours
-# (runs/route_e3.rst, runs/route_o1.rst).
-SIGNOFF_ROUTE ?= ROUTE_OVERFLOW_ALLOWED=1 GROUTE_ITERATIONS=3 DROUTE_END_ITER=0 ROUTE_THREADS=14
+# The global route still overflows, so a whole run carries it on after ten
+# rip-up rounds, where the overflow was least (runs/route_corner.rst), and
+# stops the detailed route after its second pass, on 14 threads, to reach a
+# GDS for the sign-off run in about three hours.
+SIGNOFF_ROUTE ?= ROUTE_OVERFLOW_ALLOWED=1 GROUTE_ITERATIONS=10 DROUTE_END_ITER=1 ROUTE_THREADS=14
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); status=0; scripts/run_checks.sh \

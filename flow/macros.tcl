@@ -221,6 +221,12 @@ foreach {x1 y1 x2 y2} $end_channels {
 # rest of the block (runs/placement_flow.rst).
 keep_wires_only $core_x $row_n [lindex $slot_x 0] [expr {$core_y + $core_h}]
 
+# So does the south-west corner beside bank 0. Its one way out is the lower
+# end channel below bank 7, and the placer, which measures wires straight,
+# put there drivers of bank 1's address pins and of the GFP nets, whose
+# global routes then crossed bank 0 where it leaves no track.
+keep_wires_only $core_x $row_s [expr {[lindex $slot_x 0] - $halo}] [expr {$row_s + $bank_h}]
+
 # Every wire through a gap turns into the channel at the gap's mouth, so a
 # soft blockage five rows deep keeps the placer's logic out of each mouth.
 # Repair buffers may still be legalized there.

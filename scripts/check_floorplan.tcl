@@ -275,9 +275,12 @@ if {[catch {
   set bank3 [dict get $banks 3]
   lappend gaps [list [west $bank3] [high [dict get $banks 2]] [$core xMax] [low $bank3]]
   lappend gaps [list [west $bank3] [high $bank3] [$core xMax] [low [dict get $banks 6]]]
-  # So does the north-west corner beside bank 4
+  # So do the north-west corner beside bank 4 and the south-west corner
+  # beside bank 0, up to its halo
   set bank4 [dict get $banks 4]
   lappend gaps [list [$core xMin] [low $bank4] [west $bank4] [$core yMax]]
+  set bank0 [dict get $banks 0]
+  lappend gaps [list [$core xMin] [$core yMin] [expr {[west $bank0] - 2000}] [high $bank0]]
   # And eight rows in front of every pin edge, beyond the halo
   set halo  2000
   set strip [expr {8 * 2720}]
@@ -336,7 +339,7 @@ if {[catch {
     lappend problems "[llength $intruders] cells in halos or gaps, e.g. [lindex $intruders 0]"
   }
   result [expr {[llength $problems] == 0}] halos_and_gaps [expr {[llength $problems] ? [join [lrange $problems 0 4] ", "] : \
-    "[llength $macros] halos, [expr {[llength $gaps] - 13}] gap, 2 end channel, 1 corner and 10 pin edge blockages, no cell or row inside"}]
+    "[llength $macros] halos, [expr {[llength $gaps] - 14}] gap, 2 end channel, 2 corner and 10 pin edge blockages, no cell or row inside"}]
 
   # --------------------------------------------------------------------------
   # Starting utilization
