@@ -624,10 +624,13 @@ databases of b8 and c1. Its findings are listed in the following table.
        The overflow over banks 0 and 3 and that channel rose from 1,651
        to 4,867. The GFP input registers stand in the same corner.
      - medium
-     - Stated in specification section 7.2. The corner keeps its cells,
-       because the gfp\_ pins of both revisions enter there. A region
-       for the register bank was not tried.
-     - bounded route, gfp\_ slack of both revisions in the sign-off run
+     - The south-west corner carries wires only since release 2.4
+       (specification section 7.2): in the bounded route of x3 no net
+       crosses banks 0 and 7 any more. The gfp\_ pins still enter beside
+       it, and their wires run up through it. A region for the register
+       bank was not tried.
+     - bounded route (runs/route_corner.rst), gfp\_ slack of both
+       revisions in the sign-off run
      - open
    * - N2
      - doc/interface.rst still gave the west end of the north edge for

@@ -777,9 +777,19 @@ in that corner, 37,900 um2 of cells in all, and some 200 nets joined it to
 the rest of the block. They overflowed the end channel and crossed banks 4
 and 7, which held 27 % of the bounded route's overflow. The ring and scan
 pins now stand over the gap between banks 5 and 6, and the corner is
-empty. Most of the cells that left it went to the south-west corner,
-whose way out is the lower end channel, 75.6 um high, and the overflow
-there and over banks 0 and 3 rose in turn (runs/placement_flow.rst).
+empty (runs/placement_flow.rst).
+
+The south-west corner beside bank 0 carries wires only too. Its way out
+is the lower end channel below bank 7, 75.6 um high, and the placer, which
+measures wires straight, put there the GFP pin buffers, whose nets run to
+the channel above banks 1 and 2, and drivers of bank 1's address pins.
+Their global routes crossed bank 0, where the SRAM leaves no track: in the
+bounded route of x1, 259 nets ran through 5,918 overflowing routing cells
+over the SRAMs. With the corner for wires the overflow fell from 11,501
+to 9,940 and the cells over the SRAMs from 5,918 to 2,032, and no net
+crossed banks 0 and 7 (trial x3, runs/route_corner.rst). The gfp\_ pins
+still enter at the west edge beside the corner, and their wires run up
+through it.
 
 Eight rows (21.76 um) in front of every pin edge carry wires only too:
 the port-0 edges of the eight banks and both edges of the context SRAM.
@@ -806,8 +816,9 @@ and the routing demand fell from 93.1 % to 81.3 % of the met1 to met4
 capacity (runs/floorplan_e3.rst).
 
 The member stream and the overhead extractor sit at the west end of
-channel A, beside the mbr\_ pins, which enter at the lower end channel. The GFP input registers sit at the
-south-west corner, so that the ECO's move of the GFP pins keeps them close.
+channel A, beside the mbr\_ pins, which enter at the lower end channel. The GFP input registers sit
+above the south-west corner, in the lower end channel and the west end of
+channel A (run s23).
 The channel FIFOs and output registers sit in the east strips of rows N
 and S, channels 0 to 3 in the north strip and 4 to 7 in the south strip.
 The placer puts most of the FIFOs of channels 3 and 4 at the east side of

@@ -8,7 +8,7 @@ Flow runs
 ===========
 
 Every run of the flow that decided something is listed in the following
-table, failed ones too. Times are of 2026-12-19 to 2026-12-25 (UTC), on 8
+table, failed ones too. Times are of 2026-12-19 to 2026-12-26 (UTC), on 8
 threads unless a record gives another count. Slack is at ss_100C_1v60 in
 func, with ideal clocks and placement parasitics, except that rows after a
 clock tree give propagated clocks and the groute rows global-route
@@ -251,6 +251,23 @@ s22   21:21  make signoff, clean clone, 090bea3   sign-off      -4.994    -3733.
 md2   22:08  s22's final GDS, macro_drc           SRAM rules    --        --        --      --        5,953    FAIL in 9 of 9 SRAMs
 s22e  22:27  s22's base, ECO, 595c251             sign-off      -4.982    -3161.0   +0.046  --        28,845   OPEN, 23 passed, 7 open
 md3   22:46  s22e's GDS, eco_macro_drc            SRAM rules    --        --        --      --        6,322    FAIL in 9 of 9 SRAMs
+b0    00:13  32ffaa3 RTL, earlier count rule      global route  -0.015    -0.0      +0.091  17,363    --       60.6 % of capacity, 4 threads
+x1    00:43  32ffaa3 RTL, make route_trial        global route  +0.011    0.0       +0.092  11,501    --       59.6 % of capacity, 4 threads
+x3    00:43  x1, south-west corner wire-only      global route  -0.002    -0.0      +0.089  9,940     --       57.5 % of capacity, 4 threads
+g1    00:58  x3, adjustments .2 .2 .1 .1          global route  --        --        --      5,056     --       54.0 % of capacity, 2 threads
+g3    00:58  x3, ten rip-up rounds                global route  --        --        --      4,460     --       58.8 % of capacity, 2 threads
+g4    01:00  g1 with 20 rounds                    global route  --        --        --      3,854     --       57.2 %, 403 over bank 3
+g5    01:00  x3, 30 rounds                        global route  --        --        --      7,735     --       62.0 % of capacity, 2 threads
+g6    01:00  g1 with 50 rounds                    global route  --        --        --      --        --       stopped after 25 rounds
+g7    01:48  g3, adjustments .6 .45 .2 .15        global route  --        --        --      --        --       stopped before its end
+g8    01:48  g3, adjustments .45 .35 .1 .1        global route  --        --        --      21,227    --       67.1 % of capacity, 2 threads
+dx3   01:08  x3, ten rounds, passes 0 to 2        detailed      -2.435    -854.3    -0.261  4,316     107,367  148,921 after pass 0, 11 threads
+s23   01:53  make signoff, clean clone, 6a8b75b   sign-off      -6.858    -10630    -0.208  5,242     18,224   FAIL, rows to renew, 7 open
+md4   02:50  s23's final GDS, macro_drc           SRAM rules    --        --        --      --        274      FAIL in 7 of 9 SRAMs
+s23r  03:28  s23 sign-off, renewed base rows      sign-off      -6.858    -10630    -0.208  5,242     18,224   OPEN, 22 passed, 7 open
+s23e  03:27  s23's base, ECO, 6a8b75b             sign-off      -7.654    -11140    -0.187  --        23,620   FAIL, rows to renew, 7 open
+md5   04:05  s23e's GDS, eco_macro_drc            SRAM rules    --        --        --      --        2,312    FAIL in 8 of 9 SRAMs
+s23s  04:40  s23e sign-off, renewed ECO rows      sign-off      -7.654    -11140    -0.187  --        23,620   OPEN, 23 passed, 7 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -339,6 +356,12 @@ The records behind the table:
   sign-off runs (s21r, s21s), release 2.2.
 - signoff_s22.rst: whole run s22 with its ECO (s22e) and the SRAM rule
   checks of both revisions (md2, md3), release 2.3.
+- signoff_s23.rst: whole run s23 with its ECO (s23e), the SRAM rule
+  checks of both revisions and the repeated sign-off runs, release 2.4.
+- route_corner.rst: b0, x1 and x3, the overflow over the SRAMs and the
+  south-west corner wire-only, g1 to g8, rip-up rounds and layer
+  adjustments on x3's placement, and dx3, its detailed route, on 2 to 11
+  threads.
 - scan_and_leaves.rst: ns1, lf12 and nl12, the scan chain starts and the
   clock slew at tt.
 - placement_flow.rst: b8 and p1 to p3, the placement flow without the
@@ -461,3 +484,8 @@ Commit 824141a, release 2.3 with the records of s22, passed in 8 minutes
 34 seconds on an otherwise idle machine: function 275 s, model 16 s (72
 tests, the five of the SRAM rule check among them), xcheck 1 s, place
 165 s, early 50 s and targets 6 s.
+Commit 6501b18, with the aligner's block counts, the south-west corner
+wire-only and the record of its trials, passed in 9 minutes 46 seconds
+beside the placement of the whole run s23: function 318 s, model 17 s,
+xcheck 2 s, place 185 s, early 57 s and targets 6 s (the south-west
+corner's blockage among the required ones).
