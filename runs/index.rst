@@ -489,3 +489,6 @@ wire-only and the record of its trials, passed in 9 minutes 46 seconds
 beside the placement of the whole run s23: function 318 s, model 17 s,
 xcheck 2 s, place 185 s, early 57 s and targets 6 s (the south-west
 corner's blockage among the required ones).
+Commit 22f5a89, release 2.4 with the records of s23, passed in 12 minutes
+11 seconds on an otherwise idle machine: function 385 s, model 22 s,
+xcheck 2 s, place 236 s, early 75 s and targets 10 s.
