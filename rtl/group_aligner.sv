@@ -324,13 +324,8 @@ module group_aligner
   logic [2:0]           a_early_class;
   logic [2:0]           a_previous_class;
 
-  logic [FRAME_W-1:0]   a_ref_frame;
-  logic [8:0]           a_ref_position;
-  logic [8:0]           a_ref_position_next;
-
   logic                 b_valid;
   logic                 b_idle;
-  logic [4:0]           b_ref_block;
   logic [MEMBER_W-1:0]  b_member;
   logic [SELECT_W-1:0]  b_group;
   logic [FRAME_W-1:0]   b_frame;
@@ -372,12 +367,6 @@ module group_aligner
   assign a_take_part    = byte_valid && a_group_exists && byte_enable && cfg_group_enable[a_group];
 
   assign a_table_class    = window_class(byte_frame, byte_index, ref_frame[a_group], ref_index[a_group]);
-
-  // R as a byte position modulo 512, for the block count of a member that
-  // does not take part
-  assign a_ref_frame         = ref_frame[a_group];
-  assign a_ref_position      = {a_ref_frame[3:0], 5'b0} + {a_ref_frame[7:0], 1'b0} + {3'b0, ref_index[a_group]};
-  assign a_ref_position_next = a_ref_position + 1'b1;
   assign a_early_class    = window_class(byte_frame, byte_index, early_frame[a_group], early_index[a_group]);
   assign a_previous_class = window_class(byte_frame, byte_index, b_frame, b_index);
 
@@ -385,7 +374,6 @@ module group_aligner
     if (!rst_n) begin
       b_valid          <= 1'b0;
       b_idle           <= 1'b0;
-      b_ref_block      <= '0;
       b_member         <= '0;
       b_group          <= '0;
       b_frame          <= '0;
@@ -405,7 +393,6 @@ module group_aligner
     else begin
       b_valid          <= a_take_part;
       b_idle           <= byte_valid && !a_take_part;
-      b_ref_block      <= a_ref_position_next[8:4];
       b_member         <= byte_member;
       b_group          <= a_group;
       b_frame          <= byte_frame;
@@ -475,60 +462,160 @@ module group_aligner
   // Blocks completed by each member
   // A member's count of completed 16-byte blocks is kept modulo 32, over
   // 512 byte positions, so that a reader at most 256 positions behind the
-  // member and one ahead of it fall in separate halves of the range. An
-  // accepted byte loads it with the byte's own block, and a refused byte
-  // leaves it as it is, so the count of a member that takes part never lies
-  // ahead of R. An accepted member lies at least 18 positions ahead of every
-  // read, so the block containing the read is always complete for it.
+  // member and one ahead of it fall in separate halves of the range. Each
+  // byte that loads the count loads the block of the member's next
+  // position, and a class that tells which reads that count may pass:
   //
-  // A byte of a member that takes part in no group is written into the
-  // member's bank all the same, so it loads the count too, and a member
-  // that takes part again and carries from its current table entry is
-  // judged by what its bank holds. The byte is compared with R of the
-  // member's configured group. Inside the window and not ahead of R, it
-  // loads its own block. Inside the window ahead of R, its writes may
-  // already have reused the bank addresses of reads up to 255 positions
-  // behind R, so it loads the block after its own, and every read that
-  // lies 255 or more positions behind the byte is taken as not written.
-  // Outside the window, it loads the block 256 positions past R's, which
-  // every read within the limit takes as not written. With no R, it loads
-  // its own block.
+  // - BLOCKS_BEHIND: an accepted byte, or a byte of a member that takes
+  //   part in no group inside the window at or behind R of its configured
+  //   group. Reads 1 to 16 blocks behind the count are written.
+  // - BLOCKS_AHEAD: a byte of a member that takes part in no group inside
+  //   the window ahead of R. Its writes may already have reused the bank
+  //   addresses of reads 256 positions behind its next one, so only reads 1
+  //   to 15 blocks behind the count are written.
+  // - BLOCKS_NONE: a byte of a member that takes part in no group outside
+  //   the window, or while that group has no R. No read is written.
+  //
+  // A refused byte of a member that takes part leaves count and class as
+  // they are, so the count of a member that takes part never lies ahead of
+  // R. An accepted member lies at least 18 positions ahead of every read, so
+  // the block containing the read is always complete for it.
+  //
+  // The count stays fixed while the member sends nothing, and the reads
+  // reach the same block number again 512 positions on, so the class also
+  // follows R of the group that the member's current table entry places it
+  // in, at every write of that R. A write moves R on by at most 205
+  // positions, so by at most 13 blocks:
+  //
+  // - When R lies 17 to 29 blocks past a BLOCKS_BEHIND count, every read
+  //   within the limit lies past the member's next position, and the class
+  //   becomes BLOCKS_NONE before the reads could come round to the count.
+  // - When R lies 1 to 16 blocks past a BLOCKS_AHEAD count, R has passed the
+  //   member's next position, no read within the limit reaches a reused
+  //   address, and the class becomes BLOCKS_BEHIND. At 17 or 18 blocks it
+  //   becomes BLOCKS_NONE. From 19 to 31 and 0 blocks the member may still
+  //   lie ahead of R, and the class is kept.
+  // - When R is set afresh by a byte of another member, after the group had
+  //   none, every class becomes BLOCKS_NONE, since the new R bears no
+  //   relation to the counts.
+  //
+  // A byte of the member that loads the count in the same cycle wins.
+  localparam logic [1:0] BLOCKS_BEHIND = 2'd0;
+  localparam logic [1:0] BLOCKS_NONE   = 2'd1;
+  localparam logic [1:0] BLOCKS_AHEAD  = 2'd2;
+
   logic [MEMBERS-1:0][4:0] member_blocks;
+  logic [MEMBERS-1:0][1:0] member_class;
   logic [8:0]              b_position;
   logic [8:0]              b_position_next;
-  logic [4:0]              b_blocks_next;
+  logic [1:0]              b_class_next;
 
   assign b_position      = {b_frame[3:0], 5'b0} + {b_frame[7:0], 1'b0} + {3'b0, b_index};
   assign b_position_next = b_position + 1'b1;
 
   always_comb begin
-    b_blocks_next = b_position_next[8:4];
-    if (b_idle && b_ref_valid) begin
-      if (!b_table_class[1]) begin
-        b_blocks_next = b_ref_block + 5'd16;
+    b_class_next = BLOCKS_BEHIND;
+    if (b_idle) begin
+      if (!b_ref_valid || !b_table_class[1]) begin
+        b_class_next = BLOCKS_NONE;
       end
       else if (b_table_class[0]) begin
-        b_blocks_next = b_position_next[8:4] + 5'd1;
+        b_class_next = BLOCKS_AHEAD;
       end
+    end
+  end
+
+  // Writes of R, one cycle later
+  logic                age_valid;
+  logic                age_first;
+  logic [SELECT_W-1:0] age_group;
+  logic [4:0]          age_block;
+  logic [MEMBER_W-1:0] age_member;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_valid  <= 1'b0;
+      age_first  <= 1'b0;
+      age_group  <= '0;
+      age_block  <= '0;
+      age_member <= '0;
+    end
+    else begin
+      age_valid  <= window_write;
+      age_first  <= !b_has_ref;
+      age_group  <= b_group;
+      age_block  <= b_position[8:4];
+      age_member <= b_member;
     end
   end
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_blocks
     logic       blocks_clock;
+    logic       class_clock;
+    logic       load;
+    logic       age_hit;
+    logic [4:0] age_distance;
+    logic [1:0] age_class;
     logic [4:0] blocks_q;
+    logic [1:0] class_q;
+
+    assign load         = ((b_valid && b_accept) || b_idle) && (b_member == MEMBER_W'(m));
+    assign age_hit      = age_valid && (current_group[m] == GROUP_W'(age_group))
+                       && !(age_first && (age_member == MEMBER_W'(m)));
+    assign age_distance = age_block - blocks_q;
+
+    always_comb begin
+      age_class = class_q;
+      if (age_first) begin
+        age_class = BLOCKS_NONE;
+      end
+      else if (class_q == BLOCKS_BEHIND) begin
+        if ((age_distance >= 5'd17) && (age_distance <= 5'd29)) begin
+          age_class = BLOCKS_NONE;
+        end
+      end
+      else if (class_q == BLOCKS_AHEAD) begin
+        if ((age_distance >= 5'd1) && (age_distance <= 5'd16)) begin
+          age_class = BLOCKS_BEHIND;
+        end
+        else if ((age_distance == 5'd17) || (age_distance == 5'd18)) begin
+          age_class = BLOCKS_NONE;
+        end
+      end
+    end
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (((b_valid && b_accept) || b_idle) && (b_member == MEMBER_W'(m))),
+      .enable      (load),
       .test_enable (scan_en),
       .gclk        (blocks_clock)
     );
 
     always_ff @(posedge blocks_clock) begin
-      blocks_q <= b_blocks_next;
+      blocks_q <= b_position_next[8:4];
+    end
+
+    clock_gate u_class_gate (
+      .clk         (clk),
+      .enable      (load || (age_hit && (age_class != class_q)) || gate_reset),
+      .test_enable (scan_en),
+      .gclk        (class_clock)
+    );
+
+    always_ff @(posedge class_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        class_q <= BLOCKS_NONE;
+      end
+      else if (load) begin
+        class_q <= b_class_next;
+      end
+      else begin
+        class_q <= age_class;
+      end
     end
 
     assign member_blocks[m] = blocks_q;
+    assign member_class[m]  = class_q;
   end
 
   assign member_delay_alarm = delay_alarm;
@@ -1197,13 +1284,16 @@ module group_aligner
   endfunction
 
   logic [4:0] match_blocks;
+  logic [1:0] match_class;
   logic [8:0] match_position;
 
   always_comb begin
     match_blocks = '0;
+    match_class  = '0;
     for (int m = 0; m < MEMBERS; m++) begin
       if (match_bank[m % BANKS] && (match_member == (MEMBER_W-3)'(m >> 3))) begin
         match_blocks = match_blocks | member_blocks[m];
+        match_class  = match_class | member_class[m];
       end
     end
   end
@@ -1230,8 +1320,10 @@ module group_aligner
   logic [3:0][BANK_ADDR_W-1:0] hold_row;
   logic [3:0][1:0]             hold_lane;
   logic [3:0][4:0]             hold_blocks;
+  logic [3:0][1:0]             hold_class;
   logic [3:0][4:0]             hold_target;
   logic [4:0]                  read_blocks;
+  logic [1:0]                  read_class;
   logic [4:0]                  read_target;
   logic [4:0]                  read_lead;
   logic                        read_unwritten;
@@ -1247,6 +1339,7 @@ module group_aligner
       hold_row[match_slot]  <= {match_member[5:3], match_address[7:2]};
       hold_lane[match_slot] <= match_address[1:0];
       hold_blocks[match_slot] <= match_blocks;
+      hold_class[match_slot]  <= match_class;
       hold_target[match_slot] <= match_position[8:4];
     end
   end
@@ -1262,6 +1355,7 @@ module group_aligner
       read_slot  <= '0;
       read_group <= '0;
       read_blocks <= '0;
+      read_class  <= '0;
       read_target <= '0;
     end
     else begin
@@ -1273,6 +1367,7 @@ module group_aligner
       read_lane  <= hold_lane[issue_slot];
       read_slot  <= issue_slot;
       read_blocks <= hold_blocks[issue_slot];
+      read_class  <= hold_class[issue_slot];
       read_target <= hold_target[issue_slot];
       if (issue_start) begin
         read_group <= lookup_group;
@@ -1336,7 +1431,8 @@ module group_aligner
 
   assign read_judged    = read_valid && ((read_slot == 2'd0) ? !read_late : !burst_late);
   assign read_lead      = read_blocks - read_target;
-  assign read_unwritten = read_judged && ((read_lead == 5'd0) || (read_lead > 5'd16));
+  assign read_unwritten = read_judged && ((read_class == BLOCKS_NONE) || (read_lead == 5'd0) || (read_lead > 5'd16)
+                                        || ((read_class == BLOCKS_AHEAD) && (read_lead == 5'd16)));
 
   logic [BANKS-1:0]                  bank_read;
   logic [BANKS-1:0]                  buffer_push;
