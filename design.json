@@ -62,8 +62,8 @@
       "+test=window,spread_edge,mfi_jump",
       "+test=k4,skip_latency",
       "+test=bank_burst,rank_zero",
-      "+test=unmapped,group_range",
-      "+test=backpressure,group_move",
+      "+test=unmapped,group_range,member_silent_outside,member_silent_ahead",
+      "+test=backpressure,group_move,member_silent_long,member_silent_stalled",
       "+test=core_reset,stray_mframe,read_limit,burst_pause",
       "+test=ring_reset,rs_ack_groups",
       "+test=registers,disabled_code",

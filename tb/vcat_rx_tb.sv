@@ -3752,6 +3752,354 @@ module vcat_rx_tb;
     mst_watch_mask = '0;
   endtask
 
+  // ==========================================================================
+  // member_silent_outside, member_silent_ahead, member_silent_long: a member
+  // that takes part in no group sends its last bytes and then nothing, and
+  // is enabled again while its current table entry still holds it as
+  // carrying. No word may carry a byte of a position that it never sent.
+  // ==========================================================================
+  function automatic logic [7:0] capture_byte(input int b);
+    return capture_words[b / 4][31 - 8*(b % 4) -: 8];
+  endfunction
+
+  // count captured bytes from b follow the group's order from index, with
+  // member m's bytes present or left out
+  function automatic bit order_run(input int g, input int m, input int index, input int b,
+                                   input bit with_m, input int count);
+    int total;
+    total = 4 * capture_words.size();
+    /*verilator unroll_disable*/
+    for (int c = b; c < total && c < b + count; c++) begin
+      if (!with_m) while (member_at(g, index) == m) index++;
+      if (stream_byte(g, index) != capture_byte(c)) return 1'b0;
+      index++;
+    end
+    return 1'b1;
+  endfunction
+
+  // Compares the captured words with the bytes of group g from stream index
+  // first on, member m's bytes left out at first, present from one position
+  // on and left out again from a later one. present_at and present_last give
+  // the first and the last position of m that a word carries, -1 for none.
+  // Once, up to max_gap bytes of the order may be missing, where the next
+  // eight bytes then match, and m may be left out from there on. m comes
+  // back only where its byte and the next three match. With max_jump above
+  // 0, the order may also jump forward once by up to max_jump bytes, as in
+  // a realignment, with m left out from there on.
+  function automatic bit span_match(input int g, input int m, input int first, input int max_gap,
+                                    input int max_jump, output int present_at, output int present_last,
+                                    output int gap, output int jump, output int next);
+    int  total;
+    int  index;
+    int  phase;
+    int  trial;
+    bit  found;
+    bit  with_m;
+    total      = 4 * capture_words.size();
+    index      = first;
+    phase      = 0;
+    present_at   = -1;
+    present_last = -1;
+    gap          = 0;
+    jump         = 0;
+    next       = first;
+    /*verilator unroll_disable*/
+    for (int b = 0; b < total; b++) begin
+      if (member_at(g, index) == m) begin
+        if ((phase == 1 && stream_byte(g, index) == capture_byte(b))
+            || (phase == 0 && stream_byte(g, index) == capture_byte(b) && order_run(g, m, index + 1, b + 1, 1'b1, 3))) begin
+          if (phase == 0) present_at = position_of(g, index);
+          present_last = position_of(g, index);
+          phase        = 1;
+          index++;
+          continue;
+        end
+        if (phase == 1) phase = 2;
+        index++;
+        b--;
+        continue;
+      end
+      if (stream_byte(g, index) == capture_byte(b)) begin
+        index++;
+        continue;
+      end
+      if (max_jump > 0 && jump == 0) begin
+        found = 1'b0;
+        /*verilator unroll_disable*/
+        for (int j = 1; j <= max_jump && !found; j++) begin
+          if (order_run(g, m, index + j, b, 1'b0, 8)) begin
+            found = 1'b1;
+            jump  = j;
+            index = index + j;
+            if (phase == 1) phase = 2;
+          end
+        end
+        if (found) begin
+          b--;
+          continue;
+        end
+      end
+      if (gap != 0 || max_gap == 0) return 1'b0;
+      // The skipped bytes are those of a dropped word, in the order with m
+      // present while it is, and m may be left out from there on.
+      found = 1'b0;
+      /*verilator unroll_disable*/
+      for (int skip = 1; skip <= max_gap && !found; skip++) begin
+        trial = index;
+        /*verilator unroll_disable*/
+        for (int s = 0; s < skip; s++) begin
+          if (phase != 1) while (member_at(g, trial) == m) trial++;
+          trial++;
+        end
+        /*verilator unroll_disable*/
+        for (int p = 0; p < 2 && !found; p++) begin
+          with_m = (phase == 1) && (p == 0);
+          if ((phase != 1) && (p == 1)) continue;
+          if (order_run(g, m, trial, b, with_m, 8)) begin
+            found = 1'b1;
+            gap   = skip;
+            if (phase == 1 && !with_m) phase = 2;
+            index = trial;
+          end
+        end
+      end
+      if (!found) return 1'b0;
+      b--;
+    end
+    next = index;
+    return 1'b1;
+  endfunction
+
+  // R of group g as the bench sees it: the last position sent by the
+  // leading member among those given
+  function automatic int bench_r(input int a, input int c);
+    int pa;
+    int pc;
+    pa = next_position(a);
+    pc = next_position(c);
+    return ((pa > pc) ? pa : pc) - 1;
+  endfunction
+
+  // kind 0: the last bytes lie outside the window, 250 positions later
+  // than before; kind 1: they lie 150 positions ahead of R, inside the
+  // window; kind 2: they lie inside the window behind R, and the member is
+  // enabled again after R has moved 700 positions on.
+  task automatic test_member_silent(input int kind);
+    int G, A, M, C, CH;
+    int first;
+    int start;
+    int last;
+    int r_last;
+    int present_at;
+    int present_last;
+    int gap;
+    int jump;
+    int next;
+    int block_start;
+    if (kind == 0) begin
+      G = 11; A = 56; M = 55; C = 6; CH = 6;
+    end else if (kind == 1) begin
+      G = 8; A = 10; M = 45; C = 23; CH = 1;
+    end else begin
+      G = 5; A = 20; M = 21; C = 22; CH = 2;
+    end
+    add_member(A, G, 0, 0);
+    add_member(M, G, 1, 0);
+    add_member(C, G, 2, 0);
+    build_tables();
+    sb_setup(CH, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(CH, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(M, G, 1'b1);
+    config_member(C, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 600;
+    traffic_on = 1'b1;
+    wait_first_word(C, 600);
+
+    // M is disabled once the reads have passed the table change of
+    // multiframe 1, at about position 408.
+    while (stream_frame[M] < 128 + 12) @(posedge clk);
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    check_group(G, 1, 3);
+    expect_delivered(CH, 100);
+    sb_leavers[CH] = 64'(1) << M;
+    config_member(M, G, 1'b0);
+    wait_cycles(10);
+    check_member(M, 1, 1, 0, 0, 1, -1, -1, -1, 0);
+
+    if (kind == 0) begin
+      // M falls 250 positions behind the others, sends 40 bytes there,
+      // outside the window, and stops.
+      stream_on[M] = 1'b0;
+      while (next_position(A) - next_position(M) < 250) @(posedge clk);
+      stream_on[M] = 1'b1;
+      last = stream_sent[M];
+      while (stream_sent[M] < last + 40) @(posedge clk);
+      stream_on[M] = 1'b0;
+    end else if (kind == 1) begin
+      // The others stop until M lies 150 positions ahead of them, inside
+      // the window, and M stops there.
+      stream_on[A] = 1'b0;
+      stream_on[C] = 1'b0;
+      while (next_position(M) - bench_r(A, C) < 151) @(posedge clk);
+      stream_on[M] = 1'b0;
+      stream_on[A] = 1'b1;
+      stream_on[C] = 1'b1;
+    end else begin
+      // M goes on inside the window for 100 bytes and stops.
+      last = stream_sent[M];
+      while (stream_sent[M] < last + 100) @(posedge clk);
+      stream_on[M] = 1'b0;
+    end
+    wait_cycles(4);
+    last   = next_position(M) - 1;
+    r_last = bench_r(A, C);
+    $display("member %0d: last byte at position %0d, R at %0d", M, last, r_last);
+
+    // Wait for R to move on: 300 positions (kind 0), to 10 positions short
+    // of M's last byte (kind 1), 700 positions (kind 2).
+    if (kind == 1) while (bench_r(A, C) < last - 10) @(posedge clk);
+    else           while (bench_r(A, C) < r_last + ((kind == 0) ? 300 : 700)) @(posedge clk);
+    if (sb_left[CH] != (64'(1) << M))
+      fail($sformatf("group %0d words still hold bytes of member %0d after its disable", G, M));
+
+    // From here the words are kept aside. M must be refused, and no word may
+    // carry a byte of M from its last byte on.
+    first               = sb_next[CH];
+    start               = position_of(G, first);
+    sb_kind[CH]         = KIND_UNCHECKED;
+    capture_channel     = CH;
+    mst_watch_value     = '0;
+    mst_watch_mask      = 64'(1) << A | 64'(1) << C;
+    fail_seen_member    = M;
+    fail_seen           = 1'b0;
+    $display("member %0d enabled again with R at %0d, next word from position %0d", M, bench_r(A, C), start);
+    config_member(M, G, 1'b1);
+    if (kind == 1) while (bench_r(A, C) < last + 270) @(posedge clk);
+    else           wait_cycles(4000);
+    fail_seen_member = -1;
+
+    if (!span_match(G, M, first, 12, 0, present_at, present_last, gap, jump, next)) begin
+      fail($sformatf("group %0d: the %0d words after the enable of member %0d are not the group's bytes in order, with member %0d's bytes of positions it sent at most (first byte %0d, position %0d)",
+                     G, capture_words.size(), M, M, first, start));
+    end else begin
+      $display("member %0d carried positions %0d to %0d, %0d bytes dropped", M, present_at, present_last, gap);
+      if (kind != 1 && present_at >= 0)
+        fail($sformatf("member %0d carried again positions %0d to %0d, after its last byte at %0d", M, present_at, present_last, last));
+      if (kind == 1) begin
+        // It is refused at the block that holds its next position.
+        block_start = ((last + 1) / 16) * 16;
+        if (present_at < 0)
+          fail($sformatf("member %0d did not carry again after its enable", M));
+        else if (present_last > last)
+          fail($sformatf("member %0d carried position %0d, past its last byte at %0d", M, present_last, last));
+        else if (present_last < block_start - 1)
+          fail($sformatf("member %0d carried only up to position %0d, before the block of its next position %0d", M, present_last, last + 1));
+      end
+      if (gap == 0)
+        fail($sformatf("member %0d was refused, but no word was dropped", M));
+      capture_channel = -1;
+      sb_setup(CH, KIND_GROUP, G, 1'b1, RULE_EXACT, next);
+      sb_leavers[CH] = 64'(1) << M;
+      sb_left[CH]    = 64'(1) << M;
+    end
+    if (!fail_seen)
+      fail($sformatf("member %0d was not refused after its enable", M));
+
+    wait_words(CH, sb_words[CH] + 100);
+    check_member(M, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 2, -1, 0);
+    check_group(G, 1, -1);
+    check_counter(ADDR_GRP_OVERRUN + 16'(G), 0);
+    check_counter(ADDR_GRP_DISCARD + 16'(G), 0);
+    mst_watch_mask = '0;
+  endtask
+
+  // member_silent_stalled: a carrying member of a group whose channel takes
+  // no words stops sending while R moves 700 positions on, so that no read
+  // comes to its next position meanwhile. When the channel takes words
+  // again, the member must be refused at the first read after the
+  // realignment, and no word may carry a byte that it never sent.
+  task automatic test_member_silent_stalled();
+    localparam int G = 3, A = 40, M = 41, C = 42, CH = 3;
+    int first;
+    int last;
+    int r_last;
+    int present_at;
+    int present_last;
+    int gap;
+    int jump;
+    int next;
+    logic [31:0] overruns;
+    add_member(A, G, 0, 0);
+    add_member(M, G, 1, 0);
+    add_member(C, G, 2, 0);
+    build_tables();
+    sb_setup(CH, KIND_GROUP, G, 1'b1, RULE_EXACT, 0);
+
+    config_channel(CH, 1'b1, 1'b0, G);
+    config_member(A, G, 1'b1);
+    config_member(M, G, 1'b1);
+    config_member(C, G, 1'b1);
+    config_group(G, 1'b1, 1'b0);
+    sched_rate = 600;
+    traffic_on = 1'b1;
+    wait_first_word(C, 600);
+    while (stream_frame[M] < 128 + 12) @(posedge clk);
+    check_member(M, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 1, -1, 0);
+    expect_delivered(CH, 100);
+
+    // The channel stops taking words, and M stops once the reads have
+    // stopped too.
+    ready_permille[CH] = 0;
+    wait_cycles(400);
+    stream_on[M] = 1'b0;
+    wait_cycles(4);
+    last   = next_position(M) - 1;
+    r_last = bench_r(A, C);
+    while (bench_r(A, C) < r_last + 700) @(posedge clk);
+    $display("member %0d: last byte at position %0d, R at %0d, channel takes words again at R %0d", M, last, r_last, bench_r(A, C));
+
+    first            = sb_next[CH];
+    sb_kind[CH]      = KIND_UNCHECKED;
+    capture_channel  = CH;
+    mst_watch_value  = '0;
+    mst_watch_mask   = 64'(1) << A | 64'(1) << C;
+    fail_seen_member = M;
+    fail_seen        = 1'b0;
+    ready_permille[CH] = 1000;
+    wait_cycles(4000);
+    fail_seen_member = -1;
+
+    if (!span_match(G, M, first, 12, 3 * 1000, present_at, present_last, gap, jump, next)) begin
+      fail($sformatf("group %0d: the %0d words after the stall are not the group's bytes in order, with member %0d's bytes of positions it sent at most (first byte %0d)",
+                     G, capture_words.size(), M, first));
+    end else begin
+      $display("member %0d carried positions %0d to %0d, order jumped %0d bytes, %0d bytes dropped", M, present_at, present_last, jump, gap);
+      if (present_last > last)
+        fail($sformatf("member %0d carried position %0d, past its last byte at %0d", M, present_last, last));
+      if (jump == 0)
+        fail($sformatf("group %0d was not realigned after the stall", G));
+      capture_channel = -1;
+      sb_setup(CH, KIND_GROUP, G, 1'b1, RULE_EXACT, next);
+      sb_leavers[CH] = 64'(1) << M;
+      sb_left[CH]    = 64'(1) << M;
+    end
+    if (!fail_seen)
+      fail($sformatf("member %0d was not refused after the stall", M));
+
+    wait_words(CH, sb_words[CH] + 100);
+    check_member(M, 1, 1, 1, 0, 1, -1, -1, -1, 0);
+    check_member(A, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 0, -1, 0);
+    check_member(C, 1, 1, 0, 1, 0, int'(CTRL_FIXED), 2, -1, 0);
+    reg_read(ADDR_GRP_OVERRUN + 16'(G), overruns);
+    if (overruns == 0) fail($sformatf("group %0d counted no overrun in the stall", G));
+    mst_watch_mask = '0;
+  endtask
+
   function automatic void split_tests(input string text);
     int first;
     first = 0;
@@ -3858,6 +4206,10 @@ module vcat_rx_tb;
       else if (test_name == "mfi_jump")      test_mfi_jump();
       else if (test_name == "member_return") test_member_return(0);
       else if (test_name == "member_return_lead") test_member_return(3 * FRAME_BYTES);
+      else if (test_name == "member_silent_outside") test_member_silent(0);
+      else if (test_name == "member_silent_ahead")   test_member_silent(1);
+      else if (test_name == "member_silent_long")    test_member_silent(2);
+      else if (test_name == "member_silent_stalled") test_member_silent_stalled();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
     end
