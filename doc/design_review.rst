@@ -1157,11 +1157,11 @@ reset check passed.
 15  Block counts of a member that takes part again
 ==================================================
 
-A fault of the block counts of section 12 was reproduced by a bench test
-before the change. The changed RTL (rtl/group_aligner.sv) was read against
-interface sections 5.1, 5.2 and 6.1 and specification section 5.4, and the
-cases below were worked through it. The finding is listed in the following
-table.
+Two faults of the block counts of section 12 were reproduced by bench
+tests before the changes. The changed RTL (rtl/group_aligner.sv) was read
+against interface sections 5.1, 5.2, 6.1 and 10.2 and specification
+section 5.4, and the cases below were worked through it. The findings are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1186,48 +1186,97 @@ table.
        member lay inside the window and its bank held the positions read.
      - high
      - Every byte of a member that takes part in no group loads its count
-       too, compared with R of its configured group: its own block inside
-       the window at or behind R, the block after its own inside the
-       window ahead of R, and the block 256 positions past R's outside the
-       window.
+       too, with the class of L11.
      - member_return, member_return_lead
+     - fixed
+   * - L11
+     - A member that takes part in no group sent its last byte and then
+       nothing, and was enabled again while its current table entry held
+       it as carrying. Its count was fixed against R at that byte and kept
+       while R moved on. After a last byte outside the window, the reads
+       took the member as written once R had moved about 230 positions on,
+       and the words carried bytes of positions 512 earlier from its bank.
+       After a last byte inside the window ahead of R, the block holding
+       its next position was taken as written, and the words carried bytes
+       of positions 256 earlier. The same count reached the reads again
+       for any member that sent nothing while R moved about 480 positions
+       on, also for an accepted member of a group whose channel took no
+       words meanwhile.
+     - high
+     - Beside its count, each member keeps a class loaded with it:
+       accepted, or behind R inside the window; ahead of R inside the
+       window, where a read 16 blocks behind the count is not written
+       either; no block written, after a byte outside the window or with
+       no R. At every write of R of the group that the member's current
+       table entry names, the class follows R: from 16 to 28 blocks
+       behind R no block is written, an ahead class that R has passed
+       becomes the first, and an R set afresh after the group had none
+       leaves no block written for any member of the group.
+     - member_silent_outside, member_silent_ahead, member_silent_long,
+       member_silent_stalled
      - fixed
 
 The following cases were worked through the changed aligner.
 
 - A member disabled and enabled again whose stream lies inside the window
-  at or behind R loads its own block with each byte, so its count follows
-  its bank as an accepted member's does, and the first read after the
-  enable finds the block complete (member_return: no word lost, MST OK).
+  at or behind R loads the block of its next position with each byte, so
+  its count follows its bank as an accepted member's does, and the first
+  read after the enable finds the block complete (member_return: no word
+  lost, MST OK).
 - A member that comes back ahead of R has written its bank up to its own
   position, so the bank addresses of reads 256 or more positions behind
-  that position hold its later bytes. With the block after its own, every
-  such read is taken as not written and the member is refused with its
-  word dropped, never read from a reused address (member_return_lead,
-  about 100 positions ahead of R: refused at the first read, 6 bytes of
-  one word dropped, carrying again from its next byte). Reads up to 16
-  positions nearer than that can be refused too, whose addresses still
-  hold the right bytes.
-- A member that comes back outside the window is refused by the first read
-  within the limit, and by its next byte as before.
-- A refused byte of a member that takes part still leaves the count as it
-  is (L9, mfi_jump), and a member that does not carry is judged by its
-  bytes alone, so the cases of section 14 are unchanged.
+  its next position hold its later bytes. With the ahead class, the block
+  16 behind the count, which holds such addresses, and every block further
+  behind are taken as not written, and the member is refused with its word
+  dropped, never read from a reused address (member_return_lead, about 100
+  positions ahead of R: refused at the first read, 6 bytes of one word
+  dropped, carrying again from its next byte). Reads of that block that
+  lie within 256 positions of the next position are refused as well,
+  although their addresses still hold the right bytes.
+- A member whose last byte lay ahead of R and which then sends nothing is
+  refused when the reader reaches the block of its next position
+  (member_silent_ahead: 150 positions ahead, enabled 10 positions short of
+  its last byte, refused at the first position of that block, 10 positions
+  before its next position, with two words dropped).
+- A member whose last byte lay outside the window carries no written block
+  until its next byte, so it is refused by the first read after the enable
+  however far R has moved (member_silent_outside: R 300 positions on).
+- A write of R moves R on by at most 205 positions, 13 blocks, so a count
+  that is 15 or fewer blocks behind R before a write is at most 28 behind
+  after it, inside the band of 16 to 28 that sets the class to no block
+  written. Reads within the limit lie at most 255 positions behind R, so
+  with R 16 blocks past the count every read lies at or past the member's
+  next position. The reads lie at least 13 blocks behind R, so they would
+  take the count as 16 blocks ahead, and so as written, only with R 29
+  blocks past it; until the class changes, one cycle after the write, a
+  read lies at or past the count's block and is not written. An ahead
+  count lies at most 13 blocks ahead of R, so 1 to 15 blocks behind R can
+  only mean R has passed it (member_silent_long: R 700 positions on;
+  member_silent_stalled: R 700 positions on while the channel took no
+  words, then refused at the first read after the realignment).
+- A byte of the member itself in the same cycle as a class change by R
+  wins. The member whose byte sets R afresh loses its written blocks with
+  the others and loads its count again with its next byte, long before
+  its group reads.
+- A refused byte of a member that takes part still leaves count and class
+  as they are (L9, mfi_jump), and a member that does not carry is judged
+  by its bytes alone, so the cases of section 14 are unchanged.
 - A member that loses its lock or MFI valid flag is not written into its
   bank, and its count is not loaded, so it is refused if it carries again
   over the positions it did not write.
 
 Left open: the bytes of a member that takes part in no group are compared
-with R of its configured group, so a member enabled again together with a
-change of its group is judged against the new group's R while its current
-table entry may still place it in the old one until the next table
-change. A member whose last byte lay outside the window keeps the block
-256 positions past R's until its next byte. If it sends nothing more and
-is enabled only after R has moved on by about 230 positions from that
-byte, the reads take that block as written, and the member is read from
-addresses it has not written until the reader passes the block.
+with R of its configured group, and its class follows R of the group that
+its current table entry names. A member enabled again together with a
+change of its group is therefore judged against the new group's R while
+its current table entry may still place it in the old one until the next
+table change. The refusal comes at the first position of the block that
+holds the next position, so a member that sent part of that block loses
+up to 15 positions of bytes that its bank holds. The bench has no GROUPS
+24 build, so the new tests ran in the default configuration only.
 
-On the changed RTL the bench passed 16 of 16 items, member_return having
-failed on the RTL without the change with lcas_mst of the member at FAIL
-and a lost word, coverage 3 of 3 (100 % of lines and branches), the
-mutants with the known channel FIFO survivor only (29 of 30, 20 of 20).
+On the changed RTL the bench passed 16 of 16 items, each test of L11
+having failed on the RTL before the change (member_silent_long and
+member_silent_stalled also on an RTL with the class but without its
+following R), coverage 3 of 3 (100 % of lines and branches), the mutants
+MUTANTS_FIGURE.

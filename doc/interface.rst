@@ -277,15 +277,20 @@ Two rules act without a byte of the member:
   the read position Q (positions 16k to 16k + 15, counted modulo 512) with
   the bytes written into its bank has fallen behind the window without
   sending. Its accepted bytes complete blocks, and a byte outside the
-  window does not. A member that takes part in no group is written into
-  its bank all the same, so a member that takes part again and carries
-  from its current table entry is judged by those bytes, each compared
-  with R of its configured group: one inside the window at or behind R
-  completes its block; one inside the window ahead of R has completed only
-  the blocks of reads less than 255 positions behind it, since the bank
-  addresses of reads further behind may already hold its later bytes; one
-  outside the window completes none for the reads within the limit. When
-  the reader comes to that position, the member's alarm is set as for a
+  window does not. No block at or beyond a member's next position is
+  complete, however far R moves after its last byte. A member that takes
+  part in no group is written into its bank all the same, so a member that
+  takes part again and carries from its current table entry is judged by
+  those bytes, each compared with R of its configured group: after one
+  inside the window at or behind R, the blocks before the one holding its
+  next position are complete; after one inside the window ahead of R, only
+  the 15 blocks before that one are, since the bank addresses of reads
+  further behind may already hold its later bytes, until R passes its next
+  position; after one outside the window, or one sent while that group has
+  no R, none is, until its next byte. When R is set afresh after its group
+  had none, no block is complete for a member other than the one whose
+  byte set it, until that member's next byte. When the reader comes to
+  that position, the member's alarm is set as for a
   byte outside the window, so it is no longer accepted and its MST goes to
   FAIL. No word that needs one of its bytes from that position on is
   delivered, and nothing is counted. A member that does not carry is judged

@@ -510,17 +510,39 @@ intact.
 
 The aligner also counts, for each member, the 16-byte blocks that the
 member has completed with the bytes written into its bank, modulo 32 (512
-positions). An accepted byte loads the count, and a byte outside the
-window leaves it as it is, so the count of a member that takes part never
-lies ahead of R. A member that takes part in no group is written into its
-bank all the same, so each of its bytes loads the count too, compared with
-R of its configured group: inside the window at or behind R with its own
-block, inside the window ahead of R with the block after its own, so that
-a read 255 or more positions behind the byte, whose bank address the
-member may have written again, is taken as not written, and outside the
-window with the block 256 positions past R's, which every read within the
-limit takes as not written. A member that takes part again and carries
-from its current table entry is therefore judged by what its bank holds.
+positions). Each byte that loads the count loads the block of the
+member's next position, with a class of two bits. An accepted byte loads
+the count, and a byte outside the window leaves it as it is, so the count
+of a member that takes part never lies ahead of R. A member that takes
+part in no group is written into its bank all the same, so each of its
+bytes loads the count too, compared with R of its configured group. A
+read whose block lies 1 to 16 blocks behind the count is written for an
+accepted byte and for such a byte inside the window at or behind R. Inside
+the window ahead of R, the member's writes may already have reused the
+bank addresses of reads 256 positions behind its next position, so only 1
+to 15 blocks behind are written. Outside the window, or while that group
+has no R, no read is written until the member's next byte.
+
+The count stays fixed while its member sends nothing, and the reads come
+round to the same block number 512 positions on, so the class follows R
+of the group that the member's current table entry names, at every write
+of R. A write moves R on by at most 205 positions, so by at most 13
+blocks. When R lies 16 to 28 blocks past a count of the first two kinds,
+every read within the limit lies at or past the member's next position,
+and no read is written from then on. A count 15 or fewer blocks behind R
+before a write lies in that band after it, and the reads, at least 13
+blocks behind R, would take it as written again only at 29. An ahead
+count lies at most 13 blocks ahead of R, so it comes into the band of 1
+to 15 blocks behind R first; R has then passed the member's next
+position, no read within the limit reaches a reused address, and the
+class becomes the first. An R set afresh after the group had none bears
+no relation to the counts, so it leaves no read written for any member
+of the group; the member whose byte set it loads its count again with
+its next byte, long before the group reads. A byte of the member in the
+same cycle wins over R. A member that takes
+part again and carries from its current table entry is therefore judged
+by what its bank holds, however far R has moved since its last byte, and
+so is an accepted member of a group whose reads stop while R moves on.
 Every bank read lies at least 223 positions behind R, as
 derived above, and an accepted member lies at most 205 positions behind
 R. The block holding a read is therefore complete for every accepted
@@ -533,7 +555,7 @@ lies within the limit lie at most 255 positions behind R, since R moves
 at most three positions in the three cycles that follow. A burst beyond
 the limit drops its word, and its reads, which can lie more than 256
 positions behind a member, judge no member. Blocks need 5 bits a member
-where whole words would need 7.
+where whole words would need 7, and the class 2 more.
 
 A byte ahead of R or E is measured to the position after the other
 member's latest byte, so when a newcomer passes R, the latest byte of the
@@ -1016,11 +1038,14 @@ following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
 with ``k4_boundary``, ``window`` with ``spread_edge`` and ``mfi_jump``,
 ``k4`` with ``skip_latency``, ``bank_burst`` with ``rank_zero``,
-``unmapped`` with ``group_range``, ``backpressure`` with ``group_move``,
 ``core_reset`` with ``stray_mframe``, ``read_limit`` and
 ``burst_pause``, ``ring_reset`` with ``rs_ack_groups``, ``registers``
 with ``disabled_code``, and ``reconfig`` with ``group_outage``,
-``silent_member`` and ``map_move``. The bench's budget is 40 s for all
+``silent_member``, ``map_move``, ``member_return`` and
+``member_return_lead``. ``unmapped`` and ``group_range`` run with
+``member_silent_outside`` and ``member_silent_ahead``, and
+``backpressure`` and ``group_move`` with ``member_silent_long`` and
+``member_silent_stalled``. The bench's budget is 40 s for all
 runs together. The newer tests send at one byte a cycle until the first
 K4 word of their members, since no group reads before it. In the bench
 check of `signoff run --only lock,design,bench,coverage,mutants -j 8` on
@@ -1028,63 +1053,80 @@ the commit that added ``burst_pause`` and ``mfi_jump``, the runs took
 40 s in all, which signoff notes as the limit for fast gate-level and
 mutant runs.
 
-===================  ==============================================================
-Test                 Purpose
-===================  ==============================================================
-``workload``         sustained load, throughput figure and activity for power
-``lcas``             adding and removing members, change timing, MST and RS-Ack
-``window``           reference, delay window, alarm and realignment
-``k4``               hunting, lock, loss of lock and CRC-3
-``bank_burst``       a whole group in one bank during a run of line writes
-``unmapped``         more groups configured than mapped, discard counts
-``backpressure``     channel stalls, FIFO threshold, GFP drops
-``core_reset``       rst_n alone in mid-traffic, access right after its end
-``ring_reset``       ring_rst_n alone in mid-traffic, access right after its end
-``registers``        register map, access types, reset values, unmapped addresses
-                     and read-only writes that leave every configuration register
-``model_cases``      the counterexamples of the Murphi models
-``reconfig``         an LCAS group disabled and enabled again, a GFP stream moved
-                     and a stalled channel
-``spread_edge``      newcomers exactly at and beyond the window of the most-delayed
-                     member
-``k4_boundary``      LCAS changes whose last K4 word arrives just before the 16 ms
-                     boundary of its group
-``skip_latency``     bursts past ranks of members that left, FIFO room with three
-                     words in flight
-``rank_zero``        high-numbered members at rank 0 whose group ends a multiframe
-                     on an empty rank and reads the next table within a burst
-``group_range``      members configured with a group number of GROUPS and of 31
-                     among a running group's members
-``group_move``       the member that set a group's earliest position moves to
-                     another group, and a newcomer refused by the spread to it
-                     is taken
-``rs_ack_groups``    RS-Ack of each of the twelve groups at its start, and at one
-                     removal
-``disabled_code``    a disabled member of an LCAS group stepping from IDLE to NORM,
-                     which must not toggle RS-Ack
-``stray_mframe``     mbr_mframe without mbr_frame on a payload byte of every frame,
-                     which must not disturb the member's framing
-``read_limit``       groups the aligner cannot keep up with (one member at one byte
-                     a cycle, two members of one bank at 0.9, channel stops at
-                     0.62), which are realigned and never deliver a byte from a
-                     bank row written again
-``group_outage``     every member of a group, and a group of one member, losing
-                     lock at once and taken again after the relock with no
-                     register write
-``silent_member``    a carrying member that sends nothing while the other runs
-                     236 positions on, which is refused before a stale byte of it
-                     is delivered
-``map_move``         a group moved to a lower channel and back while its bursts
-                     run, at 24 timings, and onto a full channel
-``burst_pause``      a lone member sending bursts of 300 to 600 bytes at one byte a
-                     cycle with pauses of 400 to 800 cycles, whose group's bursts
-                     begin beyond the read limit and realign it while the member
-                     keeps MST OK
-``mfi_jump``         three carrying members of a group of four whose K4 words move
-                     their MFI one 16 ms multiframe ahead, refused from their next
-                     byte on, while every other byte of the group comes in order
-                     and no word is lost
-===================  ==============================================================
+===========================  ==============================================================
+Test                         Purpose
+===========================  ==============================================================
+``workload``                 sustained load, throughput figure and activity for power
+``lcas``                     adding and removing members, change timing, MST and RS-Ack
+``window``                   reference, delay window, alarm and realignment
+``k4``                       hunting, lock, loss of lock and CRC-3
+``bank_burst``               a whole group in one bank during a run of line writes
+``unmapped``                 more groups configured than mapped, discard counts
+``backpressure``             channel stalls, FIFO threshold, GFP drops
+``core_reset``               rst_n alone in mid-traffic, access right after its end
+``ring_reset``               ring_rst_n alone in mid-traffic, access right after its end
+``registers``                register map, access types, reset values, unmapped addresses
+                             and read-only writes that leave every configuration register
+``model_cases``              the counterexamples of the Murphi models
+``reconfig``                 an LCAS group disabled and enabled again, a GFP stream moved
+                             and a stalled channel
+``spread_edge``              newcomers exactly at and beyond the window of the most-delayed
+                             member
+``k4_boundary``              LCAS changes whose last K4 word arrives just before the 16 ms
+                             boundary of its group
+``skip_latency``             bursts past ranks of members that left, FIFO room with three
+                             words in flight
+``rank_zero``                high-numbered members at rank 0 whose group ends a multiframe
+                             on an empty rank and reads the next table within a burst
+``group_range``              members configured with a group number of GROUPS and of 31
+                             among a running group's members
+``group_move``               the member that set a group's earliest position moves to
+                             another group, and a newcomer refused by the spread to it
+                             is taken
+``rs_ack_groups``            RS-Ack of each of the twelve groups at its start, and at one
+                             removal
+``disabled_code``            a disabled member of an LCAS group stepping from IDLE to NORM,
+                             which must not toggle RS-Ack
+``stray_mframe``             mbr_mframe without mbr_frame on a payload byte of every frame,
+                             which must not disturb the member's framing
+``read_limit``               groups the aligner cannot keep up with (one member at one byte
+                             a cycle, two members of one bank at 0.9, channel stops at
+                             0.62), which are realigned and never deliver a byte from a
+                             bank row written again
+``group_outage``             every member of a group, and a group of one member, losing
+                             lock at once and taken again after the relock with no
+                             register write
+``silent_member``            a carrying member that sends nothing while the other runs
+                             236 positions on, which is refused before a stale byte of it
+                             is delivered
+``map_move``                 a group moved to a lower channel and back while its bursts
+                             run, at 24 timings, and onto a full channel
+``burst_pause``              a lone member sending bursts of 300 to 600 bytes at one byte a
+                             cycle with pauses of 400 to 800 cycles, whose group's bursts
+                             begin beyond the read limit and realign it while the member
+                             keeps MST OK
+``mfi_jump``                 three carrying members of a group of four whose K4 words move
+                             their MFI one 16 ms multiframe ahead, refused from their next
+                             byte on, while every other byte of the group comes in order
+                             and no word is lost
+``member_return``            a member of a fixed group disabled and enabled again before
+                             its group's next table change, its stream going on inside
+                             the window, which carries again with no word lost
+``member_return_lead``       the same with the member three frames ahead of R, refused
+                             at the first read with one word dropped
+``member_silent_outside``    a disabled member whose last bytes lie outside the window,
+                             enabled again after R has moved 300 positions on, refused
+                             at the first read
+``member_silent_ahead``      a disabled member whose last byte lies 150 positions ahead
+                             of R, enabled again just before R reaches it, refused at
+                             the block of its next position
+``member_silent_long``       a disabled member silent inside the window, enabled again
+                             after R has moved 700 positions on, refused at the first
+                             read
+``member_silent_stalled``    a carrying member silent while its channel takes no words
+                             and R moves 700 positions on, refused at the first read
+                             after the realignment
+===========================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,
 13, 12 and 12 members on channels 0 to 4, and the three GFP streams on

@@ -487,17 +487,21 @@ module group_aligner
   // in, at every write of that R. A write moves R on by at most 205
   // positions, so by at most 13 blocks:
   //
-  // - When R lies 17 to 29 blocks past a BLOCKS_BEHIND count, every read
-  //   within the limit lies past the member's next position, and the class
-  //   becomes BLOCKS_NONE before the reads could come round to the count.
-  // - When R lies 1 to 16 blocks past a BLOCKS_AHEAD count, R has passed the
+  // - When R lies 16 to 28 blocks past a BLOCKS_BEHIND count, every read
+  //   within the limit lies at or past the member's next position, and the
+  //   class becomes BLOCKS_NONE. A count 15 or fewer blocks behind R before
+  //   a write lies in that band after it, before the reads, which lie at
+  //   least 13 blocks behind R, could take it as written again at 29.
+  // - When R lies 1 to 15 blocks past a BLOCKS_AHEAD count, R has passed the
   //   member's next position, no read within the limit reaches a reused
-  //   address, and the class becomes BLOCKS_BEHIND. At 17 or 18 blocks it
-  //   becomes BLOCKS_NONE. From 19 to 31 and 0 blocks the member may still
-  //   lie ahead of R, and the class is kept.
-  // - When R is set afresh by a byte of another member, after the group had
-  //   none, every class becomes BLOCKS_NONE, since the new R bears no
-  //   relation to the counts.
+  //   address, and the class becomes BLOCKS_BEHIND. An ahead count lies at
+  //   most 13 blocks ahead of R, so it reaches that band first. From 16 to
+  //   31 and 0 blocks the member may still lie ahead of R, and the class
+  //   is kept.
+  // - When R is set afresh after the group had none, every class becomes
+  //   BLOCKS_NONE, since the new R bears no relation to the counts. The
+  //   member whose byte set it loads its count again with its next byte,
+  //   long before its group reads.
   //
   // A byte of the member that loads the count in the same cycle wins.
   localparam logic [1:0] BLOCKS_BEHIND = 2'd0;
@@ -525,64 +529,51 @@ module group_aligner
     end
   end
 
-  // Writes of R, one cycle later
-  logic                age_valid;
-  logic                age_first;
-  logic [SELECT_W-1:0] age_group;
-  logic [4:0]          age_block;
-  logic [MEMBER_W-1:0] age_member;
+  // Writes of R, one cycle later. age_base is R's block less 28, so that a
+  // count's offset from it is 28 less its distance behind R.
+  logic               age_valid;
+  logic               age_first;
+  logic [GROUPS-1:0]  age_groups;
+  logic [4:0]         age_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age_valid  <= 1'b0;
       age_first  <= 1'b0;
-      age_group  <= '0;
-      age_block  <= '0;
-      age_member <= '0;
+      age_groups <= '0;
+      age_base   <= '0;
     end
     else begin
       age_valid  <= window_write;
       age_first  <= !b_has_ref;
-      age_group  <= b_group;
-      age_block  <= b_position[8:4];
-      age_member <= b_member;
+      age_groups <= GROUPS'(1) << b_group;
+      age_base   <= b_position[8:4] - 5'd28;
     end
   end
 
   for (genvar m = 0; m < MEMBERS; m++) begin : g_blocks
-    logic       blocks_clock;
-    logic       class_clock;
-    logic       load;
-    logic       age_hit;
-    logic [4:0] age_distance;
-    logic [1:0] age_class;
-    logic [4:0] blocks_q;
-    logic [1:0] class_q;
+    logic              blocks_clock;
+    logic              class_clock;
+    logic              load;
+    logic [GROUPS-1:0] in_group;
+    logic              age_hit;
+    logic [4:0]        age_offset;
+    logic              age_expire;
+    logic              age_pass;
+    logic              age_change;
+    logic [4:0]        blocks_q;
+    logic [1:0]        class_q;
 
-    assign load         = ((b_valid && b_accept) || b_idle) && (b_member == MEMBER_W'(m));
-    assign age_hit      = age_valid && (current_group[m] == GROUP_W'(age_group))
-                       && !(age_first && (age_member == MEMBER_W'(m)));
-    assign age_distance = age_block - blocks_q;
-
-    always_comb begin
-      age_class = class_q;
-      if (age_first) begin
-        age_class = BLOCKS_NONE;
-      end
-      else if (class_q == BLOCKS_BEHIND) begin
-        if ((age_distance >= 5'd17) && (age_distance <= 5'd29)) begin
-          age_class = BLOCKS_NONE;
-        end
-      end
-      else if (class_q == BLOCKS_AHEAD) begin
-        if ((age_distance >= 5'd1) && (age_distance <= 5'd16)) begin
-          age_class = BLOCKS_BEHIND;
-        end
-        else if ((age_distance == 5'd17) || (age_distance == 5'd18)) begin
-          age_class = BLOCKS_NONE;
-        end
-      end
+    for (genvar g = 0; g < GROUPS; g++) begin : g_in_group
+      assign in_group[g] = (current_group[m] == GROUP_W'(g));
     end
+
+    assign load       = ((b_valid && b_accept) || b_idle) && (b_member == MEMBER_W'(m));
+    assign age_hit    = age_valid && ((age_groups & in_group) != '0);
+    assign age_offset = blocks_q - age_base;
+    assign age_expire = (class_q == BLOCKS_BEHIND) && (age_offset <= 5'd12);
+    assign age_pass   = (class_q == BLOCKS_AHEAD) && (age_offset >= 5'd13) && (age_offset <= 5'd27);
+    assign age_change = age_hit && (age_first ? (class_q != BLOCKS_NONE) : (age_expire || age_pass));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -597,7 +588,7 @@ module group_aligner
 
     clock_gate u_class_gate (
       .clk         (clk),
-      .enable      (load || (age_hit && (age_class != class_q)) || gate_reset),
+      .enable      (load || age_change || gate_reset),
       .test_enable (scan_en),
       .gclk        (class_clock)
     );
@@ -609,8 +600,11 @@ module group_aligner
       else if (load) begin
         class_q <= b_class_next;
       end
+      else if (age_pass && !age_first) begin
+        class_q <= BLOCKS_BEHIND;
+      end
       else begin
-        class_q <= age_class;
+        class_q <= BLOCKS_NONE;
       end
     end
 
