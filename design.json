@@ -60,7 +60,7 @@
       "+test=workload",
       "+test=lcas,k4_boundary",
       "+test=window,spread_edge,mfi_jump",
-      "+test=k4,skip_latency",
+      "+test=k4,skip_latency,member_silent_reused",
       "+test=bank_burst,rank_zero",
       "+test=unmapped,group_range,member_silent_outside,member_silent_ahead",
       "+test=backpressure,group_move,member_silent_long,member_silent_stalled",

@@ -1213,7 +1213,7 @@ listed in the following table.
        becomes the first, and an R set afresh after the group had none
        leaves no block written for any member of the group.
      - member_silent_outside, member_silent_ahead, member_silent_long,
-       member_silent_stalled
+       member_silent_stalled, member_silent_reused
      - fixed
 
 The following cases were worked through the changed aligner.
@@ -1237,7 +1237,10 @@ The following cases were worked through the changed aligner.
   refused when the reader reaches the block of its next position
   (member_silent_ahead: 150 positions ahead, enabled 10 positions short of
   its last byte, refused at the first position of that block, 10 positions
-  before its next position, with two words dropped).
+  before its next position, with two words dropped). Enabled when the
+  reads come to the block 16 behind that one, whose first addresses it
+  has written again, it is refused at the first read
+  (member_silent_reused).
 - A member whose last byte lay outside the window carries no written block
   until its next byte, so it is refused by the first read after the enable
   however far R has moved (member_silent_outside: R 300 positions on).
@@ -1276,7 +1279,9 @@ up to 15 positions of bytes that its bank holds. The bench has no GROUPS
 24 build, so the new tests ran in the default configuration only.
 
 On the changed RTL the bench passed 16 of 16 items, each test of L11
-having failed on the RTL before the change (member_silent_long and
-member_silent_stalled also on an RTL with the class but without its
-following R), coverage 3 of 3 (100 % of lines and branches), the mutants
-MUTANTS_FIGURE.
+but member_silent_reused having failed on the RTL before the change
+(member_silent_long and member_silent_stalled also on an RTL with the
+class but without its following R); member_silent_reused passes on both
+and fails on a mutant that lets an ahead count pass to the first class
+up to 3 blocks before R reaches it. Coverage 3 of 3 (100 % of lines and
+branches), the mutants MUTANTS_FIGURE.

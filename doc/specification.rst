@@ -1037,7 +1037,8 @@ from them alone, sees only the ports, and has the tests listed in the
 following table. The bench allows twelve runs, so a run may name several
 tests, each starting from its own reset of both domains: ``lcas`` runs
 with ``k4_boundary``, ``window`` with ``spread_edge`` and ``mfi_jump``,
-``k4`` with ``skip_latency``, ``bank_burst`` with ``rank_zero``,
+``k4`` with ``skip_latency`` and ``member_silent_reused``,
+``bank_burst`` with ``rank_zero``,
 ``core_reset`` with ``stray_mframe``, ``read_limit`` and
 ``burst_pause``, ``ring_reset`` with ``rs_ack_groups``, ``registers``
 with ``disabled_code``, and ``reconfig`` with ``group_outage``,
@@ -1126,6 +1127,9 @@ Test                         Purpose
 ``member_silent_stalled``    a carrying member silent while its channel takes no words
                              and R moves 700 positions on, refused at the first read
                              after the realignment
+``member_silent_reused``     as ``member_silent_ahead``, enabled again when the reads come
+                             to the block 16 behind the one holding its next position,
+                             refused at the first read
 ===========================  ==============================================================
 
 The sustained run carries 63 VC-12 members in five fixed groups of 13, 13,

@@ -3883,7 +3883,10 @@ module vcat_rx_tb;
   // kind 0: the last bytes lie outside the window, 250 positions later
   // than before; kind 1: they lie 150 positions ahead of R, inside the
   // window; kind 2: they lie inside the window behind R, and the member is
-  // enabled again after R has moved 700 positions on.
+  // enabled again after R has moved 700 positions on; kind 3: as kind 1,
+  // enabled again when the reads come to the block 16 blocks behind the
+  // one holding its next position, whose bank addresses it may already
+  // have written again.
   task automatic test_member_silent(input int kind);
     int G, A, M, C, CH;
     int first;
@@ -3900,8 +3903,10 @@ module vcat_rx_tb;
       G = 11; A = 56; M = 55; C = 6; CH = 6;
     end else if (kind == 1) begin
       G = 8; A = 10; M = 45; C = 23; CH = 1;
+    end else if (kind == 2) begin
+      G = 9; A = 32; M = 33; C = 35; CH = 2;
     end else begin
-      G = 5; A = 20; M = 21; C = 22; CH = 2;
+      G = 8; A = 10; M = 34; C = 23; CH = 1;
     end
     add_member(A, G, 0, 0);
     add_member(M, G, 1, 0);
@@ -3938,7 +3943,7 @@ module vcat_rx_tb;
       last = stream_sent[M];
       while (stream_sent[M] < last + 40) @(posedge clk);
       stream_on[M] = 1'b0;
-    end else if (kind == 1) begin
+    end else if (kind == 1 || kind == 3) begin
       // The others stop until M lies 150 positions ahead of them, inside
       // the window, and M stops there.
       stream_on[A] = 1'b0;
@@ -3959,9 +3964,13 @@ module vcat_rx_tb;
     $display("member %0d: last byte at position %0d, R at %0d", M, last, r_last);
 
     // Wait for R to move on: 300 positions (kind 0), to 10 positions short
-    // of M's last byte (kind 1), 700 positions (kind 2).
-    if (kind == 1) while (bench_r(A, C) < last - 10) @(posedge clk);
-    else           while (bench_r(A, C) < r_last + ((kind == 0) ? 300 : 700)) @(posedge clk);
+    // of M's last byte (kind 1), 700 positions (kind 2). In kind 3 the
+    // words come to 15 positions short of the block 16 blocks behind the
+    // one holding M's next position, which the register write takes to
+    // reach the reader.
+    if (kind == 1)      while (bench_r(A, C) < last - 10) @(posedge clk);
+    else if (kind == 3) while (position_of(G, sb_next[CH]) < ((last + 1) / 16 - 16) * 16 - 15) @(posedge clk);
+    else                while (bench_r(A, C) < r_last + ((kind == 0) ? 300 : 700)) @(posedge clk);
     if (sb_left[CH] != (64'(1) << M))
       fail($sformatf("group %0d words still hold bytes of member %0d after its disable", G, M));
 
@@ -3977,8 +3986,8 @@ module vcat_rx_tb;
     fail_seen           = 1'b0;
     $display("member %0d enabled again with R at %0d, next word from position %0d", M, bench_r(A, C), start);
     config_member(M, G, 1'b1);
-    if (kind == 1) while (bench_r(A, C) < last + 270) @(posedge clk);
-    else           wait_cycles(4000);
+    if (kind == 1 || kind == 3) while (bench_r(A, C) < last + 270) @(posedge clk);
+    else                        wait_cycles(4000);
     fail_seen_member = -1;
 
     if (!span_match(G, M, first, 12, 0, present_at, present_last, gap, jump, next)) begin
@@ -4209,6 +4218,7 @@ module vcat_rx_tb;
       else if (test_name == "member_silent_outside") test_member_silent(0);
       else if (test_name == "member_silent_ahead")   test_member_silent(1);
       else if (test_name == "member_silent_long")    test_member_silent(2);
+      else if (test_name == "member_silent_reused")  test_member_silent(3);
       else if (test_name == "member_silent_stalled") test_member_silent_stalled();
       else fail($sformatf("unknown test %s", test_name));
       end_test();
