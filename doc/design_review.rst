@@ -1284,4 +1284,6 @@ but member_silent_reused having failed on the RTL before the change
 class but without its following R); member_silent_reused passes on both
 and fails on a mutant that lets an ahead count pass to the first class
 up to 3 blocks before R reaches it. Coverage 3 of 3 (100 % of lines and
-branches), the mutants MUTANTS_FIGURE.
+branches), the mutants with the known channel FIFO survivor only (29 of
+30, 20 of 20, in ``signoff run --only lock,design,bench,coverage,mutants``
+on 4b5c4d6), and the four-state reset check passed.
