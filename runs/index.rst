@@ -268,6 +268,13 @@ s23r  03:28  s23 sign-off, renewed base rows      sign-off      -6.858    -10630
 s23e  03:27  s23's base, ECO, 6a8b75b             sign-off      -7.654    -11140    -0.187  --        23,620   FAIL, rows to renew, 7 open
 md5   04:05  s23e's GDS, eco_macro_drc            SRAM rules    --        --        --      --        2,312    FAIL in 8 of 9 SRAMs
 s23s  04:40  s23e sign-off, renewed ECO rows      sign-off      -7.654    -11140    -0.187  --        23,620   OPEN, 23 passed, 7 open
+s24a  14:47  make signoff, clean clone, 3370316   global route  --        --        --      15,971    --       FAIL, DPL-0036 in antenna repair
+s24   15:33  make signoff, clean clone, 5aa76a8   sign-off      -4.387    -3698     -0.320  8,274     23,510   FAIL, rows to renew, 6 open
+md6   16:49  s24's final GDS, macro_drc           SRAM rules    --        --        --      --        1,280    FAIL in 8 of 9 SRAMs
+s24r  17:39  s24 sign-off, renewed base rows      sign-off      -4.387    -3698     -0.320  8,274     23,510   OPEN, 22 passed, 7 open
+s24e  17:24  s24's base, ECO, 5aa76a8             sign-off      -4.390    -3635     -0.320  --        26,464   FAIL, rows to renew, 6 open
+md7   17:59  s24e's GDS, eco_macro_drc            SRAM rules    --        --        --      --        1,733    FAIL in 8 of 9 SRAMs
+s24s  18:43  s24e sign-off, renewed ECO rows      sign-off      -4.390    -3635     -0.320  --        26,464   OPEN, 23 passed, 7 open
 ====  =====  ===================================  ============  ========  ========  ======  ========  =======  =============================
 
 The records behind the table:
@@ -358,6 +365,9 @@ The records behind the table:
   checks of both revisions (md2, md3), release 2.3.
 - signoff_s23.rst: whole run s23 with its ECO (s23e), the SRAM rule
   checks of both revisions and the repeated sign-off runs, release 2.4.
+- signoff_s24.rst: whole run s24a of the mend's first form, stopped in
+  its global route, and whole run s24 with its ECO (s24e), the SRAM rule
+  checks of both revisions and the repeated sign-off runs, release 2.5.
 - route_corner.rst: b0, x1 and x3, the overflow over the SRAMs and the
   south-west corner wire-only, g1 to g8, rip-up rounds and layer
   adjustments on x3's placement, and dx3, its detailed route, on 2 to 11
@@ -492,3 +502,8 @@ corner's blockage among the required ones).
 Commit 22f5a89, release 2.4 with the records of s23, passed in 12 minutes
 11 seconds on an otherwise idle machine: function 385 s, model 22 s,
 xcheck 2 s, place 236 s, early 75 s and targets 10 s.
+Commit 69befa1, with the mend of release 2.5, the tests of the silent
+members and the base's renewed pending rows, passed in 16 minutes 35
+seconds beside the ECO's sign-off run of s24 and the repeated base run
+s24r: function 640 s, model 18 s, xcheck 2 s, place 239 s, early 79 s and
+targets 12 s.
