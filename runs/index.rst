@@ -507,3 +507,6 @@ members and the base's renewed pending rows, passed in 16 minutes 35
 seconds beside the ECO's sign-off run of s24 and the repeated base run
 s24r: function 640 s, model 18 s, xcheck 2 s, place 239 s, early 79 s and
 targets 12 s.
+Commit 5196395, release 2.5 with the records of s24, passed in 17 minutes
+38 seconds on an otherwise idle machine: function 620 s, model 26 s,
+xcheck 3 s, place 305 s, early 93 s and targets 10 s.
